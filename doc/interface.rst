@@ -1,0 +1,451 @@
+Pimpernel-EXI interface
+=======================
+
+Pimpernel-EXI is the media-pinhole expectation index of the session border
+controller. The host installs expectations through the command port, the
+packet parser asks for a decision through the lookup port, and completion and
+expiry notices return on the notice port. This document gives everything that
+is seen at the ports and registers. A verification engineer writes the
+testbench and reference model from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 800 MHz. Every north port and the MBIST run on it.
+   * - ``reg_clk``
+     - in
+     - Register-port clock, 100 MHz, asynchronous to ``core_clk``.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low. Synchronized to ``core_clk`` by two flops and
+       then used synchronously.
+   * - ``reg_rst_n``
+     - in
+     - Register-domain reset, active low. Synchronized to ``reg_clk`` by two
+       flops and then used synchronously.
+
+``core_rst_n`` must be held low for at least 8 ``core_clk`` cycles and
+``reg_rst_n`` for at least 4 ``reg_clk`` cycles. Either may be asserted at any
+time, alone or together with the other, and either clock may run at any
+phase. Each minimum covers the two synchronizer stages, one cycle of the
+synchronous reset itself and the crossing handshake stage that the domain owns.
+
+Core reset
+   Every core-domain register returns to its reset value: the configuration
+   registers, the lookup reorder state, the queues, the engines and the timer.
+   Lookups and commands in flight are dropped without a response or notice.
+   After release the block runs an initialization sweep of 256 cycles that
+   writes every master row empty, every node free (threaded onto its lane's
+   free list with generation 0), and every wheel slot empty. All north
+   ``*_ready`` outputs and ``ntf_valid``/``lkrsp_valid`` are low from the
+   cycle the reset is seen until the sweep ends. A register access that
+   arrives during the reset or the sweep is held and completed afterwards, on
+   the reset values.
+
+Register-domain reset
+   Only the register port's front end is reset: ``reg_ack`` goes low and
+   ``reg_rdata`` goes to zero. The table, the north ports and the core-domain
+   registers are not affected. A request that the host still holds
+   (``reg_req`` high) when the reset ends is carried out again, so every
+   register is idempotent: a repeated write leaves the same state, and reads
+   have no side effect.
+
+North ports
+-----------
+
+All north ports are valid/ready on ``core_clk``. A transfer happens on a
+rising edge where both are high. A source that raises valid holds it and its
+data until the transfer. Every data and valid output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Width
+   * - Lookup request (in)
+     - ``lkreq_valid``, ``lkreq_ready``, ``lkreq_data``
+     - 178
+   * - Lookup response (out)
+     - ``lkrsp_valid``, ``lkrsp_ready``, ``lkrsp_data``
+     - 34
+   * - Command (in)
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - 232
+   * - Completion and expiry notice (out)
+     - ``ntf_valid``, ``ntf_ready``, ``ntf_data``
+     - 48
+
+``lkreq_ready`` and ``cmd_ready`` are low during core reset and
+initialization, while ``bist_mode`` is high, and while the matching enable bit
+of CTRL is clear. ``lkreq_ready`` is also low while 32 lookups are
+outstanding (accepted and not yet answered). ``cmd_ready`` is also low while
+the command cannot be queued to its lane.
+
+Lookup request fields
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 177:170
+     - local address index (key bits 31:24)
+   * - 169:154
+     - local port (key bits 23:8)
+   * - 153:146
+     - protocol (key bits 7:0)
+   * - 145:18
+     - remote address
+   * - 17:2
+     - remote port
+   * - 1:0
+     - source context, returned unchanged in the response
+
+Lookup response fields
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 33:32
+     - source context of the request
+   * - 31
+     - hit: an expectation matched
+   * - 30
+     - consumed: the match was a one-shot expectation and this lookup removed it
+   * - 29:14
+     - action ID of the match, zero on a miss
+   * - 13:3
+     - node handle of the match, zero on a miss
+   * - 2:0
+     - walk depth: nodes compared, 1 for the first node of the chain, saturating
+       at 7; 0 when the key has no chain
+
+Responses leave in the order in which the requests were accepted.
+
+Command fields
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 231:230
+     - opcode: 0 insert, 1 delete, 2 refresh, 3 invalid
+   * - 229
+     - one-shot (insert)
+   * - 228:216
+     - timeout in ticks, 1 to 8,191 (insert, refresh)
+   * - 215:200
+     - action ID (insert; checked by delete and refresh)
+   * - 199:168
+     - insert: the 32-bit key; delete and refresh: bits 186:179 hold the
+       generation and bits 178:168 the node handle, the other bits are ignored
+   * - 167:40
+     - remote address (insert)
+   * - 39:32
+     - prefix length, 0 to 128 (insert)
+   * - 31:16
+     - remote port (insert)
+   * - 15:0
+     - port mask (insert)
+
+Notice fields
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:46
+     - kind: 0 insert, 1 delete, 2 refresh, 3 expired
+   * - 45:43
+     - status (table below)
+   * - 42:32
+     - node handle (insert: the new node; delete, refresh: the handle given;
+       expired: the node)
+   * - 31:16
+     - action ID (from the command, or the expired node's)
+   * - 15:0
+     - insert with status 0: the new node's generation in bits 7:0 and zero above;
+       otherwise the wheel time when the notice was made
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Meaning
+   * - 0
+     - ok
+     - the command was carried out, or the node expired
+   * - 1
+     - row full
+     - insert of a new key whose master row already holds four other keys
+   * - 2
+     - lane full
+     - insert into a lane with no free node
+   * - 3
+     - stale
+     - delete or refresh of a node that is not live, or whose generation or
+       action ID differs
+   * - 4
+     - consumed
+     - delete or refresh of a one-shot node that a lookup has already consumed
+   * - 5
+     - invalid
+     - opcode 3, a timeout of 0 on insert or refresh, or a prefix length over 128
+
+Every accepted command gets exactly one notice. Notices of one lane leave in
+the order of their commands; notices of different lanes and expired notices
+interleave freely. An invalid command is answered with handle 0.
+
+Matching
+--------
+
+The key selects a chain. A keyed hash of the key under the 64-bit seed gives a
+lane (2 bits), a master row (8 bits) and a tag (22 bits); together they
+identify the key exactly. The chain of a key holds its live expectations,
+newest first. A lookup compares each node in chain order and the first node
+whose remote address equals the request's in the top prefix-length bits, and
+whose remote port equals the request's in the bits set in the port mask,
+matches. A prefix length of 0 matches every address, and a port mask of 0
+every port.
+
+A match on a one-shot node consumes it: that response has hit and consumed
+set, and the node leaves the table without a notice. A node that another
+lookup is consuming counts as no match, and the walk goes on to the next node.
+
+Hash
+~~~~
+
+The hash is two Feistel rounds on 16-bit halves. With key ``k``,
+``L0 = k[31:16]`` and ``R0 = k[15:0]``, and seed ``s``:
+
+- ``R1 = L0 ^ F(R0, s[15:0], s[31:16])``, ``L1 = R0``
+- ``R2 = L1 ^ F(R1, s[47:32], s[63:48])``, ``L2 = R1``
+- lane ``= R2[15:14]``, row ``= R2[13:6]``, tag ``= {R2[5:0], L2}``
+
+``F(x, a, b) = S(D(S(x ^ a)) ^ b)``, where ``S`` replaces each 4-bit nibble
+``n`` by entry ``n`` of (C, 5, 6, B, 9, 0, A, D, 3, E, F, 8, 4, 7, 1, 2) and
+``D(v) = v ^ rotl(v, 5) ^ rotl(v, 9)`` on 16 bits. Lane and row come only
+from the half that the second round computes through the non-linear ``F``,
+so keys that differ only in a few bits of one half still spread over every
+lane and row under every seed.
+
+Capacity
+~~~~~~~~
+
+The table holds 2,048 expectations: 512 nodes in each lane. A master row holds
+four keys, each with a chain of any length. An insert of a fifth key into a
+row is refused with row full, and an insert into a lane with no free node with
+lane full. With keys spread uniformly the first row overflows at about 770
+distinct keys, and about 77 of 2,048 single-expectation keys are refused.
+A node removed by delete, consumption or expiry is free again within a few
+hundred cycles, once it has left its wheel slot.
+
+Lookup rate and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block accepts one lookup per cycle. With keys spread over the lanes and a
+mean walk of two nodes it sustains at least 990 lookups per 1,000 cycles.
+Lookups of one key share one lane. A single key whose match is at depth ``d``
+is served at ``WALK_CONTEXTS`` lookups per ``7 + 3 (d - 1)`` cycles: at least
+400 lookups per 1,000 cycles at depth 2 with four contexts.
+
+Without contention a response is seen at most 13 cycles after the accepting
+edge when the decision is made at the first node, and 3 cycles later for each
+further node compared. Cycle 0 is the accepting edge, and the count is the
+cycle in which ``lkrsp_valid`` is first high for that response.
+
+Timeouts and expiry
+-------------------
+
+Time runs in ticks of TICK_PERIOD core cycles. The wheel time counts ticks
+from 0 after reset and wraps at 16 bits. An insert or refresh at wheel time
+``t`` with timeout ``n`` makes the node due at tick ``t + n``. A node expires,
+with an expired notice, after the wheel reaches its due tick and before the
+wheel time passes ``t + n + 1``, unless a longer sweep delays the following
+tick. The expiry cannot come before tick ``t + n``. A timeout of 8,191 ticks
+waits 31 wheel turns.
+
+Concurrent requests
+-------------------
+
+Each lookup sees the table as it stood at one instant between its acceptance
+and its response. The cases in which requests meet on one key, node or slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A lookup and a command on one key
+     - The lookup sees the command's effect if the command's notice left
+       before the lookup was accepted, and does not see it if the lookup's
+       response left before the command was accepted. Otherwise the order is
+       free.
+   * - Two lookups in flight match one one-shot node
+     - Exactly one of them answers consumed with that node. The other walks on
+       and answers with a later match or a miss. Which one consumes is free.
+   * - Consumption, delete or refresh meets an expiry of the same node
+     - Exactly one terminal event. If the consumption is first, the delete or
+       refresh is answered consumed and no expired notice is sent. If the
+       expiry is first, the delete or refresh is answered stale and a later
+       lookup does not match. A refresh that is first moves the due tick and
+       the node does not expire at the old one.
+   * - Delete and consumption of one node
+     - The first one wins. A delete after the consumption is answered
+       consumed; a lookup after the delete does not match.
+   * - Two lanes link nodes into one wheel slot
+     - Both are linked, in either order, and both expire at their own tick.
+   * - A node becomes due while its link into the wheel is in flight
+     - It expires in the same tick window as any other node (no 256-tick delay).
+   * - Seed write while lookups or commands are enabled, an engine or the
+       timer is busy, or the table is not empty
+     - The write is refused: the seed keeps its value and STATUS.seed_refused
+       is set.
+   * - Register access during a core reset or initialization
+     - Held and completed after initialization, on the reset values.
+   * - Register access across a register-domain reset
+     - Abandoned with ``reg_ack`` low. If the host still holds ``reg_req``
+       when the reset ends, the access is carried out again.
+   * - Stale handle: a freed node reused with the same action ID
+     - The generation differs, so a late delete or refresh is answered stale.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``. The host drives
+``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises ``reg_req`` and
+holds all of them. The block carries the access out in the core domain and
+raises ``reg_ack`` with ``reg_rdata`` valid (reads). The host then drops
+``reg_req``, and the block drops ``reg_ack``. An access takes about 10
+``reg_clk`` cycles. ``reg_rdata`` is zero after a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ID
+     - RO
+     - 0x45584901
+     - block identity
+   * - 0x01
+     - CTRL
+     - RW
+     - 0
+     - bit 0 lookup enable, bit 1 command enable, bit 2 timer enable
+   * - 0x02
+     - STATUS
+     - RO, bit 1 write 1 to clear
+     - 0
+     - bit 0 initialized, bit 1 seed refused (sticky), bit 2 idle (no lookup,
+       command, job or timer edit in flight), bit 3 table empty, bit 4
+       ``bist_mode``, bit 5 BIST done, bit 6 BIST fail
+   * - 0x03
+     - TICK_PERIOD
+     - RW
+     - 800
+     - core cycles per tick, bits 19:0; values under 16 are taken as 16
+   * - 0x04
+     - WHEEL_TIME
+     - RO
+     - 0
+     - current tick, bits 15:0
+   * - 0x05
+     - SEED_LO
+     - RW
+     - 0
+     - seed bits 31:0
+   * - 0x06
+     - SEED_HI
+     - RW
+     - 0
+     - seed bits 63:32
+   * - 0x07
+     - LIVE_COUNT
+     - RO
+     - 0
+     - live expectations, bits 11:0
+   * - 0x08
+     - BIST_CTRL
+     - RW
+     - 0
+     - bit 0 start: a write of 1 with ``bist_mode`` high after initialization
+       starts the March; reads 1 while it runs
+   * - 0x09
+     - BIST_FAIL
+     - RO
+     - 0
+     - bit ``i`` set if macro ``i`` failed (numbering below)
+   * - 0x0a
+     - BIST_CYCLES
+     - RO
+     - 0
+     - core cycles taken by the last March
+   * - 0x0b
+     - SCRATCH
+     - RW
+     - 0
+     - free for the host
+
+Other addresses read 0 and ignore writes. A seed write is carried out only
+while CTRL bits 0 and 1 are clear, STATUS.idle is set and the table is empty.
+
+Macro numbering for BIST_FAIL: 0 to 3 the lookup queue macros, 4 to 7 the
+master banks of lanes 0 to 3, 8 to 15 the node banks (8 + 2 x lane + bank),
+16 the timer wheel.
+
+MBIST and test ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``bist_mode``
+     - in
+     - static; may change only while ``core_rst_n`` is low. High selects MBIST:
+       the collars own every macro and the north ready outputs stay low.
+   * - ``bist_done``
+     - out
+     - high once the March has ended, until the next core reset
+   * - ``bist_fail``
+     - out
+     - high with ``bist_done`` if any macro failed
+   * - ``scan_mode``
+     - in
+     - scan test mode; 0 in functional use
+   * - ``scan_en``
+     - in
+     - scan shift enable; 0 in functional use
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - sixteen scan chains; ``scan_out`` is launched by ``reg_clk``
+
+The March is March C- over all 17 macros at once, with solid data
+backgrounds, in at most 12,000 core cycles from the start write to
+``bist_done``. The host reads BIST_FAIL and then leaves MBIST through a core
+reset with ``bist_mode`` low, which initializes the table again.
