@@ -1,0 +1,363 @@
+Pimpernel-EXI specification
+===========================
+
+Pimpernel-EXI is the media-pinhole expectation index of the session border
+controller. When signaling opens a media or data channel, the host installs an
+expectation keyed by the local side (an 8-bit local address index, the local
+port and the protocol) that also carries a remote address and port, each of
+which may be wildcarded by a prefix length or a port mask. The packet parser
+then asks, once per packet, whether a remote endpoint may use the pinhole. The
+block holds 2,048 expectations, answers one lookup per core clock, and is
+built flat in ASAP7 at 800 MHz with 17 SRAM macros, memory BIST and scan.
+
+What is seen at the ports and registers is specified in the Pimpernel-EXI
+interface document. The units and the interfaces between them are in the
+Pimpernel-EXI microarchitecture document, and the lock and timer protocol
+checks in the protocol models document.
+
+Function
+--------
+
+A keyed, bijective hash of the 32-bit key picks one of four lanes and one of
+256 master rows, and the remaining 22 bits are the tag, so the key itself is
+never stored. A master row holds four ways of ``{valid, tag, chain head}``.
+The chain of a key is a singly linked list of 256-bit nodes, newest first, in
+the lane's two node banks. A lookup walks the chain and the first node whose
+remote address matches under its prefix length and whose remote port matches
+under its port mask wins. A one-shot node is consumed by the lookup that
+matches it.
+
+Each lane has ``WALK_CONTEXTS`` walk contexts (4), one update engine that is
+the only writer of the lane's master rows and nodes, and one partition of the
+lock table. Lookups hold their head's lock shared, engine jobs exclusive, and a
+waiting writer blocks new readers. The timer wheel has 256 slots, each the head
+of a doubly linked list of the nodes due in that slot, and one sequencer makes
+every edit of those lists.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.25 ns (10 ns in ``shift``)
+     - north ports, lanes, timer, MBIST, configuration registers
+   * - ``reg_clk``
+     - 10 ns
+     - register-port front end and the ends of the scan chains
+
+The clocks are asynchronous. The register port crosses them with a four-phase
+request/acknowledge handshake: the request is synchronized by two flops into
+the core domain, address and data are held by the host and sampled once the
+synchronized request is seen, and the acknowledge returns through two flops
+into the register domain. Both resets are synchronized in their own domains
+by two flops and then used synchronously. Their minimum lengths and effects
+are given in the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``bist_mode`` = 0, ``scan_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk`` 1.25 ns, ``reg_clk`` 10 ns
+   * - ``mbist``
+     - ``bist_mode`` = 1, ``scan_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk`` 1.25 ns, ``reg_clk`` 10 ns
+   * - ``shift``
+     - ``scan_mode`` = 1, ``bist_mode`` = 0, ``scan_en`` timed as a 4 ns input
+     - both 10 ns, in phase, timed together
+
+``bist_mode`` is static. It may change only while ``core_rst_n`` is low, so
+MBIST is entered and left through a core reset and the initialization sweep
+that follows it.
+
+Timing budget
+-------------
+
+The core clock period is 1,250 ps. Setup uncertainty is 40 ps and hold
+uncertainty 10 ps. Every cell and net is derated by 5% early and late, and the
+macros, which have only a typical view, by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - north input, from the port to its register
+     - 1,250 - 475 - 40 = 735 ps
+   * - north output, from its register to the port
+     - 1,250 - 500 - 40 = 710 ps
+   * - macro read, clock to a register beside the macro
+     - 218 ps x 1.1 = 240 ps of macro, 955 ps left for wire and logic
+   * - macro input, from a register to the macro pin
+     - 50 ps x 1.1 = 55 ps setup, about 1,150 ps left
+   * - macro input hold
+     - 50 ps; met by hanging the macro clock pins on taps about 80 ps ahead of
+       their launching registers
+   * - register port and scan pins
+     - 4 ns in and out on a 10 ns clock
+
+Lookup latency
+~~~~~~~~~~~~~~
+
+The lookup pipeline is budgeted for a lane in the lower tier, the farthest
+from the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - request register at the north edge
+   * - 1, 2
+     - hash
+   * - 3
+     - queue write and bypass decision; transport register in the central column
+   * - 4
+     - lane control: lock check, context allocation, master address register
+   * - 5
+     - master read, tag compare, head register
+   * - 6
+     - node address to the node collar
+   * - 7
+     - node data register beside the compare units
+   * - 8
+     - compare, decision register
+   * - 9, 10
+     - response transport to the north strip
+   * - 11
+     - reorder buffer to response register; ``lkrsp_valid`` is seen in cycle 12
+
+A further node costs 3 cycles (address, data, compare). The target is 13
+cycles to a decision at the first node plus 3 per further node, so one cycle
+is kept in reserve.
+
+Throughput
+~~~~~~~~~~
+
+A lookup takes one slot of the 32-entry reorder window from its acceptance
+until its response leaves. A context is committed from lane control until
+ingress sees it free: 7 cycles for a decision at the first node and 3 more for
+each further node, so 10 cycles at a mean walk of two. With the load spread
+over four lanes each lane receives 0.25 lookups a cycle and keeps 2.5 of its 4
+contexts busy on average. The longest far-lane walk of three nodes holds a
+reorder slot for about 21 cycles, well inside the window. One key alone is
+limited by its lane's contexts to ``WALK_CONTEXTS`` / 10 = 0.4 lookups a cycle
+at depth 2.
+
+``WALK_CONTEXTS`` may be set from 3 to 6. It is chosen nearest 50,000 cells
+among the settings that meet the throughput target, and the choice is recorded
+in the runs.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - node banks
+     - ``fakeram7_256x256``
+     - 8
+     - 33.25 x 84.0
+     - 22,344.0
+   * - master tables
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - 5,617.9
+   * - timer wheel
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 351.1
+   * - lookup queue
+     - ``fakeregfile_32x46``
+     - 4
+     - 6.08 x 16.8
+     - 408.6
+   * - total
+     -
+     - 17
+     -
+     - 28,721.6
+
+The macros are single-port except the register files, which have one read
+and one write port. None has a bit mask, so every partial update is a
+read-modify-write by the one unit that owns the word. All are clocked by
+``core_clk`` and their views are typical only.
+
+MBIST
+-----
+
+Every macro has a collar with a multiplexer on address, write data, write
+enable and chip enable, a local address counter that stops at the macro's own
+last word, a solid data background and a read comparator with a sticky fail
+bit. The controller broadcasts only the March operation and a step strobe, so
+the BIST wiring is a few bits wide and every collar sees it after the same
+number of register stages. All 17 macros run March C- together:
+10 x 256 = 2,560 operations, about 2,600 core cycles with the pipeline, against
+the limit of 12,000. The register port gives a pass or fail bit for each macro.
+
+Test
+----
+
+Every flip-flop is replaced by its scan twin after the floorplan, and the
+chains are stitched by location after global placement into 16 chains whose
+lengths differ by at most 5%. Each chain ends on a few register-domain flops
+behind a lockup latch, so ``scan_out`` is launched by ``reg_clk`` in every
+mode and no chain ends on a synchronizer's first stage. The clock gates take
+``scan_en`` on their test enable, and ``scan_en`` is buffered as a tree.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.4:1 with the long edge north. The core
+area is set by a starting utilization of 52%, counted as the standard-cell
+area of the scan netlist plus the macro area, over the core. With the plan's
+cell estimate of 9,200 um2 the core is (9,200 + 28,722) / 0.52 = 72,900 um2,
+about 320 x 228 um. The outline is fixed at RTL freeze from the measured cell
+area and never grows.
+
+The lanes sit 2 x 2: lanes 0 and 1 in the upper tier, lanes 2 and 3 in the
+lower tier against the south edge, lanes 0 and 2 in the west half. Within a
+west lane, from the die edge inward: node bank A with its pins facing east,
+channel W1, node bank B with its pins facing west, then the master bank back
+to back with node bank B and its pins facing the central column. East lanes
+are mirrored. Macros sit flush with the die edge or back to back, never with a
+row gap under 14 um, and their pins face only channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Derivation
+     - Value (um)
+   * - lane width
+     - 33.25 + 34 (W1) + 33.25 + 16.72
+     - 117.2
+   * - central column
+     - ingress transport, lane control, timer macro, MBIST controller
+     - 78
+   * - core width
+     - 2 x 117.2 + 78
+     - 312
+   * - tier height
+     - one node macro
+     - 84
+   * - tier gap
+     - clock trunk from the west edge, at least the 14 um row minimum plus margin
+     - 15
+   * - north strip
+     - ingress, command path, register block, queue macros
+     - 40
+   * - core height
+     - 84 + 15 + 84 + 40
+     - 223
+
+Channel W1 holds the node collars, the node data registers, the compare units,
+a copy of each context's 144 compare bits loaded at allocation, and the
+engine's read-modify-write buffer and write-data builder. Only the insert
+payload, the compare-field load bus, addresses and results cross node bank B
+and the master bank, about 440 wires a lane, half of the M6 tracks over 84 um.
+
+North pins carry the lookup request and response over the west half and the
+command and notice over the east half, inside the north strip's span. West
+pins sit in the north strip and the tier gap, since the node banks cover the
+rest of the west edge. The north strip holds the four queue macros as two
+back-to-back pairs with their pins facing outward.
+
+Power
+-----
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that
+also cross every macro's M4 supply pins, and an M8/M9 mesh fed from the chip's
+bumps. Each rail's bumps lie on a 50 um grid, the two rails offset by 25 um in
+both directions, and each bump is a pad of about 16 um whose feed points lie on
+the M9 straps under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power at one access a clock
+   * - 8 node banks at 4 mW
+     - 32 mW
+   * - 4 master banks at 2.5 mW
+     - 10 mW
+   * - timer and 4 queue macros at 1 mW
+     - 5 mW
+   * - standard cells (estimate)
+     - about 70 mW
+   * - total over about 0.07 mm2
+     - about 117 mW, 1.6 W/mm2
+
+With point feeds an M8/M9 mesh at this density drops 2.4 to 2.8%; with the
+feed points spread over each 16 um pad the expected drop is about 1.4% per
+rail, inside the 2% limit. Concurrent MBIST accesses every macro on every
+cycle, so the IR check is also run with the MBIST workload. These IR figures
+rest on abstract SRAM models and are estimates.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge at the tier gap and runs as a trunk to
+the die centre, then branches to the four lanes and the north strip. The tree
+builder clusters the leaves with every gated net listed. The SRAM clock pins
+are taken off before clock tree synthesis and hung after it on taps about
+80 ps ahead of the registers that drive them, so the 50 ps input hold of the
+3,138 macro input pins is met by skew rather than by buffers, and read paths
+gain the same margin. Targets at the slow corner: insertion delay about
+300 ps, register skew under 60 ps. ``reg_clk`` is a small separate tree in the
+west end of the north strip.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from the
+interface document by an author other than the RTL's. The testbench runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Purpose
+   * - workload
+     - 256 keys with chains of three, a lookup every cycle, matches spread over
+       positions 1 to 3; prints the sustained rate and the peak reorder
+       occupancy
+   * - latency
+     - first-node and per-node latency without contention
+   * - hotkey
+     - the single-key rate
+   * - races
+     - the concurrent-request cases of the interface document
+   * - limits
+     - row full, lane full, stale handles, invalid commands, timeouts 1 and
+       8,191, each north output held not ready
+   * - hash
+     - structured key sets over several seeds
+   * - resets
+     - each reset alone and both together, at the minimum length, in mid-traffic
+       and in each cycle of a register transfer, and an access in the first
+       cycle after each reset
+   * - mbist
+     - the March over all 17 macros, a fault in each macro caught, entry and
+       exit through core reset with traffic before and after
+
+The protocol models, the scan shift simulation, the four-state run after reset
+and the checks of the floorplan, scan chains, SLVT share, utilization, clock
+skew and IR drop under MBIST are the project's own scripts; the remaining
+checks are made by the sign-off command.
