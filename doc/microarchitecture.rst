@@ -263,3 +263,279 @@ so a 32-word macro is never addressed past its last word. A read is compared
 one cycle later with the expected background and a mismatch sets the
 collar's sticky fail bit. The controller counts cycles from start to done and
 gathers the 17 fail bits.
+
+Lane internals
+--------------
+
+A lane is ``exi_lane`` with its three macros, the walker, the lock partition
+and the update engine. The lane itself holds only the bank port arbiters and
+the wiring between them. Every port below is on ``clk`` (the core clock), and
+``rst_n`` is the synchronized core reset, active low and used synchronously.
+Cycle numbers are those of the lookup path above.
+
+Lane ports
+~~~~~~~~~~
+
+Parameter ``LANE`` (0 to 3) is the lane index. It forms bits 10:9 of every
+handle that the lane returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Type
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronous core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the lane's clock gates
+   * - ``disp_valid``, ``disp``
+     - in
+     - 1, ``dispatch_t``
+     - dispatch from ingress, taken at every edge where ``disp_valid`` is high
+   * - ``ctx_free``
+     - out
+     - 1
+     - one credit back, at most one a cycle
+   * - ``blocked_valid``, ``blocked_slot``
+     - out
+     - 1, 5
+     - the dispatched lookup was refused by the lock check
+   * - ``lock_retry``
+     - out
+     - 1
+     - the engine released an exclusive lock
+   * - ``result_valid``, ``result``
+     - out
+     - 1, ``result_t``
+     - a decision, at most one a cycle
+   * - ``cmd_valid``, ``cmd_job``, ``cmd_ready``
+     - in, in, out
+     - 1, ``job_t``, 1
+     - command to the engine
+   * - ``ntf_valid``, ``ntf``, ``ntf_ready``
+     - out, out, in
+     - 1, ``ntf_t``, 1
+     - notice from the engine
+   * - ``treq_valid``, ``treq``, ``treq_ready``
+     - out, out, in
+     - 1, ``treq_t``, 1
+     - timer request from the engine
+   * - ``mj_valid``, ``mj``, ``mj_ready``
+     - in, in, out
+     - 1, ``micro_job_t``, 1
+     - micro-job from the timer sequencer
+   * - ``mj_reply_valid``, ``mj_reply``
+     - out
+     - 1, ``micro_reply_t``
+     - answer to a micro-job, one for each micro-job, no ready
+   * - ``exp_valid``, ``exp``, ``exp_ready``
+     - in, in, out
+     - 1, ``expiry_t``, 1
+     - expiry proposal from the timer sequencer
+   * - ``wheel_time``
+     - in
+     - 16
+     - current tick
+   * - ``init_start``
+     - in
+     - 1
+     - one-cycle pulse that starts the initialization sweep
+   * - ``init_done``
+     - out
+     - 1
+     - high from the end of the sweep until the next core reset
+   * - ``live_count``
+     - out
+     - 10
+     - live nodes of the lane, 0 to 512
+   * - ``idle``
+     - out
+     - 1
+     - no context busy, no unlink post waiting and the engine idle
+   * - ``bist_bus``
+     - in
+     - ``bist_bus_t``
+     - one registered copy for the lane, fanned out to its three collars
+   * - ``bist_fail``
+     - out
+     - 3
+     - sticky fail bits: bit 0 master, bit 1 node bank A, bit 2 node bank B
+
+The outputs towards ingress come from lane registers. Commands, notices, timer requests, micro-jobs, replies, expiry
+proposals, ``wheel_time``, ``init_start``, ``init_done``, ``live_count`` and
+``bist_fail`` go straight through to the engine and the wrappers.
+
+Dispatch timing
+~~~~~~~~~~~~~~~
+
+``disp_valid`` and ``disp`` are captured by the lane's transport register in
+the central column, so a dispatch that ingress drives in cycle 3 is in lane
+control in cycle 4. The lane always has a free context for a dispatch that
+ingress sends with a credit. The lock check refuses the lookup in cycle 4, and
+``blocked_valid``, ``blocked_slot`` and the credit on ``ctx_free`` are seen in
+cycle 5.
+
+``lock_retry`` and ``blocked_valid`` are both registered in the lane. A lookup
+refused in the cycle in which the engine releases its lock is reported by
+``blocked_valid`` in the same cycle as that ``lock_retry``, so ingress must
+append a blocked lookup to the lock-wait list before it acts on a
+``lock_retry`` of the same cycle.
+
+Without contention ``result_valid`` is seen in cycle 9 for a decision at the
+first node and 3 cycles later for each further node, and in cycle 6 for a
+master miss (hit 0, depth 0). A context freed by its result returns its credit
+on ``ctx_free`` in the same cycle as ``result_valid``. Refusals, results and
+``claim_clear`` can free up to three credits in one cycle; the lane counts
+them and returns them one a cycle.
+
+Walker
+~~~~~~
+
+``exi_walker`` holds the ``WALK_CONTEXTS`` contexts. A context keeps the
+slot, row, tag, depth, the node it is at, its result and a copy of the 144
+compare bits (remote address and port), which is loaded once at allocation
+through a clock gate. Every cycle the walker issues at most one master read
+and one read on each node bank. Among contexts waiting for a port the oldest
+is served, and the engine comes before all of them, so a context that loses
+asks again in the next cycle.
+
+- Cycle 4: free context chosen, lock checked, master row read issued from the
+  transport register.
+- Cycle 5: four ways compared with the tag. A hit loads the head into the
+  context's node register; a miss is the decision.
+- Cycle 6: the node register is issued to its bank.
+- Cycle 7: node data register, one per bank.
+- Cycle 8: compare unit of that bank. The depth counts this node, and the
+  decision or the next node index is registered.
+
+There is one compare unit per bank and a bank reads one node a cycle, so two
+compares of the same node never fall into one cycle. The age rule for claims
+is therefore only needed between a claim and a later compare, which sees the
+claim register. Results leave through one register: a context whose decision
+finds it taken waits, and waiting contexts go first, oldest first. Unlink
+posts leave through one register in the same way.
+
+Lock partition
+~~~~~~~~~~~~~~
+
+``exi_lock_partition`` keeps a hold bit for every context. The hold is taken
+in cycle 4 unless ``eng_lock_valid`` is high on the same ``(row, tag)``, and
+dropped at the context's decision (hit, miss or consumption). The engine's
+grant is registered: ``eng_lock_grant`` rises in the cycle after one in which
+``eng_lock_valid`` is high and no context holds ``(row, tag)``, and stays high
+until the cycle after ``eng_lock_release``. ``lock_retry`` is
+``eng_lock_release`` delayed by one register.
+
+Engine ports
+~~~~~~~~~~~~
+
+``exi_engine`` is instantiated as ``u_engine`` with parameter ``LANE`` and the
+ports below. The command, notice, timer, micro-job, expiry, wheel time,
+initialization and ``live_count`` ports have the names, types and meaning of
+the lane ports above; ``idle`` is the engine's own (no job, micro-job or
+queued request).
+
+.. code-block:: systemverilog
+
+   module exi_engine
+     import exi_pkg::*;
+   #(
+     parameter int LANE = 0
+   ) (
+     input  logic                                   clk,
+     input  logic                                   rst_n,
+
+     input  logic                                   cmd_valid,
+     input  job_t                                   cmd_job,
+     output logic                                   cmd_ready,
+     output logic                                   ntf_valid,
+     output ntf_t                                   ntf,
+     input  logic                                   ntf_ready,
+
+     output logic                                   treq_valid,
+     output treq_t                                  treq,
+     input  logic                                   treq_ready,
+     input  logic                                   mj_valid,
+     input  micro_job_t                             mj,
+     output logic                                   mj_ready,
+     output logic                                   mj_reply_valid,
+     output micro_reply_t                           mj_reply,
+     input  logic                                   exp_valid,
+     input  expiry_t                                exp,
+     output logic                                   exp_ready,
+     input  logic [15:0]                            wheel_time,
+
+     input  logic                                   init_start,
+     output logic                                   init_done,
+     output logic [9:0]                             live_count,
+     output logic                                   idle,
+
+     output logic                                   eng_master_req,
+     output logic                                   eng_master_we,
+     output logic [7:0]                             eng_master_addr,
+     output logic [127:0]                           eng_master_wdata,
+     input  logic                                   eng_master_grant,
+     input  logic [127:0]                           master_rdata,
+
+     output logic [1:0]                             eng_node_req,
+     output logic [1:0]                             eng_node_we,
+     output logic [1:0][7:0]                        eng_node_addr,
+     output logic [1:0][255:0]                      eng_node_wdata,
+     input  logic [1:0]                             eng_node_grant,
+     input  logic [1:0][255:0]                      node_rdata,
+
+     output logic                                   eng_lock_valid,
+     output logic [7:0]                             eng_lock_row,
+     output logic [21:0]                            eng_lock_tag,
+     input  logic                                   eng_lock_grant,
+     output logic                                   eng_lock_release,
+
+     input  logic [WALK_CONTEXTS-1:0]               claim_valid,
+     input  node_index_t [WALK_CONTEXTS-1:0]        claim_node,
+     input  logic                                   unlink_valid,
+     input  logic [$clog2(WALK_CONTEXTS)-1:0]       unlink_ctx,
+     input  node_index_t                            unlink_node,
+     input  logic [7:0]                             unlink_row,
+     input  logic [21:0]                            unlink_tag,
+     output logic [WALK_CONTEXTS-1:0]               claim_clear
+   );
+
+Bank ports
+   Index 0 of the node ports is bank A and index 1 bank B, as in
+   ``node_index_t``. Write data and read data are a ``way_t`` row (way ``w``
+   at bits ``32w+31:32w``) for the master and a ``node_t`` for a node. The
+   grant is combinational in the cycle of the request. The engine comes first
+   at every port, so in functional mode ``eng_*_grant`` equals ``eng_*_req``
+   and a request is never refused. A read at edge ``n`` gives its data on
+   ``master_rdata`` or ``node_rdata`` in the cycle after edge ``n`` only: the
+   walker's reads share these buses, so the engine must take the data in that
+   cycle. Request, write enable, address and write data must come straight
+   from engine registers, because the lane adds its arbiter mux and the wire
+   across the banks in the same cycle.
+
+Lock
+   ``eng_lock_valid``, ``eng_lock_row`` and ``eng_lock_tag`` come from
+   registers and stay unchanged from the request until the release. In the
+   first cycle in which ``eng_lock_valid`` is high it already refuses new
+   lookups on that head. ``eng_lock_release`` is a one-cycle pulse while
+   ``eng_lock_grant`` is high, at the end of the job. ``eng_lock_valid`` is
+   low, or names a new head for a new request, from the next cycle on.
+
+Claims and unlink posts
+   ``claim_valid`` and ``claim_node`` are the walker's claim registers. A
+   claim is set at the edge that ends the compare, so every engine check made
+   after a grant sees it. ``unlink_valid`` is a one-cycle post with the
+   context, the claimed node and that context's ``(row, tag)``; there is at
+   most one a cycle and no ready, and a context posts at most once until its
+   ``claim_clear``, so a store of one entry a context (or a pending bit a
+   context, with the row, tag and node kept by the engine) always has room.
+   ``claim_clear`` is a one-hot, one-cycle pulse that the engine raises once
+   the unlinked node is no longer reachable from its chain in the macro and
+   its state dead is written. It clears the claim register and frees the
+   context.
