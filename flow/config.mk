@@ -1,0 +1,63 @@
+export DESIGN_NAME = exi_top
+export DESIGN_NICKNAME = exi
+export PLATFORM = asap7
+
+EXI_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export EXI_FLOW_DIR
+
+# netlist and constraints are given by the including make (flow.mk)
+export SYNTH_NETLIST_FILES ?=
+export SDC_FILE ?=
+
+# macros
+EXI_MACROS = fakeregfile_32x46 fakeram_256x128 fakeram7_256x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(EXI_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(EXI_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# slow corner for placement and repair; the three Vt flavours of synthesis, LVT first
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# floorplan
+# Core = die: macros sit flush with the die edge, and the grid has no ring.
+# EXI_CELL_AREA is the standard-cell area of the scan netlist in um2, the plan's estimate
+# until the outline is frozen from the measured area (make exi-core-size prints it).
+export EXI_CELL_AREA ?= 8414
+export EXI_MACRO_AREA = 28722
+export EXI_UTILIZATION = 0.52
+export EXI_ASPECT = 1.4
+EXI_CORE := $(shell tclsh $(EXI_FLOW_DIR)/core_size.tcl $(EXI_CELL_AREA) $(EXI_MACRO_AREA) $(EXI_UTILIZATION) $(EXI_ASPECT))
+export DIE_AREA = 0 0 $(EXI_CORE)
+export CORE_AREA = 0 0 $(EXI_CORE)
+
+export EXI_CHANNEL_W1 = 34
+export EXI_TIER_GAP = 15
+export EXI_QUEUE_CHANNEL = 20
+
+export POST_FLOORPLAN_TCL = $(EXI_FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(EXI_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(EXI_FLOW_DIR)/macro_place.tcl
+
+# rows stay 2 um clear of the macros: pin access on M4 and the macro grid's halo
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# power grid: M7 to M9 straps on an 8 um pitch, two M9 straps of each rail under a 16 um bump
+export PDN_TCL = $(EXI_FLOW_DIR)/pdn.tcl
+export EXI_MESH_PITCH = 8
+
+# placement
+# Cells fill about a fifth of the free rows, and the node banks' 256-bit buses meet the
+# compare logic in W1. A density target under the stock 0.60 spreads that logic over the
+# channel rather than packing it at the bank pins.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EXI_FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.45
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# routing: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1

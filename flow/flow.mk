@@ -1,0 +1,89 @@
+# Layout targets. The including Makefile gives OPENROAD_EXE (tools/tools.mk); the netlist and
+# the flow's constraints default to the synthesis and constraints folders.
+EXI_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+EXI_ROOT := $(patsubst %/,%,$(dir $(EXI_FLOW_DIR)))
+EXI_WORK ?= $(EXI_ROOT)/build/exi/flow
+EXI_RESULTS = $(EXI_WORK)/results/asap7/exi/base
+EXI_REPORTS = $(EXI_WORK)/reports/asap7/exi/base
+
+EXI_SYNTH_NETLIST ?= $(EXI_ROOT)/build/exi/synth/exi_top.v
+EXI_FLOW_SDC ?= $(EXI_ROOT)/constraints/flow.sdc
+EXI_THREADS ?= 8
+EXI_OPENROAD ?= openroad
+
+# The netlist comes from synthesis, so the flow's own synthesis is skipped with -o.
+# Make's -o also hides a new netlist from the flow: a new netlist removes every stage instead.
+EXI_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(EXI_FLOW_DIR)/config.mk WORK_HOME=$(EXI_WORK) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(EXI_THREADS) \
+  SYNTH_NETLIST_FILES=$(EXI_RESULTS)/1_2_yosys.v SDC_FILE=$(EXI_RESULTS)/1_2_yosys.sdc \
+  -o $(EXI_RESULTS)/1_2_yosys.v -o $(EXI_RESULTS)/1_2_yosys.sdc
+
+# stage databases and the scripts that make them; a newer script removes its stage and the later ones follow
+EXI_STAGE_SCRIPTS = \
+  2_1_floorplan:config.mk,core_size.tcl,geometry.tcl,scan_swap.tcl,pins.tcl \
+  2_2_floorplan_macro:geometry.tcl,macro_place.tcl \
+  2_4_floorplan_pdn:pdn.tcl \
+  3_1_place_gp_skip_io:scan_stitch.tcl
+
+.PHONY: exi-stale
+exi-stale:
+	@for entry in $(EXI_STAGE_SCRIPTS); do \
+	  stage=$${entry%%:*}; \
+	  for script in $$(echo $${entry#*:} | tr , ' '); do \
+	    if [ $(EXI_FLOW_DIR)/$$script -nt $(EXI_RESULTS)/$$stage.odb ] && [ -f $(EXI_RESULTS)/$$stage.odb ]; then \
+	      echo "$$script changed: $$stage is made again"; rm -f $(EXI_RESULTS)/$$stage.odb; \
+	    fi; \
+	  done; \
+	done
+
+$(EXI_RESULTS)/1_2_yosys.v: $(EXI_SYNTH_NETLIST)
+	mkdir -p $(EXI_RESULTS)
+	rm -f $(EXI_RESULTS)/[1-6]_*
+	cp $< $@
+
+# the flow's constraints source their neighbours, so they are read where they lie
+$(EXI_RESULTS)/1_2_yosys.sdc: $(EXI_FLOW_SDC)
+	mkdir -p $(EXI_RESULTS)
+	echo "source $<" > $@
+
+EXI_INPUTS = $(EXI_RESULTS)/1_2_yosys.v $(EXI_RESULTS)/1_2_yosys.sdc
+
+# a stage as DEF for the open tools, its picture, and the floorplan check
+EXI_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_32x46 fakeram_256x128 fakeram7_256x256 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+exi_def = EXI_ODB=$(EXI_RESULTS)/$(1).odb EXI_DEF=$(EXI_RESULTS)/$(1).def \
+  $(OPENROAD_EXE) -exit -no_init -threads $(EXI_THREADS) $(EXI_FLOW_DIR)/write_def.tcl > $(EXI_WORK)/$(1)_def.log
+
+exi_picture = QT_QPA_PLATFORM=offscreen EXI_LEFS="$(EXI_LEFS)" EXI_DEF=$(EXI_RESULTS)/$(1).def EXI_IMAGE=$(EXI_WORK)/$(1).png \
+  $(EXI_OPENROAD) -exit -no_init $(EXI_FLOW_DIR)/picture.tcl > $(EXI_WORK)/$(1)_picture.log 2>&1
+
+exi_check = EXI_LEFS="$(EXI_LEFS)" EXI_DEF=$(EXI_RESULTS)/$(1).def EXI_CONFIG=$(EXI_FLOW_DIR)/config.mk \
+  $(EXI_OPENROAD) -exit -no_init $(EXI_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: floorplan place cts route final exi-core-size
+floorplan: $(EXI_INPUTS) exi-stale
+	$(EXI_ORFS) floorplan
+	$(call exi_def,2_floorplan)
+	$(call exi_picture,2_floorplan)
+
+place: $(EXI_INPUTS) exi-stale
+	$(EXI_ORFS) place
+	$(call exi_def,3_place)
+	$(call exi_picture,3_place)
+	$(call exi_check,3_place)
+
+cts: place
+	$(EXI_ORFS) cts
+
+route: cts
+	$(EXI_ORFS) route
+
+final: route
+	$(EXI_ORFS) finish
+
+# the scan netlist's cell area, to freeze EXI_CELL_AREA from
+exi-core-size:
+	EXI_LEFS="$(EXI_LEFS)" EXI_NETLIST=$(EXI_SYNTH_NETLIST) $(OPENROAD_EXE) -exit -no_init $(EXI_FLOW_DIR)/scan_area.tcl

@@ -1,0 +1,55 @@
+# Scan flops replace every flip-flop. The kit's only scan flops are SDFH (rising edge, QN
+# only, no asynchronous reset), so the netlist may hold DFFHQN flops alone. The pins differ,
+# so each flop is made anew under its own name.
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable == "NULL"} {
+  utl::error FLW 931 "no scan_en net"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} $master_name -> strength library]} {
+    set scan_master [$db findMaster SDFHx${strength}_$library]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net != "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  } elseif {[regexp {^(DFF|ASYNC|SDF)} $master_name]} {
+    utl::error FLW 933 "[$inst getName] is a $master_name, which has no scan twin"
+  }
+}
+
+# clock gates take scan_en on their test enable, in place of a tie
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx* [[$inst getMaster] getName]]} {
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {$old_net != "NULL" && [llength [$old_net getITerms]] == 1} {
+      set tie [[lindex [$old_net getITerms] 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+    }
+    incr gates
+  }
+}
+
+utl::info FLW 934 "scan: $swapped flip-flops swapped for scan flops, $gates clock gates on scan_en"

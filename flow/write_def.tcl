@@ -1,0 +1,2 @@
+read_db $env(EXI_ODB)
+write_def $env(EXI_DEF)
