@@ -21,9 +21,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # floorplan
 # Core = die: macros sit flush with the die edge, and the grid has no ring.
-# EXI_CELL_AREA is the standard-cell area of the scan netlist in um2, the plan's estimate
-# until the outline is frozen from the measured area (make exi-core-size prints it).
-export EXI_CELL_AREA ?= 8414
+# EXI_CELL_AREA is the standard-cell area of the scan netlist in um2, measured on the first full RTL
+# (make exi-core-size prints it) and frozen with the outline at RTL freeze.
+export EXI_CELL_AREA ?= 10728
 export EXI_MACRO_AREA = 28722
 export EXI_UTILIZATION = 0.52
 export EXI_ASPECT = 1.4

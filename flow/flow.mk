@@ -1,12 +1,11 @@
-# Layout targets. The including Makefile gives OPENROAD_EXE (tools/tools.mk); the netlist and
-# the flow's constraints default to the synthesis and constraints folders.
+# Layout targets. The including Makefile gives ROUTER_EXE and SYNTHESIS_NETLIST (tools/tools.mk).
 EXI_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 EXI_ROOT := $(patsubst %/,%,$(dir $(EXI_FLOW_DIR)))
 EXI_WORK ?= $(EXI_ROOT)/build/exi/flow
 EXI_RESULTS = $(EXI_WORK)/results/asap7/exi/base
 EXI_REPORTS = $(EXI_WORK)/reports/asap7/exi/base
 
-EXI_SYNTH_NETLIST ?= $(EXI_ROOT)/build/exi/synth/exi_top.v
+EXI_SYNTH_NETLIST ?= $(abspath $(SYNTHESIS_NETLIST))
 EXI_FLOW_SDC ?= $(EXI_ROOT)/constraints/flow.sdc
 EXI_THREADS ?= 8
 EXI_OPENROAD ?= openroad
@@ -15,7 +14,7 @@ EXI_OPENROAD ?= openroad
 # Make's -o also hides a new netlist from the flow: a new netlist removes every stage instead.
 EXI_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(EXI_FLOW_DIR)/config.mk WORK_HOME=$(EXI_WORK) \
-  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(EXI_THREADS) \
+  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(EXI_THREADS) \
   SYNTH_NETLIST_FILES=$(EXI_RESULTS)/1_2_yosys.v SDC_FILE=$(EXI_RESULTS)/1_2_yosys.sdc \
   -o $(EXI_RESULTS)/1_2_yosys.v -o $(EXI_RESULTS)/1_2_yosys.sdc
 
@@ -55,13 +54,20 @@ EXI_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeregfile_32x46 fakeram_256x128 fakeram7_256x256 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 exi_def = EXI_ODB=$(EXI_RESULTS)/$(1).odb EXI_DEF=$(EXI_RESULTS)/$(1).def \
-  $(OPENROAD_EXE) -exit -no_init -threads $(EXI_THREADS) $(EXI_FLOW_DIR)/write_def.tcl > $(EXI_WORK)/$(1)_def.log
+  EXI_NETLIST=$(EXI_RESULTS)/$(1).v $(ROUTER_EXE) -exit -no_init -threads $(EXI_THREADS) $(EXI_FLOW_DIR)/write_def.tcl \
+  > $(EXI_WORK)/$(1)_def.log
 
 exi_picture = QT_QPA_PLATFORM=offscreen EXI_LEFS="$(EXI_LEFS)" EXI_DEF=$(EXI_RESULTS)/$(1).def EXI_IMAGE=$(EXI_WORK)/$(1).png \
   $(EXI_OPENROAD) -exit -no_init $(EXI_FLOW_DIR)/picture.tcl > $(EXI_WORK)/$(1)_picture.log 2>&1
 
-exi_check = EXI_LEFS="$(EXI_LEFS)" EXI_DEF=$(EXI_RESULTS)/$(1).def EXI_CONFIG=$(EXI_FLOW_DIR)/config.mk \
-  $(EXI_OPENROAD) -exit -no_init $(EXI_ROOT)/scripts/check_floorplan.tcl
+exi_check_file = EXI_LEFS="$(EXI_LEFS)" EXI_CONFIG=$(EXI_FLOW_DIR)/config.mk EXI_STAGE=$(2) EXI_OPENROAD=$(EXI_OPENROAD) \
+  tclsh $(EXI_ROOT)/scripts/check_floorplan.tcl $(1)
+exi_check = $(call exi_check_file,$(EXI_RESULTS)/$(1).def,$(2))
+
+# for the Makefile's checks of the placed design
+PLACED_DEF = $(EXI_RESULTS)/3_place.def
+PLACED_NETLIST = $(EXI_RESULTS)/3_place.v
+FLOORPLAN_CHECK = $(call exi_check_file,,placed)
 
 .PHONY: floorplan place cts route final exi-core-size
 floorplan: $(EXI_INPUTS) exi-stale
@@ -73,7 +79,7 @@ place: $(EXI_INPUTS) exi-stale
 	$(EXI_ORFS) place
 	$(call exi_def,3_place)
 	$(call exi_picture,3_place)
-	$(call exi_check,3_place)
+	$(call exi_check,3_place,placed)
 
 cts: place
 	$(EXI_ORFS) cts
@@ -86,4 +92,17 @@ final: route
 
 # the scan netlist's cell area, to freeze EXI_CELL_AREA from
 exi-core-size:
-	EXI_LEFS="$(EXI_LEFS)" EXI_NETLIST=$(EXI_SYNTH_NETLIST) $(OPENROAD_EXE) -exit -no_init $(EXI_FLOW_DIR)/scan_area.tcl
+	EXI_LEFS="$(EXI_LEFS)" EXI_NETLIST=$(EXI_SYNTH_NETLIST) $(ROUTER_EXE) -exit -no_init $(EXI_FLOW_DIR)/scan_area.tcl
+
+# the floorplan check must fail on each bad input, on the rules listed beside it
+.PHONY: floorplan-check-cases
+floorplan-check-cases:
+	@mkdir -p $(EXI_WORK)
+	@for def in $(EXI_ROOT)/tests/cases/floorplan/*.def; do \
+	  log=$(EXI_WORK)/$$(basename $$def .def).log; \
+	  if $(call exi_check_file,$$def,floorplan) > $$log 2>&1; then echo "$$def: check passed a bad input"; exit 1; fi; \
+	  while read rule; do \
+	    grep -q "^$$rule" $$log || { echo "$$def: no '$$rule' in $$log"; exit 1; }; \
+	  done < $${def%.def}.expected; \
+	  echo "$$def: fails as expected"; \
+	done

@@ -36,13 +36,14 @@ foreach {lane west y} [list 0 1 $upper_y 1 0 $upper_y 2 1 $lower_y 3 0 $lower_y]
   }
 }
 
-# queue pairs back to back, pins outward
+# queue pairs back to back, pins outward; queue K is u_queue<K> or the K-th of a generated u_queue
 foreach {queue x orientation} [list \
     0 $queue_pair1_x R0 \
     1 [snap_up [expr {$queue_pair1_x + $queue_width}] $site_width] MY \
     2 $queue_pair2_x R0 \
     3 [snap_up [expr {$queue_pair2_x + $queue_width}] $site_width] MY] {
-  place_fixed [find_macro fakeregfile_32x46 "u_ingress\\M.*u_queue${queue}\\M"] $x $queue_y $orientation
+  set pattern "u_ingress\\M.*(u_queue$queue\\M|queue\\\\?\\\[$queue\\\\?\\\])"
+  place_fixed [find_macro fakeregfile_32x46 $pattern] $x $queue_y $orientation
 }
 
 place_fixed [find_macro fakeram7_256x32 "u_timer\\M"] $timer_x $timer_y R0

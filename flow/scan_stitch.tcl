@@ -48,7 +48,7 @@ proc source_inst {net} {
       return "NULL"
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]
@@ -81,16 +81,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# first stages of synchronizers into the register domain never end a chain
+# synchronizer stages (exi_sync instances, or flops fed from the core domain) never end a chain
 set chain_ends {}
 set other_register_flops {}
 foreach inst $register_flops {
   set source [source_inst [[$inst findITerm D] getNet]]
-  set first_stage 0
+  set synchronizer [regexp {_sync\M} [$inst getName]]
   if {$source != "NULL" && [string match SDFH* [[$source getMaster] getName]]} {
-    set first_stage [expr {[clock_root [[$source findITerm CLK] getNet]] ne "reg_clk"}]
+    set synchronizer [expr {$synchronizer || [clock_root [[$source findITerm CLK] getNet]] ne "reg_clk"}]
   }
-  if {!$first_stage && [llength $chain_ends] < $chain_count} {
+  if {!$synchronizer && [llength $chain_ends] < $chain_count} {
     lappend chain_ends $inst
   } else {
     lappend other_register_flops $inst
