@@ -65,9 +65,6 @@ module exi_ingress
   /* verilator lint_off UNUSEDSIGNAL */
   logic [QUEUE_WORD_W-1:0] queue_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                    read0_valid;
-  logic [1:0]              read0_lane;
-  logic [4:0]              read0_slot;
   logic                    read1_valid;
   logic [1:0]              read1_lane;
   logic [4:0]              read1_slot;
@@ -85,14 +82,12 @@ module exi_ingress
   logic [LANES-1:0]        wait_released;
   logic [LANES-1:0][4:0]   wait_mark;
   logic [LANES-1:0][CREDIT_W-1:0] credit;
-  logic [LANES-1:0]        free_seen;
   logic [LANES-1:0]        blocked_seen;
   logic [LANES-1:0][4:0]   blocked_slot_seen;
   logic [LANES-1:0]        retry_seen;
   logic [1:0]              last_grant;
 
   logic [LANES-1:0]        has_credit;
-  logic [LANES-1:0]        lane_busy_read;
   logic [LANES-1:0]        bypass_open;
   logic                    bypass;
   logic                    append;
@@ -187,31 +182,67 @@ module exi_ingress
   // queue write and bypass decision, cycle 3
   assign queue_wdata = {{(QUEUE_WORD_W - SLOT_WORD_W){1'b0}}, stage2_hash.tag, stage2_hash.row, stage2_remote_addr, stage2_remote_port};
 
-  for (genvar q = 0; q < 4; q++) begin : g_queue
-    exi_sram_queue u_queue (
-      .clk(clk),
-      .rst_n(rst_n),
-      .we(stage2_valid),
-      .waddr(stage2_slot),
-      .wdata(queue_wdata[46*q +: 46]),
-      .re(read0_valid),
-      .raddr(read0_slot),
-      .rdata(queue_rdata[46*q +: 46]),
-      .bist_bus(bist_bus),
-      .bist_fail(bist_fail[q])
-    );
-  end
+  exi_sram_queue u_queue0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .we(stage2_valid),
+    .waddr(stage2_slot),
+    .wdata(queue_wdata[45:0]),
+    .re(pop),
+    .raddr(pop_slot),
+    .rdata(queue_rdata[45:0]),
+    .bist_bus(bist_bus),
+    .bist_fail(bist_fail[0])
+  );
+
+  exi_sram_queue u_queue1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .we(stage2_valid),
+    .waddr(stage2_slot),
+    .wdata(queue_wdata[91:46]),
+    .re(pop),
+    .raddr(pop_slot),
+    .rdata(queue_rdata[91:46]),
+    .bist_bus(bist_bus),
+    .bist_fail(bist_fail[1])
+  );
+
+  exi_sram_queue u_queue2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .we(stage2_valid),
+    .waddr(stage2_slot),
+    .wdata(queue_wdata[137:92]),
+    .re(pop),
+    .raddr(pop_slot),
+    .rdata(queue_rdata[137:92]),
+    .bist_bus(bist_bus),
+    .bist_fail(bist_fail[2])
+  );
+
+  exi_sram_queue u_queue3 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .we(stage2_valid),
+    .waddr(stage2_slot),
+    .wdata(queue_wdata[183:138]),
+    .re(pop),
+    .raddr(pop_slot),
+    .rdata(queue_rdata[183:138]),
+    .bist_bus(bist_bus),
+    .bist_fail(bist_fail[3])
+  );
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_state
     assign has_credit[l] = (credit[l] != '0);
-    assign lane_busy_read[l] = (read0_valid & (read0_lane == 2'(l))) | (read1_valid & (read1_lane == 2'(l)));
-    assign bypass_open[l] = has_credit[l] & ~pending_valid[l] & ~wait_released[l] & ~lane_busy_read[l];
+    assign bypass_open[l] = has_credit[l] & ~pending_valid[l] & ~wait_released[l] & ~(read1_valid & (read1_lane == 2'(l)));
   end
 
   assign bypass = stage2_valid & bypass_open[stage2_hash.lane];
   assign append = stage2_valid & ~bypass_open[stage2_hash.lane];
 
-  // dispatch: a queue read lands two cycles after its pop, a bypass in cycle 3
+  // dispatch: a queue read lands one cycle after its pop, a bypass in cycle 3
   assign queue_dispatch.slot = read1_slot;
   assign queue_dispatch.tag = queue_rdata[173:152];
   assign queue_dispatch.row = queue_rdata[151:144];
@@ -255,12 +286,10 @@ module exi_ingress
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read0_valid <= 1'b0;
       read1_valid <= 1'b0;
       last_grant <= 2'd3;
     end else begin
-      read0_valid <= pop;
-      read1_valid <= read0_valid;
+      read1_valid <= pop;
       if (pop) begin
         last_grant <= pop_lane;
       end
@@ -268,20 +297,16 @@ module exi_ingress
   end
 
   always_ff @(posedge clk) begin
-    read0_lane <= pop_lane;
-    read0_slot <= pop_slot;
-    read1_lane <= read0_lane;
-    read1_slot <= read0_slot;
+    read1_lane <= pop_lane;
+    read1_slot <= pop_slot;
   end
 
-  // lane returns, one transport register
+  // lock returns, one transport register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_seen <= '0;
       blocked_seen <= '0;
       retry_seen <= '0;
     end else begin
-      free_seen <= ctx_free;
       blocked_seen <= blocked_valid;
       retry_seen <= lock_retry;
     end
@@ -291,16 +316,16 @@ module exi_ingress
     blocked_slot_seen <= blocked_slot;
   end
 
-  // credits
+  // credits; a returned credit counts from the next cycle
   for (genvar l = 0; l < LANES; l++) begin : g_credit
     assign spend[l] = grant[l] | (bypass & (stage2_hash.lane == 2'(l)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[l] <= CREDIT_W'(WALK_CONTEXTS);
-      end else if (spend[l] && !free_seen[l]) begin
+      end else if (spend[l] && !ctx_free[l]) begin
         credit[l] <= credit[l] - 1'b1;
-      end else if (!spend[l] && free_seen[l]) begin
+      end else if (!spend[l] && ctx_free[l]) begin
         credit[l] <= credit[l] + 1'b1;
       end
     end
