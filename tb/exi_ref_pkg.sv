@@ -1,0 +1,942 @@
+package exi_ref_pkg;
+
+  import exi_tb_pkg::*;
+
+  typedef enum int {TERM_NONE, TERM_DELETED, TERM_CONSUMED, TERM_EXPIRED} term_t;
+
+  // one expectation, from its insert command to its end
+  class exi_node;
+    int serial;
+    bit [31:0] key;
+    int lane;
+    int bucket;
+    bit oneshot;
+    bit [15:0] action;
+    bit [127:0] raddr;
+    int prefix;
+    bit [15:0] rport;
+    bit [15:0] pmask;
+    int timeout;
+    int handle = -1;
+    bit [7:0] generation;
+    longint born_lo;
+    longint born_hi = NEVER;
+    term_t term = TERM_NONE;
+    bit await_event;
+    longint die_lo = NEVER;
+    longint die_hi = NEVER;
+    longint due_lo;
+    longint due_hi;
+    bit refused;
+
+    function bit fits(lookup_t q);
+      return fields_match(raddr, prefix, rport, pmask, q.raddr, q.rport);
+    endfunction
+
+    function string text();
+      return $sformatf("node #%0d handle %0d generation %0d key %08h action %04h oneshot %0d term %s born %0d..%0d died %0d..%0d due %0d..%0d",
+                       serial, handle, generation, key, action, oneshot, term.name(), born_lo, born_hi,
+                       die_lo, die_hi, due_lo, due_hi);
+    endfunction
+  endclass
+
+  class exi_command_record;
+    command_t command;
+    longint accepted;
+    int lane;
+    exi_node node;
+  endclass
+
+  class exi_lookup_record;
+    int serial;
+    lookup_t request;
+    longint accepted;
+    longint answered;
+    response_t response;
+  endclass
+
+  class exi_ref_model;
+    int errors;
+    int checked_lookups;
+    int checked_notices;
+    int expired_notices;
+    bit quiet;
+
+    // registers
+    bit [63:0] seed;
+    bit [31:0] ctrl;
+    bit [31:0] ctrl_before;
+    bit ctrl_changing;
+    bit [31:0] tick_period;
+    bit [31:0] scratch;
+    bit seed_refused;
+
+    // wheel time bounds
+    bit timer_on;
+    longint enable_lo;
+    longint enable_hi;
+    int tick_slack = 4;
+    longint seen_cycle[$];
+    longint seen_time[$];
+
+    // table
+    int serial_next;
+    exi_node chains[bit [31:0]][$];
+    exi_node history[int][$];
+    exi_node lane_nodes[LANES][$];
+    int first_generation;
+    int free_slack = 600;
+
+    // traffic in flight
+    exi_command_record commands[$];
+    exi_lookup_record lookups_open[$];
+    exi_lookup_record lookups_waiting[$];
+    exi_lookup_record pending_consumptions[$];
+    notice_t pending_expiries[$];
+    longint pending_expiry_cycles[$];
+
+    function new();
+      reset();
+      errors = 0;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= 40)
+        $display("BENCH ERROR: %s", message);
+    endfunction
+
+    function void reset();
+      seed = '0;
+      ctrl = '0;
+      ctrl_before = '0;
+      ctrl_changing = 0;
+      tick_period = TICK_PERIOD_RESET;
+      scratch = '0;
+      seed_refused = 0;
+      timer_on = 0;
+      seen_cycle.delete();
+      seen_time.delete();
+      chains.delete();
+      history.delete();
+      for (int l = 0; l < LANES; l++)
+        lane_nodes[l].delete();
+      first_generation = -1;
+      commands.delete();
+      lookups_open.delete();
+      lookups_waiting.delete();
+      pending_consumptions.delete();
+      pending_expiries.delete();
+      pending_expiry_cycles.delete();
+    endfunction
+
+    // wheel time
+
+    function int effective_period();
+      if (tick_period[19:0] < TICK_PERIOD_MIN)
+        return TICK_PERIOD_MIN;
+      return int'(tick_period[19:0]);
+    endfunction
+
+    function void timer_started(longint lo, longint hi);
+      if (timer_on)
+        return;
+      timer_on = 1;
+      enable_lo = lo;
+      enable_hi = hi;
+    endfunction
+
+    function longint wheel_low(longint cycle);
+      longint w;
+      longint p;
+      w = 0;
+      p = effective_period();
+      if (timer_on && cycle > enable_hi + tick_slack)
+        w = (cycle - enable_hi - tick_slack) / p;
+      for (int i = seen_cycle.size() - 1; i >= 0; i--) begin
+        if (seen_cycle[i] <= cycle) begin
+          if (seen_time[i] > w)
+            w = seen_time[i];
+          break;
+        end
+      end
+      return w;
+    endfunction
+
+    function longint wheel_high(longint cycle);
+      if (!timer_on || cycle < enable_lo)
+        return 0;
+      return (cycle - enable_lo) / effective_period() + 1;
+    endfunction
+
+    // first cycle at which the wheel may have reached tick t
+    function longint wheel_reach(longint t);
+      if (!timer_on)
+        return NEVER;
+      if (t <= 1)
+        return enable_lo;
+      return enable_lo + (t - 1) * effective_period();
+    endfunction
+
+    function void wheel_seen(longint cycle, longint w);
+      longint top;
+      top = w;
+      if (seen_time.size() > 0 && seen_time[$] > top)
+        top = seen_time[$];
+      seen_cycle.push_back(cycle);
+      seen_time.push_back(top);
+    endfunction
+
+    // bounds of one node's life, for lookups
+
+    function longint life_end_low(exi_node m);
+      if (m.term != TERM_NONE)
+        return m.die_lo;
+      return wheel_reach(m.due_lo);
+    endfunction
+
+    function longint life_end_high(exi_node m);
+      if (m.term != TERM_NONE)
+        return m.die_hi;
+      return NEVER;
+    endfunction
+
+    function bit possibly_present(exi_node m, longint from, longint upto);
+      return !m.refused && m.born_lo <= upto && life_end_high(m) >= from;
+    endfunction
+
+    function bit surely_present(exi_node m, longint from, longint upto);
+      return !m.refused && m.born_hi < from && life_end_low(m) > upto;
+    endfunction
+
+    // allocation counts, with a removed node held upto it is free again
+    function bit possibly_allocated(exi_node m, longint from, longint upto);
+      longint freed;
+      freed = life_end_high(m);
+      if (freed != NEVER)
+        freed += free_slack;
+      return !m.refused && m.born_lo <= upto && freed >= from;
+    endfunction
+
+    function int live_count_low(longint from, longint upto);
+      int n;
+      n = 0;
+      for (int l = 0; l < LANES; l++)
+        foreach (lane_nodes[l][i])
+          if (surely_present(lane_nodes[l][i], from, upto))
+            n++;
+      return n;
+    endfunction
+
+    function int live_count_high(longint from, longint upto);
+      int n;
+      n = 0;
+      for (int l = 0; l < LANES; l++)
+        foreach (lane_nodes[l][i])
+          if (possibly_present(lane_nodes[l][i], from, upto))
+            n++;
+      return n;
+    endfunction
+
+    function bit table_surely_empty(longint from, longint upto);
+      return live_count_high(from, upto) == 0;
+    endfunction
+
+    function int outstanding_commands();
+      return commands.size();
+    endfunction
+
+    function int outstanding_lookups();
+      return lookups_open.size();
+    endfunction
+
+    // registers
+
+    function void register_write_started(bit [7:0] address, bit [31:0] data);
+      if (address == R_CTRL) begin
+        ctrl_before = ctrl;
+        ctrl = data;
+        ctrl_changing = 1;
+      end
+    endfunction
+
+    // a write is carried out at one instant between request and acknowledge
+    function void register_written(bit [7:0] address, bit [31:0] data, longint from, longint upto);
+      case (address)
+        R_CTRL: begin
+          ctrl = data;
+          ctrl_changing = 0;
+          if (data[2])
+            timer_started(from, upto);
+        end
+        R_TICK_PERIOD: tick_period = data;
+        R_SEED_LO, R_SEED_HI: begin
+          if (seed_write_allowed(from, upto)) begin
+            if (address == R_SEED_LO)
+              seed[31:0] = data;
+            else
+              seed[63:32] = data;
+          end
+          else begin
+            seed_refused = 1;
+          end
+        end
+        R_STATUS: if (data[1]) seed_refused = 0;
+        R_SCRATCH: scratch = data;
+        default: ;
+      endcase
+    endfunction
+
+    function bit seed_write_allowed(longint from, longint upto);
+      if (ctrl[1:0] != 0)
+        return 0;
+      if (commands.size() != 0 || lookups_open.size() != 0)
+        return 0;
+      return table_surely_empty(from, upto);
+    endfunction
+
+    // the bit of CTRL is surely clear
+    function bit ctrl_surely_clear(int bit_index);
+      if (ctrl_changing)
+        return !ctrl[bit_index] && !ctrl_before[bit_index];
+      return !ctrl[bit_index];
+    endfunction
+
+    function void check_register_read(bit [7:0] address, bit [31:0] data, longint from, longint upto,
+                                       bit bist_mode, bit bist_done, bit bist_fail);
+      bit [31:0] expect_value;
+      bit exact;
+      exact = 1;
+      expect_value = 0;
+      case (address)
+        R_ID: expect_value = ID_VALUE;
+        R_CTRL: expect_value = ctrl;
+        R_TICK_PERIOD: begin
+          expect_value = {12'h0, tick_period[19:0]};
+          if (tick_period[19:0] < TICK_PERIOD_MIN && data == TICK_PERIOD_MIN)
+            expect_value = TICK_PERIOD_MIN;
+        end
+        R_SEED_LO: expect_value = seed[31:0];
+        R_SEED_HI: expect_value = seed[63:32];
+        R_SCRATCH: expect_value = scratch;
+        R_STATUS: begin
+          exact = 0;
+          if (!data[0])
+            fail($sformatf("STATUS %08h: initialized clear after initialization", data));
+          if (data[1] != seed_refused)
+            fail($sformatf("STATUS %08h: seed refused should be %0d", data, seed_refused));
+          if (data[4] != bist_mode)
+            fail($sformatf("STATUS %08h: bist_mode bit differs from the input %0d", data, bist_mode));
+          if (data[5] != bist_done || data[6] != bist_fail)
+            fail($sformatf("STATUS %08h: BIST bits differ from bist_done %0d bist_fail %0d", data, bist_done, bist_fail));
+          if (live_count_high(from, upto) == 0 && commands.size() == 0 && !data[3])
+            fail($sformatf("STATUS %08h: table empty clear with no expectation", data));
+          if (live_count_low(from, upto) > 0 && data[3])
+            fail($sformatf("STATUS %08h: table empty set with %0d live expectations", data, live_count_low(from, upto)));
+          if (data[3] && !data[2] && commands.size() == 0 && lookups_open.size() == 0 && !timer_on)
+            fail($sformatf("STATUS %08h: not idle with nothing in flight", data));
+          if (data[31:7] != 0)
+            fail($sformatf("STATUS %08h: bits above 6 set", data));
+        end
+        R_WHEEL_TIME: begin
+          exact = 0;
+          if (data[31:16] != 0 || data[15:0] < wheel_low(from) || data[15:0] > wheel_high(upto))
+            fail($sformatf("WHEEL_TIME %0d outside %0d..%0d", data, wheel_low(from), wheel_high(upto)));
+        end
+        R_LIVE_COUNT: begin
+          exact = 0;
+          if (data[31:12] != 0 || data < live_count_low(from, upto) || data > live_count_high(from, upto))
+            fail($sformatf("LIVE_COUNT %0d outside %0d..%0d", data, live_count_low(from, upto),
+                           live_count_high(from, upto)));
+        end
+        R_BIST_CTRL, R_BIST_FAIL, R_BIST_CYCLES: exact = 0;
+        default: expect_value = 0;
+      endcase
+      if (exact && data != expect_value)
+        fail($sformatf("register %02h read %08h, expected %08h", address, data, expect_value));
+    endfunction
+
+    // commands and notices
+
+    function bit insert_is_invalid(command_t c);
+      return c.timeout == 0 || c.prefix > 128;
+    endfunction
+
+    function void command_accepted(command_t c, longint cycle);
+      exi_command_record record;
+      exi_node node;
+      record = new();
+      record.command = c;
+      record.accepted = cycle;
+      record.lane = -1;
+      if (c.opcode == OP_INSERT && !insert_is_invalid(c)) begin
+        node = new();
+        node.serial = serial_next++;
+        node.key = c.key;
+        node.lane = hash_lane(c.key, seed);
+        node.bucket = hash_bucket(c.key, seed);
+        node.oneshot = c.oneshot;
+        node.action = c.action;
+        node.raddr = c.raddr;
+        node.prefix = c.prefix;
+        node.rport = c.rport;
+        node.pmask = c.pmask;
+        node.timeout = c.timeout;
+        node.born_lo = cycle;
+        node.due_lo = wheel_low(cycle) + c.timeout;
+        node.due_hi = NEVER;
+        chains[c.key].push_back(node);
+        lane_nodes[node.lane].push_back(node);
+        record.node = node;
+        record.lane = node.lane;
+      end
+      else if (c.opcode == OP_INSERT) begin
+        record.lane = hash_lane(c.key, seed);
+      end
+      else if (c.opcode == OP_DELETE || c.opcode == OP_REFRESH) begin
+        exi_node m;
+        m = incarnation(c.handle, c.generation);
+        if (m != null)
+          record.lane = m.lane;
+      end
+      commands.push_back(record);
+    endfunction
+
+    function exi_node incarnation(int handle, bit [7:0] generation);
+      exi_node found;
+      found = null;
+      if (history.exists(handle))
+        foreach (history[handle][i])
+          if (history[handle][i].generation == generation)
+            found = history[handle][i];
+      return found;
+    endfunction
+
+    function void notice_seen(notice_t n, longint cycle);
+      int index;
+      exi_command_record record;
+      checked_notices++;
+      if (n.kind == KIND_EXPIRED && n.status == ST_OK) begin
+        expired_notices++;
+        if (n.info > wheel_high(cycle))
+          fail($sformatf("expired notice %s: wheel time above %0d", notice_text(n), wheel_high(cycle)));
+        wheel_seen(cycle, n.info);
+        expiry_seen(n, cycle, 1);
+        try_lookup_checks();
+        return;
+      end
+      index = -1;
+      foreach (commands[i]) begin
+        if (commands[i].command.action == n.action &&
+            (commands[i].command.opcode == n.kind || commands[i].command.opcode == OP_INVALID)) begin
+          index = i;
+          break;
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("notice %s at cycle %0d answers no outstanding command", notice_text(n), cycle));
+        return;
+      end
+      record = commands[index];
+      if (record.lane >= 0)
+        for (int i = 0; i < index; i++)
+          if (commands[i].lane == record.lane)
+            fail($sformatf("notice %s of lane %0d overtook the earlier command %s of that lane",
+                           notice_text(n), record.lane, command_text(commands[i].command)));
+      commands.delete(index);
+      command_answered(record, n, cycle);
+      try_lookup_checks();
+    endfunction
+
+    function void command_answered(exi_command_record record, notice_t n, longint cycle);
+      command_t c;
+      string what;
+      c = record.command;
+      what = $sformatf("%s (accepted %0d) answered %s at %0d", command_text(c), record.accepted, notice_text(n), cycle);
+      if (!(c.opcode == OP_INSERT && n.status == ST_OK)) begin
+        if (n.info < wheel_low(record.accepted) || n.info > wheel_high(cycle))
+          fail($sformatf("%s: wheel time outside %0d..%0d", what, wheel_low(record.accepted), wheel_high(cycle)));
+        else
+          wheel_seen(cycle, n.info);
+      end
+      if (c.opcode == OP_INVALID) begin
+        if (n.status != ST_INVALID || n.handle != 0)
+          fail($sformatf("%s: expected invalid with handle 0", what));
+        return;
+      end
+      if (n.kind != c.opcode)
+        fail($sformatf("%s: wrong kind", what));
+      if (c.opcode == OP_INSERT)
+        insert_answered(record, n, cycle, what);
+      else
+        change_answered(record, n, cycle, what);
+    endfunction
+
+    function void drop_node(exi_node node);
+      node.refused = 1;
+      foreach (chains[node.key][i])
+        if (chains[node.key][i] == node) begin
+          chains[node.key].delete(i);
+          break;
+        end
+      foreach (lane_nodes[node.lane][i])
+        if (lane_nodes[node.lane][i] == node) begin
+          lane_nodes[node.lane].delete(i);
+          break;
+        end
+    endfunction
+
+    function void insert_answered(exi_command_record record, notice_t n, longint cycle, string what);
+      exi_node node;
+      int keys_low;
+      int keys_high;
+      int nodes_low;
+      int nodes_high;
+      bit own_key_low;
+      bit own_key_high;
+      bit [31:0] keys_seen_low[bit [31:0]];
+      bit [31:0] keys_seen_high[bit [31:0]];
+      longint from;
+      from = record.accepted;
+      if (insert_is_invalid(record.command)) begin
+        if (n.status != ST_INVALID || n.handle != 0)
+          fail($sformatf("%s: expected invalid with handle 0", what));
+        return;
+      end
+      node = record.node;
+
+      // row and lane occupancy over the command's window
+      own_key_low = 0;
+      own_key_high = 0;
+      nodes_low = 0;
+      nodes_high = 0;
+      foreach (lane_nodes[node.lane][i]) begin
+        exi_node m;
+        m = lane_nodes[node.lane][i];
+        if (m == node)
+          continue;
+        if (m.born_hi < from && (life_end_low(m) == NEVER || life_end_low(m) > cycle))
+          nodes_low++;
+        if (possibly_allocated(m, from, cycle))
+          nodes_high++;
+        if (m.bucket != node.bucket)
+          continue;
+        if (m.key == node.key) begin
+          if (surely_present(m, from, cycle))
+            own_key_low = 1;
+          if (possibly_present(m, from, cycle))
+            own_key_high = 1;
+          continue;
+        end
+        if (surely_present(m, from, cycle))
+          keys_seen_low[m.key] = 1;
+        if (possibly_present(m, from, cycle))
+          keys_seen_high[m.key] = 1;
+      end
+      keys_low = keys_seen_low.num();
+      keys_high = keys_seen_high.num();
+
+      case (n.status)
+        ST_OK: begin
+          if (!own_key_high && keys_low >= ROW_WAYS)
+            fail($sformatf("%s: row already held %0d other keys", what, keys_low));
+          if (nodes_low >= LANE_NODES)
+            fail($sformatf("%s: lane %0d already held %0d nodes", what, node.lane, nodes_low));
+          if (n.info[15:8] != 0)
+            fail($sformatf("%s: generation field above bit 7 not zero", what));
+          node_created(node, n.handle, n.info[7:0], cycle, what);
+        end
+        ST_ROW_FULL: begin
+          if (own_key_low || keys_high < ROW_WAYS)
+            fail($sformatf("%s: row full with %0d other keys at most (own key present %0d)", what, keys_high, own_key_low));
+          drop_node(node);
+        end
+        ST_LANE_FULL: begin
+          if (nodes_high < LANE_NODES)
+            fail($sformatf("%s: lane %0d full with %0d nodes at most", what, node.lane, nodes_high));
+          drop_node(node);
+        end
+        default: begin
+          fail($sformatf("%s: status not allowed for an insert", what));
+          drop_node(node);
+        end
+      endcase
+    endfunction
+
+    function void node_created(exi_node node, int handle, bit [7:0] generation, longint cycle, string what);
+      node.handle = handle;
+      node.generation = generation;
+      node.born_hi = cycle;
+      node.due_hi = wheel_high(cycle) + node.timeout;
+      if (history.exists(handle) && history[handle].size() > 0) begin
+        exi_node previous;
+        previous = history[handle][$];
+        if (previous.generation == generation)
+          fail($sformatf("%s: handle reused with the same generation %0d", what, generation));
+        foreach (history[handle][i]) begin
+          exi_node m;
+          m = history[handle][i];
+          if (m.term == TERM_NONE) begin
+            if (wheel_reach(m.due_lo) <= cycle) begin
+              m.term = TERM_EXPIRED;
+              m.await_event = 1;
+              m.die_lo = wheel_reach(m.due_lo);
+              m.die_hi = cycle;
+            end
+            else begin
+              fail($sformatf("%s: handle given while %s is live", what, m.text()));
+            end
+          end
+        end
+      end
+      else begin
+        if (first_generation < 0)
+          first_generation = generation;
+        else if (generation != first_generation)
+          fail($sformatf("%s: first use of a handle since reset has generation %0d, earlier ones %0d",
+                         what, generation, first_generation));
+      end
+      history[handle].push_back(node);
+      retry_pending();
+    endfunction
+
+    function void change_answered(exi_command_record record, notice_t n, longint cycle, string what);
+      command_t c;
+      exi_node m;
+      bit same;
+      c = record.command;
+      if (c.opcode == OP_REFRESH && c.timeout == 0) begin
+        if (n.status != ST_INVALID || n.handle != 0)
+          fail($sformatf("%s: a refresh with timeout 0 is invalid, with handle 0", what));
+        return;
+      end
+      if (n.handle != c.handle)
+        fail($sformatf("%s: handle differs from the command's", what));
+      m = incarnation(c.handle, c.generation);
+      same = m != null && m.action == c.action;
+      case (n.status)
+        ST_OK: begin
+          if (!same) begin
+            fail($sformatf("%s: ok for a handle, generation and action that name no expectation", what));
+          end
+          else if (m.term != TERM_NONE) begin
+            fail($sformatf("%s: ok for an expectation that already ended: %s", what, m.text()));
+          end
+          else if (c.opcode == OP_DELETE) begin
+            m.term = TERM_DELETED;
+            m.die_lo = record.accepted;
+            m.die_hi = cycle;
+          end
+          else begin
+            if (wheel_reach(m.due_hi + 2) < record.accepted)
+              fail($sformatf("%s: refresh ok long after the node was due: %s", what, m.text()));
+            m.due_lo = wheel_low(record.accepted) + c.timeout;
+            m.due_hi = longint'(n.info) + c.timeout;
+          end
+        end
+        ST_CONSUMED: begin
+          if (!same || !m.oneshot) begin
+            fail($sformatf("%s: consumed for a node that is not a matching one-shot node", what));
+          end
+          else if (m.term == TERM_NONE) begin
+            m.term = TERM_CONSUMED;
+            m.await_event = 1;
+            m.die_lo = m.born_lo;
+            m.die_hi = cycle;
+          end
+          else if (m.term != TERM_CONSUMED) begin
+            fail($sformatf("%s: consumed for an expectation that ended otherwise: %s", what, m.text()));
+          end
+        end
+        ST_STALE: begin
+          if (same) begin
+            if (m.term == TERM_CONSUMED)
+              fail($sformatf("%s: stale for a consumed node, expected consumed: %s", what, m.text()));
+            else if (m.term == TERM_NONE) begin
+              if (wheel_reach(m.due_lo) <= cycle) begin
+                m.term = TERM_EXPIRED;
+                m.await_event = 1;
+                m.die_lo = wheel_reach(m.due_lo);
+                m.die_hi = cycle;
+              end
+              else begin
+                fail($sformatf("%s: stale for a live expectation: %s", what, m.text()));
+              end
+            end
+          end
+        end
+        default: fail($sformatf("%s: status not allowed for a delete or refresh", what));
+      endcase
+    endfunction
+
+    function bit inserts_open();
+      foreach (commands[i])
+        if (commands[i].command.opcode == OP_INSERT)
+          return 1;
+      return 0;
+    endfunction
+
+    // an expired notice; final is 0 while a retry may still find the node
+    function bit expiry_seen(notice_t n, longint cycle, bit first_try);
+      exi_node m;
+      string what;
+      m = null;
+      what = $sformatf("expired notice %s at %0d", notice_text(n), cycle);
+      if (history.exists(n.handle))
+        foreach (history[n.handle][i]) begin
+          exi_node x;
+          x = history[n.handle][i];
+          if (x.action == n.action && (x.term == TERM_NONE || (x.term == TERM_EXPIRED && x.await_event))) begin
+            m = x;
+            break;
+          end
+        end
+      if (m == null) begin
+        if (first_try && inserts_open()) begin
+          pending_expiries.push_back(n);
+          pending_expiry_cycles.push_back(cycle);
+          return 0;
+        end
+        if (first_try)
+          fail($sformatf("%s: no live expectation with that handle and action", what));
+        return 0;
+      end
+      if (longint'(n.info) < m.due_lo || longint'(n.info) > m.due_hi + 1)
+        fail($sformatf("%s: wheel time outside the due window %0d..%0d of %s", what, m.due_lo, m.due_hi + 1, m.text()));
+      if (m.term == TERM_NONE) begin
+        m.term = TERM_EXPIRED;
+        m.die_lo = wheel_reach(m.due_lo);
+        m.die_hi = cycle;
+      end
+      else begin
+        m.await_event = 0;
+        if (cycle < m.die_hi)
+          m.die_hi = cycle;
+      end
+      return 1;
+    endfunction
+
+    // lookups
+
+    function void lookup_accepted(lookup_t q, longint cycle);
+      exi_lookup_record record;
+      record = new();
+      record.serial = serial_next++;
+      record.request = q;
+      record.accepted = cycle;
+      lookups_open.push_back(record);
+    endfunction
+
+    function void response_seen(response_t r, longint cycle);
+      exi_lookup_record record;
+      if (lookups_open.size() == 0) begin
+        fail($sformatf("response %s at %0d without an outstanding lookup", response_text(r), cycle));
+        return;
+      end
+      record = lookups_open.pop_front();
+      record.answered = cycle;
+      record.response = r;
+      if (r.consumed && r.hit)
+        void'(consumption_seen(record, 1));
+      lookups_waiting.push_back(record);
+      try_lookup_checks();
+    endfunction
+
+    function bit consumption_seen(exi_lookup_record record, bit first_try);
+      exi_node m;
+      int h;
+      h = record.response.handle;
+      m = null;
+      if (history.exists(h))
+        foreach (history[h][i]) begin
+          exi_node x;
+          x = history[h][i];
+          if (x.key == record.request.key && x.oneshot && x.born_lo <= record.answered &&
+              (x.term == TERM_NONE || (x.term == TERM_CONSUMED && x.await_event))) begin
+            m = x;
+            break;
+          end
+        end
+      if (m == null) begin
+        if (first_try && inserts_open()) begin
+          pending_consumptions.push_back(record);
+          return 0;
+        end
+        if (first_try)
+          fail($sformatf("lookup %s (accepted %0d) answered %s at %0d: consumed a node that is not a live one-shot node of that key",
+                         lookup_text(record.request), record.accepted, response_text(record.response), record.answered));
+        return 0;
+      end
+      m.term = TERM_CONSUMED;
+      m.await_event = 0;
+      m.die_lo = record.accepted;
+      m.die_hi = record.answered;
+      return 1;
+    endfunction
+
+    function void retry_pending();
+      exi_lookup_record waiting[$];
+      notice_t expiries[$];
+      longint cycles[$];
+      waiting = pending_consumptions;
+      pending_consumptions.delete();
+      foreach (waiting[i])
+        if (!consumption_seen(waiting[i], 0))
+          pending_consumptions.push_back(waiting[i]);
+      expiries = pending_expiries;
+      cycles = pending_expiry_cycles;
+      pending_expiries.delete();
+      pending_expiry_cycles.delete();
+      foreach (expiries[i])
+        if (!expiry_seen(expiries[i], cycles[i], 0)) begin
+          pending_expiries.push_back(expiries[i]);
+          pending_expiry_cycles.push_back(cycles[i]);
+        end
+    endfunction
+
+    function void try_lookup_checks();
+      longint oldest_command;
+      longint oldest_lookup;
+      oldest_command = commands.size() > 0 ? commands[0].accepted : NEVER;
+      oldest_lookup = lookups_open.size() > 0 ? lookups_open[0].accepted : NEVER;
+      while (lookups_waiting.size() > 0) begin
+        exi_lookup_record record;
+        record = lookups_waiting[0];
+        if (oldest_command <= record.answered || oldest_lookup < record.answered)
+          break;
+        if (pending_consumptions.size() > 0 && pending_consumptions[0].answered <= record.answered)
+          break;
+        void'(lookups_waiting.pop_front());
+        check_lookup(record);
+      end
+    endfunction
+
+    function void check_lookup(exi_lookup_record record);
+      lookup_t q;
+      response_t r;
+      longint from;
+      longint upto;
+      int depth_low;
+      int depth_high;
+      bit found;
+      string what;
+      q = record.request;
+      r = record.response;
+      from = record.accepted;
+      upto = record.answered;
+      checked_lookups++;
+      what = $sformatf("lookup %s (accepted %0d) answered %s at %0d", lookup_text(q), from, response_text(r), upto);
+      if (r.context_id != q.context_id)
+        fail($sformatf("%s: source context changed", what));
+      depth_low = 0;
+      depth_high = 0;
+      found = 0;
+      if (chains.exists(q.key)) begin
+        for (int i = chains[q.key].size() - 1; i >= 0; i--) begin
+          exi_node m;
+          bit sure;
+          m = chains[q.key][i];
+          if (!possibly_present(m, from, upto))
+            continue;
+          sure = surely_present(m, from, upto);
+          if (r.hit && m.handle == int'(r.handle) && m.fits(q)) begin
+            found = 1;
+            if (r.depth < (depth_low + 1 > 7 ? 7 : depth_low + 1) || r.depth > (depth_high + 1 > 7 ? 7 : depth_high + 1))
+              fail($sformatf("%s: depth outside %0d..%0d", what, depth_low + 1, depth_high + 1));
+            if (r.consumed != m.oneshot)
+              fail($sformatf("%s: consumed should be %0d for %s", what, m.oneshot, m.text()));
+            if (r.action != m.action)
+              fail($sformatf("%s: action should be %04h", what, m.action));
+            break;
+          end
+          if (sure && m.fits(q)) begin
+            fail($sformatf("%s: should have matched %s at depth %0d", what, m.text(), depth_low + 1));
+            return;
+          end
+          if (sure)
+            depth_low++;
+          depth_high++;
+        end
+      end
+      if (r.hit && !found)
+        fail($sformatf("%s: hit on a node that is not a possible match", what));
+      if (!r.hit) begin
+        if (r.consumed || r.action != 0 || r.handle != 0)
+          fail($sformatf("%s: a miss must have consumed, action and handle zero", what));
+        if (r.depth < (depth_low > 7 ? 7 : depth_low) || r.depth > (depth_high > 7 ? 7 : depth_high))
+          fail($sformatf("%s: miss depth outside %0d..%0d", what, depth_low, depth_high));
+      end
+    endfunction
+
+    // at a quiet point: everything answered and explained
+    function void check_quiet(longint cycle);
+      try_lookup_checks();
+      if (commands.size() != 0)
+        fail($sformatf("%0d commands still without a notice at %0d, first %s", commands.size(), cycle,
+                       command_text(commands[0].command)));
+      if (lookups_open.size() != 0)
+        fail($sformatf("%0d lookups still without a response at %0d", lookups_open.size(), cycle));
+      if (lookups_waiting.size() != 0)
+        fail($sformatf("%0d lookups left unchecked at %0d", lookups_waiting.size(), cycle));
+      foreach (pending_consumptions[i])
+        fail($sformatf("lookup %s answered %s: consumed a node that is not a live one-shot node of that key",
+                       lookup_text(pending_consumptions[i].request), response_text(pending_consumptions[i].response)));
+      foreach (pending_expiries[i])
+        fail($sformatf("expired notice %s: no expectation with that handle and action", notice_text(pending_expiries[i])));
+      pending_consumptions.delete();
+      pending_expiries.delete();
+      pending_expiry_cycles.delete();
+      for (int l = 0; l < LANES; l++)
+        foreach (lane_nodes[l][i]) begin
+          exi_node m;
+          m = lane_nodes[l][i];
+          if (m.await_event)
+            fail($sformatf("no %s event seen for %s", m.term == TERM_CONSUMED ? "consuming lookup" : "expired notice",
+                           m.text()));
+          m.await_event = 0;
+          if (m.term == TERM_NONE && timer_on && wheel_low(cycle) > m.due_hi + 2)
+            fail($sformatf("no expired notice by wheel time %0d for %s", wheel_low(cycle), m.text()));
+        end
+    endfunction
+
+    // handles of live nodes of one key, newest first
+    function void live_handles(bit [31:0] key, ref int handles[$], ref int generations[$]);
+      handles.delete();
+      generations.delete();
+      if (!chains.exists(key))
+        return;
+      for (int i = chains[key].size() - 1; i >= 0; i--) begin
+        exi_node m;
+        m = chains[key][i];
+        if (!m.refused && m.term == TERM_NONE && m.born_hi != NEVER) begin
+          handles.push_back(m.handle);
+          generations.push_back(m.generation);
+        end
+      end
+    endfunction
+
+    function exi_node node_of(int handle);
+      if (!history.exists(handle) || history[handle].size() == 0)
+        return null;
+      return history[handle][$];
+    endfunction
+
+    function void live_nodes(ref exi_node found[$]);
+      found.delete();
+      for (int l = 0; l < LANES; l++)
+        foreach (lane_nodes[l][i])
+          if (!lane_nodes[l][i].refused && lane_nodes[l][i].term == TERM_NONE && lane_nodes[l][i].born_hi != NEVER)
+            found.push_back(lane_nodes[l][i]);
+    endfunction
+
+    function int live_in_lane(int lane);
+      int n;
+      n = 0;
+      foreach (lane_nodes[lane][i])
+        if (lane_nodes[lane][i].term == TERM_NONE && !lane_nodes[lane][i].refused)
+          n++;
+      return n;
+    endfunction
+  endclass
+
+endpackage

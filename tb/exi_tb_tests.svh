@@ -1,0 +1,948 @@
+  // ------------------------------------------------------------------
+  // workload: 256 keys of three nodes, a lookup offered every cycle
+  // ------------------------------------------------------------------
+
+  task automatic install_chains(int count, int timeout, ref chain_t chains[$]);
+    bit [31:0] used[bit [31:0]];
+    chain_t candidates[$];
+    int handles[$];
+    int generations[$];
+    chains.delete();
+    while (chains.size() < count) begin
+      candidates.delete();
+      while (candidates.size() + chains.size() < count) begin
+        bit [31:0] k;
+        k = rng.next32();
+        if (used.exists(k))
+          continue;
+        used[k] = 1;
+        candidates.push_back(make_chain(k));
+        send_chain(candidates[$], timeout);
+      end
+      wait_commands();
+      foreach (candidates[i]) begin
+        model.live_handles(candidates[i].key, handles, generations);
+        if (handles.size() == 3)
+          chains.push_back(candidates[i]);
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    chain_t chains[$];
+    int window;
+    longint first;
+    longint counted;
+    int rate;
+    watchdog_cycles = 80000;
+    window = 10000;
+    power_on();
+    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
+    install_chains(256, 8191, chains);
+    wait_cycles(50);
+
+    // steady window after a warm-up of 500 lookups
+    for (int i = 0; i < window + 2000; i++)
+      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+    first = lookups_accepted;
+    while (lookups_accepted < first + 500)
+      @(posedge core_clk);
+    counted = lookups_accepted;
+    peak_outstanding = 0;
+    wait_cycles(window);
+    counted = lookups_accepted - counted;
+    rate = int'(counted * 1000 / window);
+    $display("FIGURE lookups_per_kcycle %0d", rate);
+    $display("FIGURE peak_reorder %0d", peak_outstanding);
+    if (rate < 990)
+      fail($sformatf("%0d lookups per 1,000 cycles over the steady window, at least 990 promised", rate));
+    lookup_queue.delete();
+    settle();
+    reg_read_check(R_LIVE_COUNT);
+    reg_read_check(R_STATUS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // latency without contention
+  // ------------------------------------------------------------------
+
+  task automatic single_lookup(lookup_t q, output int latency);
+    latencies.delete();
+    send_lookup(q);
+    wait_lookups();
+    wait_cycles(4);
+    latency = latencies.size() > 0 ? latencies[0] : 999;
+  endtask
+
+  task automatic test_latency();
+    chain_t chains[$];
+    int latency[4][4];
+    int first_node;
+    int per_node;
+    int l;
+    watchdog_cycles = 40000;
+    power_on();
+    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
+    for (int lane = 0; lane < LANES; lane++) begin
+      chains.push_back(make_chain(key_in_lane(lane)));
+      send_chain(chains[lane], 8191);
+    end
+    wait_commands();
+    wait_cycles(100);
+    first_node = 0;
+    per_node = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int position = 1; position <= 3; position++) begin
+        latency[lane][position] = 0;
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+          single_lookup(chain_lookup(chains[lane], position), l);
+          if (l > latency[lane][position])
+            latency[lane][position] = l;
+        end
+      end
+      $display("lane %0d latency at depth 1, 2, 3: %0d %0d %0d", lane, latency[lane][1], latency[lane][2],
+               latency[lane][3]);
+      if (latency[lane][1] > first_node)
+        first_node = latency[lane][1];
+      if (latency[lane][2] - latency[lane][1] > per_node)
+        per_node = latency[lane][2] - latency[lane][1];
+      if (latency[lane][3] - latency[lane][2] > per_node)
+        per_node = latency[lane][3] - latency[lane][2];
+    end
+
+    // misses: no chain, and a chain with no match
+    single_lookup(make_lookup(rng.next32(), rng.next128(), 16'(rng.next32())), l);
+    $display("latency of a miss without chain %0d", l);
+    $display("FIGURE latency_first_node %0d", first_node);
+    $display("FIGURE latency_per_node %0d", per_node);
+    if (first_node > 13)
+      fail($sformatf("latency to a decision at the first node %0d, at most 13 promised", first_node));
+    if (per_node > 3)
+      fail($sformatf("latency per further node %0d, at most 3 promised", per_node));
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // one hot key
+  // ------------------------------------------------------------------
+
+  task automatic test_hotkey();
+    chain_t chains[$];
+    longint first;
+    longint counted;
+    int rate;
+    int promised;
+    int window;
+    watchdog_cycles = 60000;
+    window = 2000;
+    power_on();
+    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
+    install_chains(1, 8191, chains);
+    wait_cycles(50);
+    for (int depth = 1; depth <= 3; depth++) begin
+      for (int i = 0; i < window + 1500; i++)
+        lookup_queue.push_back(chain_lookup(chains[0], depth));
+      first = lookups_accepted;
+      while (lookups_accepted < first + 200)
+        @(posedge core_clk);
+      counted = lookups_accepted;
+      wait_cycles(window);
+      counted = lookups_accepted - counted;
+      rate = int'(counted * 1000 / window);
+      promised = 1000 * WALK_CONTEXTS / (7 + 3 * (depth - 1));
+      $display("one key, match at depth %0d: %0d lookups per 1,000 cycles (promised %0d)", depth, rate, promised);
+      if (depth == 2)
+        $display("FIGURE hotkey_lookups_per_kcycle %0d", rate);
+      if (rate < promised - 2)
+        fail($sformatf("one key at depth %0d: %0d lookups per 1,000 cycles, %0d promised", depth, rate, promised));
+      lookup_queue.delete();
+      wait_lookups();
+    end
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // requests that meet on one key, node or slot
+  // ------------------------------------------------------------------
+
+  // a key whose chain holds a wildcard node under a one-shot node
+  task automatic oneshot_key(output bit [31:0] key, output bit [127:0] address, output notice_t shot, input int timeout);
+    notice_t n;
+    key = rng.next32();
+    address = rng.next128();
+    insert_now(make_insert(key, rng.next128(), 0, 16'h0, 16'h0, 8191, 0), n);
+    insert_now(make_insert(key, address, 128, 16'h0, 16'h0, timeout, 1), shot);
+  endtask
+
+  // the lookup and the command, offset cycles apart, each offered at a falling edge
+  task automatic race(lookup_t q, command_t c, int offset);
+    @(negedge core_clk);
+    if (offset >= 0) begin
+      send_lookup(q);
+      repeat (offset) @(negedge core_clk);
+      send_command(c);
+    end
+    else begin
+      send_command(c);
+      repeat (-offset) @(negedge core_clk);
+      send_lookup(q);
+    end
+  endtask
+
+  task automatic test_races();
+    bit [31:0] key;
+    bit [127:0] address;
+    notice_t shot;
+    notice_t n;
+    bit [31:0] data;
+    chain_t chains[$];
+    watchdog_cycles = 150000;
+    power_on();
+    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+
+    // a one-shot match against an insert and a delete on its head
+    for (int offset = -4; offset <= 4; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        oneshot_key(key, address, shot, 8191);
+        notice_hold = offset[0];
+        if (kind == 0)
+          race(make_lookup(key, address, 16'h0),
+               make_insert(key, address, 128, 16'h0, 16'h0, 8191, rng.below(2)), offset);
+        else
+          race(make_lookup(key, address, 16'h0),
+               make_change(OP_DELETE, shot.handle, shot.info[7:0], shot.action, 1), offset);
+        wait_cycles(60);
+        notice_hold = 0;
+        settle();
+        send_lookup(make_lookup(key, address, 16'h0));
+        settle();
+      end
+    end
+
+    // a one-shot match against its expiry, and against a delete and a
+    // refresh at the same tick
+    for (int offset = 0; offset < 40; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        oneshot_key(key, address, shot, 1 + offset % 2);
+        wait_cycles(offset);
+        @(negedge core_clk);
+        if (kind == 0)
+          send_lookup(make_lookup(key, address, 16'h0));
+        else if (kind == 1)
+          send_command(make_change(OP_DELETE, shot.handle, shot.info[7:0], shot.action, 1));
+        else
+          send_command(make_change(OP_REFRESH, shot.handle, shot.info[7:0], shot.action, 1 + rng.below(3)));
+        if (offset % 3 == 0)
+          send_lookup(make_lookup(key, address, 16'h0));
+        settle();
+      end
+    end
+    wait_cycles(200);
+    settle();
+
+    // two and more lookups in flight on one one-shot node
+    for (int round = 0; round < 12; round++) begin
+      oneshot_key(key, address, shot, 8191);
+      @(negedge core_clk);
+      for (int i = 0; i < 2 + round % 3; i++)
+        send_lookup(make_lookup(key, address, 16'h0));
+      settle();
+    end
+
+    // a consumed node: a later delete and refresh are answered consumed
+    oneshot_key(key, address, shot, 8191);
+    send_lookup(make_lookup(key, address, 16'h0));
+    settle();
+    send_command(make_change(OP_DELETE, shot.handle, shot.info[7:0], shot.action, 1));
+    send_command(make_change(OP_REFRESH, shot.handle, shot.info[7:0], shot.action, 3));
+    settle();
+
+    // a stale handle after reuse with the same action ID
+    stale_after_reuse();
+
+    // links on each cycle around a tick, in every lane
+    for (int i = 0; i < 48; i++) begin
+      @(negedge core_clk);
+      send_command(make_insert(key_in_lane(i % LANES), rng.next128(), rng.range(0, 128), 16'(rng.next32()),
+                               16'(rng.next32()), 1 + (i / 4) % 3, rng.below(2)));
+    end
+    wait_commands();
+    wait_cycles(16 * 6);
+    settle();
+
+    // seed write against traffic is refused
+    install_chains(8, 8191, chains);
+    for (int i = 0; i < 400; i++)
+      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+    wait_cycles(20);
+    reg_write_value(R_SEED_LO, rng.next32());
+    reg_write_value(R_SEED_HI, rng.next32());
+    reg_read_check(R_SEED_LO);
+    reg_read_check(R_SEED_HI);
+    reg_read_check(R_STATUS);
+    reg_write_value(R_STATUS, 32'h2);
+    reg_read_check(R_STATUS);
+    settle();
+    for (int i = 0; i < 100; i++)
+      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+    settle();
+  endtask
+
+  // expire a node, churn its lane until its handle comes back with the same
+  // action ID, then send the old handle
+  task automatic stale_after_reuse();
+    bit [31:0] key;
+    bit [15:0] action;
+    notice_t old;
+    notice_t fresh;
+    int found;
+    int start;
+    action = new_action();
+    key = rng.next32();
+    begin
+      command_t c;
+      c = make_insert(key, rng.next128(), 128, 16'h1, 16'hffff, 1, 0);
+      c.action = action;
+      insert_now(c, old);
+    end
+    wait_cycles(16 * 4);
+    settle();
+    found = 0;
+    for (int batch = 0; batch < 40 && !found; batch++) begin
+      start = insert_log.size();
+      for (int i = 0; i < 16; i++) begin
+        command_t c;
+        c = make_insert(key, rng.next128(), 128, 16'h2, 16'hffff, 8191, 0);
+        c.action = action;
+        send_command(c);
+      end
+      wait_commands();
+      for (int i = start; i < insert_log.size(); i++) begin
+        notice_t n;
+        n = insert_log[i];
+        if (n.action == action && n.status == ST_OK) begin
+          if (n.handle == old.handle && !found) begin
+            found = 1;
+            fresh = n;
+          end
+          else begin
+            send_command(make_change(OP_DELETE, n.handle, n.info[7:0], action, 1));
+          end
+        end
+      end
+      wait_commands();
+      wait_cycles(300);
+    end
+    if (!found) begin
+      fail($sformatf("handle %0d never came back after 640 allocations in its lane", old.handle));
+      return;
+    end
+    send_command(make_change(OP_DELETE, old.handle, old.info[7:0], action, 1));
+    send_command(make_change(OP_REFRESH, old.handle, old.info[7:0], action, 5));
+    send_lookup(make_lookup(key, rng.next128(), 16'h2));
+    settle();
+    send_command(make_change(OP_DELETE, fresh.handle, fresh.info[7:0], action, 1));
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // the timer wheel
+  // ------------------------------------------------------------------
+
+  task automatic test_races_timer();
+    notice_t n;
+    notice_t long_one;
+    bit [31:0] keys[LANES];
+    bit [31:0] data;
+    watchdog_cycles = 190000;
+    power_on();
+    reg_write_value(R_TICK_PERIOD, 5);
+    reg_read_check(R_TICK_PERIOD);
+    configure({rng.next32(), rng.next32()}, 5, 3'b111);
+
+    // the longest timeout, 31 wheel turns at the shortest tick
+    insert_now(make_insert(rng.next32(), rng.next128(), 64, 16'h0, 16'h0, 8191, 0), long_one);
+
+    // two lanes link into one slot, timeout 1 at each phase of the tick
+    for (int l = 0; l < LANES; l++)
+      keys[l] = key_in_lane(l);
+    for (int offset = 0; offset < 40; offset++) begin
+      int a;
+      int b;
+      a = offset % LANES;
+      b = (offset + 1 + offset / LANES) % LANES;
+      if (b == a)
+        b = (a + 1) % LANES;
+      @(negedge core_clk);
+      send_command(make_insert(keys[a], rng.next128(), 0, 16'h0, 16'h0, 1, 0));
+      send_command(make_insert(keys[b], rng.next128(), 0, 16'h0, 16'h0, 1, 0));
+      send_command(make_insert(keys[a], rng.next128(), 0, 16'h0, 16'h0, 2, 0));
+      send_command(make_insert(keys[b], rng.next128(), 0, 16'h0, 16'h0, 2, 1));
+      wait_cycles(offset % 17);
+      if (offset % 5 == 0)
+        send_lookup(make_lookup(keys[a], rng.next128(), 16'h0));
+    end
+    wait_commands();
+    wait_cycles(16 * 5);
+    settle();
+
+    // a shortened and a lengthened refresh
+    for (int round = 0; round < 6; round++) begin
+      notice_t node;
+      insert_now(make_insert(keys[round % LANES], rng.next128(), 0, 16'h0, 16'h0, 200, 0), node);
+      wait_cycles(rng.below(20));
+      send_command(make_change(OP_REFRESH, node.handle, node.info[7:0], node.action, 1 + round % 3));
+      insert_now(make_insert(keys[(round + 1) % LANES], rng.next128(), 0, 16'h0, 16'h0, 1 + round % 2, 0), node);
+      send_command(make_change(OP_REFRESH, node.handle, node.info[7:0], node.action, 30 + round));
+      wait_cycles(16 * 3);
+      settle();
+    end
+    wait_cycles(16 * 40);
+    settle();
+
+    // the long one comes due after 8,191 ticks
+    reg_read_check(R_WHEEL_TIME);
+    while (expired_log.size() == 0 || expired_log[$].handle != long_one.handle) begin
+      wait_cycles(1000);
+      if (model.wheel_low(cyc) > 8191 + 4)
+        break;
+    end
+    wait_cycles(100);
+    reg_read_check(R_WHEEL_TIME);
+    settle();
+    reg_read_check(R_LIVE_COUNT);
+  endtask
+
+  // ------------------------------------------------------------------
+  // limits: invalid commands, row and lane full, stale handles, stalls
+  // ------------------------------------------------------------------
+
+  task automatic test_limits();
+    notice_t n;
+    notice_t row_nodes[5];
+    bit [31:0] row_keys[5];
+    bit [31:0] lane_keys[$];
+    notice_t lane_log[$];
+    int bucket;
+    int lane;
+    int start;
+    chain_t chains[$];
+    watchdog_cycles = 120000;
+    power_on();
+    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+
+    // fill a lane right after reset, then one more is refused
+    lane = rng.below(LANES);
+    for (int i = 0; i < 64; i++)
+      lane_keys.push_back(key_in_lane(lane));
+    start = insert_log.size();
+    for (int i = 0; i < LANE_NODES + 4; i++)
+      send_command(make_insert(lane_keys[i % 64], rng.next128(), 128, 16'(i), 16'hffff, 8191, 0));
+    wait_commands();
+    reg_read_check(R_LIVE_COUNT);
+    for (int i = start; i < insert_log.size(); i++)
+      if (insert_log[i].status == ST_OK)
+        lane_log.push_back(insert_log[i]);
+    if (model.live_in_lane(lane) != LANE_NODES)
+      fail($sformatf("lane %0d holds %0d nodes after %0d inserts", lane, model.live_in_lane(lane), LANE_NODES + 4));
+
+    // a chain longer than seven saturates the depth
+    send_lookup(make_lookup(lane_keys[0], rng.next128(), 16'h0));
+    settle();
+
+    // delete then insert at once, and after the node is free again
+    send_command(make_change(OP_DELETE, lane_log[0].handle, lane_log[0].info[7:0], lane_log[0].action, 1));
+    send_command(make_insert(lane_keys[1], rng.next128(), 128, 16'h0, 16'hffff, 8191, 0));
+    wait_commands();
+    send_command(make_change(OP_DELETE, lane_log[1].handle, lane_log[1].info[7:0], lane_log[1].action, 1));
+    wait_commands();
+    wait_cycles(model.free_slack + 10);
+    send_command(make_insert(lane_keys[2], rng.next128(), 128, 16'h0, 16'hffff, 8191, 0));
+    settle();
+
+    // empty the lane again
+    foreach (lane_log[i])
+      if (i > 1)
+        send_command(make_change(OP_DELETE, lane_log[i].handle, lane_log[i].info[7:0], lane_log[i].action, 1));
+    settle();
+
+    // row full, then room once a key leaves the row
+    bucket = rng.below(LANES * 256);
+    for (int i = 0; i < 5; i++) begin
+      row_keys[i] = key_in_bucket(bucket);
+      insert_now(make_insert(row_keys[i], rng.next128(), 0, 16'h0, 16'h0, 8191, 0), row_nodes[i]);
+    end
+    insert_now(make_insert(row_keys[1], rng.next128(), 0, 16'h0, 16'h0, 8191, 0), n);
+    send_lookup(make_lookup(row_keys[4], rng.next128(), 16'h0));
+    send_lookup(make_lookup(row_keys[3], rng.next128(), 16'h0));
+    settle();
+    send_command(make_change(OP_DELETE, row_nodes[2].handle, row_nodes[2].info[7:0], row_nodes[2].action, 1));
+    settle();
+    insert_now(make_insert(row_keys[4], rng.next128(), 0, 16'h0, 16'h0, 8191, 0), n);
+    send_lookup(make_lookup(row_keys[4], rng.next128(), 16'h0));
+    send_lookup(make_lookup(row_keys[2], rng.next128(), 16'h0));
+    settle();
+
+    // invalid commands
+    begin
+      command_t c;
+      c = make_insert(rng.next32(), rng.next128(), 0, 16'h0, 16'h0, 0, 0);
+      send_command(c);
+      c = make_insert(rng.next32(), rng.next128(), 129, 16'h0, 16'h0, 10, 0);
+      send_command(c);
+      c = make_insert(rng.next32(), rng.next128(), 255, 16'h0, 16'h0, 10, 1);
+      send_command(c);
+      c = make_change(OP_INVALID, rng.below(2048), 8'(rng.next32()), new_action(), rng.below(8192));
+      send_command(c);
+      c = make_change(OP_REFRESH, row_nodes[0].handle, row_nodes[0].info[7:0], row_nodes[0].action, 0);
+      send_command(c);
+    end
+    settle();
+
+    // stale handles: generation, action ID, a free node
+    send_command(make_change(OP_DELETE, row_nodes[0].handle, row_nodes[0].info[7:0] + 8'd1, row_nodes[0].action, 1));
+    send_command(make_change(OP_DELETE, row_nodes[0].handle, row_nodes[0].info[7:0], row_nodes[0].action ^ 16'h8, 1));
+    send_command(make_change(OP_REFRESH, row_nodes[0].handle, row_nodes[0].info[7:0] ^ 8'h40, row_nodes[0].action, 9));
+    send_command(make_change(OP_DELETE, lane_log[5].handle, lane_log[5].info[7:0], lane_log[5].action, 1));
+    send_command(make_change(OP_REFRESH, lane_log[6].handle, lane_log[6].info[7:0], lane_log[6].action, 3));
+    settle();
+
+    // timeouts 1 and 8,191
+    insert_now(make_insert(rng.next32(), rng.next128(), 0, 16'h0, 16'h0, 1, 0), n);
+    insert_now(make_insert(rng.next32(), rng.next128(), 0, 16'h0, 16'h0, 8191, 1), n);
+    send_command(make_change(OP_REFRESH, n.handle, n.info[7:0], n.action, 8191));
+    wait_cycles(16 * 4);
+    settle();
+
+    // each output held not ready, with traffic
+    install_chains(16, 8191, chains);
+    response_hold = 1;
+    for (int i = 0; i < 120; i++)
+      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+    wait_cycles(300);
+    if (outstanding() != MAX_OUTSTANDING)
+      fail($sformatf("%0d lookups outstanding with responses held, %0d expected", outstanding(), MAX_OUTSTANDING));
+    response_hold = 0;
+    settle();
+    notice_hold = 1;
+    for (int i = 0; i < 60; i++)
+      send_command(make_insert(chains[i % 16].key, rng.next128(), 96, 16'h0, 16'h0, 1 + rng.below(3), rng.below(2)));
+    for (int i = 0; i < 100; i++)
+      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+    wait_cycles(400);
+    notice_hold = 0;
+    settle();
+    response_stall_percent = 50;
+    notice_stall_percent = 60;
+    for (int i = 0; i < 40; i++)
+      send_command(make_insert(chains[i % 16].key, rng.next128(), rng.range(0, 128), 16'h0, 16'h0,
+                               1 + rng.below(5), rng.below(2)));
+    for (int i = 0; i < 600; i++)
+      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+    wait_commands();
+    wait_lookups();
+    wait_cycles(16 * 8);
+    response_stall_percent = 0;
+    notice_stall_percent = 0;
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // hash: structured key sets under several seeds
+  // ------------------------------------------------------------------
+
+  task automatic test_hash();
+    bit [31:0] keys[$];
+    int load[int];
+    int most;
+    int full;
+    int start;
+    int bucket;
+    notice_t n;
+    watchdog_cycles = 60000;
+    for (int round = 0; round < 4; round++) begin
+      bit [63:0] seed;
+      if (round == 0)
+        power_on();
+      else begin
+        core_reset();
+        wait_initialized();
+      end
+      seed = {rng.next32(), rng.next32()};
+      configure(seed, TICK_PERIOD_RESET, 3'b111);
+      reg_read_check(R_SEED_LO);
+      reg_read_check(R_SEED_HI);
+
+      // ports 16384 + 256k, and address indexes k, one protocol
+      keys.delete();
+      for (int k = 0; k < 64; k++)
+        keys.push_back({8'd7, 16'(16384 + 256 * k), 8'd17});
+      for (int k = 0; k < 64; k++)
+        keys.push_back({8'(k), 16'd5060, 8'd6});
+      load.delete();
+      most = 0;
+      foreach (keys[i]) begin
+        bucket = hash_bucket(keys[i], seed);
+        load[bucket] = load.exists(bucket) ? load[bucket] + 1 : 1;
+        if (load[bucket] > most)
+          most = load[bucket];
+      end
+
+      // 128 keys over 1,024 rows: a uniform hash puts five in one row with
+      // probability C(128,5) / 1024^4, about 2.4e-4, so none may be full
+      start = insert_log.size();
+      foreach (keys[i])
+        send_command(make_insert(keys[i], rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+      wait_commands();
+      full = 0;
+      for (int i = start; i < insert_log.size(); i++)
+        if (insert_log[i].status == ST_ROW_FULL)
+          full++;
+      $display("seed %016h: 128 structured keys, fullest row %0d, %0d refused as row full", seed, most, full);
+      if (full > 0 || most > ROW_WAYS)
+        fail($sformatf("structured keys crowd one row under seed %016h: %0d in one row", seed, most));
+      foreach (keys[i])
+        send_lookup(make_lookup(keys[i], rng.next128(), 16'(rng.next32())));
+      settle();
+
+      // five keys that the hash puts in one row: the fifth is refused
+      bucket = rng.below(LANES * 256);
+      while (load.exists(bucket))
+        bucket = rng.below(LANES * 256);
+      keys.delete();
+      for (int i = 0; i < 6; i++)
+        keys.push_back(key_in_bucket(bucket));
+      for (int i = 0; i < 5; i++)
+        insert_now(make_insert(keys[i], rng.next128(), 0, 16'h0, 16'h0, 8191, 0), n);
+      for (int i = 0; i < 6; i++)
+        send_lookup(make_lookup(keys[i], rng.next128(), 16'(rng.next32())));
+      settle();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+  // ------------------------------------------------------------------
+
+  // start a lookup, a command and a register access together
+  task automatic traffic_burst(ref chain_t chains[$], input int lookups, input int commands);
+    for (int i = 0; i < lookups; i++)
+      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+    for (int i = 0; i < commands; i++)
+      send_command(make_insert(chains[rng.below(chains.size())].key, rng.next128(), rng.range(0, 128),
+                               16'(rng.next32()), 16'(rng.next32()), 8191, rng.below(2)));
+  endtask
+
+  // a read or a write of SCRATCH with a reset starting at reg_clk edge k of it
+  task automatic reset_in_access(int which, bit write, int k);
+    bit [31:0] old_value;
+    bit [31:0] value;
+    bit [31:0] got;
+    bit [31:0] after;
+    bit acknowledged;
+    int waited;
+    old_value = rng.next32();
+    value = rng.next32();
+    reg_write_value(R_SCRATCH, old_value);
+    @(posedge reg_clk);
+    reg_addr <= R_SCRATCH;
+    reg_write <= write;
+    reg_wdata <= write ? value : rng.next32();
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    acknowledged = 0;
+    fork
+      begin
+        waited = 0;
+        while (!acknowledged && waited < 4000) begin
+          @(posedge reg_clk);
+          waited++;
+          if (reg_ack === 1'b1 && reg_rst_n && !reg_resetting) begin
+            acknowledged = 1;
+            got = reg_rdata;
+          end
+        end
+        reg_req <= 1'b0;
+        waited = 0;
+        while (reg_ack !== 1'b0 && waited < 4000) begin
+          @(posedge reg_clk);
+          waited++;
+        end
+      end
+      begin
+        repeat (k) @(posedge reg_clk);
+        if (which == 0)
+          core_reset();
+        else if (which == 1)
+          reg_reset();
+        else
+          fork
+            core_reset();
+            reg_reset();
+          join
+      end
+    join
+    if (!acknowledged) begin
+      fail($sformatf("access not completed across reset %0d at edge %0d", which, k));
+      return;
+    end
+    if (which != 1)
+      wait_initialized();
+    if (!write && got != old_value && !(which != 1 && got == 0))
+      fail($sformatf("read of SCRATCH across reset %0d at edge %0d gave %08h, expected %08h%s", which, k, got, old_value,
+                     which != 1 ? " or 0" : ""));
+    if (write && got != 0)
+      fail($sformatf("reg_rdata %08h after a write across reset %0d", got, which));
+    reg_access(0, R_SCRATCH, 0, after, 0);
+    if (write && !(after == value || (which != 1 && after == 0)))
+      fail($sformatf("write of SCRATCH across reset %0d at edge %0d left %08h, expected %08h", which, k, after, value));
+    if (!write && !(after == old_value || (which != 1 && after == 0)))
+      fail($sformatf("read of SCRATCH across reset %0d at edge %0d left %08h", which, k, after));
+    model.scratch = after;
+  endtask
+
+  task automatic test_resets();
+    chain_t chains[$];
+    bit [31:0] data;
+    watchdog_cycles = 150000;
+    power_on();
+    reg_read_check(R_ID);
+    reg_read_check(R_CTRL);
+    reg_read_check(R_TICK_PERIOD);
+    reg_read_check(R_SEED_LO);
+    reg_read_check(R_WHEEL_TIME);
+    reg_read_check(R_SCRATCH);
+    reg_read_check(R_STATUS);
+    reg_read_check(8'h0c);
+    reg_read_check(8'hff);
+    reg_write_value(8'h40, rng.next32());
+    reg_read_check(8'h40);
+    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+    install_chains(16, 8191, chains);
+
+    // register reset alone in mid-traffic: the table and the ports go on
+    reg_write_value(R_SCRATCH, rng.next32());
+    traffic_burst(chains, 300, 20);
+    wait_cycles(rng.below(100));
+    reg_reset();
+    reg_read_check(R_SCRATCH);
+    reg_read_check(R_CTRL);
+    settle();
+
+    // core reset alone in mid-traffic, then a lookup, a command and a
+    // register access from the first cycle after it
+    traffic_burst(chains, 300, 20);
+    wait_cycles(50 + rng.below(100));
+    core_reset();
+    traffic_burst(chains, 10, 4);
+    reg_write_value(R_CTRL, 32'h7);
+    wait_initialized();
+    settle();
+    reg_read_check(R_LIVE_COUNT);
+    reg_read_check(R_STATUS);
+    reg_read_check(R_TICK_PERIOD);
+    reg_read_check(R_SEED_LO);
+    reg_read_check(R_SEED_HI);
+    reg_read_check(R_SCRATCH);
+
+    // both together, from traffic
+    install_chains(8, 8191, chains);
+    traffic_burst(chains, 300, 20);
+    wait_cycles(rng.below(200));
+    fork
+      core_reset();
+      reg_reset();
+    join
+    traffic_burst(chains, 10, 4);
+    reg_write_value(R_CTRL, 32'h7);
+    settle();
+    reg_read_check(R_LIVE_COUNT);
+
+    // each reset in each reg_clk cycle of a read and of a write
+    for (int which = 0; which < 3; which++)
+      for (int write = 0; write < 2; write++)
+        for (int k = 0; k < 12; k++)
+          reset_in_access(which, write, k);
+
+    // a register access from the first reg_clk cycle after a register reset
+    reg_reset();
+    reg_write_value(R_SCRATCH, 32'h1234_5678);
+    reg_read_check(R_SCRATCH);
+    reg_write_value(R_CTRL, 32'h7);
+    install_chains(4, 8191, chains);
+    traffic_burst(chains, 50, 4);
+    settle();
+  endtask
+
+  // ------------------------------------------------------------------
+  // MBIST
+  // ------------------------------------------------------------------
+
+  function automatic string macro_target(int index);
+    if (index < 4)
+      return $sformatf("u_queue%0d", index);
+    if (index < 8)
+      return $sformatf("u_lane%0d u_master", index - 4);
+    if (index < 16)
+      return $sformatf("u_lane%0d %s", (index - 8) / 2, (index - 8) % 2 == 0 ? "u_node_a" : "u_node_b");
+    return "u_wheel";
+  endfunction
+
+  function automatic int macro_width(int index);
+    if (index < 4)
+      return 46;
+    if (index < 8)
+      return 128;
+    if (index < 16)
+      return 256;
+    return 32;
+  endfunction
+
+  // a core reset into MBIST, a March, and its result
+  task automatic run_march(int fault, output int cycles);
+    bit [31:0] data;
+    longint started;
+    core_reset();
+    bist_mode = 1'b1;
+    wait_initialized();
+    if (fault >= 0) begin
+      exi_fault_pkg::target = macro_target(fault);
+      exi_fault_pkg::word = rng.below(fault < 4 ? 32 : 256);
+      exi_fault_pkg::bit_index = rng.below(macro_width(fault));
+      exi_fault_pkg::value = rng.below(2);
+      exi_fault_pkg::enable = 1'b1;
+    end
+    reg_read_check(R_STATUS);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail("bist_done or bist_fail high old_value the March");
+    started = cyc;
+    reg_write_value(R_BIST_CTRL, 32'h1);
+    reg_read_value(R_BIST_CTRL, data);
+    if (data != 32'h1 && bist_done !== 1'b1)
+      fail($sformatf("BIST_CTRL reads %08h while the March runs", data));
+    while (bist_done !== 1'b1 && cyc < started + BIST_CYCLES_MAX + 2000)
+      @(posedge core_clk);
+    if (bist_done !== 1'b1)
+      fail("bist_done not high within 12,000 cycles of the start");
+    reg_read_value(R_BIST_CYCLES, data);
+    cycles = int'(data);
+    if (data == 0 || data > cyc - started)
+      fail($sformatf("BIST_CYCLES %0d against %0d cycles seen from the start write", data, cyc - started));
+    reg_read_value(R_BIST_FAIL, data);
+    if (fault < 0 && (data != 0 || bist_fail !== 1'b0))
+      fail($sformatf("BIST_FAIL %05h and bist_fail %b without a fault", data, bist_fail));
+    if (fault >= 0 && (data != 32'(1) << fault || bist_fail !== 1'b1))
+      fail($sformatf("fault in macro %0d (%s): BIST_FAIL %05h bist_fail %b", fault, macro_target(fault), data,
+                     bist_fail));
+    reg_read_value(R_BIST_CTRL, data);
+    if (data != 0)
+      fail($sformatf("BIST_CTRL reads %08h after the March", data));
+    reg_read_check(R_STATUS);
+    exi_fault_pkg::enable = 1'b0;
+  endtask
+
+  task automatic test_mbist();
+    chain_t chains[$];
+    int cycles;
+    int most;
+    watchdog_cycles = 100000;
+    power_on();
+    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+    install_chains(6, 8191, chains);
+    traffic_burst(chains, 200, 10);
+    wait_cycles(40);
+
+    // a clean March, entered through a core reset with traffic in flight
+    run_march(-1, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles > BIST_CYCLES_MAX)
+      fail($sformatf("March took %0d cycles, at most 12,000 promised", cycles));
+
+    // a stuck bit in each macro in turn
+    for (int fault = 0; fault < BIST_MACROS; fault++)
+      run_march(fault, cycles);
+
+    // leave through a core reset: the table is empty and works
+    core_reset();
+    bist_mode = 1'b0;
+    traffic_burst(chains, 20, 0);
+    wait_initialized();
+    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+    settle();
+    install_chains(16, 8191, chains);
+    traffic_burst(chains, 400, 20);
+    settle();
+    reg_read_check(R_LIVE_COUNT);
+    reg_read_check(R_STATUS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // random mixed traffic
+  // ------------------------------------------------------------------
+
+  task automatic test_random();
+    chain_t chains[$];
+    exi_node live[$];
+    int tick;
+    watchdog_cycles = 60000;
+    power_on();
+    tick = 16 + rng.below(24);
+    configure({rng.next32(), rng.next32()}, tick, 3'b111);
+    for (int i = 0; i < 24; i++)
+      chains.push_back(make_chain(key_in_lane(i % LANES)));
+    for (int step = 0; step < 6000; step++) begin
+      @(negedge core_clk);
+      if (step % 500 == 0) begin
+        response_stall_percent = rng.below(3) == 0 ? rng.below(80) : 0;
+        notice_stall_percent = rng.below(3) == 0 ? rng.below(80) : 0;
+      end
+      if (lookup_queue.size() < 4 && rng.below(100) < 80) begin
+        chain_t ch;
+        ch = chains[rng.below(chains.size())];
+        lookup_queue.push_back(chain_lookup(ch, rng.range(1, 3)));
+      end
+      if (command_queue.size() < 2 && rng.below(100) < 12) begin
+        int choice;
+        choice = rng.below(100);
+        model.live_nodes(live);
+        if (choice < 55 || live.size() == 0) begin
+          chain_t ch;
+          ch = chains[rng.below(chains.size())];
+          case (rng.below(3))
+            0: send_command(make_insert(ch.key, ch.address1, ch.prefix1, ch.port1, ch.mask1, 1 + rng.below(30), rng.below(2)));
+            1: send_command(make_insert(ch.key, ch.address2, ch.prefix2, ch.port2, 16'hffff, 1 + rng.below(30), rng.below(2)));
+            default: send_command(make_insert(ch.key, rng.next128(), 0, 16'h0, 16'h0, 1 + rng.below(30), rng.below(2)));
+          endcase
+        end
+        else if (choice < 75) begin
+          exi_node m;
+          m = live[rng.below(live.size())];
+          send_command(make_change(OP_DELETE, m.handle, m.generation, m.action, 1));
+        end
+        else if (choice < 93) begin
+          exi_node m;
+          m = live[rng.below(live.size())];
+          send_command(make_change(OP_REFRESH, m.handle, m.generation, m.action, 1 + rng.below(30)));
+        end
+        else if (choice < 97) begin
+          exi_node m;
+          m = live[rng.below(live.size())];
+          send_command(make_change(OP_DELETE, m.handle, m.generation ^ 8'(1 + rng.below(255)), m.action, 1));
+        end
+        else begin
+          send_command(make_change(OP_INVALID, rng.below(2048), 8'(rng.next32()), new_action(), rng.below(8192)));
+        end
+      end
+      if (step % 1500 == 700)
+        reg_read_check(R_LIVE_COUNT);
+    end
+    response_stall_percent = 0;
+    notice_stall_percent = 0;
+    settle();
+
+    // everything expires
+    wait_cycles(tick * 36);
+    settle();
+    reg_read_check(R_LIVE_COUNT);
+    reg_read_check(R_STATUS);
+  endtask
