@@ -1,0 +1,70 @@
+include tools/tools.mk
+-include flow/flow.mk
+
+.DEFAULT_GOAL := synth
+
+TOP := exi_top
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG := signoff/exi.toml
+
+# constraints: one file a mode for sign-off, and one for synthesis and layout that leaves the test controls free
+SYNTHESIS_SDC := constraints/flow.sdc
+FLOW_SDC := constraints/flow.sdc
+
+# the flow's files; flow/flow.mk gives the real ones
+PLACED_DEF ?= build/exi/flow/results/asap7/exi/base/3_place.def
+PLACED_NETLIST ?= build/exi/flow/results/asap7/exi/base/3_place.v
+FLOORPLAN_CHECK ?= scripts/check_floorplan
+
+# checks of the function in CI; mutants join once the testbench passes
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: synth model bench equivalence signoff ci ci-function ci-place ci-equivalence ci-early ci-floorplan
+
+# synthesis
+synth: $(SYNTHESIS_NETLIST)
+
+$(SYNTHESIS_NETLIST): design.json $(DESIGN_FILES) $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT) tools/tools.mk
+	@mkdir -p $(SYNTHESIS_DIR)
+	$(SYNTHESIS_RUN) $(SYNTHESIS_DIR) $(TOP) $(SYNTHESIS_SDC) $(DESIGN_FILES) > $(SYNTHESIS_DIR)/synth.log 2>&1 || \
+	  { tail -40 $(SYNTHESIS_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[012]|slvt cells" $(SYNTHESIS_DIR)/synth.log
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# the placed netlist against the RTL
+equivalence:
+	$(EQUIV_RUN)
+
+# the whole build and sign-off run
+signoff: synth
+	$(MAKE) final
+	signoff run $(SIGNOFF_CONFIG)
+
+# CI, step by step
+ci:
+	$(MAKE) ci-function
+	$(MAKE) ci-place
+	$(MAKE) ci-equivalence
+	$(MAKE) ci-early
+	$(MAKE) ci-floorplan
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS)
+
+ci-place: synth
+	$(MAKE) place
+
+ci-equivalence:
+	$(MAKE) equivalence
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+ci-floorplan:
+	$(FLOORPLAN_CHECK) $(PLACED_DEF)

@@ -1,0 +1,61 @@
+include = "signoff/exi.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/exi/synth/exi_top.v"
+def = "build/exi/flow/results/asap7/exi/base/6_final.def"
+gds = "build/exi/flow/results/asap7/exi/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/exi_fault_pkg.sv", "models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/exi_fault_pkg.sv", "models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/exi_fault_pkg.sv", "models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/exi_fault_pkg.sv", "models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into 16 chains after global placement; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+reason = "each reset pin is synchronized by two flops in its own domain and then used synchronously"
+
+[[crossing]]
+scheme = "static"
+from = ["bist_mode"]
+reason = "bist_mode changes only while core_rst_n is low, and the core reset with the initialization sweep follows every change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_level", "u_regs.acknowledge_level"]
+reason = "the four-phase request and acknowledge of the register port, each synchronized by two flops in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_addr", "u_regs.hold_write", "u_regs.hold_wdata", "u_regs.read_hold"]
+reason = "address, write data and read data are held from before the request or acknowledge rises until the other side has taken them"
