@@ -264,6 +264,150 @@ one cycle later with the expected background and a mismatch sets the
 collar's sticky fail bit. The controller counts cycles from start to done and
 gathers the 17 fail bits.
 
+Broadcast bus
+~~~~~~~~~~~~~
+
+The controller sends one ``bist_bus_t`` word a cycle from its output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning at the collar
+   * - ``active``
+     - high from the edge that accepts ``start`` until the March has ended;
+       the collar owns the macro from the cycle after it sees it
+   * - ``op_valid``
+     - one operation at the collar's current address
+   * - ``op_write``
+     - the operation is a write, otherwise a read
+   * - ``data_one``
+     - write data, or the expected read data, is all ones (all zeros when low)
+   * - ``addr_reset``
+     - load the address counter with 0, or with 255 when ``addr_down`` is
+       high; no operation
+   * - ``addr_down``
+     - direction of the current element, held through it
+   * - ``addr_step``
+     - after this operation the counter moves one step in the direction of
+       ``addr_down``
+
+Each element starts with one ``addr_reset`` word and then runs 256 address
+steps. Elements 0 and 5 make one operation a step, elements 1 to 4 two (a
+read and then a write of the complement at the same address), and the last
+operation of a step carries ``addr_step``. ``addr_down`` is high in elements
+3, 4 and 5. After the last operation the controller keeps ``active`` high for
+``DRAIN`` cycles (16), then loads the fail vector from ``fail_in``, raises
+``done`` and drops ``active``. ``done``, ``fail`` and the fail vector hold
+until the next core reset, and a second ``start`` is ignored.
+
+Distribution
+~~~~~~~~~~~~
+
+The controller's output register drives one ``exi_bist_pipe`` for the
+ingress queues, one for the timer and one for each lane, all with the same
+number of stages (``BIST_PIPE_STAGES`` in ``exi_top``). Every collar sees a
+word after the same number of registers, so all 17 macros make the same
+operation in the same cycle. ``exi_bist_pipe`` takes a width parameter, so the
+fail bits can return through registers as well.
+
+``DRAIN`` must be at least ``P + R + 5``, where ``P`` is the number of pipe
+stages on the bus and ``R`` the number of registers on the return of the fail
+bits. A fault that only the last read of the March sees is caught with
+exactly that wait and missed with one cycle less.
+
+Collar
+~~~~~~
+
+Cycles are counted from the edge ``n`` at which a word reaches the collar's
+``bist_bus`` input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Collar
+   * - ``n + 1``
+     - macro-side registers beside the macro take address, enables and data;
+       the address counter steps; ``active`` is registered
+   * - ``n + 2``
+     - the macro makes the operation
+   * - ``n + 3``
+     - read data compared with the expected background, one register for
+       each group of 16 bits
+   * - ``n + 4``
+     - sticky fail bit (``bist_fail``) set by any group
+
+Each macro input has one 2:1 multiplexer between the functional port and the
+macro, selected by the registered ``active``. ``rdata`` is the macro's output
+pin. The compare adds one gate input to each read-data bit and a register per
+group, so it stays off the functional read path and has the whole cycle after
+the macro's clock-to-output. The counter runs over all 256 steps in every
+collar, and operations are made only while it is below the macro's depth. A
+32-word macro therefore sees its up elements in the first 32 steps and its
+down elements in the last 32.
+
+In the queue wrapper the collar's chip enable drives the register file's read
+enable, and the BIST address drives both its read and write address. The
+write mask is tied to ones, and ``rclk`` and ``wclk`` both take ``core_clk``.
+
+Cycle count
+~~~~~~~~~~~
+
+The March takes ``6 + 10 x 256 + DRAIN`` = 2,582 cycles from the edge that
+accepts ``start`` to the edge that raises ``done``. BIST_CYCLES gives this
+figure, against the specification's limit of 12,000.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+The macro models in ``models/`` read the package ``exi_fault_pkg``, whose
+variables the testbench sets before the start write. No bench reaches into
+the design for this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``enable``
+     - inject the fault; while low the models skip every check
+   * - ``target``
+     - tokens separated by spaces that select the faulty macros
+   * - ``word``
+     - faulty word, or -1 for every word
+   * - ``bit_index``
+     - faulty bit of the word
+   * - ``value``
+     - the value that this bit reads
+
+At time zero each model takes its own instance path from ``%m`` and removes
+backslashes and spaces, so that the escaped names of a flattened netlist read
+like the hierarchical ones. A model is selected when every token of
+``target`` occurs in that path and is not followed by a letter or digit. The
+separators between the tokens (``.``, ``/`` or ``_``) do not matter. On every
+read of a selected model at the faulty word, the faulty bit reads ``value``.
+The stored word is left as written, so the fault acts as a stuck cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro (BIST_FAIL bit)
+     - ``target``
+   * - lookup queue ``q`` (``q``)
+     - ``u_queue0`` .. ``u_queue3``
+   * - master bank of lane ``l`` (``4 + l``)
+     - ``u_lane0 u_master`` .. ``u_lane3 u_master``
+   * - node bank A of lane ``l`` (``8 + 2l``)
+     - ``u_lane0 u_node_a`` .. ``u_lane3 u_node_a``
+   * - node bank B of lane ``l`` (``9 + 2l``)
+     - ``u_lane0 u_node_b`` .. ``u_lane3 u_node_b``
+   * - timer wheel (16)
+     - ``u_timer``
+
+A token that several macros share selects them all: ``u_node_b`` alone
+selects the four B banks.
+
 Lane internals
 --------------
 

@@ -103,7 +103,7 @@ module exi_bist_collar
       if (!rst_n) begin
         mismatch[g] <= 1'b0;
       end else begin
-        mismatch[g] <= compare & (|(ram_rdata[LOW +: SIZE] ^ {SIZE{expect_one}}));
+        mismatch[g] <= compare & (expect_one ? ~&ram_rdata[LOW +: SIZE] : |ram_rdata[LOW +: SIZE]);
       end
     end
   end

@@ -36,7 +36,7 @@ module exi_bist_ctrl
   logic      issue;
   bist_bus_t bus_next;
 
-  // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
+  // march c-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, down r0
   assign launch = start & bist_mode & ~running & ~done;
   assign two_ops = (element != 3'd0) & (element != LAST_ELEMENT);
   assign last_op = ~two_ops | second_op;
@@ -91,7 +91,7 @@ module exi_bist_ctrl
     bus_next.op_write = (element == 3'd0) | second_op;
     bus_next.data_one = read_one ^ second_op;
     bus_next.addr_reset = running & element_start;
-    bus_next.addr_down = (element == 3'd3) | (element == 3'd4);
+    bus_next.addr_down = (element == 3'd3) | (element == 3'd4) | (element == LAST_ELEMENT);
     bus_next.addr_step = issue & last_op;
   end
 
