@@ -9,6 +9,7 @@ EXI_SYNTH_NETLIST ?= $(abspath $(SYNTHESIS_NETLIST))
 EXI_FLOW_SDC ?= $(EXI_ROOT)/constraints/flow.sdc
 EXI_THREADS ?= 8
 EXI_OPENROAD ?= openroad
+EXI_SOURCES_TOML ?= $(EXI_FLOW_DIR)/power_sources.toml
 
 # The netlist comes from synthesis, so the flow's own synthesis is skipped with -o.
 # Make's -o also hides a new netlist from the flow: a new netlist removes every stage instead.
@@ -89,6 +90,20 @@ route: cts
 
 final: route
 	$(EXI_ORFS) finish
+
+# bump feed points for the sign-off configuration, from the floorplan's power grid
+.PHONY: power-sources
+power-sources:
+	EXI_ODB=$(EXI_RESULTS)/2_floorplan.odb EXI_TOML=$(EXI_SOURCES_TOML) \
+	  $(ROUTER_EXE) -exit -no_init $(EXI_FLOW_DIR)/power_sources.tcl > $(EXI_WORK)/power_sources.log 2>&1
+	grep FLW-0952 $(EXI_WORK)/power_sources.log
+
+# global route of the placed design: overflow and the congestion report
+.PHONY: congestion
+congestion:
+	EXI_ODB=$(EXI_RESULTS)/3_place.odb EXI_REPORT=$(EXI_REPORTS)/3_congestion.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  nice $(ROUTER_EXE) -exit -no_init -threads $(EXI_THREADS) $(EXI_FLOW_DIR)/congestion.tcl > $(EXI_WORK)/3_congestion.log 2>&1
+	grep -A12 "Final congestion report" $(EXI_WORK)/3_congestion.log
 
 # the scan netlist's cell area, to freeze EXI_CELL_AREA from
 exi-core-size:

@@ -104,12 +104,15 @@ if {[llength $chain_ends] < $chain_count} {
 set total [expr {[llength $core_flops] + [llength $register_flops]}]
 set tails {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  dict set tails $chain [list [lindex $chain_ends $chain]]
+  dict set tails $chain {}
 }
 set chain 0
 foreach inst $other_register_flops {
   dict lappend tails $chain $inst
   set chain [expr {($chain + 1) % $chain_count}]
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  dict lappend tails $chain [lindex $chain_ends $chain]
 }
 set core_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
