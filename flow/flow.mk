@@ -109,15 +109,17 @@ congestion:
 exi-core-size:
 	EXI_LEFS="$(EXI_LEFS)" EXI_NETLIST=$(EXI_SYNTH_NETLIST) $(ROUTER_EXE) -exit -no_init $(EXI_FLOW_DIR)/scan_area.tcl
 
-# the floorplan check must fail on each bad input, on the rules listed beside it
+# the floorplan check must fail on each bad input, with the lines listed beside it
 .PHONY: floorplan-check-cases
 floorplan-check-cases:
 	@mkdir -p $(EXI_WORK)
 	@for def in $(EXI_ROOT)/tests/cases/floorplan/*.def; do \
 	  log=$(EXI_WORK)/$$(basename $$def .def).log; \
-	  if $(call exi_check_file,$$def,floorplan) > $$log 2>&1; then echo "$$def: check passed a bad input"; exit 1; fi; \
-	  while read rule; do \
-	    grep -q "^$$rule" $$log || { echo "$$def: no '$$rule' in $$log"; exit 1; }; \
-	  done < $${def%.def}.expected; \
+	  expected=$${def%.def}.expected; \
+	  stage=$$(sed -n 's/^stage: //p' $$expected); \
+	  if $(call exi_check_file,$$def,$${stage:-floorplan}) > $$log 2>&1; then echo "$$def: check passed a bad input"; exit 1; fi; \
+	  grep -v "^stage: " $$expected | while read -r line; do \
+	    grep -q "$$line" $$log || { echo "$$def: no '$$line' in $$log"; exit 1; }; \
+	  done || exit 1; \
 	  echo "$$def: fails as expected"; \
 	done
