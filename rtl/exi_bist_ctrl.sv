@@ -26,6 +26,7 @@ module exi_bist_ctrl
   logic [7:0]         step;
   logic               second_op;
   logic [DRAIN_W-1:0] drain_count;
+  logic [15:0]        cycle_count;
 
   logic      launch;
   logic      two_ops;
@@ -116,15 +117,18 @@ module exi_bist_ctrl
     end
   end
 
-  // cycles from the accepting edge to the edge that raises done
+  // cycles from the accepting edge to the edge that raises done; 16 bits
+  // hold five times the specification's limit and keep the adder short
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cycles <= 32'd0;
+      cycle_count <= 16'd0;
     end else if (launch) begin
-      cycles <= 32'd0;
+      cycle_count <= 16'd0;
     end else if (running) begin
-      cycles <= cycles + 32'd1;
+      cycle_count <= cycle_count + 16'd1;
     end
   end
+
+  assign cycles = {16'd0, cycle_count};
 
 endmodule
