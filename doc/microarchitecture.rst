@@ -683,3 +683,234 @@ Claims and unlink posts
    the unlinked node is no longer reachable from its chain in the macro and
    its state dead is written. It clears the claim register and frees the
    context.
+
+Ingress, command path and registers
+-----------------------------------
+
+Every port in this section is on the core clock unless it names ``reg_clk``.
+``rst_n`` is the synchronized core reset from ``u_regs``, active low and used
+synchronously.
+
+Ingress ports
+~~~~~~~~~~~~~
+
+``exi_ingress`` has the parameter ``RESULT_STAGES`` (2), the number of
+transport registers on the result path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Type
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - in
+     - 1
+     - core clock, synchronous core reset, test enable of the reorder clock gates
+   * - ``lkreq_*``, ``lkrsp_*``
+     - 
+     - 
+     - the north lookup ports of the top
+   * - ``seed``
+     - in
+     - 64
+     - hash seed from ``u_regs``
+   * - ``lookup_enable``, ``init_done``, ``bist_mode``
+     - in
+     - 1
+     - ``lkreq_ready`` is low unless the first two are high and ``bist_mode`` is low
+   * - ``idle``
+     - out
+     - 1
+     - no lookup outstanding
+   * - ``disp_valid``, ``disp``
+     - out
+     - 4, ``dispatch_t`` x 4
+     - dispatch to each lane, driven from ingress registers and the queue read
+       data without other logic than the select
+   * - ``ctx_free``, ``blocked_valid``, ``blocked_slot``, ``lock_retry``
+     - in
+     - 4, 4, 5 x 4, 4
+     - lane returns, from lane registers
+   * - ``result_valid``, ``result``
+     - in
+     - 4, ``result_t`` x 4
+     - lane decisions, from lane registers
+   * - ``bist_bus``, ``bist_fail``
+     - in, out
+     - ``bist_bus_t``, 4
+     - one registered copy for the four queue wrappers, and their fail bits
+
+Ingress timing
+~~~~~~~~~~~~~~
+
+The request register takes ``lkreq_data`` in every cycle and is valid after
+an accepting edge (cycle 0). The hash registers follow in cycles 1 and 2. In
+cycle 3 the slot word is written into the queue and, when the lane has a
+credit, nothing waits in its pending list, no released lock-wait entry waits
+and no queue read for that lane lands in the same cycle, ``disp`` is driven
+straight from the hash registers and taken by the lane's transport register.
+Otherwise the slot is appended to the lane's pending list.
+
+One queue read is issued a cycle, round robin over the lanes that have a
+credit and a waiting entry. Its address comes from the list head in the cycle
+of the choice, and ``disp`` is driven from the read data in the next cycle. A
+queued lookup reaches its lane two cycles later than a bypassed one.
+
+Credits count ``ctx_free`` at the edge where it is high, so a returned credit
+can be spent in the next cycle. ``blocked_valid``, ``blocked_slot`` and
+``lock_retry`` pass one ingress register each, in step. A blocked slot is
+appended to the lane's lock-wait list. On ``lock_retry`` every entry then in
+the list, including one blocked in the same cycle, is released and goes ahead
+of the pending list; slots blocked later wait for the next ``lock_retry``.
+
+Results pass ``RESULT_STAGES`` registers (cycles 9 and 10) and are written
+into the reorder buffer by slot, one write port a lane. The response register
+loads in cycle 11 from the buffer's head entry, or straight from a result for
+the head slot that arrives in that cycle, so ``lkrsp_valid`` is seen in cycle
+12. A lookup counts as outstanding from its accepting edge until its response
+has been taken, and ``lkreq_ready`` is registered so that it is high whenever
+fewer than 32 will be outstanding after the current edge.
+
+Each reorder entry (32 bits, without the source context) is loaded through its
+own ``exi_clock_gate``. Source contexts are kept in plain flops by slot.
+
+The queue word is ``{10'b0, tag, row, remote_address, remote_port}``, 184
+bits, with bits ``46q+45:46q`` in ``u_queue<q>``.
+
+Command path ports
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Type
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronous core reset
+   * - ``cmd_*``, ``ntf_*``
+     - 
+     - 
+     - the north command and notice ports of the top
+   * - ``seed``, ``command_enable``, ``init_done``, ``bist_mode``
+     - in
+     - 64, 1, 1, 1
+     - as for ingress
+   * - ``wheel_time``
+     - in
+     - 16
+     - for the answers to invalid commands
+   * - ``idle``
+     - out
+     - 1
+     - no command or notice in the path
+   * - ``job_valid``, ``job``, ``job_ready``
+     - out, out, in
+     - 4, ``job_t``, 4
+     - to each lane's ``cmd_valid``, ``cmd_job`` and ``cmd_ready``; the job bus is
+       shared and ``job_valid`` is a register held until ``job_ready``
+   * - ``lane_ntf_valid``, ``lane_ntf``, ``lane_ntf_ready``
+     - in, in, out
+     - 4, ``ntf_t`` x 4, 4
+     - from each lane's ``ntf_valid`` and ``ntf``, to its ``ntf_ready``;
+       ``lane_ntf_ready`` is a register
+
+The command register holds one command from its accepting edge until it
+leaves, so ``cmd_ready`` returns about 4 cycles after an accept. The insert
+key is hashed in two cycles; a delete or refresh goes to the lane in handle
+bits 10:9. Every field of ``job`` is driven for every opcode: ``row`` and
+``tag`` are the hash of the key field, ``node`` is key bits 8:0 and
+``generation`` key bits 18:11, and the engine reads those that its opcode
+needs. An invalid command is answered by the command path with kind equal to
+its opcode, status invalid, handle 0, its action ID and the wheel time.
+
+Each lane's notices pass a one-entry buffer, so a lane can deliver one notice
+every two cycles. The notice register takes the four buffers and the invalid
+answer round robin.
+
+Register block ports
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Type
+     - Meaning
+   * - ``core_clk``, ``reg_clk``, ``core_rst_n``, ``reg_rst_n``
+     - in
+     - 1
+     - the top's clocks and resets
+   * - ``core_rst_sync_n``
+     - out
+     - 1
+     - synchronized core reset, the ``rst_n`` of every core unit
+   * - ``init_start``
+     - out
+     - 1
+     - one-cycle pulse in the first cycle after core reset
+   * - ``reg_*``
+     - 
+     - 
+     - the register port of the top, on ``reg_clk``
+   * - ``init_done``, ``bist_mode``, ``idle``
+     - in
+     - 1
+     - all lanes and the timer initialized; the top's ``bist_mode``; every unit idle
+   * - ``live_count``
+     - in
+     - 10 x 4
+     - the lanes' live counts, summed for LIVE_COUNT; the table is empty when
+       the sum is 0
+   * - ``wheel_time``
+     - in
+     - 16
+     - from the timer
+   * - ``bist_done``, ``bist_fail``, ``bist_fail_vector``, ``bist_cycles``
+     - in
+     - 1, 1, 17, 32
+     - from ``u_bist``
+   * - ``lookup_enable``, ``command_enable``, ``timer_enable``
+     - out
+     - 1
+     - CTRL bits 0 to 2
+   * - ``tick_period``, ``seed``
+     - out
+     - 20, 64
+     - TICK_PERIOD, SEED_HI and SEED_LO
+   * - ``bist_start``
+     - out
+     - 1
+     - one-cycle start of the March
+
+The front end on ``reg_clk`` takes ``reg_addr``, ``reg_write`` and
+``reg_wdata`` into holding registers when it sees ``reg_req``, and raises an
+internal request level. The core domain sees it through two flops, waits until
+``init_done``, carries the access out one cycle later and raises an
+acknowledge level, which the front end sees through two flops. The front end
+then raises ``reg_ack``, loads ``reg_rdata`` and drops its request at once, so
+an acknowledged access is never repeated after a core reset. It drops
+``reg_ack`` when ``reg_req`` falls, and takes a new request only once the
+acknowledge level is low again. The holding registers and the core's read
+data register are stable whenever the other domain samples them. The read data
+register has no reset.
+
+Status inputs (``idle``, the live count sum, ``wheel_time``) are registered
+before use, so the seed refusal looks at values one or two cycles old. A
+TICK_PERIOD write below 16 stores 16. A BIST_CTRL start is taken only with
+``bist_mode`` high and no March running or ended since the core reset.
+
+Top
+~~~
+
+``exi_top`` ties ``scan_out`` low; scan is inserted and stitched in the
+layout, and ``scan_mode`` and ``scan_in`` have no load in the RTL. The BIST
+bus reaches ingress, each lane and the timer through an ``exi_bist_pipe`` of
+two stages each. ``init_done`` is the AND of the lanes' and the timer's, and
+``idle`` the AND of every unit's.
