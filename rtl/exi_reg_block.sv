@@ -151,9 +151,9 @@ module exi_reg_block
     end
   end
 
-  // access fields, stable while the request is high
+  // access fields, taken with the request and stable until the next one
   always_ff @(posedge reg_clk) begin
-    if (port_state == PORT_IDLE) begin
+    if (reg_rst_sync_n && (port_state == PORT_IDLE) && reg_req && !acknowledge_sync) begin
       hold_addr <= reg_addr;
       hold_write <= reg_write;
       hold_wdata <= reg_wdata;
