@@ -55,6 +55,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EXI_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(EXI_FLOW_DIR)/place_checks.tcl
 
 # routing: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

@@ -24,7 +24,8 @@ EXI_STAGE_SCRIPTS = \
   2_1_floorplan:config.mk,core_size.tcl,geometry.tcl,scan_swap.tcl,pins.tcl \
   2_2_floorplan_macro:geometry.tcl,macro_place.tcl \
   2_4_floorplan_pdn:pdn.tcl \
-  3_1_place_gp_skip_io:scan_stitch.tcl
+  3_1_place_gp_skip_io:scan_stitch.tcl \
+  3_5_place_dp:place_checks.tcl
 
 .PHONY: exi-stale
 exi-stale:

@@ -1,0 +1,24 @@
+# The placed design must be legal, powered and fully constrained, or the flow stops here.
+check_placement -verbose
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# constraints that matched nothing were reported when the netlist was first read
+set log [open [file join $::env(LOG_DIR) 1_synth.log]]
+set unmatched [lsearch -all -inline -regexp [split [read $log] "\n"] {WARNING STA-}]
+close $log
+if {[llength $unmatched]} {
+  utl::error FLW 961 "constraints that match nothing:\n[join $unmatched "\n"]"
+}
+
+# unconstrained endpoints and unclocked registers; a port may be bounded by set_max_delay alone
+set report [file join $::env(REPORTS_DIR) 3_check_setup.txt]
+check_setup -verbose -unconstrained_endpoints -no_clock > $report
+if {[file size $report]} {
+  set file [open $report]
+  set gaps [read $file]
+  close $file
+  utl::error FLW 962 "constraint gaps after placement:\n$gaps"
+}
