@@ -46,7 +46,10 @@ Core reset
    writes every master row empty, every node free (threaded onto its lane's
    free list with generation 0), and every wheel slot empty. All north
    ``*_ready`` outputs and ``ntf_valid``/``lkrsp_valid`` are low from the
-   cycle the reset is seen until the sweep ends. A register access that
+   cycle the reset is seen until the sweep ends. The reset is seen, and the
+   ready outputs fall, within 3 ``core_clk`` cycles after ``core_rst_n``
+   falls, because of its synchronizer; a transfer accepted in that window is
+   dropped like any other in flight. A register access that
    arrives during the reset or the sweep is held and completed afterwards, on
    the reset values.
 
@@ -210,7 +213,9 @@ Notice fields
      - invalid
      - opcode 3, a timeout of 0 on insert or refresh, or a prefix length over 128
 
-Every accepted command gets exactly one notice. Notices of one lane leave in
+Every accepted command gets exactly one notice. An invalid command is
+answered with its opcode as the kind, so opcode 3 gives kind 3 with status 5
+(invalid), which no expiry carries. Notices of one lane leave in
 the order of their commands; notices of different lanes and expired notices
 interleave freely. An invalid command is answered with handle 0.
 
@@ -366,7 +371,8 @@ raises ``reg_ack`` with ``reg_rdata`` valid (reads). The host then drops
      - TICK_PERIOD
      - RW
      - 800
-     - core cycles per tick, bits 19:0; values under 16 are taken as 16
+     - core cycles per tick, bits 19:0; a value under 16 is stored and read
+       back as 16
    * - 0x04
      - WHEEL_TIME
      - RO
