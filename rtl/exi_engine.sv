@@ -74,6 +74,7 @@ module exi_engine
     ENG_MICRO_WRITE,
     ENG_REFILL_READ,
     ENG_REFILL_CAPTURE,
+    ENG_PARK,
     ENG_AHEAD_READ,
     ENG_AHEAD_CAPTURE,
     ENG_AHEAD_DECIDE,
@@ -128,6 +129,9 @@ module exi_engine
   node_index_t               target_next;
   node_index_t               walk_node;
   logic                      read_bank;
+  logic [15:0]               job_action;
+  logic [7:0]                job_generation;
+  logic [12:0]               job_timeout;
 
   // bank port registers
   logic                      master_req;
@@ -147,9 +151,10 @@ module exi_engine
   logic [21:0]               lock_tag;
   logic                      lock_release;
 
-  // free list: head and the node after it
+  // free list: head, its generation and the node after it
   logic                      free_head_valid;
   node_index_t               free_head;
+  logic [7:0]                free_head_generation;
   logic                      free_second_valid;
   node_index_t               free_second;
   logic                      free_second_known;
@@ -302,11 +307,11 @@ module exi_engine
   logic [15:0]               new_expiry;
 
   assign target_live = node_buffer.state == NODE_LIVE;
-  assign identity_match = node_buffer.generation == cmd_job.generation && node_buffer.action == cmd_job.action;
+  assign identity_match = node_buffer.generation == job_generation && node_buffer.action == job_action;
   assign way_match = node_buffer.owner_row == lock_row && owner_way.valid && owner_way.tag == lock_tag;
   assign target_due = is_due(wheel_time, node_buffer.expiry);
   assign target_is_head = owner_way.head == target;
-  assign new_expiry = wheel_time + {3'd0, cmd_job.timeout};
+  assign new_expiry = wheel_time + {3'd0, job_timeout};
 
   always_comb begin
     target_claimed = 1'b0;
@@ -381,6 +386,9 @@ module exi_engine
       target_next <= '0;
       walk_node <= '0;
       read_bank <= 1'b0;
+      job_action <= '0;
+      job_generation <= '0;
+      job_timeout <= '0;
       master_req <= 1'b0;
       master_we <= 1'b0;
       master_addr <= '0;
@@ -397,6 +405,7 @@ module exi_engine
       lock_release <= 1'b0;
       free_head_valid <= 1'b0;
       free_head <= '0;
+      free_head_generation <= '0;
       free_second_valid <= 1'b0;
       free_second <= '0;
       free_second_known <= 1'b0;
@@ -456,6 +465,7 @@ module exi_engine
             init_done <= 1'b1;
             free_head_valid <= 1'b1;
             free_head <= '{bank: 1'b0, row: 8'd0};
+            free_head_generation <= '0;
             free_second_valid <= 1'b1;
             free_second <= '{bank: 1'b1, row: 8'd0};
             free_second_known <= 1'b1;
@@ -512,6 +522,10 @@ module exi_engine
             phase <= PHASE_AHEAD;
           end else if (can_select && select_command) begin
             target <= cmd_job.node;
+            job_action <= cmd_job.action;
+            job_generation <= cmd_job.generation;
+            job_timeout <= cmd_job.timeout;
+            command_done <= 1'b1;
             case (cmd_job.opcode)
               OP_INSERT: begin
                 kind <= JOB_INSERT;
@@ -524,6 +538,20 @@ module exi_engine
                   lock_row <= cmd_job.row;
                   lock_tag <= cmd_job.tag;
                   phase <= PHASE_WAIT;
+                  node_buffer <= '0;
+                  node_buffer.remote_addr <= cmd_job.remote_addr;
+                  node_buffer.prefix_len <= cmd_job.prefix_len;
+                  node_buffer.remote_port <= cmd_job.remote_port;
+                  node_buffer.port_mask <= cmd_job.port_mask;
+                  node_buffer.action <= cmd_job.action;
+                  node_buffer.one_shot <= cmd_job.one_shot;
+                  node_buffer.generation <= free_head_generation;
+                  bank_b_next_valid <= 1'b0;
+                  bank_b_next <= '0;
+                  node_req[free_head.bank] <= 1'b1;
+                  node_we[free_head.bank] <= 1'b1;
+                  node_addr <= free_head.row;
+                  state <= ENG_PARK;
                 end else begin
                   notice_pending <= 1'b1;
                   notice <= '{kind: NTF_INSERT, status: ST_LANE_FULL, handle: '0, action: cmd_job.action, info: wheel_time};
@@ -546,6 +574,11 @@ module exi_engine
               end
             endcase
           end
+        end
+
+        // the insert payload waits in its free node until the grant
+        ENG_PARK: begin
+          state <= ENG_IDLE;
         end
 
         // micro-jobs: read, change the timer fields, write back
@@ -592,6 +625,7 @@ module exi_engine
             bank_b_next <= free_head;
             free_head_valid <= 1'b1;
             free_head <= micro.node;
+            free_head_generation <= node_buffer.generation;
             free_second_valid <= free_head_valid;
             free_second <= free_head;
             free_second_known <= 1'b1;
@@ -608,6 +642,7 @@ module exi_engine
         end
 
         ENG_REFILL_CAPTURE: begin
+          free_head_generation <= node_read.generation;
           free_second_valid <= node_read.chain_next_valid;
           free_second <= node_read.chain_next;
           free_second_known <= 1'b1;
@@ -641,7 +676,7 @@ module exi_engine
               notice.kind <= kind == JOB_DELETE ? NTF_DELETE : NTF_REFRESH;
               notice.status <= identity_match && node_buffer.spare ? ST_CONSUMED : ST_STALE;
               notice.handle <= {LANE_ID, target};
-              notice.action <= cmd_job.action;
+              notice.action <= job_action;
               notice.info <= wheel_time;
             end
           end
@@ -676,7 +711,7 @@ module exi_engine
 
         ENG_JOB_CHECK: begin
           notice.handle <= {LANE_ID, target};
-          notice.action <= cmd_job.action;
+          notice.action <= job_action;
           notice.info <= wheel_time;
           notice.status <= ST_OK;
           case (kind)
@@ -684,12 +719,6 @@ module exi_engine
               notice.kind <= NTF_INSERT;
               notice_pending <= 1'b1;
               if (hit_found || empty_found) begin
-                node_buffer.remote_addr <= cmd_job.remote_addr;
-                node_buffer.prefix_len <= cmd_job.prefix_len;
-                node_buffer.remote_port <= cmd_job.remote_port;
-                node_buffer.port_mask <= cmd_job.port_mask;
-                node_buffer.action <= cmd_job.action;
-                node_buffer.one_shot <= cmd_job.one_shot;
                 node_buffer.state <= NODE_LIVE;
                 node_buffer.chain_next_valid <= hit_found;
                 node_buffer.chain_next <= insert_head;
@@ -716,6 +745,7 @@ module exi_engine
                 bank_b_next <= free_head;
                 free_head_valid <= 1'b1;
                 free_head <= target;
+                free_head_generation <= node_buffer.generation;
                 free_second_valid <= free_head_valid;
                 free_second <= free_head;
                 free_second_known <= 1'b1;
@@ -845,7 +875,6 @@ module exi_engine
           notice_pending <= 1'b0;
           timer_valid <= timer_pending;
           timer_pending <= 1'b0;
-          command_done <= kind == JOB_INSERT || kind == JOB_DELETE || kind == JOB_REFRESH;
           expiry_done <= kind == JOB_EXPIRY;
           if (kind == JOB_UNLINK) begin
             clear_pulse[job_context] <= 1'b1;

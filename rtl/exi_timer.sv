@@ -198,11 +198,17 @@ module exi_timer
   expiry_t          proposal;
   logic             proposal_busy;
   logic             step_due;
+  logic             sweep_turn;
+  logic             sweep_ready;
+  logic             edit_start;
 
   assign reply_seen = |(mj_reply_valid & job_lane);
   assign proposal_busy = |proposal_valid;
   assign step_due = reply.state == NODE_LIVE && is_due(wheel_time, reply.expiry);
-  assign sweep_start = state == SEQ_IDLE && !edit_found && !cursor_valid && !late_walk && ticks_pending != '0;
+  // edits and sweep steps take turns while both wait, so neither starves
+  assign sweep_ready = cursor_valid ? !proposal_busy : late_walk || ticks_pending != '0;
+  assign edit_start = state == SEQ_IDLE && edit_found && !(sweep_turn && sweep_ready);
+  assign sweep_start = state == SEQ_IDLE && !edit_start && !cursor_valid && !late_walk && ticks_pending != '0;
 
   always_comb begin
     reply_data = mj_reply[0];
@@ -215,7 +221,7 @@ module exi_timer
 
   always_comb begin
     queue_pop = '0;
-    if (state == SEQ_IDLE && edit_found) begin
+    if (edit_start) begin
       queue_pop[edit_lane] = 1'b1;
     end
   end
@@ -248,6 +254,7 @@ module exi_timer
       job <= '0;
       proposal_valid <= '0;
       proposal <= '0;
+      sweep_turn <= 1'b0;
     end else begin
       wheel_ce <= 1'b0;
       wheel_we <= 1'b0;
@@ -284,7 +291,8 @@ module exi_timer
 
         SEQ_IDLE: begin
           init_done <= 1'b1;
-          if (edit_found) begin
+          if (edit_start) begin
+            sweep_turn <= 1'b1;
             round_robin <= edit_lane + 2'd1;
             edit_kind <= queue_data[edit_lane].kind;
             edit_handle <= {edit_lane, queue_data[edit_lane].node};
@@ -292,6 +300,7 @@ module exi_timer
             state <= SEQ_EDIT;
           end else if (cursor_valid) begin
             if (!proposal_busy) begin
+              sweep_turn <= 1'b0;
               job_valid <= lane_select(cursor.lane);
               job_lane <= lane_select(cursor.lane);
               job <= '0;
@@ -300,10 +309,12 @@ module exi_timer
               state <= SEQ_STEP_READ;
             end
           end else if (late_walk) begin
+            sweep_turn <= 1'b0;
             late_walk <= 1'b0;
             cursor_valid <= late_valid;
             cursor <= late_head;
           end else if (sweep_start) begin
+            sweep_turn <= 1'b0;
             wheel_time <= wheel_time + 16'd1;
             wheel_ce <= 1'b1;
             wheel_addr <= wheel_time[7:0] + 8'd1;
