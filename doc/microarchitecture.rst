@@ -684,6 +684,24 @@ Claims and unlink posts
    its state dead is written. It clears the claim register and frees the
    context.
 
+Engine notes
+   The engine takes a command into its holding register when it selects it,
+   before the read-ahead and the lock, and answers with a one-cycle
+   ``cmd_ready`` pulse from a register. It has no command queue of its own:
+   the command path's register is the second entry. An insert's payload
+   waits in its reserved free node, written there at selection, until the
+   grant. ``eng_master_grant`` and ``eng_node_grant`` are not used, because
+   the engine comes first at every port. A delete, refresh or expiry whose
+   node is not live at the read-ahead is answered, or dropped, without a
+   lock, since only the engine's own jobs can make a node live. The node's
+   ``spare`` bit marks a consumed one-shot node: it is set with state dead by
+   the one-shot unlink, kept when the node is freed and cleared by the next
+   insert, so that a later delete or refresh with the same generation and
+   action ID is answered consumed. Free nodes are threaded through
+   ``chain_next``. ``mj_ready`` is high whenever the engine is between tasks
+   and no granted job is waiting, and the reply to a write comes in the cycle
+   in which the write is presented to the bank.
+
 Ingress, command path and registers
 -----------------------------------
 
@@ -914,3 +932,112 @@ layout, and ``scan_mode`` and ``scan_in`` have no load in the RTL. The BIST
 bus reaches ingress, each lane and the timer through an ``exi_bist_pipe`` of
 two stages each. ``init_done`` is the AND of the lanes' and the timer's, and
 ``idle`` the AND of every unit's.
+
+Timer interface
+---------------
+
+``exi_timer`` is instantiated once at the top as ``u_timer``. It holds the
+wheel (``u_wheel``, ``exi_sram_timer``), a request queue of four entries for
+each lane, the tick counter and the sequencer. Its lane ports are arrays
+indexed by lane and connect to the lane ports of the same names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Type
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, synchronous core reset
+   * - ``tick_period``, ``timer_enable``
+     - in
+     - 20, 1
+     - TICK_PERIOD and CTRL bit 2; a period under 16 counts as 16
+   * - ``init_start``
+     - in
+     - 1
+     - one-cycle pulse that starts the wheel sweep of 256 cycles
+   * - ``init_done``
+     - out
+     - 1
+     - high from the end of the sweep until the next core reset
+   * - ``idle``
+     - out
+     - 1
+     - no request queued, no edit, walk or expiry proposal in progress
+   * - ``wheel_time``
+     - out
+     - 16
+     - current tick, from a register
+   * - ``treq_valid``, ``treq``, ``treq_ready``
+     - in, in, out
+     - 4, ``treq_t`` x 4, 4
+     - timer requests; ``treq_ready`` is high while the lane's queue has room
+       and the wheel is initialized
+   * - ``mj_valid``, ``mj``, ``mj_ready``
+     - out, out, in
+     - 4, ``micro_job_t`` x 4, 4
+     - micro-jobs; ``mj_valid`` and ``mj`` come from registers and are held
+       until ``mj_ready``; one micro-job is outstanding at a time
+   * - ``mj_reply_valid``, ``mj_reply``
+     - in
+     - 4, ``micro_reply_t`` x 4
+     - one reply for each micro-job, taken in the cycle it is high
+   * - ``exp_valid``, ``exp``, ``exp_ready``
+     - out, out, in
+     - 4, ``expiry_t`` x 4, 4
+     - expiry proposals, held until ``exp_ready``; one is outstanding at a time
+   * - ``bist_bus``, ``bist_fail``
+     - in, out
+     - ``bist_bus_t``, 1
+     - the wheel wrapper's BIST bus and sticky fail bit
+
+A wheel word holds ``{valid, head}`` in bits 11:0, head being the handle of
+the slot's first node; bits 31:12 are written zero. A node's ``timer_next``
+and ``timer_prev`` are handles. The first node of a list has
+``timer_prev_valid`` low and names its list in ``timer_prev`` instead: the
+bank bit is set for the late list, and otherwise the row bits give the slot.
+An unlink of a first node uses this to find the wheel slot or the late list
+that it must change, because a refresh has already overwritten the node's
+expiry tick when its move is carried out.
+
+The sequencer makes one edit at a time and finishes it, the engines' writes
+included, before anything else starts. A link whose node is already due
+(``(now - due) mod 2^16 < 2^15``) goes onto the late list instead of its
+slot. The late list is a head register in the sequencer, and it is walked
+like a slot as soon as no walk is in progress, ahead of the next tick, so
+such a node is proposed within the same tick. A proposal waits in one
+register for room in its lane's expiry queue; the walk stops while it waits,
+but edits go on, so the sequencer never waits for an engine job.
+
+Edits are taken round robin over the four queues. While both an edit and a
+walk step (or the start of a walk) are ready, they take turns, so neither
+starves the other under a steady command load. At each tick a counter of
+pending ticks goes up; a walk starts when none is in progress, the late list
+has nothing new and a tick is pending, and the wheel time goes up by one as
+the walk starts, so it stays at a slot's tick for as long as that slot's walk
+lasts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Steps
+   * - link
+     - read the slot (or take the late head), write the node as the new head,
+       micro-job write both links of the node (next = old head), micro-job
+       write the old head's previous link
+   * - unlink
+     - micro-job read of the node; micro-job write of the predecessor's next
+       link, or a write of the slot or late head; micro-job write of the
+       successor's previous link (a copy of the node's); the walk cursor moves
+       to the successor if it was at the node; micro-job free
+   * - move
+     - unlink without the free, then link at the request's tick
+   * - walk step
+     - micro-job read of the cursor node; a live, due node is proposed to its
+       lane; the cursor moves to the node's successor
+
