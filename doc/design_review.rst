@@ -1,0 +1,274 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan was fixed before the specification was written. Entries DR-1 to
+DR-21 come from the first review, SR-1 to SR-5 from a second review of the
+lock, timer and hash rules, and PM-1 to PM-3 from the protocol models (see
+the Pimpernel-EXI protocol models document, section "Counterexamples"). The
+last column names the testbench run (workload, latency, hotkey, races,
+limits, hash, resets, mbist), the protocol model run or the project's own
+script that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A lookup holding the lock of head H matches a one-shot node and hands
+       the lock and the unlink to the engine, while the engine already waits
+       for H with an insert of the same key. Neither moves, the reorder
+       window fills and ``lkreq_ready`` stays low. A notice output held not
+       ready, or an insert waiting for the timer, gives the same hang.
+     - serious
+     - No lock handover: one-shot nodes are consumed through claim
+       registers. An engine job waits for its grant in the holding register
+       and enters the engine only with its grant, notice entry, timer request
+       entry and (for an insert) free node. Timer micro-jobs need no lock.
+     - protocol models lock_claims and lock_retry; races (one-shot match
+       against an insert, a delete and an expiry on one head)
+   * - DR-2
+     - With exclusive lookup locks one key gets one lookup in 8 cycles. Its
+       waiting lookups fill the lane's contexts and the in-order response
+       window stalls the whole block (125 lookups per kcycle on one key).
+     - serious
+     - Lookups lock shared and engine jobs exclusive, a waiting writer
+       blocks new readers, a refused lookup waits in the lock-wait list
+       without a context, and one-shot consumption uses claim registers.
+     - workload; hotkey
+   * - DR-3
+     - ``bist_mode`` rising with traffic in flight lets the collars take
+       macros in the middle of an unlink, and falling without a reset leaves
+       March backgrounds in the tables (lost expectations or false valid
+       ways).
+     - serious
+     - ``bist_mode`` is static and changes only while the core is in reset,
+       so entry and exit both pass through reset and initialization.
+     - mbist (entry and exit through core reset, traffic before and after);
+       crossing check with ``bist_mode`` declared static
+   * - DR-4
+     - Initialization wrote only master rows and wheel slots. From all-ones
+       memory the second and third inserts get the same node.
+     - serious
+     - Initialization also writes every node free and threads it onto its
+       lane's free list, within the same 256 cycles.
+     - resets (random start state); limits (a lane filled right after
+       reset)
+   * - DR-5
+     - Two engines linking nodes into one slot read the same slot head, or
+       the sweep follows a head whose node has not been written yet.
+     - serious
+     - The timer sequencer makes every timer-list edit, one at a time. A
+       link swaps the slot head, and the next edit or sweep step waits until
+       the engines have written both link fields.
+     - protocol models lock_wheel and lock_lanes (two lanes share a slot);
+       races (two lanes insert into one slot, timeout 1 just before a tick)
+   * - DR-6
+     - The sweep decided an expiry on an unlocked read. A node read as due
+       can be consumed, deleted or refreshed before the expiry is applied,
+       which gives two terminal events for one handle or a broken chain.
+     - serious
+     - The sweep only proposes. The engine expires a node only if, under
+       the lock, it is still live, due and unclaimed, and only the engine
+       sends the expired notice.
+     - races (consumption, delete and refresh against an expiry in one
+       tick); protocol models (one terminal event per handle)
+   * - DR-7
+     - With singly linked slots, deleted and consumed nodes stay allocated
+       until their slot comes round (up to 940 dead nodes at realistic
+       rates), and a refresh to an earlier tick expires up to 255 ticks
+       late.
+     - serious
+     - Doubly linked slot lists. A node is freed as soon as it has left its
+       chain and its slot, and a refresh moves it in either direction.
+     - limits (delete then insert on a full lane, timeouts 1 and 8,191);
+       races (shortened refresh)
+   * - DR-8
+     - A handle freed by an expiry and reused for a new expectation with the
+       same action ID passes the action-ID check, so a late delete removes
+       the wrong expectation.
+     - serious
+     - An 8-bit generation in each node, returned by the insert notice and
+       checked with the action ID by delete and refresh.
+     - limits (stale handles, this sequence replayed)
+   * - DR-9
+     - About 880 wires a lane would cross node bank B and the master bank on
+       M6, 87 to 104% of its usable tracks.
+     - serious
+     - Channel W1 widened to about 34 um and holding the engine's
+       read-modify-write buffer, the write-data builder and a copy of each
+       context's compare fields, which leaves about 440 crossing wires.
+     - congestion map of the first placed run (no overflow over the lanes);
+       crossing count in the specification's floorplan section
+   * - DR-10
+     - At 1.4 to 1.7 W/mm2 an M8/M9 mesh with one feed point a bump drops
+       2.4 to 2.8%, over the 2% limit.
+     - serious
+     - Bumps are pads of about 16 um with their feed points spread over the
+       straps under them, about 1.4% expected.
+     - sign-off IR check in ``func`` and with the MBIST workload
+   * - DR-11
+     - The cell budget left out the 17 collars (about 8,000 cells) and the
+       buffers for the macros' 50 ps input hold (about 12,500).
+     - serious
+     - MBIST budgeted at 8,000 cells; SRAM clock pins on taps about 80 ps
+       early, so macro input hold is met by skew; estimate corrected to
+       about 57,000 cells.
+     - first synthesis record in runs/ (63,067 cells); hold buffer count
+       after clock tree synthesis
+   * - DR-12
+     - A seed write raced an insert that was still in flight.
+     - minor
+     - A seed write is carried out only with lookups and commands disabled,
+       the engines and timer idle and the table empty; otherwise it is
+       refused and a status bit is set.
+     - limits (seed write refused with traffic and with a live entry)
+   * - DR-13
+     - A core reset during a register read completed the read with reset
+       data.
+     - minor
+     - The read-data holding register has no reset, and a request held
+       across a register-domain reset is carried out again.
+     - resets (each reset in each register-clock cycle of a read and a
+       write)
+   * - DR-14
+     - The timing of ``scan_out`` depended on which flop ended each chain.
+     - minor
+     - Every chain ends on register-domain flops behind a lockup latch,
+       never on a synchronizer's first stage.
+     - scan chain check script; scan shift simulation
+   * - DR-15
+     - With four ways a row, the first row overflows at about 770 distinct
+       keys, and about 77 of 2,048 keys are refused.
+     - minor
+     - No change to the table. The specification states the capacity in
+       keys and defines the row-full and lane-full statuses.
+     - limits (a row and a lane filled)
+   * - DR-16
+     - The gap between the tiers was under the 14 um minimum for a row
+       beside a macro.
+     - minor
+     - The gap is at least 15 um.
+     - floorplan check script
+   * - DR-17
+     - Context occupancy and the reorder window were understated.
+     - minor
+     - 10 cycles of occupancy at a mean walk of 2, and about 21 cycles of
+       reorder slot for a 3-node walk in a far lane.
+     - workload (peak reorder occupancy)
+   * - DR-18
+     - An own clock trunk with many clock gates gave 84 ps of skew on this
+       kit.
+     - minor
+     - The tree builder gets every gated net, with a skew target under
+       60 ps.
+     - skew script after clock tree synthesis
+   * - DR-19
+     - Queue macros placed in a plain row faced each other's pins.
+     - minor
+     - Two back-to-back pairs with their pins facing outward.
+     - floorplan check script
+   * - DR-20
+     - A collar counting 256 addresses on a 32-word macro wraps and fails a
+       good macro.
+     - minor
+     - Each collar stops at its own macro's last word.
+     - mbist (the March passes, and a fault injected into each macro is
+       caught)
+   * - DR-21
+     - The plan stated the lock key in two different ways, so a job and a
+       lookup could name different locks for one key.
+     - minor
+     - Locks are keyed by (row, tag). An engine job reads the tag from the
+       master row before it asks for its lock.
+     - protocol models (every job names its head before the request and
+       checks it after the grant); races
+   * - SR-1
+     - An insert into a lane with no free node takes its head lock and then
+       waits for a node. Every lookup on that head is refused until a node
+       is freed, which needs a delete or expiry that may itself wait, so all
+       lookups can hang.
+     - serious
+     - The notice entry and the free node are reserved before the lock is
+       asked for. An insert into a full lane is answered lane full at once
+       and takes no lock.
+     - protocol models (full lane with the notice queue full for a while);
+       limits (lane full with lookups on the same head)
+   * - SR-2
+     - A delete or an expiry removes a one-shot node that a context has
+       already claimed, and the claim is never cleared, so the context is
+       never freed.
+     - serious
+     - Delete, refresh and expiry check the claim registers after the grant.
+       A claimed node is answered consumed (delete, refresh) or dropped
+       (expiry). Only the one-shot unlink removes it, and that job always
+       clears the claim.
+     - protocol models (claim checks); races (one-shot match against a
+       delete and an expiry of the same node)
+   * - SR-3
+     - A context that has consumed a one-shot node is reused for a new
+       lookup while its only claim register is still needed. The new claim
+       overwrites the old one and a later lookup consumes the first node a
+       second time.
+     - serious
+     - A context that consumed a node stays allocated, and its credit is not
+       returned, until its claim clears. The lock model holds two one-shot
+       nodes on two heads of one lane to cover this.
+     - protocol models lock_claims and lock_retry; races (two one-shot
+       nodes consumed back to back in one lane)
+   * - SR-4
+     - A timer link that arrives after its slot's sweep has begun, for a
+       node whose tick is already due, is not reached by the sweep, and the
+       expectation expires 256 ticks late.
+     - serious
+     - The sequencer proposes the expiry of a due node in the tick of its
+       link. The node is put where a sweep of the current tick still reaches
+       it, so the sequencer never waits for an engine to do so (PM-1).
+     - protocol models (counterexample ce_late_link); races (insert and
+       refresh with timeout 1 in each cycle around a tick)
+   * - SR-5
+     - With two Feistel rounds as planned, keys whose ports differ by a
+       multiple of 256 fall into one row under every seed, so chosen keys
+       fill a row.
+     - serious
+     - All lane and row bits are taken from the half computed in the second
+       round, and both round functions are keyed and non-linear.
+     - hash (structured key sets over many seeds)
+   * - PM-1
+     - The sweep waits for room in a lane's expiry register, while the
+       expiry job in that register waits for a timer request entry that is
+       held by a request the sweep's sequencer has not yet taken. Neither
+       moves.
+     - serious
+     - The sequencer never waits for an engine. Edits always come before
+       sweep steps, and a sweep step that finds the expiry register full
+       stays on its node while edits go on.
+     - protocol models (counterexample ce_sequencer_wait); limits (notice
+       output held not ready during a tick with many due nodes and deletes
+       in one lane)
+   * - PM-2
+     - In a lock queue where a waiting lookup keeps its place, a lookup
+       waiting for a context sits ahead of the one-shot unlink whose claim
+       holds that context. With both contexts holding claims the lane hangs.
+     - serious
+     - A refused lookup keeps no place in the lock order and is retried
+       after the engine's release, and unlinks are taken first into the
+       engine's holding register.
+     - protocol models (counterexample ce_unlink_front, and lock_retry);
+       races (two one-shot nodes consumed while an insert and an expiry wait
+       on their heads)
+   * - PM-3
+     - An unlink that must reserve a timer request entry finds it held by
+       an expiry job that waits for a lock behind a lookup without a
+       context, and the contexts wait for their unlinks.
+     - serious
+     - The engine's holding register takes unlinks first and reserves
+       entries only for the job it holds, and the sequencer always drains
+       the timer request queue, so an entry is always freed.
+     - protocol models (counterexample ce_unlink_entry, and lock_retry)
