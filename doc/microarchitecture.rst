@@ -522,8 +522,9 @@ Dispatch timing
 the central column, so a dispatch that ingress drives in cycle 3 is in lane
 control in cycle 4. The lane always has a free context for a dispatch that
 ingress sends with a credit. The lock check refuses the lookup in cycle 4, and
-``blocked_valid``, ``blocked_slot`` and the credit on ``ctx_free`` are seen in
-cycle 5.
+``blocked_valid`` and ``blocked_slot`` are seen in cycle 5. Its credit comes
+back on ``ctx_free`` in cycle 5 or, when a result's credit takes that cycle, in
+a later one.
 
 ``lock_retry`` and ``blocked_valid`` are both registered in the lane. A lookup
 refused in the cycle in which the engine releases its lock is reported by
@@ -532,11 +533,15 @@ append a blocked lookup to the lock-wait list before it acts on a
 ``lock_retry`` of the same cycle.
 
 Without contention ``result_valid`` is seen in cycle 9 for a decision at the
-first node and 3 cycles later for each further node, and in cycle 6 for a
+first node and 3 cycles later for each further node, and in cycle 7 for a
 master miss (hit 0, depth 0). A context freed by its result returns its credit
-on ``ctx_free`` in the same cycle as ``result_valid``. Refusals, results and
-``claim_clear`` can free up to three credits in one cycle; the lane counts
-them and returns them one a cycle.
+on ``ctx_free`` in the same cycle as ``result_valid``, so a context is busy
+from the dispatch in cycle 3 to the credit in cycle ``9 + 3 (d - 1)`` for a
+decision at depth ``d``. The turn of ``7 + 3 (d - 1)`` cycles that the
+interface promises for a single key holds only if ingress drives the next
+dispatch in the cycle after it sees ``ctx_free``.
+Refusals, results and ``claim_clear`` can free up to three credits in one
+cycle; the lane counts them and returns one a cycle, a result's first.
 
 Walker
 ~~~~~~
@@ -550,20 +555,28 @@ is served, and the engine comes before all of them, so a context that loses
 asks again in the next cycle.
 
 - Cycle 4: free context chosen, lock checked, master row read issued from the
-  transport register.
+  transport register. A refused lookup's read is dropped.
 - Cycle 5: four ways compared with the tag. A hit loads the head into the
-  context's node register; a miss is the decision.
+  context's node register; a miss is the decision, and its result waits one
+  cycle in the context.
 - Cycle 6: the node register is issued to its bank.
-- Cycle 7: node data register, one per bank.
-- Cycle 8: compare unit of that bank. The depth counts this node, and the
-  decision or the next node index is registered.
+- Cycle 7: node data register, one per bank. The address under the prefix
+  length, the port under the mask and the live state are compared as the word
+  arrives, with the context's compare bits chosen a cycle before, and the
+  claim registers are checked against the node being read.
+- Cycle 8: decision of the compare unit of that bank: a match unless the node
+  was claimed, or the end of the chain. The depth counts this node, and the
+  next node index is taken from the chain link.
 
 There is one compare unit per bank and a bank reads one node a cycle, so two
 compares of the same node never fall into one cycle. The age rule for claims
-is therefore only needed between a claim and a later compare, which sees the
-claim register. Results leave through one register: a context whose decision
-finds it taken waits, and waiting contexts go first, oldest first. Unlink
-posts leave through one register in the same way.
+is therefore only needed between a claim and a later compare of the same
+node. That compare sees the claim register, or, when the claim is made in its
+own data cycle, a compare of the claimed row with the row being read. Results
+leave through one register, in the order: waiting contexts (oldest first),
+bank A's decision, bank B's decision. A decision that finds the register
+taken waits in its context. Unlink posts leave through one register, oldest
+first, one cycle after the claim at the earliest.
 
 Lock partition
 ~~~~~~~~~~~~~~

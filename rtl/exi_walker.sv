@@ -55,15 +55,16 @@ module exi_walker
   localparam int CTX_W = $clog2(WALK_CONTEXTS);
   localparam logic [1:0] LANE_ID = 2'(LANE);
 
-  typedef enum logic [2:0] {
-    S_IDLE   = 3'd0,
-    S_MREQ   = 3'd1,
-    S_MREAD  = 3'd2,
-    S_NREQ   = 3'd3,
-    S_NREAD  = 3'd4,
-    S_NDATA  = 3'd5,
-    S_RESULT = 3'd6,
-    S_HOLD   = 3'd7
+  // one-hot, so that every state test is a single register
+  typedef enum logic [7:0] {
+    S_IDLE   = 8'h01,
+    S_MREQ   = 8'h02,
+    S_MREAD  = 8'h04,
+    S_NREQ   = 8'h08,
+    S_NREAD  = 8'h10,
+    S_NDATA  = 8'h20,
+    S_RESULT = 8'h40,
+    S_HOLD   = 8'h80
   } ctx_state_t;
 
   // oldest requester, from each context's set of older contexts
@@ -144,15 +145,20 @@ module exi_walker
   logic [CTX-1:0]      is_hold;
   logic [1:0][CTX-1:0] is_nreq;
 
+  logic [CTX-1:0] is_mread;
+  logic [CTX-1:0] is_ndata;
+
   always_comb begin
     for (int c = 0; c < CTX; c++) begin
-      is_idle[c] = state[c] == S_IDLE;
-      is_mreq[c] = state[c] == S_MREQ;
-      is_nread[c] = state[c] == S_NREAD;
-      is_result[c] = state[c] == S_RESULT;
-      is_hold[c] = state[c] == S_HOLD;
-      is_nreq[0][c] = (state[c] == S_NREQ) & ~node[c].bank;
-      is_nreq[1][c] = (state[c] == S_NREQ) & node[c].bank;
+      is_idle[c] = state[c][0];
+      is_mreq[c] = state[c][1];
+      is_mread[c] = state[c][2];
+      is_nread[c] = state[c][4];
+      is_ndata[c] = state[c][5];
+      is_result[c] = state[c][6];
+      is_hold[c] = state[c][7];
+      is_nreq[0][c] = state[c][3] & ~node[c].bank;
+      is_nreq[1][c] = state[c][3] & node[c].bank;
     end
   end
 
@@ -215,7 +221,7 @@ module exi_walker
   logic [WAYS-1:0] way_hit;
   logic            master_hit;
   node_index_t     master_head;
-  logic [CTX-1:0]  master_hit_ctx;
+  logic [CTX-1:0]  master_read_ctx;
   logic [CTX-1:0]  master_miss_ctx;
 
   assign ways = master_rdata;
@@ -229,7 +235,7 @@ module exi_walker
   end
 
   assign master_hit = |way_hit;
-  assign master_hit_ctx = mread_ctx_q & {CTX{mread_valid_q & master_hit}};
+  assign master_read_ctx = mread_ctx_q & {CTX{mread_valid_q}};
   assign master_miss_ctx = mread_ctx_q & {CTX{mread_valid_q & ~master_hit}};
 
   // node read issue, one per bank
@@ -255,13 +261,8 @@ module exi_walker
   logic [1:0]           data_valid_q;
   logic [1:0][CTX-1:0]  data_ctx_q;
   logic [1:0][7:0]      data_row_q;
-  logic [1:0][127:0]    data_addr_diff;
-  logic [1:0][15:0]     data_port_diff;
-  logic [1:0][7:0]      data_prefix_len;
-  logic [1:0][15:0]     data_port_mask;
   logic [1:0][15:0]     data_action;
   logic [1:0]           data_one_shot;
-  logic [1:0]           data_live;
   logic [1:0]           data_next_valid;
   node_index_t [1:0]    data_next;
   logic [1:0]           decide;
@@ -295,11 +296,10 @@ module exi_walker
     /* verilator lint_on UNUSEDSIGNAL */
     logic [127:0] own_addr;
     logic [15:0]  own_port;
-    logic         data_gclk;
     logic [127:0] prefix_mask;
     logic         addr_equal;
     logic         port_equal;
-    logic         claimed;
+    logic         data_gclk;
 
     assign node_word = node_rdata[b];
 
@@ -313,6 +313,27 @@ module exi_walker
       end
     end
 
+    // address and port compare as the node word arrives; only the claim check is left
+    for (genvar i = 0; i < 128; i++) begin : g_mask
+      assign prefix_mask[i] = node_word.prefix_len > 8'(127 - i);
+    end
+
+    assign addr_equal = ~|((node_word.remote_addr ^ own_addr) & prefix_mask);
+    assign port_equal = ~|((node_word.remote_port ^ own_port) & node_word.port_mask);
+
+    // claim check one cycle early; a claim made on this bank in the same cycle is caught by the row compare
+    logic claimed_now;
+    logic same_node_claim;
+
+    always_comb begin
+      claimed_now = 1'b0;
+      for (int c = 0; c < CTX; c++) begin
+        claimed_now = claimed_now | (claim_q[c] & (claim_node_q[c] == {1'(b), read_row_q[b]}));
+      end
+    end
+
+    assign same_node_claim = match[b] & data_one_shot[b] & (data_row_q[b] == read_row_q[b]);
+
     exi_clock_gate u_data_gate (
       .clk(clk),
       .enable(read_valid_q[b]),
@@ -320,54 +341,28 @@ module exi_walker
       .gclk(data_gclk)
     );
 
-    logic [127:0] addr_diff_q;
-    logic [15:0]  port_diff_q;
-    logic [7:0]   prefix_len_q;
-    logic [15:0]  port_mask_q;
+    logic         fields_equal_q;
+    logic         claimed_q;
     logic [15:0]  action_q;
     logic         one_shot_q;
-    logic         live_q;
     logic         next_valid_q;
     node_index_t  next_q;
 
     always_ff @(posedge data_gclk) begin
-      addr_diff_q <= node_word.remote_addr ^ own_addr;
-      port_diff_q <= node_word.remote_port ^ own_port;
-      prefix_len_q <= node_word.prefix_len;
-      port_mask_q <= node_word.port_mask;
+      fields_equal_q <= (node_word.state == NODE_LIVE) & addr_equal & port_equal;
+      claimed_q <= claimed_now | same_node_claim;
       action_q <= node_word.action;
       one_shot_q <= node_word.one_shot;
-      live_q <= node_word.state == NODE_LIVE;
       next_valid_q <= node_word.chain_next_valid;
       next_q <= node_word.chain_next;
     end
 
-    assign data_addr_diff[b] = addr_diff_q;
-    assign data_port_diff[b] = port_diff_q;
-    assign data_prefix_len[b] = prefix_len_q;
-    assign data_port_mask[b] = port_mask_q;
     assign data_action[b] = action_q;
     assign data_one_shot[b] = one_shot_q;
-    assign data_live[b] = live_q;
     assign data_next_valid[b] = next_valid_q;
     assign data_next[b] = next_q;
 
-    // compare
-    for (genvar i = 0; i < 128; i++) begin : g_mask
-      assign prefix_mask[i] = data_prefix_len[b] > 8'(127 - i);
-    end
-
-    assign addr_equal = ~|(data_addr_diff[b] & prefix_mask);
-    assign port_equal = ~|(data_port_diff[b] & data_port_mask[b]);
-
-    always_comb begin
-      claimed = 1'b0;
-      for (int c = 0; c < CTX; c++) begin
-        claimed = claimed | (claim_q[c] & (claim_node_q[c] == {1'(b), data_row_q[b]}));
-      end
-    end
-
-    assign match[b] = data_valid_q[b] & data_live[b] & addr_equal & port_equal & ~claimed;
+    assign match[b] = data_valid_q[b] & fields_equal_q & ~claimed_q;
     assign decide[b] = match[b] | (data_valid_q[b] & ~data_next_valid[b]);
     assign compare_ctx[b] = data_ctx_q[b] & {CTX{data_valid_q[b]}};
   end
@@ -382,7 +377,7 @@ module exi_walker
   assign decide_ctx = decide_a | decide_b | master_miss_ctx;
   assign lock_release = decide_ctx;
 
-  // result register: waiting contexts first, then bank A, bank B, master miss
+  // result register: waiting contexts first, oldest first, then bank A, then bank B
   logic [CTX-1:0] result_pick;
   logic [CTX-1:0] send_ctx;
   logic           send_any;
@@ -414,14 +409,12 @@ module exi_walker
       send_consumed = match[0] & data_one_shot[0];
       send_action = data_action[0] & {16{match[0]}};
       send_node = {1'b0, data_row_q[0]};
-    end else if (decide[1]) begin
-      send_ctx = compare_ctx[1];
+    end else begin
+      send_ctx = compare_ctx[1] & {CTX{decide[1]}};
       send_hit = match[1];
       send_consumed = match[1] & data_one_shot[1];
       send_action = data_action[1] & {16{match[1]}};
       send_node = {1'b1, data_row_q[1]};
-    end else begin
-      send_ctx = master_miss_ctx;
     end
   end
 
@@ -458,13 +451,7 @@ module exi_walker
 
   always_comb begin
     for (int c = 0; c < CTX; c++) begin
-      to_idle[c] = 1'b0;
-      if (send_ctx[c]) begin
-        to_idle[c] = ~(send_consumed & claim_q[c] & ~claim_clear[c]) & ~(decide_ctx[c] & send_consumed);
-      end
-      if (is_hold[c] & claim_clear[c]) begin
-        to_idle[c] = 1'b1;
-      end
+      to_idle[c] = send_ctx[c] & ~(send_consumed & (is_ndata[c] | (claim_q[c] & ~claim_clear[c])));
     end
   end
 
@@ -475,61 +462,45 @@ module exi_walker
       end
     end else begin
       for (int c = 0; c < CTX; c++) begin
-        case (state[c])
-          S_IDLE: begin
-            if (alloc & free_pick[c]) begin
-              state[c] <= (master_issue & ~master_retry) ? S_MREAD : S_MREQ;
-            end
+        if (is_idle[c]) begin
+          if (alloc & free_pick[c]) begin
+            state[c] <= (master_issue & ~master_retry) ? S_MREAD : S_MREQ;
           end
-          S_MREQ: begin
-            if (master_issue & master_pick[c]) begin
-              state[c] <= S_MREAD;
-            end
+        end else if (is_mreq[c]) begin
+          if (master_issue & master_pick[c]) begin
+            state[c] <= S_MREAD;
           end
-          S_MREAD: begin
-            if (master_hit_ctx[c]) begin
-              state[c] <= S_NREQ;
-            end else if (to_idle[c]) begin
-              state[c] <= S_IDLE;
-            end else begin
-              state[c] <= S_RESULT;
-            end
+        end else if (is_mread[c]) begin
+          state[c] <= master_hit ? S_NREQ : S_RESULT;
+        end else if (state[c][3]) begin
+          if (node_issue_ctx[0][c] | node_issue_ctx[1][c]) begin
+            state[c] <= S_NREAD;
           end
-          S_NREQ: begin
-            if (node_issue_ctx[0][c] | node_issue_ctx[1][c]) begin
-              state[c] <= S_NREAD;
-            end
+        end else if (is_nread[c]) begin
+          state[c] <= S_NDATA;
+        end else if (is_ndata[c]) begin
+          if (!decide_ctx[c]) begin
+            state[c] <= S_NREQ;
+          end else if (to_idle[c]) begin
+            state[c] <= S_IDLE;
+          end else if (send_ctx[c]) begin
+            state[c] <= S_HOLD;
+          end else begin
+            state[c] <= S_RESULT;
           end
-          S_NREAD: begin
-            state[c] <= S_NDATA;
+        end else if (is_result[c]) begin
+          if (to_idle[c]) begin
+            state[c] <= S_IDLE;
+          end else if (send_ctx[c]) begin
+            state[c] <= S_HOLD;
           end
-          S_NDATA: begin
-            if (!decide_ctx[c]) begin
-              state[c] <= S_NREQ;
-            end else if (to_idle[c]) begin
-              state[c] <= S_IDLE;
-            end else if (send_ctx[c]) begin
-              state[c] <= S_HOLD;
-            end else begin
-              state[c] <= S_RESULT;
-            end
-          end
-          S_RESULT: begin
-            if (to_idle[c]) begin
-              state[c] <= S_IDLE;
-            end else if (send_ctx[c]) begin
-              state[c] <= S_HOLD;
-            end
-          end
-          S_HOLD: begin
-            if (to_idle[c]) begin
-              state[c] <= S_IDLE;
-            end
-          end
-          default: begin
+        end else if (is_hold[c]) begin
+          if (claim_clear[c]) begin
             state[c] <= S_IDLE;
           end
-        endcase
+        end else begin
+          state[c] <= S_IDLE;
+        end
       end
     end
   end
@@ -559,7 +530,8 @@ module exi_walker
         row[c] <= disp_q.row;
         tag[c] <= disp_q.tag;
       end
-      if (master_hit_ctx[c]) begin
+      // the head is loaded even on a miss, where it is never used
+      if (master_read_ctx[c]) begin
         node[c] <= master_head;
       end else if (compare_ctx[0][c]) begin
         node[c] <= data_next[0];
@@ -591,7 +563,7 @@ module exi_walker
         res_consumed[c] <= match[1] & data_one_shot[1];
         res_action[c] <= data_action[1] & {16{match[1]}};
         res_node[c] <= {1'b1, data_row_q[1]};
-      end else if (master_miss_ctx[c]) begin
+      end else if (master_read_ctx[c]) begin
         res_hit[c] <= 1'b0;
         res_consumed[c] <= 1'b0;
         res_action[c] <= '0;
@@ -687,29 +659,33 @@ module exi_walker
     unlink_tag <= unlink_pick_tag;
   end
 
-  // refusals and credits
-  logic [2:0] free_events;
-  logic [3:0] credit_count;
-  logic [3:0] credit_total;
+  // refusals and credits: a result's credit leaves at once, the others are counted
+  logic       free_by_result;
+  logic       free_by_clear;
+  logic [2:0] owed;
+  logic [2:0] owed_total;
 
-  always_comb begin
-    free_events = {2'b00, refuse};
-    for (int c = 0; c < CTX; c++) begin
-      free_events = free_events + {2'b00, to_idle[c]};
-    end
-  end
+  logic       parked_free;
 
-  assign credit_total = credit_count + {1'b0, free_events};
+  // the same as a sent context going idle, written out to keep it short
+  assign parked_free = |(result_pick & (~res_consumed | ~claim_q | claim_clear));
+  assign free_by_result = (|is_result) ? parked_free : (decide[0] ? ~(match[0] & data_one_shot[0]) : (decide[1] & ~(match[1] & data_one_shot[1])));
+  assign free_by_clear = |(is_hold & claim_clear);
+  assign owed_total = owed + {2'b00, refuse} + {2'b00, free_by_clear};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blocked_valid <= 1'b0;
       ctx_free <= 1'b0;
-      credit_count <= '0;
+      owed <= '0;
     end else begin
       blocked_valid <= refuse;
-      ctx_free <= credit_total != 4'd0;
-      credit_count <= (credit_total != 4'd0) ? credit_total - 4'd1 : 4'd0;
+      ctx_free <= free_by_result | (owed_total != 3'd0);
+      if (free_by_result || owed_total == 3'd0) begin
+        owed <= owed_total;
+      end else begin
+        owed <= owed_total - 3'd1;
+      end
     end
   end
 
@@ -720,6 +696,6 @@ module exi_walker
   assign ctx_row = row;
   assign ctx_tag = tag;
 
-  assign idle = (&is_idle) & ~disp_valid_q & ~(|unlink_pending) & ~unlink_valid & ~result_valid & ~blocked_valid & ~ctx_free & (credit_count == 4'd0);
+  assign idle = (&is_idle) & ~disp_valid_q & ~(|unlink_pending) & ~unlink_valid & ~result_valid & ~blocked_valid & ~ctx_free & (owed == 3'd0);
 
 endmodule
