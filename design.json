@@ -65,9 +65,14 @@
       "+test=latency",
       "+test=hotkey",
       "+test=races",
+      "+test=races_timer",
       "+test=limits",
+      "+test=hash",
       "+test=resets",
-      "+test=mbist"
+      "+test=resets +seed=2",
+      "+test=mbist",
+      "+test=random",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -60,7 +60,7 @@ package exi_ref_pkg;
     int checked_lookups;
     int checked_notices;
     int expired_notices;
-    bit quiet;
+    bit verbose;
 
     // registers
     bit [63:0] seed;
@@ -75,7 +75,8 @@ package exi_ref_pkg;
     bit timer_on;
     longint enable_lo;
     longint enable_hi;
-    int tick_slack = 4;
+    longint anchor_cycle;
+    longint anchor_time;
     longint seen_cycle[$];
     longint seen_time[$];
 
@@ -115,6 +116,8 @@ package exi_ref_pkg;
       scratch = '0;
       seed_refused = 0;
       timer_on = 0;
+      anchor_cycle = 0;
+      anchor_time = 0;
       seen_cycle.delete();
       seen_time.delete();
       chains.delete();
@@ -144,15 +147,14 @@ package exi_ref_pkg;
       timer_on = 1;
       enable_lo = lo;
       enable_hi = hi;
+      anchor_cycle = lo;
+      anchor_time = 0;
     endfunction
 
     function longint wheel_low(longint cycle);
       longint w;
-      longint p;
+      // a long sweep may delay ticks, so only observed wheel times bound it below
       w = 0;
-      p = effective_period();
-      if (timer_on && cycle > enable_hi + tick_slack)
-        w = (cycle - enable_hi - tick_slack) / p;
       for (int i = seen_cycle.size() - 1; i >= 0; i--) begin
         if (seen_cycle[i] <= cycle) begin
           if (seen_time[i] > w)
@@ -164,18 +166,18 @@ package exi_ref_pkg;
     endfunction
 
     function longint wheel_high(longint cycle);
-      if (!timer_on || cycle < enable_lo)
-        return 0;
-      return (cycle - enable_lo) / effective_period() + 1;
+      if (!timer_on || cycle < anchor_cycle)
+        return anchor_time;
+      return anchor_time + (cycle - anchor_cycle) / effective_period() + 1;
     endfunction
 
     // first cycle at which the wheel may have reached tick t
     function longint wheel_reach(longint t);
       if (!timer_on)
         return NEVER;
-      if (t <= 1)
-        return enable_lo;
-      return enable_lo + (t - 1) * effective_period();
+      if (t <= anchor_time + 1)
+        return anchor_cycle;
+      return anchor_cycle + (t - anchor_time - 1) * effective_period();
     endfunction
 
     function void wheel_seen(longint cycle, longint w);
@@ -269,7 +271,14 @@ package exi_ref_pkg;
           if (data[2])
             timer_started(from, upto);
         end
-        R_TICK_PERIOD: tick_period = data;
+        R_TICK_PERIOD: begin
+          // the old period holds up to the write, the new one after it
+          if (timer_on) begin
+            anchor_time = wheel_high(upto);
+            anchor_cycle = from;
+          end
+          tick_period = data;
+        end
         R_SEED_LO, R_SEED_HI: begin
           if (seed_write_allowed(from, upto)) begin
             if (address == R_SEED_LO)
@@ -306,6 +315,8 @@ package exi_ref_pkg;
                                        bit bist_mode, bit bist_done, bit bist_fail);
       bit [31:0] expect_value;
       bit exact;
+      if (verbose)
+        $display("register %02h read %08h in %0d..%0d", address, data, from, upto);
       exact = 1;
       expect_value = 0;
       case (address)
@@ -342,6 +353,8 @@ package exi_ref_pkg;
           exact = 0;
           if (data[31:16] != 0 || data[15:0] < wheel_low(from) || data[15:0] > wheel_high(upto))
             fail($sformatf("WHEEL_TIME %0d outside %0d..%0d", data, wheel_low(from), wheel_high(upto)));
+          else
+            wheel_seen(upto, data[15:0]);
         end
         R_LIVE_COUNT: begin
           exact = 0;
@@ -369,6 +382,8 @@ package exi_ref_pkg;
       record.command = c;
       record.accepted = cycle;
       record.lane = -1;
+      if (verbose)
+        $display("command %s at %0d", command_text(c), cycle);
       if (c.opcode == OP_INSERT && !insert_is_invalid(c)) begin
         node = new();
         node.serial = serial_next++;
@@ -416,6 +431,8 @@ package exi_ref_pkg;
       int index;
       exi_command_record record;
       checked_notices++;
+      if (verbose)
+        $display("notice %s at %0d", notice_text(n), cycle);
       if (n.kind == KIND_EXPIRED && n.status == ST_OK) begin
         expired_notices++;
         if (n.info > wheel_high(cycle))
@@ -628,7 +645,7 @@ package exi_ref_pkg;
             m.die_hi = cycle;
           end
           else begin
-            if (wheel_reach(m.due_hi + 2) < record.accepted)
+            if (wheel_low(record.accepted) > m.due_hi + 1)
               fail($sformatf("%s: refresh ok long after the node was due: %s", what, m.text()));
             m.due_lo = wheel_low(record.accepted) + c.timeout;
             m.due_hi = longint'(n.info) + c.timeout;
@@ -820,6 +837,8 @@ package exi_ref_pkg;
       int depth_high;
       bit found;
       string what;
+      int errors_before;
+      errors_before = errors;
       q = record.request;
       r = record.response;
       from = record.accepted;
@@ -836,10 +855,13 @@ package exi_ref_pkg;
           exi_node m;
           bit sure;
           m = chains[q.key][i];
-          if (!possibly_present(m, from, upto))
+
+          // a removed node may still be walked over until it is free again,
+          // so it may count in the depth, but it never matches
+          if (!possibly_allocated(m, from, upto))
             continue;
           sure = surely_present(m, from, upto);
-          if (r.hit && m.handle == int'(r.handle) && m.fits(q)) begin
+          if (r.hit && m.handle == int'(r.handle) && m.fits(q) && possibly_present(m, from, upto)) begin
             found = 1;
             if (r.depth < (depth_low + 1 > 7 ? 7 : depth_low + 1) || r.depth > (depth_high + 1 > 7 ? 7 : depth_high + 1))
               fail($sformatf("%s: depth outside %0d..%0d", what, depth_low + 1, depth_high + 1));
@@ -851,7 +873,8 @@ package exi_ref_pkg;
           end
           if (sure && m.fits(q)) begin
             fail($sformatf("%s: should have matched %s at depth %0d", what, m.text(), depth_low + 1));
-            return;
+            found = 1;
+            break;
           end
           if (sure)
             depth_low++;
@@ -866,6 +889,9 @@ package exi_ref_pkg;
         if (r.depth < (depth_low > 7 ? 7 : depth_low) || r.depth > (depth_high > 7 ? 7 : depth_high))
           fail($sformatf("%s: miss depth outside %0d..%0d", what, depth_low, depth_high));
       end
+      if (errors > errors_before && verbose && chains.exists(q.key))
+        foreach (chains[q.key][i])
+          $display("  chain of %08h: %s", q.key, chains[q.key][i].text());
     endfunction
 
     // at a quiet point: everything answered and explained

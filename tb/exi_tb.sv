@@ -101,6 +101,7 @@ module exi_tb;
     rng = new(name_mix);
     reg_phase = 0.317 + real'(rng.below(9000)) / 1000.0;
     model = new();
+    model.verbose = $test$plusargs("verbose");
     bench_errors = 0;
     watchdog_cycles = 200000;
   end
@@ -559,6 +560,16 @@ module exi_tb;
   task automatic settle();
     wait_commands();
     wait_lookups();
+    wait_cycles(8);
+    model.check_quiet(cyc);
+  endtask
+
+  // the same, with the wheel time read first so that overdue expiries show
+  task automatic settle_timer();
+    bit [31:0] data;
+    wait_commands();
+    wait_lookups();
+    reg_access(0, R_WHEEL_TIME, 0, data);
     wait_cycles(8);
     model.check_quiet(cyc);
   endtask

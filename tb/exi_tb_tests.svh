@@ -238,7 +238,7 @@
       end
     end
     wait_cycles(200);
-    settle();
+    settle_timer();
 
     // two and more lookups in flight on one one-shot node
     for (int round = 0; round < 12; round++) begin
@@ -268,7 +268,7 @@
     end
     wait_commands();
     wait_cycles(16 * 6);
-    settle();
+    settle_timer();
 
     // seed write against traffic is refused
     install_chains(8, 8191, chains);
@@ -306,7 +306,7 @@
       insert_now(c, old);
     end
     wait_cycles(16 * 4);
-    settle();
+    settle_timer();
     found = 0;
     for (int batch = 0; batch < 40 && !found; batch++) begin
       start = insert_log.size();
@@ -359,6 +359,7 @@
     reg_write_value(R_TICK_PERIOD, 5);
     reg_read_check(R_TICK_PERIOD);
     configure({rng.next32(), rng.next32()}, 5, 3'b111);
+    wheel_progress(30);
 
     // the longest timeout, 31 wheel turns at the shortest tick
     insert_now(make_insert(rng.next32(), rng.next128(), 64, 16'h0, 16'h0, 8191, 0), long_one);
@@ -384,7 +385,7 @@
     end
     wait_commands();
     wait_cycles(16 * 5);
-    settle();
+    settle_timer();
 
     // a shortened and a lengthened refresh
     for (int round = 0; round < 6; round++) begin
@@ -395,22 +396,26 @@
       insert_now(make_insert(keys[(round + 1) % LANES], rng.next128(), 0, 16'h0, 16'h0, 1 + round % 2, 0), node);
       send_command(make_change(OP_REFRESH, node.handle, node.info[7:0], node.action, 30 + round));
       wait_cycles(16 * 3);
-      settle();
+      settle_timer();
     end
     wait_cycles(16 * 40);
-    settle();
+    settle_timer();
 
     // the long one comes due after 8,191 ticks
     reg_read_check(R_WHEEL_TIME);
-    while (expired_log.size() == 0 || expired_log[$].handle != long_one.handle) begin
+    while ((expired_log.size() == 0 || expired_log[$].handle != long_one.handle) && model.wheel_low(cyc) < 8191 + 4 &&
+           cyc < 8191 * 16 * 6 / 5) begin
       wait_cycles(1000);
-      if (model.wheel_low(cyc) > 8191 + 4)
-        break;
+      reg_read_check(R_WHEEL_TIME);
     end
     wait_cycles(100);
     reg_read_check(R_WHEEL_TIME);
-    settle();
+    settle_timer();
     reg_read_check(R_LIVE_COUNT);
+
+    // a new period takes effect on the running wheel
+    reg_write_value(R_TICK_PERIOD, 100);
+    wheel_progress(10);
   endtask
 
   // ------------------------------------------------------------------
@@ -512,7 +517,7 @@
     insert_now(make_insert(rng.next32(), rng.next128(), 0, 16'h0, 16'h0, 8191, 1), n);
     send_command(make_change(OP_REFRESH, n.handle, n.info[7:0], n.action, 8191));
     wait_cycles(16 * 4);
-    settle();
+    settle_timer();
 
     // each output held not ready, with traffic
     install_chains(16, 8191, chains);
@@ -544,7 +549,7 @@
     wait_cycles(16 * 8);
     response_stall_percent = 0;
     notice_stall_percent = 0;
-    settle();
+    settle_timer();
   endtask
 
   // ------------------------------------------------------------------
@@ -890,6 +895,9 @@
     configure({rng.next32(), rng.next32()}, tick, 3'b111);
     for (int i = 0; i < 24; i++)
       chains.push_back(make_chain(key_in_lane(i % LANES)));
+    if (model.verbose)
+      foreach (chains[i])
+        $display("random key %08h", chains[i].key);
     for (int step = 0; step < 6000; step++) begin
       @(negedge core_clk);
       if (step % 500 == 0) begin
@@ -935,14 +943,44 @@
       end
       if (step % 1500 == 700)
         reg_read_check(R_LIVE_COUNT);
+      if (step % 500 == 0)
+        reg_read_check(R_WHEEL_TIME);
     end
     response_stall_percent = 0;
     notice_stall_percent = 0;
     settle();
 
-    // everything expires
-    wait_cycles(tick * 36);
-    settle();
+    // everything expires, then the idle wheel keeps its period
+    wait_table_empty(40000);
+    settle_timer();
+    wheel_progress(20);
     reg_read_check(R_LIVE_COUNT);
     reg_read_check(R_STATUS);
+  endtask
+
+  // the wheel advances when nothing else runs
+  task automatic wheel_progress(int ticks);
+    bit [31:0] first;
+    bit [31:0] last;
+    int period;
+    period = model.effective_period();
+    reg_read_value(R_WHEEL_TIME, first);
+    wait_cycles(ticks * period);
+    reg_read_value(R_WHEEL_TIME, last);
+    $display("wheel time %0d to %0d over %0d ticks of %0d cycles", first, last, ticks, period);
+    if (last - first < ticks - 2 || last - first > ticks + 4)
+      fail($sformatf("idle wheel went from %0d to %0d in %0d periods of %0d cycles", first, last, ticks, period));
+  endtask
+
+  task automatic wait_table_empty(int limit);
+    bit [31:0] count;
+    longint start;
+    start = cyc;
+    count = 1;
+    while (count != 0 && cyc < start + limit) begin
+      reg_read_value(R_LIVE_COUNT, count);
+      wait_cycles(200);
+    end
+    if (count != 0)
+      fail($sformatf("%0d expectations still live %0d cycles after the last insert", count, limit));
   endtask
