@@ -520,11 +520,15 @@ Dispatch timing
 
 ``disp_valid`` and ``disp`` are captured by the lane's transport register in
 the central column, so a dispatch that ingress drives in cycle 3 is in lane
-control in cycle 4. The lane always has a free context for a dispatch that
-ingress sends with a credit. The lock check refuses the lookup in cycle 4, and
-``blocked_valid`` and ``blocked_slot`` are seen in cycle 5. Its credit comes
-back on ``ctx_free`` in cycle 5 or, when a result's credit takes that cycle, in
-a later one.
+control in cycle 4. A dispatch that finds every context busy waits in the
+transport register and takes the first context that becomes free, in the
+cycle in which it is free. The lane therefore takes ``WALK_CONTEXTS + 1``
+dispatches without a credit back, and ingress may start its credit count at
+that value; with ``WALK_CONTEXTS`` it never waits. The lock check is made in
+the cycle in which the lookup takes its context (cycle 4 without waiting). A
+refused lookup is seen on ``blocked_valid`` and ``blocked_slot`` in the next
+cycle (cycle 5), and its credit comes back on ``ctx_free`` in that cycle or,
+when a result's credit takes it, in a later one.
 
 ``lock_retry`` and ``blocked_valid`` are both registered in the lane. A lookup
 refused in the cycle in which the engine releases its lock is reported by
@@ -539,7 +543,13 @@ on ``ctx_free`` in the same cycle as ``result_valid``, so a context is busy
 from the dispatch in cycle 3 to the credit in cycle ``9 + 3 (d - 1)`` for a
 decision at depth ``d``. The turn of ``7 + 3 (d - 1)`` cycles that the
 interface promises for a single key holds only if ingress drives the next
-dispatch in the cycle after it sees ``ctx_free``.
+dispatch in the cycle after it sees ``ctx_free``. A queued lookup, which
+ingress sends one cycle later, makes the turn ``8 + 3 (d - 1)``: a single key
+at depth 2 with four contexts then gets 4 lookups in 11 cycles, under the
+promised 400 per 1,000. A dispatch waiting in the transport register takes a
+context in the cycle in which it becomes free, so the context's own turn is
+``5 + 3 (d - 1)`` cycles, and with ``WALK_CONTEXTS + 1`` credits the loop
+through ingress is hidden behind the waiting dispatch.
 Refusals, results and ``claim_clear`` can free up to three credits in one
 cycle; the lane counts them and returns one a cycle, a result's first.
 

@@ -95,8 +95,9 @@ module exi_walker
     return (value == 3'd7) ? 3'd7 : value + 3'd1;
   endfunction
 
-  // transport register
-  logic      disp_valid_q;
+  // transport register; a dispatch sent with a credit beyond the contexts waits here for one
+  logic      disp_pending;
+  logic      disp_take;
   dispatch_t disp_q;
   logic      disp_gclk;
 
@@ -109,9 +110,9 @@ module exi_walker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      disp_valid_q <= 1'b0;
+      disp_pending <= 1'b0;
     end else begin
-      disp_valid_q <= disp_valid;
+      disp_pending <= disp_valid | (disp_pending & ~disp_take);
     end
   end
 
@@ -168,12 +169,13 @@ module exi_walker
   logic           refuse;
 
   assign free_pick = pick_lowest(is_idle);
-  assign acq_valid = disp_valid_q;
+  assign disp_take = disp_pending & (|is_idle);
+  assign acq_valid = disp_take;
   assign acq_ctx = free_pick;
   assign acq_row = disp_q.row;
   assign acq_tag = disp_q.tag;
-  assign alloc = disp_valid_q & acq_ok;
-  assign refuse = disp_valid_q & ~acq_ok;
+  assign alloc = disp_take & acq_ok;
+  assign refuse = disp_take & ~acq_ok;
 
   // master read issue: waiting contexts first, oldest first, then the new one
   logic [CTX-1:0] master_pick;
@@ -195,7 +197,7 @@ module exi_walker
   end
 
   // a refused dispatch still reads the master row, and the data is dropped
-  assign master_req = master_retry | disp_valid_q;
+  assign master_req = master_retry | disp_take;
   assign master_addr = master_retry ? retry_row : disp_q.row;
   assign master_issue = master_req & master_grant;
 
@@ -525,7 +527,7 @@ module exi_walker
   // context fields
   always_ff @(posedge clk) begin
     for (int c = 0; c < CTX; c++) begin
-      if (disp_valid_q & free_pick[c]) begin
+      if (disp_take & free_pick[c]) begin
         slot[c] <= disp_q.slot;
         row[c] <= disp_q.row;
         tag[c] <= disp_q.tag;
@@ -543,7 +545,7 @@ module exi_walker
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CTX; c++) begin
-      if (disp_valid_q & free_pick[c]) begin
+      if (disp_take & free_pick[c]) begin
         depth[c] <= 3'd0;
       end else if (is_nread[c]) begin
         depth[c] <= saturate_inc(depth[c]);
@@ -580,7 +582,7 @@ module exi_walker
 
     exi_clock_gate u_copy_gate (
       .clk(clk),
-      .enable(disp_valid_q & free_pick[c]),
+      .enable(disp_take & free_pick[c]),
       .test_enable(scan_en),
       .gclk(copy_gclk)
     );
@@ -696,6 +698,6 @@ module exi_walker
   assign ctx_row = row;
   assign ctx_tag = tag;
 
-  assign idle = (&is_idle) & ~disp_valid_q & ~(|unlink_pending) & ~unlink_valid & ~result_valid & ~blocked_valid & ~ctx_free & (owed == 3'd0);
+  assign idle = (&is_idle) & ~disp_pending & ~(|unlink_pending) & ~unlink_valid & ~result_valid & ~blocked_valid & ~ctx_free & (owed == 3'd0);
 
 endmodule
