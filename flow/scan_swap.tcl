@@ -33,23 +33,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock gates take scan_en on their test enable, in place of a tie
+# clock gates take scan_en on their test enable; the RTL wires it, a tie or an open pin is replaced
 set gates 0
 foreach inst [$block getInsts] {
-  if {[string match ICGx* [[$inst getMaster] getName]]} {
-    set test_enable [$inst findITerm SE]
-    set old_net [$test_enable getNet]
+  if {![string match ICGx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  set driver_name ""
+  if {$old_net != "NULL" && [$old_net getFirstOutput] != "NULL"} {
+    set driver_name [[[[$old_net getFirstOutput] getInst] getMaster] getName]
+  }
+  if {$old_net == "NULL" || [string match TIE* $driver_name]} {
     $test_enable disconnect
     $test_enable connect $scan_enable
-    if {$old_net != "NULL" && [llength [$old_net getITerms]] == 1} {
-      set tie [[lindex [$old_net getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old_net
-      }
-    }
     incr gates
   }
 }
 
-utl::info FLW 934 "scan: $swapped flip-flops swapped for scan flops, $gates clock gates on scan_en"
+utl::info FLW 934 "scan: $swapped flip-flops swapped for scan flops, $gates clock gates newly on scan_en"
