@@ -109,7 +109,7 @@ module exi_lane
   logic walker_idle;
   logic engine_idle;
 
-  // bank port arbiters: the engine first, the walker picks its oldest context
+  // bank port arbiters, the engine first
   assign eng_master_grant = eng_master_req;
   assign walk_master_grant = ~eng_master_req;
   assign master_ce = eng_master_req | walk_master_req;

@@ -95,7 +95,8 @@ module exi_walker
     return (value == 3'd7) ? 3'd7 : value + 3'd1;
   endfunction
 
-  // transport register; a dispatch sent with a credit beyond the contexts waits here for one
+  // transport register
+  // A dispatch sent with one credit more than the contexts waits here for a free context.
   logic      disp_pending;
   logic      disp_take;
   dispatch_t disp_q;
@@ -177,7 +178,7 @@ module exi_walker
   assign alloc = disp_take & acq_ok;
   assign refuse = disp_take & ~acq_ok;
 
-  // master read issue: waiting contexts first, oldest first, then the new one
+  // master read, waiting contexts before the new one
   logic [CTX-1:0] master_pick;
   logic           master_retry;
   logic           master_issue;
@@ -196,7 +197,7 @@ module exi_walker
     end
   end
 
-  // a refused dispatch still reads the master row, and the data is dropped
+  // a refused lookup's read is dropped
   assign master_req = master_retry | disp_take;
   assign master_addr = master_retry ? retry_row : disp_q.row;
   assign master_issue = master_req & master_grant;
@@ -256,7 +257,7 @@ module exi_walker
     end
   end
 
-  // node pipeline: read, data register, compare
+  // node read pipeline
   logic [1:0]           read_valid_q;
   logic [1:0][CTX-1:0]  read_ctx_q;
   logic [1:0][7:0]      read_row_q;
@@ -315,7 +316,7 @@ module exi_walker
       end
     end
 
-    // address and port compare as the node word arrives; only the claim check is left
+    // address and port compare in the data cycle
     for (genvar i = 0; i < 128; i++) begin : g_mask
       assign prefix_mask[i] = node_word.prefix_len > 8'(127 - i);
     end
@@ -323,7 +324,8 @@ module exi_walker
     assign addr_equal = ~|((node_word.remote_addr ^ own_addr) & prefix_mask);
     assign port_equal = ~|((node_word.remote_port ^ own_port) & node_word.port_mask);
 
-    // claim check one cycle early; a claim made on this bank in the same cycle is caught by the row compare
+    // claim check in the data cycle
+    // A claim made by this bank's compare in the same cycle is caught by comparing its row with the row read.
     logic claimed_now;
     logic same_node_claim;
 
@@ -379,7 +381,8 @@ module exi_walker
   assign decide_ctx = decide_a | decide_b | master_miss_ctx;
   assign lock_release = decide_ctx;
 
-  // result register: waiting contexts first, oldest first, then bank A, then bank B
+  // result register
+  // Waiting contexts go first, oldest first, then bank A and then bank B.
   logic [CTX-1:0] result_pick;
   logic [CTX-1:0] send_ctx;
   logic           send_any;
@@ -596,7 +599,7 @@ module exi_walker
     assign cmp_port[c] = copy_port;
   end
 
-  // claims: written at the edge that ends the compare
+  // claim registers
   logic [CTX-1:0] claim_set;
 
   assign claim_set = (decide_a & {CTX{match[0] & data_one_shot[0]}}) | (decide_b & {CTX{match[1] & data_one_shot[1]}});
@@ -661,7 +664,8 @@ module exi_walker
     unlink_tag <= unlink_pick_tag;
   end
 
-  // refusals and credits: a result's credit leaves at once, the others are counted
+  // credits
+  // A result's credit leaves at once. Those of refusals and cleared claims are counted and follow.
   logic       free_by_result;
   logic       free_by_clear;
   logic [2:0] owed;
@@ -669,7 +673,7 @@ module exi_walker
 
   logic       parked_free;
 
-  // the same as a sent context going idle, written out to keep it short
+  // equal to a sent context going idle, written out for a short path
   assign parked_free = |(result_pick & (~res_consumed | ~claim_q | claim_clear));
   assign free_by_result = (|is_result) ? parked_free : (decide[0] ? ~(match[0] & data_one_shot[0]) : (decide[1] & ~(match[1] & data_one_shot[1])));
   assign free_by_clear = |(is_hold & claim_clear);
