@@ -224,7 +224,7 @@ package exi_ref_pkg;
       int n;
       n = 0;
       for (int l = 0; l < LANES; l++)
-        foreach (lane_nodes[l][i])
+        for (int i = 0; i < lane_nodes[l].size(); i++)
           if (surely_present(lane_nodes[l][i], from, upto))
             n++;
       return n;
@@ -234,7 +234,7 @@ package exi_ref_pkg;
       int n;
       n = 0;
       for (int l = 0; l < LANES; l++)
-        foreach (lane_nodes[l][i])
+        for (int i = 0; i < lane_nodes[l].size(); i++)
           if (possibly_present(lane_nodes[l][i], from, upto))
             n++;
       return n;
@@ -421,7 +421,7 @@ package exi_ref_pkg;
       exi_node found;
       found = null;
       if (history.exists(handle))
-        foreach (history[handle][i])
+        for (int i = 0; i < history[handle].size(); i++)
           if (history[handle][i].generation == generation)
             found = history[handle][i];
       return found;
@@ -491,12 +491,12 @@ package exi_ref_pkg;
 
     function void drop_node(exi_node node);
       node.refused = 1;
-      foreach (chains[node.key][i])
+      for (int i = 0; i < chains[node.key].size(); i++)
         if (chains[node.key][i] == node) begin
           chains[node.key].delete(i);
           break;
         end
-      foreach (lane_nodes[node.lane][i])
+      for (int i = 0; i < lane_nodes[node.lane].size(); i++)
         if (lane_nodes[node.lane][i] == node) begin
           lane_nodes[node.lane].delete(i);
           break;
@@ -527,7 +527,7 @@ package exi_ref_pkg;
       own_key_high = 0;
       nodes_low = 0;
       nodes_high = 0;
-      foreach (lane_nodes[node.lane][i]) begin
+      for (int i = 0; i < lane_nodes[node.lane].size(); i++) begin
         exi_node m;
         m = lane_nodes[node.lane][i];
         if (m == node)
@@ -590,7 +590,7 @@ package exi_ref_pkg;
         previous = history[handle][$];
         if (previous.generation == generation)
           fail($sformatf("%s: handle reused with the same generation %0d", what, generation));
-        foreach (history[handle][i]) begin
+        for (int i = 0; i < history[handle].size(); i++) begin
           exi_node m;
           m = history[handle][i];
           if (m.term == TERM_NONE) begin
@@ -700,7 +700,7 @@ package exi_ref_pkg;
       m = null;
       what = $sformatf("expired notice %s at %0d", notice_text(n), cycle);
       if (history.exists(n.handle))
-        foreach (history[n.handle][i]) begin
+        for (int i = 0; i < history[n.handle].size(); i++) begin
           exi_node x;
           x = history[n.handle][i];
           if (x.action == n.action && (x.term == TERM_NONE || (x.term == TERM_EXPIRED && x.await_event))) begin
@@ -765,7 +765,7 @@ package exi_ref_pkg;
       h = record.response.handle;
       m = null;
       if (history.exists(h))
-        foreach (history[h][i]) begin
+        for (int i = 0; i < history[h].size(); i++) begin
           exi_node x;
           x = history[h][i];
           if (x.key == record.request.key && x.oneshot && x.born_lo <= record.answered &&
@@ -890,7 +890,7 @@ package exi_ref_pkg;
           fail($sformatf("%s: miss depth outside %0d..%0d", what, depth_low, depth_high));
       end
       if (errors > errors_before && verbose && chains.exists(q.key))
-        foreach (chains[q.key][i])
+        for (int i = 0; i < chains[q.key].size(); i++)
           $display("  chain of %08h: %s", q.key, chains[q.key][i].text());
     endfunction
 
@@ -913,7 +913,7 @@ package exi_ref_pkg;
       pending_expiries.delete();
       pending_expiry_cycles.delete();
       for (int l = 0; l < LANES; l++)
-        foreach (lane_nodes[l][i]) begin
+        for (int i = 0; i < lane_nodes[l].size(); i++) begin
           exi_node m;
           m = lane_nodes[l][i];
           if (m.await_event)
@@ -950,7 +950,7 @@ package exi_ref_pkg;
     function void live_nodes(ref exi_node found[$]);
       found.delete();
       for (int l = 0; l < LANES; l++)
-        foreach (lane_nodes[l][i])
+        for (int i = 0; i < lane_nodes[l].size(); i++)
           if (!lane_nodes[l][i].refused && lane_nodes[l][i].term == TERM_NONE && lane_nodes[l][i].born_hi != NEVER)
             found.push_back(lane_nodes[l][i]);
     endfunction
@@ -958,7 +958,7 @@ package exi_ref_pkg;
     function int live_in_lane(int lane);
       int n;
       n = 0;
-      foreach (lane_nodes[lane][i])
+      for (int i = 0; i < lane_nodes[lane].size(); i++)
         if (lane_nodes[lane][i].term == TERM_NONE && !lane_nodes[lane][i].refused)
           n++;
       return n;

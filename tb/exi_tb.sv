@@ -213,6 +213,8 @@ module exi_tb;
       fail($sformatf("ready or valid high during core reset or initialization (reset seen %0d, sweep ends %0d)",
                      quiet_from, quiet_until));
     if (!ignoring && initialized) begin
+      if (!bist_mode && (bist_done !== 1'b0 || bist_fail !== 1'b0))
+        fail("bist_done or bist_fail high in functional mode");
       if (bist_mode && (lkreq_ready !== 1'b0 || cmd_ready !== 1'b0))
         fail("lkreq_ready or cmd_ready high while bist_mode is high");
       if (model.ctrl_surely_clear(0) && lkreq_ready !== 1'b0)
@@ -402,14 +404,18 @@ module exi_tb;
   // resets and set-up
   // ------------------------------------------------------------------
 
-  task automatic core_reset(int length = CORE_RESET_MIN);
+  // bist_mode may change only inside a core reset: a value of 0 or 1 is set there
+  task automatic core_reset(int length = CORE_RESET_MIN, int bist = -1);
     @(posedge core_clk);
     core_resetting = 1;
     lookup_queue.delete();
     command_queue.delete();
     core_rst_n <= 1'b0;
-    ignore_until = cyc + 3;
-    quiet_from = cyc + 3;
+    if (bist >= 0)
+      bist_mode <= bist[0];
+    // two synchronizer flops, then the registered outputs
+    ignore_until = cyc + 4;
+    quiet_from = cyc + 4;
     quiet_until = NEVER;
     repeat (length) @(posedge core_clk);
     core_rst_n <= 1'b1;
@@ -429,7 +435,7 @@ module exi_tb;
     @(posedge reg_clk);
     reg_rst_n <= 1'b0;
     reg_resetting = 1;
-    reg_quiet_from = reg_edges + 3;
+    reg_quiet_from = reg_edges + 4;
     reg_quiet_until = NEVER;
     repeat (length) @(posedge reg_clk);
     reg_rst_n <= 1'b1;

@@ -807,8 +807,7 @@
   task automatic run_march(int fault, output int cycles);
     bit [31:0] data;
     longint started;
-    core_reset();
-    bist_mode = 1'b1;
+    core_reset(CORE_RESET_MIN, 1);
     wait_initialized();
     if (fault >= 0) begin
       exi_fault_pkg::target = macro_target(fault);
@@ -868,8 +867,7 @@
       run_march(fault, cycles);
 
     // leave through a core reset: the table is empty and works
-    core_reset();
-    bist_mode = 1'b0;
+    core_reset(CORE_RESET_MIN, 0);
     traffic_burst(chains, 20, 0);
     wait_initialized();
     configure({rng.next32(), rng.next32()}, 16, 3'b111);
