@@ -234,6 +234,14 @@ every port.
 A match on a one-shot node consumes it: that response has hit and consumed
 set, and the node leaves the table without a notice. A node that another
 lookup is consuming counts as no match, and the walk goes on to the next node.
+A consumed node stays linked until its lane's engine has unlinked it, so a
+later walk may still compare it, and count it in the walk depth, without
+matching it. A deleted or expired node is unlinked before its notice leaves.
+When the last node of a key leaves its chain, the key's way in the master row
+is freed.
+
+A node handle is ``{lane, bank, row}``: bits 10:9 the lane, bit 8 the node
+bank and bits 7:0 the row in that bank.
 
 Hash
 ~~~~
@@ -359,14 +367,15 @@ raises ``reg_ack`` with ``reg_rdata`` valid (reads). The host then drops
      - CTRL
      - RW
      - 0
-     - bit 0 lookup enable, bit 1 command enable, bit 2 timer enable
+     - bit 0 lookup enable, bit 1 command enable, bit 2 timer enable (the
+       wheel does not tick while it is clear); bits 31:3 read 0
    * - 0x02
      - STATUS
      - RO, bit 1 write 1 to clear
      - 0
      - bit 0 initialized, bit 1 seed refused (sticky), bit 2 idle (no lookup,
        command, job or timer edit in flight), bit 3 table empty, bit 4
-       ``bist_mode``, bit 5 BIST done, bit 6 BIST fail
+       ``bist_mode``, bit 5 BIST done, bit 6 BIST fail; bits 31:7 read 0
    * - 0x03
      - TICK_PERIOD
      - RW
