@@ -50,7 +50,8 @@ export EXI_MESH_PITCH = 8
 # placement
 # Cells fill about a fifth of the free rows, and the node banks' 256-bit buses meet the
 # compare logic in W1. A density target under the stock 0.60 spreads that logic over the
-# channel rather than packing it at the bank pins.
+# channel rather than packing it at the bank pins: global routing after placement overflowed
+# 10 gcells at 0.45 and 30 at 0.60, with the same slack.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EXI_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -44,9 +44,10 @@ $(EXI_RESULTS)/1_2_yosys.v: $(EXI_SYNTH_NETLIST)
 	cp $< $@
 
 # the flow's constraints source their neighbours, so they are read where they lie
-$(EXI_RESULTS)/1_2_yosys.sdc: $(EXI_FLOW_SDC)
+$(EXI_RESULTS)/1_2_yosys.sdc: $(wildcard $(dir $(EXI_FLOW_SDC))*.sdc)
 	mkdir -p $(EXI_RESULTS)
-	echo "source $<" > $@
+	rm -f $(filter-out %/1_2_yosys.v,$(wildcard $(EXI_RESULTS)/[1-6]_*))
+	echo "source $(EXI_FLOW_SDC)" > $@
 
 EXI_INPUTS = $(EXI_RESULTS)/1_2_yosys.v $(EXI_RESULTS)/1_2_yosys.sdc
 
