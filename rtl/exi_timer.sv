@@ -142,7 +142,7 @@ module exi_timer
   logic        tick;
   logic        sweep_start;
 
-  assign tick = timer_enable && init_done && cycle_count == period_last;
+  assign tick = timer_enable && init_done && cycle_count >= period_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
