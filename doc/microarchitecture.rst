@@ -84,8 +84,9 @@ Ingress (cycles 0 to 3)
    older is waiting for that lane) or appended to the lane's pending list.
 
 Credits
-   Ingress keeps a credit count for each lane, starting at ``WALK_CONTEXTS``.
-   A dispatch spends one. The lane returns one with ``ctx_free`` for each
+   Ingress keeps a credit count for each lane, starting at
+   ``WALK_CONTEXTS + 1``, because the lane's transport register holds one
+   dispatch waiting for the first free context. A dispatch spends one. The lane returns one with ``ctx_free`` for each
    context that becomes free, and for a refused lookup.
 
 Dispatch interface (ingress to lane, one per lane)

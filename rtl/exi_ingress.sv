@@ -33,7 +33,7 @@ module exi_ingress
   output logic [LANES-1:0]        bist_fail
 );
 
-  localparam int CREDIT_W = $clog2(WALK_CONTEXTS + 1);
+  localparam int CREDIT_W = $clog2(WALK_CONTEXTS + 2);
   localparam int QUEUE_WORD_W = 4 * 46;
   localparam int SLOT_WORD_W = 22 + 8 + 128 + 16;
 
@@ -317,12 +317,13 @@ module exi_ingress
   end
 
   // credits; a returned credit counts from the next cycle
+  // one credit more than contexts, because each lane holds one dispatch waiting for a context
   for (genvar l = 0; l < LANES; l++) begin : g_credit
     assign spend[l] = grant[l] | (bypass & (stage2_hash.lane == 2'(l)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[l] <= CREDIT_W'(WALK_CONTEXTS);
+        credit[l] <= CREDIT_W'(WALK_CONTEXTS + 1);
       end else if (spend[l] && !ctx_free[l]) begin
         credit[l] <= credit[l] - 1'b1;
       end else if (!spend[l] && ctx_free[l]) begin
