@@ -46,6 +46,7 @@ export MACRO_ROWS_HALO_Y = 2
 # power grid: M7 to M9 straps on an 8 um pitch, two M9 straps of each rail under a 16 um bump
 export PDN_TCL = $(EXI_FLOW_DIR)/pdn.tcl
 export EXI_MESH_PITCH = 8
+export PRE_FINAL_REPORT_TCL = $(EXI_FLOW_DIR)/final_layer_rc.tcl
 
 # placement
 # Cells fill about a fifth of the free rows, and the node banks' 256-bit buses meet the
