@@ -206,9 +206,10 @@ module exi_timer
   assign proposal_busy = |proposal_valid;
   assign step_due = reply.state == NODE_LIVE && is_due(wheel_time, reply.expiry);
   // edits and sweep steps take turns while both wait, so neither starves
-  assign sweep_ready = cursor_valid ? !proposal_busy : late_walk || ticks_pending != '0;
+  // a walk ends when its last proposal is placed, and only then may the next tick start
+  assign sweep_ready = !proposal_busy && (cursor_valid || late_walk || ticks_pending != '0);
   assign edit_start = state == SEQ_IDLE && edit_found && !(sweep_turn && sweep_ready);
-  assign sweep_start = state == SEQ_IDLE && !edit_start && !cursor_valid && !late_walk && ticks_pending != '0;
+  assign sweep_start = state == SEQ_IDLE && !edit_start && !cursor_valid && !late_walk && !proposal_busy && ticks_pending != '0;
 
   always_comb begin
     reply_data = mj_reply[0];
@@ -308,6 +309,8 @@ module exi_timer
               job.node <= {cursor.bank, cursor.row};
               state <= SEQ_STEP_READ;
             end
+          end else if (proposal_busy) begin
+            state <= SEQ_IDLE;
           end else if (late_walk) begin
             sweep_turn <= 1'b0;
             late_walk <= 1'b0;
