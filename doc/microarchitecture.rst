@@ -1038,12 +1038,15 @@ register for room in its lane's expiry queue; the walk stops while it waits,
 but edits go on, so the sequencer never waits for an engine job.
 
 Edits are taken round robin over the four queues. While both an edit and a
-walk step (or the start of a walk) are ready, they take turns, so neither
-starves the other under a steady command load. At each tick a counter of
-pending ticks goes up; a walk starts when none is in progress, the late list
-has nothing new and a tick is pending, and the wheel time goes up by one as
-the walk starts, so it stays at a slot's tick for as long as that slot's walk
-lasts.
+walk step (or the start of a walk) are ready, they take turns, so a steady
+command load cannot stop the wheel; the protocol model leaves the order of
+the two free, so it covers this choice. At each tick a counter of pending
+ticks goes up. A walk starts when none is in progress, no proposal waits, the
+late list has nothing new and a tick is pending, and the wheel time goes up
+by one as the walk starts, so it stays at a slot's tick until that slot's
+walk and its last proposal are done. After a backlog of ticks the walks of
+empty slots follow each other in a few cycles, so an expired notice can then
+carry a wheel time more than one tick after the node's due tick.
 
 .. list-table::
    :header-rows: 1
