@@ -6,9 +6,9 @@ const
   LOCK_CHECK : true;
   CLAIM_CHECK : true;
 
-  LOOKUPS : 3;
-  COMMANDS : 2;
-  MICROJOBS : 1;
+  LOOKUPS : 4;
+  COMMANDS : 3;
+  MICROJOBS : 2;
 
   NODES : 3;
   HEADS : 2;
@@ -48,6 +48,8 @@ type
     h : head_t;
     x : node_t;
     c : ctx_t;
+    mx : node_t;
+    waiting : boolean;
     grant : boolean;
     master_copy : array [head_t] of ptr_t;
     node_copy : word_r;
@@ -84,7 +86,8 @@ end;
 
 function LockValid() : boolean;
 begin
-  return eng.ph != E_IDLE & eng.ph != E_MJ_READ & eng.ph != E_MJ_WRITE & eng.ph != E_FREE;
+  if eng.ph = E_MJ_READ | eng.ph = E_MJ_WRITE then return eng.waiting; end;
+  return eng.ph != E_IDLE & eng.ph != E_FREE;
 end;
 
 function Claimed(x : node_t) : boolean;
@@ -110,8 +113,10 @@ begin
   switch eng.ph
   case E_READ_MASTER, E_WRITE_HEAD:
     return 0;
-  case E_READ_NODE, E_WRITE_DEAD, E_WRITE_NEW, E_MJ_READ, E_MJ_WRITE, E_FREE:
+  case E_READ_NODE, E_WRITE_DEAD, E_WRITE_NEW, E_FREE:
     return 1 + Bank(eng.x);
+  case E_MJ_READ, E_MJ_WRITE:
+    return 1 + Bank(eng.mx);
   case E_WRITE_CHAIN:
     if eng.master_copy[eng.h] = eng.x then return 0; end;
     for p : node_t do
@@ -349,10 +354,11 @@ ruleset d : dispatch_t; k : command_t; ma : boolean; mb : boolean; j : boolean d
       elsif j then
         microjobs_left := microjobs_left - 1;
         for y : node_t do
-          if mem[y].st = N_LIVE then n_eng.x := y; end;
+          if mem[y].st = N_LIVE then n_eng.mx := y; end;
         end;
         if mem[0].st = N_LIVE | mem[1].st = N_LIVE | mem[2].st = N_LIVE then
           n_eng.ph := E_MJ_READ;
+          n_eng.waiting := false;
         end;
       end;
     case E_WAIT:
@@ -367,6 +373,15 @@ ruleset d : dispatch_t; k : command_t; ma : boolean; mb : boolean; j : boolean d
         end;
       else
         n_eng.grant := !exists c : ctx_t do Holds(c) & cx[c].h = eng.h end;
+        -- micro-jobs are served while the holding register waits
+        if j & (mem[0].st = N_LIVE | mem[1].st = N_LIVE | mem[2].st = N_LIVE) then
+          microjobs_left := microjobs_left - 1;
+          for y : node_t do
+            if mem[y].st = N_LIVE then n_eng.mx := y; end;
+          end;
+          n_eng.ph := E_MJ_READ;
+          n_eng.waiting := true;
+        end;
       end;
     case E_READ_MASTER:
       n_eng.master_copy := master;
@@ -417,15 +432,27 @@ ruleset d : dispatch_t; k : command_t; ma : boolean; mb : boolean; j : boolean d
       n_eng.ph := E_IDLE;
       n_eng.grant := false;
     case E_MJ_READ:
-      n_eng.node_copy := mem[eng.x];
+      n_eng.node_copy := mem[eng.mx];
       n_eng.ph := E_MJ_WRITE;
+      if eng.waiting & !eng.grant then
+        n_eng.grant := !exists c : ctx_t do Holds(c) & cx[c].h = eng.h end;
+      end;
     case E_MJ_WRITE:
       -- read-modify-write of a timer link: every other field written back as read
-      assert SameWord(eng.node_copy, mem[eng.x]) "micro-job wrote back a stale word";
-      n_mem[eng.x] := eng.node_copy;
-      undefine n_eng;
-      n_eng.ph := E_IDLE;
-      n_eng.grant := false;
+      assert SameWord(eng.node_copy, mem[eng.mx]) "micro-job wrote back a stale word";
+      n_mem[eng.mx] := eng.node_copy;
+      undefine n_eng.node_copy;
+      undefine n_eng.mx;
+      if eng.waiting then
+        n_eng.ph := E_WAIT;
+        if !eng.grant then
+          n_eng.grant := !exists c : ctx_t do Holds(c) & cx[c].h = eng.h end;
+        end;
+      else
+        undefine n_eng;
+        n_eng.ph := E_IDLE;
+        n_eng.grant := false;
+      end;
     case E_FREE:
       n_mem[eng.x].st := N_FREE;
       n_free := NODES;
