@@ -979,7 +979,9 @@ indexed by lane and connect to the lane ports of the same names.
    * - ``tick_period``, ``timer_enable``
      - in
      - 20, 1
-     - TICK_PERIOD and CTRL bit 2; a period under 16 counts as 16
+     - TICK_PERIOD and CTRL bit 2; a period under 16 counts as 16, and
+       while ``timer_enable`` is low no tick is counted and no pending tick
+       starts a walk
    * - ``init_start``
      - in
      - 1

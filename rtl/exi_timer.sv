@@ -200,6 +200,7 @@ module exi_timer
   logic             step_due;
   logic             sweep_turn;
   logic             sweep_ready;
+  logic             tick_waiting;
   logic             edit_start;
 
   assign reply_seen = |(mj_reply_valid & job_lane);
@@ -207,9 +208,10 @@ module exi_timer
   assign step_due = reply.state == NODE_LIVE && is_due(wheel_time, reply.expiry);
   // edits and sweep steps take turns while both wait, so neither starves
   // a walk ends when its last proposal is placed, and only then may the next tick start
-  assign sweep_ready = !proposal_busy && (cursor_valid || late_walk || ticks_pending != '0);
+  assign tick_waiting = timer_enable && ticks_pending != '0;
+  assign sweep_ready = !proposal_busy && (cursor_valid || late_walk || tick_waiting);
   assign edit_start = state == SEQ_IDLE && edit_found && !(sweep_turn && sweep_ready);
-  assign sweep_start = state == SEQ_IDLE && !edit_start && !cursor_valid && !late_walk && !proposal_busy && ticks_pending != '0;
+  assign sweep_start = state == SEQ_IDLE && !edit_start && !cursor_valid && !late_walk && !proposal_busy && tick_waiting;
 
   always_comb begin
     reply_data = mj_reply[0];
