@@ -38,7 +38,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 # the placed netlist against the RTL
-equivalence:
+equivalence: $(SYNTHESIS_NETLIST)
 	$(EQUIV_RUN)
 
 # the whole build and sign-off run
