@@ -163,11 +163,9 @@ module exi_engine
   micro_job_t                micro;
   logic                      micro_accept;
   logic                      reply_valid;
-  micro_reply_t              reply;
 
   // one-shot unlink posts, one a context
   logic [WALK_CONTEXTS-1:0]  unlink_pending;
-  node_index_t               unlink_node_store [WALK_CONTEXTS];
   logic [7:0]                unlink_row_store [WALK_CONTEXTS];
   logic [21:0]               unlink_tag_store [WALK_CONTEXTS];
   logic [WALK_CONTEXTS-1:0]  clear_pulse;
@@ -261,7 +259,13 @@ module exi_engine
   assign mj_ready = micro_accept;
   assign micro_accept = state == ENG_IDLE && !(phase == PHASE_WAIT && eng_lock_grant);
   assign mj_reply_valid = reply_valid;
-  assign mj_reply = reply;
+  // the reply is the node as read; a write's reply carries no meaning
+  assign mj_reply.state = node_buffer.state;
+  assign mj_reply.next_valid = node_buffer.timer_next_valid;
+  assign mj_reply.next = node_buffer.timer_next;
+  assign mj_reply.prev_valid = node_buffer.timer_prev_valid;
+  assign mj_reply.prev = node_buffer.timer_prev;
+  assign mj_reply.expiry = node_buffer.expiry;
   assign cmd_ready = command_done;
   assign claim_clear = clear_pulse;
   assign live_count = live;
@@ -352,7 +356,6 @@ module exi_engine
   // one-shot unlink posts
   always_ff @(posedge clk) begin
     if (unlink_valid) begin
-      unlink_node_store[unlink_ctx] <= unlink_node;
       unlink_row_store[unlink_ctx] <= unlink_row;
       unlink_tag_store[unlink_ctx] <= unlink_tag;
     end
@@ -411,7 +414,6 @@ module exi_engine
       free_second_known <= 1'b0;
       micro <= '0;
       reply_valid <= 1'b0;
-      reply <= '0;
       clear_pulse <= '0;
       timer_valid <= 1'b0;
       timer_pending <= 1'b0;
@@ -511,7 +513,7 @@ module exi_engine
           end else if (can_select && select_unlink) begin
             kind <= JOB_UNLINK;
             job_context <= unlink_pick;
-            target <= unlink_node_store[unlink_pick];
+            target <= claim_node[unlink_pick];
             lock_valid <= 1'b1;
             lock_row <= unlink_row_store[unlink_pick];
             lock_tag <= unlink_tag_store[unlink_pick];
@@ -595,12 +597,6 @@ module exi_engine
 
         ENG_MICRO_MODIFY: begin
           reply_valid <= 1'b1;
-          reply.state <= node_buffer.state;
-          reply.next_valid <= node_buffer.timer_next_valid;
-          reply.next <= node_buffer.timer_next;
-          reply.prev_valid <= node_buffer.timer_prev_valid;
-          reply.prev <= node_buffer.timer_prev;
-          reply.expiry <= node_buffer.expiry;
           if (micro.op == MJ_READ) begin
             state <= ENG_IDLE;
           end else begin
@@ -899,7 +895,7 @@ module exi_engine
   // a grant always follows its request in functional mode, and the proposal's tick is not needed
   logic engine_unused;
 
-  assign engine_unused = ^{eng_master_grant, eng_node_grant, expiry_head.expiry};
+  assign engine_unused = ^{eng_master_grant, eng_node_grant, expiry_head.expiry, unlink_node};
 
   assign idle = init_done && state == ENG_IDLE && phase == PHASE_NONE && !unlink_any && expiry_empty
                 && notice_empty && !notice_push && !timer_valid;
