@@ -724,7 +724,10 @@ Engine notes
    action ID is answered consumed. Free nodes are threaded through
    ``chain_next``. ``mj_ready`` is high whenever the engine is between tasks
    and no granted job is waiting, and the reply to a write comes in the cycle
-   in which the write is presented to the bank.
+   in which the write is presented to the bank. ``mj_reply`` is wired from the
+   engine's read-modify-write buffer and is only meaningful for a read. An
+   unlink takes its node from ``claim_node`` of its context, so
+   ``unlink_node`` is not used.
 
 Ingress, command path and registers
 -----------------------------------
