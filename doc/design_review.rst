@@ -105,7 +105,8 @@ script that covers the case.
        read-modify-write buffer, the write-data builder and a copy of each
        context's compare fields, which leaves about 440 crossing wires.
      - congestion map of the first placed run (no overflow over the lanes);
-       crossing count in the specification's floorplan section
+       crossing count in the Pimpernel-EXI specification, section
+       "Floorplan"
    * - DR-10
      - At 1.4 to 1.7 W/mm2 an M8/M9 mesh with one feed point a bump drops
        2.4 to 2.8%, over the 2% limit.
@@ -142,7 +143,7 @@ script that covers the case.
      - minor
      - Every chain ends on register-domain flops behind a lockup latch,
        never on a synchronizer's first stage.
-     - scan chain check script; scan shift simulation
+     - floorplan and scan check script (chain ends); scan shift simulation
    * - DR-15
      - With four ways a row, the first row overflows at about 770 distinct
        keys, and about 77 of 2,048 keys are refused.

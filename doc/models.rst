@@ -118,7 +118,7 @@ Runs
 ----
 
 Figures from ``make model`` on four threads. Every run ends with no error
-and no deadlock; the five runs take about nine minutes together.
+and no deadlock; the seven runs take about twelve minutes together.
 
 .. list-table::
    :header-rows: 1
@@ -130,19 +130,27 @@ and no deadlock; the five runs take about nine minutes together.
    * - lock_claims
      - lock and timer, queue form: 4 lookups in lane 0, 1 command, 1 tick
      - 4,843,329
-     - 113 s
+     - 106 s
    * - lock_retry
      - lock and timer, retry form: 4 lookups in lane 0, 1 command, 1 tick
      - 5,398,055
-     - 120 s
+     - 127 s
    * - lock_wheel
      - lock and timer, queue form: 1 lookup, 2 commands, 2 ticks
      - 7,293,379
-     - 139 s
+     - 125 s
    * - lock_lanes
      - lock and timer, queue form: 1 lookup in each lane, 2 commands, 1 tick
      - 6,764,589
-     - 128 s
+     - 130 s
+   * - lock_retry_wheel
+     - lock and timer, retry form: 1 lookup, 2 commands, 2 ticks
+     - 6,110,464
+     - 101 s
+   * - lock_retry_lanes
+     - lock and timer, retry form: 1 lookup in each lane, 2 commands, 1 tick
+     - 6,059,063
+     - 120 s
    * - lane_pipeline
      - lane pipeline: 4 lookups, 3 commands, 2 micro-jobs
      - 216,203
@@ -170,12 +178,15 @@ The lock and timer model leaves out:
 - generation wrap, action IDs, the response reorder buffer, the ingress
   pending list and the command queue;
 - one-shot nodes created by inserts (the two starting nodes are one-shot);
-- in any one run, more than the budget above; a run with 2 lookups, 2
-  commands and 2 ticks together did not finish in five minutes.
+- more than two walk contexts a lane (the RTL has ``WALK_CONTEXTS``);
+- in any one run, more than the budget above; runs with 2 lookups and 2
+  commands together, with one or two ticks, did not finish in five
+  minutes.
 
-The lane pipeline model leaves out ingress, the timer, the response and
-unlink post registers, the context's copy of the compare fields, row-full
-handling and more than one job at a time.
+The lane pipeline model leaves out ingress (a refused lookup simply comes
+back later as a new dispatch), the timer, the response and unlink post
+registers, the context's copy of the compare fields, row-full handling, more
+than two contexts and more than one job at a time.
 
 Decisions
 ---------
@@ -222,13 +233,16 @@ specification.
 Counterexamples
 ---------------
 
-Each counterexample below was found by a model and fixed in the rules above.
-Each is a testbench case for the races or limits run. Tick ``T`` is the
+Counterexamples 1 to 4 are faults that the lock and timer model found in
+the rules as first written, each fixed by the decision named. Counterexamples
+5 and 6 are what the lane pipeline model finds when the lock check in lane
+control or the claim check at compare is left out. Each is a testbench case
+for the races or limits run. Tick ``T`` is the
 current wheel time; "lane 0" is any lane; H0 and H1 are two keys of that
 lane, B and C one-shot expectations on them.
 
 1. Sequencer waits for an engine (``ce_sequencer_wait``, design review
-   PM-1). Hold ``ntf_ready`` low. In the cycles before tick ``T`` send
+   PM-1, decision 7). Hold ``ntf_ready`` low. In the cycles before tick ``T`` send
    refreshes and deletes to lane 0 until its timer request queue is full,
    while more nodes of lane 0 than its expiry queue holds are due at ``T``.
    Raise ``ntf_ready`` after tick ``T``. Outcome: every command gets its
@@ -238,14 +252,15 @@ lane, B and C one-shot expectations on them.
    held the only timer request entry. The sweep of tick ``T`` put B into
    the expiry register, whose job needed that entry, and then waited at C
    for the register, so the refresh's timer request was never taken.
-2. Link after the sweep began (``ce_late_link``, SR-4). Insert into H0 with
+2. Link after the sweep began (``ce_late_link``, SR-4, decision 8). Insert into H0 with
    timeout 1 at tick ``T - 1`` so that the insert's timer link reaches the
    sequencer after the sweep of tick ``T`` has started; repeat with the
    insert accepted in each cycle from 30 cycles before to 5 cycles after
    the tick, and the same for a refresh with timeout 1. Outcome: an expired
    notice within tick ``T`` (before the wheel time passes ``T + 1``) for
    every insert accepted before tick ``T``, never 256 ticks later.
-3. Waiting lookups ahead of unlinks (``ce_unlink_front``, PM-2). B is due
+3. Waiting lookups ahead of unlinks (``ce_unlink_front``, PM-2, decision
+   4). B is due
    at ``T`` and C later. In order: lookup L0 on H0 starts its walk at B; an
    insert into H1 with timeout 2 is accepted and gets the lock; lookups L1
    and L2 on H1 arrive and must wait; tick ``T`` comes, the insert is
@@ -257,7 +272,8 @@ lane, B and C one-shot expectations on them.
    are each consumed exactly once, L2 and L3 hit the new node or miss, no
    expired notice is sent for B, the insert's notice is ok, and later
    lookups do not match B or C.
-4. Unlink without a timer request entry (``ce_unlink_entry``, PM-3). A
+4. Unlink without a timer request entry (``ce_unlink_entry``, PM-3,
+   decision 5). A
    lookup on H1 consumes C; an insert into H1 with timeout 1 is accepted
    next, then a lookup on H1 (refused) and a lookup on H0 that consumes B;
    tick ``T`` makes the inserted node due. Outcome: both consumptions

@@ -12,6 +12,8 @@ all:
 	$(RUN) lock_timer lock_retry pass RETRY_LOCKS=true LOOKUPS_LANE0=4 LOOKUPS_LANE1=0 COMMANDS=1 TICKS=1
 	$(RUN) lock_timer lock_wheel pass LOOKUPS_LANE0=1 LOOKUPS_LANE1=0 COMMANDS=2 TICKS=2
 	$(RUN) lock_timer lock_lanes pass LOOKUPS_LANE0=1 LOOKUPS_LANE1=1 COMMANDS=2 TICKS=1
+	$(RUN) lock_timer lock_retry_wheel pass RETRY_LOCKS=true LOOKUPS_LANE0=1 LOOKUPS_LANE1=0 COMMANDS=2 TICKS=2
+	$(RUN) lock_timer lock_retry_lanes pass RETRY_LOCKS=true LOOKUPS_LANE0=1 LOOKUPS_LANE1=1 COMMANDS=2 TICKS=1
 	$(RUN) lane_pipeline lane_pipeline pass
 
 # each fix turned off must bring back its counterexample
