@@ -727,7 +727,9 @@ Engine notes
    in which the write is presented to the bank. ``mj_reply`` is wired from the
    engine's read-modify-write buffer and is only meaningful for a read. An
    unlink takes its node from ``claim_node`` of its context, so
-   ``unlink_node`` is not used.
+   ``unlink_node`` is not used. ``eng_lock_release`` comes in the cycle in
+   which the job's last write is presented, and ``claim_clear``, the notice
+   and the timer request in the next cycle.
 
 Ingress, command path and registers
 -----------------------------------

@@ -88,9 +88,8 @@ module exi_engine
     ENG_WALK_WAIT,
     ENG_WALK_CAPTURE,
     ENG_WALK_CHECK,
-    ENG_WRITE,
-    ENG_FINISH,
-    ENG_DONE
+    ENG_END,
+    ENG_FINISH
   } engine_state_t;
 
   typedef enum logic [2:0] {
@@ -149,7 +148,6 @@ module exi_engine
   logic                      lock_valid;
   logic [7:0]                lock_row;
   logic [21:0]               lock_tag;
-  logic                      lock_release;
 
   // free list: head, its generation and the node after it
   logic                      free_head_valid;
@@ -252,7 +250,7 @@ module exi_engine
   assign eng_lock_valid = lock_valid;
   assign eng_lock_row = lock_row;
   assign eng_lock_tag = lock_tag;
-  assign eng_lock_release = lock_release;
+  assign eng_lock_release = state == ENG_END && phase == PHASE_EXEC;
 
   assign treq_valid = timer_valid;
   assign treq = timer_request;
@@ -405,7 +403,6 @@ module exi_engine
       lock_valid <= 1'b0;
       lock_row <= '0;
       lock_tag <= '0;
-      lock_release <= 1'b0;
       free_head_valid <= 1'b0;
       free_head <= '0;
       free_head_generation <= '0;
@@ -430,7 +427,6 @@ module exi_engine
       node_req <= '0;
       node_we <= '0;
       reply_valid <= 1'b0;
-      lock_release <= 1'b0;
       clear_pulse <= '0;
       notice_push <= 1'b0;
       command_done <= 1'b0;
@@ -557,7 +553,7 @@ module exi_engine
                 end else begin
                   notice_pending <= 1'b1;
                   notice <= '{kind: NTF_INSERT, status: ST_LANE_FULL, handle: '0, action: cmd_job.action, info: wheel_time};
-                  state <= ENG_FINISH;
+                  state <= ENG_END;
                 end
               end
               OP_DELETE: begin
@@ -572,7 +568,7 @@ module exi_engine
                 kind <= JOB_DELETE;
                 notice_pending <= 1'b1;
                 notice <= '{kind: cmd_job.opcode, status: ST_INVALID, handle: '0, action: cmd_job.action, info: wheel_time};
-                state <= ENG_FINISH;
+                state <= ENG_END;
               end
             endcase
           end
@@ -666,7 +662,7 @@ module exi_engine
             state <= ENG_AHEAD_MASTER;
           end else begin
             phase <= PHASE_NONE;
-            state <= ENG_FINISH;
+            state <= ENG_END;
             if (kind != JOB_EXPIRY) begin
               notice_pending <= 1'b1;
               notice.kind <= kind == JOB_DELETE ? NTF_DELETE : NTF_REFRESH;
@@ -751,7 +747,7 @@ module exi_engine
               node_req[target.bank] <= 1'b1;
               node_we[target.bank] <= 1'b1;
               node_addr <= target.row;
-              state <= ENG_WRITE;
+              state <= ENG_END;
             end
 
             JOB_DELETE, JOB_REFRESH: begin
@@ -759,10 +755,10 @@ module exi_engine
               notice_pending <= 1'b1;
               if (!(target_live && identity_match && way_match)) begin
                 notice.status <= !target_live && identity_match && node_buffer.spare ? ST_CONSUMED : ST_STALE;
-                state <= ENG_FINISH;
+                state <= ENG_END;
               end else if (target_claimed) begin
                 notice.status <= ST_CONSUMED;
-                state <= ENG_FINISH;
+                state <= ENG_END;
               end else if (kind == JOB_REFRESH) begin
                 node_buffer.expiry <= new_expiry;
                 node_req[target.bank] <= 1'b1;
@@ -770,7 +766,7 @@ module exi_engine
                 node_addr <= target.row;
                 timer_pending <= 1'b1;
                 timer_request <= '{kind: TREQ_MOVE, node: target, expiry: new_expiry};
-                state <= ENG_WRITE;
+                state <= ENG_END;
               end else begin
                 state <= ENG_WALK_START;
               end
@@ -783,7 +779,7 @@ module exi_engine
                 notice_pending <= 1'b1;
                 state <= ENG_WALK_START;
               end else begin
-                state <= ENG_FINISH;
+                state <= ENG_END;
               end
             end
 
@@ -791,7 +787,7 @@ module exi_engine
               if (target_live) begin
                 state <= ENG_WALK_START;
               end else begin
-                state <= ENG_FINISH;
+                state <= ENG_END;
               end
             end
           endcase
@@ -816,7 +812,7 @@ module exi_engine
             master_req <= 1'b1;
             master_we <= 1'b1;
             master_addr <= lock_row;
-            state <= ENG_WRITE;
+            state <= ENG_END;
           end else begin
             state <= ENG_WALK_ISSUE;
           end
@@ -842,7 +838,7 @@ module exi_engine
 
         ENG_WALK_CHECK: begin
           if (!node_buffer.chain_next_valid) begin
-            state <= ENG_FINISH;
+            state <= ENG_END;
           end else if (node_buffer.chain_next == target) begin
             node_buffer.chain_next_valid <= target_next_valid;
             node_buffer.chain_next <= target_next;
@@ -851,7 +847,7 @@ module exi_engine
             node_req[walk_node.bank] <= 1'b1;
             node_we[walk_node.bank] <= 1'b1;
             node_addr <= walk_node.row;
-            state <= ENG_WRITE;
+            state <= ENG_END;
           end else begin
             walk_node <= node_buffer.chain_next;
             node_req[node_buffer.chain_next.bank] <= 1'b1;
@@ -861,12 +857,8 @@ module exi_engine
           end
         end
 
-        ENG_WRITE: begin
-          state <= ENG_FINISH;
-        end
-
-        // end of a job: post the results, release the lock
-        ENG_FINISH: begin
+        // last cycle of a job: its last write is presented and its lock released
+        ENG_END: begin
           notice_push <= notice_pending;
           notice_pending <= 1'b0;
           timer_valid <= timer_pending;
@@ -875,13 +867,13 @@ module exi_engine
           if (kind == JOB_UNLINK) begin
             clear_pulse[job_context] <= 1'b1;
           end
-          lock_release <= phase == PHASE_EXEC;
+          lock_valid <= 1'b0;
           phase <= PHASE_NONE;
-          state <= ENG_DONE;
+          state <= ENG_FINISH;
         end
 
-        ENG_DONE: begin
-          lock_valid <= 1'b0;
+        // the results are posted, the sources answered
+        ENG_FINISH: begin
           state <= ENG_IDLE;
         end
 
