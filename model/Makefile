@@ -1,4 +1,3 @@
-# protocol models, outside CI; every run must end without error or deadlock in under 5 minutes
 THREADS ?= 4
 BUILD ?= ../build/model
 export THREADS BUILD
@@ -7,6 +6,7 @@ RUN := ./run.sh
 
 .PHONY: all counterexamples clean
 
+# every run must end without error or deadlock within the time limit
 all:
 	$(RUN) lock_timer lock_claims pass LOOKUPS_LANE0=4 LOOKUPS_LANE1=0 COMMANDS=1 TICKS=1
 	$(RUN) lock_timer lock_retry pass RETRY_LOCKS=true LOOKUPS_LANE0=4 LOOKUPS_LANE1=0 COMMANDS=1 TICKS=1

@@ -1,6 +1,3 @@
--- one lane cycle by cycle: lane control, master and node bank ports, compare units,
--- claim registers, lock partition and the update engine's port use
-
 const
   -- checks of the design that the counterexample runs turn off
   LOCK_CHECK : true;

@@ -1,5 +1,3 @@
--- lock and timer protocol: two lanes, one row each, one wheel slot shared by both lanes
-
 const
   -- rule fixes found by this model, each can be turned off to replay its counterexample
   FIX_UNLINK_FRONT : true;

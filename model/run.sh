@@ -1,6 +1,4 @@
 #!/bin/sh
-# run.sh MODEL RUN EXPECT [CONSTANT=VALUE ...]
-# EXPECT is pass, or the text of the error the run must end with
 set -u
 model=$1
 run=$2
@@ -38,6 +36,7 @@ if [ "$status" -eq 124 ]; then
   echo "$run: FAIL, time-out after $limit s"
   exit 1
 fi
+# expect is pass, or the text of the error that the run must end with
 if [ "$expect" = pass ]; then
   if [ "$status" -ne 0 ] || ! grep -q "No error found" "$build/$run.log"; then
     grep -A3 "error trace for the error" "$build/$run.log" | head -4
