@@ -200,9 +200,10 @@ specification.
    while a lookup ahead of it on the same head is still waiting, so lookups
    of one head keep their order.
 2. A delete or refresh whose node is not live at the read-ahead is answered
-   stale at once, with its notice entry and without a lock, because a node
-   that has left its chain never returns with the same generation. Every
-   positive decision is made after the grant.
+   at once, with its notice entry and without a lock (stale, or consumed if
+   a consumption removed the node), because a node that has left its chain
+   never returns with the same generation. Every positive decision is made
+   after the grant. The models do not tell the statuses apart.
 3. An insert into a lane whose only remaining nodes are still being unlinked
    (off their chain, not yet out of their slot) is answered lane full.
 4. A one-shot unlink sends no notice and needs no notice entry. It takes its
