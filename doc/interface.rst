@@ -269,7 +269,10 @@ row is refused with row full, and an insert into a lane with no free node with
 lane full. With keys spread uniformly the first row overflows at about 770
 distinct keys, and about 77 of 2,048 single-expectation keys are refused.
 A node removed by delete, consumption or expiry is free again within a few
-hundred cycles, once it has left its wheel slot.
+hundred cycles, once it has left its wheel slot; an insert into a lane whose
+only remaining nodes are still leaving their slots is answered lane full. A
+delete or refresh of a node that is no longer live is answered at once, stale
+or consumed, whatever the lock state of its key.
 
 Lookup rate and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
