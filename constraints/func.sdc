@@ -13,7 +13,6 @@ source /opt/signoff/sdc.tcl
 source [file join $constraints_dir north.sdc]
 source [file join $constraints_dir register_port.sdc]
 source [file join $constraints_dir bist_status.sdc]
-set scan_input_max 475
-source [file join $constraints_dir scan_ports.sdc]
+source [file join $constraints_dir scan_idle.sdc]
 source [file join $constraints_dir crossings.sdc]
 source [file join $constraints_dir resets.sdc]
