@@ -48,7 +48,7 @@ EQUIV_INSERTED_OUTPUTS := scan_out
 
 # the checker refuses paths through links and inputs in its own folder: it runs in the real
 # folder, with its inputs one folder below
-EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
+EQUIV_RUN = @echo "equivalence, in $(EQUIV_DIR)"; rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   $(EQUIV_REF_CMD) --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(EQUIV_INSERTED_OUTPUTS)) \
     --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(DESIGN_FILES) && \
   tclsh tools/netlist_without_ports.tcl $(PLACED_NETLIST) $(EQUIV_DIR)/in/netlist.v $(TOP) $(EQUIV_INSERTED_OUTPUTS) && \
