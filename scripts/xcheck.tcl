@@ -2,7 +2,8 @@
 # output may be unknown once the resets have acted.
 # usage: tclsh xcheck.tcl rtl|NETLIST OUT_DIR, with EXI_SIMULATE (the simulator's four-state
 # command), EXI_SIMULATE_GATES (the same for a gate netlist) and EXI_CELL_MODEL_DIR (the
-# platform's stdcell models) in the environment. The RTL's files come from design.json.
+# platform's stdcell models) in the environment. The RTL's files come from design.json, under
+# EXI_SOURCE_ROOT if it is set (a patched copy), else under the project's root.
 
 set check_name "four-state"
 source [file join [file dirname [info script]] simulation.tcl]
@@ -15,8 +16,9 @@ lassign $argv design out_dir
 require_env EXI_SIMULATE EXI_SIMULATE_GATES EXI_CELL_MODEL_DIR
 
 if {$design eq "rtl"} {
-  require_files [file join $root design.json]
-  set channel [open [file join $root design.json]]
+  set sources [expr {[info exists env(EXI_SOURCE_ROOT)] && $env(EXI_SOURCE_ROOT) ne "" ? $env(EXI_SOURCE_ROOT) : $root}]
+  require_files [file join $sources design.json]
+  set channel [open [file join $sources design.json]]
   if {[catch {json::json2dict [read $channel]} description]} {
     fail "design.json does not parse: $description"
   }
@@ -26,8 +28,8 @@ if {$design eq "rtl"} {
     lappend files $file
   }
   foreach file [dict get $description files] {
-    require_files [file join $root $file]
-    lappend files [file join $root $file]
+    require_files [file join $sources $file]
+    lappend files [file normalize [file join $sources $file]]
   }
   set command $env(EXI_SIMULATE)
   set name xcheck_rtl

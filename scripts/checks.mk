@@ -1,0 +1,88 @@
+# The project's own checks of the targets that sign-off does not measure, and their bad inputs.
+# The including Makefile gives tools/tools.mk (ROUTER_EXE, THREADS, and SIMULATE and SIMULATE_GATES,
+# the simulator's four-state commands for RTL and for gate netlists) and flow/flow.mk (EXI_RESULTS,
+# EXI_REPORTS, EXI_LEFS, EXI_OPENROAD).
+
+CHECKS_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
+CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
+CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+checks_comma := ,
+
+# inputs: the placed design now, the routed one later (make scan-shift CHECK_NETLIST=.../6_final.v)
+CHECK_NETLIST ?= $(EXI_RESULTS)/3_place.v
+CHECK_DEF ?= $(EXI_RESULTS)/3_place.def
+CHAIN_LIST ?= $(EXI_REPORTS)/scan_chains.txt
+CLOCK_DATABASE ?= $(EXI_RESULTS)/4_cts.odb
+CLOCK_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
+CLOCK_SPEF ?=
+
+CHECKS_SIM_ENV = EXI_SIMULATE="$(SIMULATE)" EXI_SIMULATE_GATES="$(SIMULATE_GATES)" \
+  EXI_CELL_MODEL_DIR=$(CHECKS_PLATFORM)/verilog/stdcell
+CHECKS_SHARE_ENV = EXI_LEFS="$(EXI_LEFS)" EXI_OPENROAD=$(EXI_OPENROAD) EXI_SLVT_MAX_PCT=$(or $(SLVT_MAX_PCT),28)
+CHECKS_CLOCK_ENV = EXI_ROUTER=$(ROUTER_EXE) EXI_LEFS="$(EXI_LEFS)" EXI_LIB_DIR=$(CHECKS_PLATFORM)/lib/NLDM \
+  EXI_MACRO_LIBS="$(foreach macro,fakeregfile_32x46 fakeram_256x128 fakeram7_256x256 fakeram7_256x32,$(CHECKS_PLATFORM)/lib/NLDM/$(macro).lib)" \
+  EXI_RC_TCL=$(CHECKS_PLATFORM)/setRC.tcl
+
+.PHONY: checks checks-cases scan-shift scan-shift-cases xcheck xcheck-rtl xcheck-netlist xcheck-cases \
+  cell-share cell-share-cases clock-tree clock-tree-cases
+
+checks: scan-shift xcheck cell-share clock-tree
+
+checks-cases: scan-shift-cases xcheck-cases cell-share-cases clock-tree-cases
+
+# scan shift through every chain
+scan-shift:
+	$(CHECKS_SIM_ENV) tclsh $(CHECKS_ROOT)/scripts/scan_shift.tcl $(CHECK_NETLIST) $(CHAIN_LIST) $(CHECKS_WORK)/scan_shift
+
+# four-state run after reset, on the RTL and on the netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(CHECKS_SIM_ENV) tclsh $(CHECKS_ROOT)/scripts/xcheck.tcl rtl $(CHECKS_WORK)/xcheck
+
+xcheck-netlist:
+	$(CHECKS_SIM_ENV) tclsh $(CHECKS_ROOT)/scripts/xcheck.tcl $(CHECK_NETLIST) $(CHECKS_WORK)/xcheck
+
+# slvt share and utilization
+cell-share:
+	$(CHECKS_SHARE_ENV) tclsh $(CHECKS_ROOT)/scripts/cell_share.tcl $(CHECK_DEF)
+
+# insertion delay and skew after the clock tree
+clock-tree:
+	$(CHECKS_CLOCK_ENV) EXI_SDC=$(CLOCK_SDC) EXI_SPEF=$(CLOCK_SPEF) tclsh $(CHECKS_ROOT)/scripts/clock_tree.tcl $(CLOCK_DATABASE)
+
+# a check run on a bad input must fail and print the expected line: $(call checks_expect_failure,NAME,COMMAND,LINE)
+checks_expect_failure = mkdir -p $(CHECKS_WORK)/cases; log=$(CHECKS_WORK)/cases/$(1).log; \
+  if ( $(2) ) > $$log 2>&1; then echo "$(1): the check passed a bad input, log in $$log"; exit 1; fi; \
+  grep -q "$(3)" $$log || { echo "$(1): no '$(3)' in $$log"; exit 1; }; \
+  echo "$(1): fails as expected, $$(grep -m1 '^FAIL' $$log)"
+
+scan-shift-cases:
+	@$(call checks_expect_failure,scan_shift_long_chain_list,\
+	  $(CHECKS_SIM_ENV) tclsh $(CHECKS_ROOT)/scripts/scan_shift.tcl $(CHECK_NETLIST) $(CHECKS_CASES)/scan_shift/chain_list_long.txt \
+	    $(CHECKS_WORK)/cases/scan_shift_long,chain  5: FAIL$(checks_comma) 992 flops$(checks_comma) the chain list gives 993)
+	@mkdir -p $(CHECKS_WORK)/cases
+	@tclsh $(CHECKS_CASES)/scan_shift/scan_enable_stuck.tcl $(CHECK_NETLIST) $(CHECKS_WORK)/cases/scan_enable_stuck.v
+	@$(call checks_expect_failure,scan_shift_enable_stuck,\
+	  $(CHECKS_SIM_ENV) tclsh $(CHECKS_ROOT)/scripts/scan_shift.tcl $(CHECKS_WORK)/cases/scan_enable_stuck.v $(CHAIN_LIST) \
+	    $(CHECKS_WORK)/cases/scan_shift_stuck,FAIL$(checks_comma) the pattern never reaches)
+
+xcheck-cases:
+	@rm -rf $(CHECKS_WORK)/cases/xcheck_source && mkdir -p $(CHECKS_WORK)/cases/xcheck_source
+	@cp -r $(CHECKS_ROOT)/rtl $(CHECKS_ROOT)/design.json $(CHECKS_WORK)/cases/xcheck_source/
+	@cd $(CHECKS_WORK)/cases/xcheck_source && patch -s -p1 < $(CHECKS_CASES)/xcheck/done_without_reset.patch
+	@$(call checks_expect_failure,xcheck_done_without_reset,\
+	  $(CHECKS_SIM_ENV) EXI_SOURCE_ROOT=$(CHECKS_WORK)/cases/xcheck_source tclsh $(CHECKS_ROOT)/scripts/xcheck.tcl rtl \
+	    $(CHECKS_WORK)/cases/xcheck,bist_done x)
+
+cell-share-cases:
+	@$(call checks_expect_failure,cell_share_slvt_heavy,\
+	  $(CHECKS_SHARE_ENV) tclsh $(CHECKS_ROOT)/scripts/cell_share.tcl $(CHECKS_CASES)/cell_share/slvt_heavy.def,FAIL slvt share: 6 of 10 cells)
+	@grep -q "FAIL utilization" $(CHECKS_WORK)/cases/cell_share_slvt_heavy.log || \
+	  { echo "cell_share_slvt_heavy: utilization not failed"; exit 1; }
+
+clock-tree-cases:
+	@$(call checks_expect_failure,clock_tree_unbalanced,\
+	  $(CHECKS_CLOCK_ENV) EXI_SDC=$(CHECKS_CASES)/clock_tree/unbalanced_tree.sdc \
+	    tclsh $(CHECKS_ROOT)/scripts/clock_tree.tcl $(CHECKS_CASES)/clock_tree/unbalanced_tree.def,core_clk register skew)
