@@ -11,10 +11,11 @@ and scan. The specification is `doc/spec.rst`, the ports and registers are in
 | Target | Limit | Measured |
 | --- | --- | --- |
 | core clock | 1.25 ns | not yet signed off |
-| cells at synthesis | about 57,000 planned | 63,515 (first full synthesis) |
+| cells at synthesis | about 57,000 planned | 63,067 (first full synthesis, `runs/first_synthesis.rst`) |
 | SLVT share | at most 28% | 0.1% at synthesis |
+| placed netlist equal to the RTL | proved | proved, with scan stitched |
 
-The design is not signed off. Open items stand in `signoff/pending`.
+The design is not signed off. Open items are listed in `tb/pending`.
 
 ## Building
 
