@@ -293,11 +293,18 @@ Timeouts and expiry
 
 Time runs in ticks of TICK_PERIOD core cycles. The wheel time counts ticks
 from 0 after reset and wraps at 16 bits. An insert or refresh at wheel time
-``t`` with timeout ``n`` makes the node due at tick ``t + n``. A node expires,
-with an expired notice, after the wheel reaches its due tick and before the
-wheel time passes ``t + n + 1``, unless a longer sweep delays the following
-tick. The expiry cannot come before tick ``t + n``. A timeout of 8,191 ticks
-waits 31 wheel turns.
+``t`` with timeout ``n`` makes the node due at tick ``t + n``. A timeout of
+8,191 ticks waits 31 wheel turns.
+
+A node never expires before the wheel reaches its due tick, and every node
+that stays live expires once, with an expired notice. A tick starts a sweep of
+its wheel slot only when TICK_PERIOD cycles have passed since the previous
+tick and the previous sweep has ended; a tick that comes earlier is counted
+and started later, so none is lost. With TICK_PERIOD at least 512 cycles, the
+notice port ready, and at most 16 nodes due in one tick, the expired notice
+leaves before the wheel time passes ``t + n + 1``. With a shorter period, or
+when sweeps, timer edits and expiry jobs take longer than a tick, ticks back
+up and the notice can carry a later wheel time.
 
 Concurrent requests
 -------------------
