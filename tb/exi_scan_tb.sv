@@ -88,6 +88,8 @@ module exi_scan_tb;
 
   initial begin
     automatic int failures = 0;
+    automatic int measured_min = MAX_CYCLES;
+    automatic int measured_max = 0;
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected[chain])) begin
@@ -125,6 +127,8 @@ module exi_scan_tb;
         $display("chain %2d: FAIL, %0d flops, the chain list gives %0d", chain, lag, expected[chain]);
         failures++;
       end else begin
+        measured_min = lag < measured_min ? lag : measured_min;
+        measured_max = lag > measured_max ? lag : measured_max;
         $display("chain %2d: %0d flops, %0d bits compared%s", chain, lag, cycles - lag,
                  inverted ? ", inverted" : "");
       end
@@ -132,7 +136,7 @@ module exi_scan_tb;
     if (failures)
       $display("SCAN FAIL: %0d of %0d chains wrong", failures, CHAINS);
     else
-      $display("SCAN PASS: %0d chains of %0d flops shift their pattern intact", CHAINS, longest);
+      $display("SCAN PASS: %0d chains of %0d to %0d flops shift their pattern intact", CHAINS, measured_min, measured_max);
     $finish;
   end
 

@@ -105,8 +105,11 @@ module exi_xcheck_tb;
     notices += int'(ntf_valid === 1'b1 && ntf_ready);
   end
 
-  always @(controls)
+  always @(controls) begin
     check_controls("on a change");
+    if ($test$plusargs("trace"))
+      $display("%t controls %b", $realtime, controls);
+  end
   always @(negedge core_clk)
     check_controls("at a core_clk edge");
   always @(negedge reg_clk)
