@@ -74,17 +74,24 @@ module exi_xcheck_tb;
     forever #5 reg_clk = ~reg_clk;
   end
 
-  // control outputs, checked at every change and clock edge once the resets have acted
+  // control outputs, checked at every change and clock edge once the resets have acted: each reset
+  // is seen within 3 cycles of its clock (two synchronizer flops and the reset itself)
   wire [6:0] controls = {lkreq_ready, lkrsp_valid, cmd_ready, ntf_valid, reg_ack, bist_done, bist_fail};
-  bit armed = 1'b0;
+  wire [6:0] core_controls = 7'b1111011;
+  wire [6:0] reg_controls = 7'b0000100;
+  bit core_armed = 1'b0;
+  bit reg_armed = 1'b0;
+  bit released = 1'b0;
   int unknowns = 0;
   longint checks = 0;
 
   task automatic check_controls(string when);
-    if (!armed)
+    logic [6:0] watched;
+    watched = controls & ({7{core_armed}} & core_controls | {7{reg_armed}} & reg_controls);
+    if (!core_armed && !reg_armed)
       return;
     checks++;
-    if ($isunknown(controls)) begin
+    if ($isunknown(watched)) begin
       unknowns++;
       if (unknowns <= 10)
         $display("%t: unknown control output %s: lkreq_ready %b lkrsp_valid %b cmd_ready %b ntf_valid %b reg_ack %b bist_done %b bist_fail %b",
@@ -141,6 +148,18 @@ module exi_xcheck_tb;
   initial begin
     fork
       begin
+        repeat (3) @(posedge core_clk);
+        @(negedge core_clk);
+        core_armed = 1'b1;
+        check_controls("once the core reset has acted");
+      end
+      begin
+        repeat (3) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_armed = 1'b1;
+        check_controls("once the register-domain reset has acted");
+      end
+      begin
         repeat (CORE_RESET_CYCLES) @(posedge core_clk);
         core_rst_n <= 1'b1;
       end
@@ -149,8 +168,7 @@ module exi_xcheck_tb;
         reg_rst_n <= 1'b1;
       end
     join
-    armed = 1'b1;
-    check_controls("after the resets");
+    released = 1'b1;
   end
 
   // traffic after initialization: enables, lookups and commands with known random data
@@ -164,7 +182,7 @@ module exi_xcheck_tb;
   endfunction
 
   initial begin
-    wait (armed);
+    wait (released);
     repeat (300) @(posedge core_clk);
     reg_access(1'b1, 8'h03, 32'd16);
     reg_access(1'b1, 8'h01, 32'h7);
