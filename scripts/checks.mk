@@ -10,8 +10,8 @@ CHECKS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 checks_comma := ,
 
 # inputs: the placed design now, the routed one later (make scan-shift CHECK_NETLIST=.../6_final.v)
-CHECK_NETLIST ?= $(EXI_RESULTS)/3_place.v
-CHECK_DEF ?= $(EXI_RESULTS)/3_place.def
+CHECK_NETLIST ?= $(PLACED_NETLIST)
+CHECK_DEF ?= $(PLACED_DEF)
 CHAIN_LIST ?= $(EXI_REPORTS)/scan_chains.txt
 CLOCK_DATABASE ?= $(EXI_RESULTS)/4_cts.odb
 CLOCK_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc

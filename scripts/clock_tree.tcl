@@ -113,6 +113,11 @@ set skew_max [setting EXI_SKEW_MAX_PS 60]
 set macro_early [setting EXI_MACRO_EARLY_PS 80]
 set macro_tolerance [setting EXI_MACRO_TOLERANCE_PS 40]
 set env(EXI_DATABASE) $database
+if {[setting EXI_SPEF ""] eq ""} {
+  puts "note: parasitics estimated from placement, since no SPEF is given"
+} else {
+  puts "note: parasitics from $env(EXI_SPEF)"
+}
 set failures {}
 set judged {}
 

@@ -13,7 +13,7 @@ proc require_env {args} {
   global env
   foreach name $args {
     if {![info exists env($name)] || $env($name) eq ""} {
-      fail "$name is not set"
+      fail "$name is not set (make passes the simulator's commands, SIMULATE and SIMULATE_GATES of tools/tools.mk)"
     }
   }
 }
