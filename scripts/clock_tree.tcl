@@ -76,6 +76,7 @@ if {[namespace exists ::ord]} {
         [tcl::mathfunc::min {*}$arrivals] [expr {$sum / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
     }
   }
+  puts "pairs [worst_clock_skew -setup]"
   puts "time unit [sta::unit_scale time]"
   exit 0
 }
@@ -138,6 +139,9 @@ foreach corner $corners {
   }
   if {![dict exists $registers core_clk]} {
     fail "no registers of core_clk in the $corner session"
+  }
+  if {[regexp -line {^pairs (\S+)$} $text -> pair_skew]} {
+    puts [format "%s worst skew of the timing paths, macros included: %.0f ps" $corner [expr {abs($pair_skew) * $scale}]]
   }
   set macros {}
   foreach {line clock name arrival} [regexp -all -line -inline {^macro (\S+) (\S+) (\S+)$} $text] {
