@@ -27,6 +27,7 @@ package exi_ref_pkg;
     longint die_hi = NEVER;
     longint due_lo;
     longint due_hi;
+    longint window_from;
     bit refused;
 
     function bit fits(lookup_t q);
@@ -60,6 +61,7 @@ package exi_ref_pkg;
     int checked_lookups;
     int checked_notices;
     int expired_notices;
+    int late_expiries;
     bit verbose;
 
     // registers
@@ -88,6 +90,13 @@ package exi_ref_pkg;
     int first_generation;
     int free_slack = 600;
 
+    // the one-tick expiry window is promised only from this period on, with
+    // the notice port ready and few nodes due in one tick
+    int window_period = 512;
+    int window_due_most = 16;
+    longint long_period_since;
+    longint notice_stall_last = -1;
+
     // traffic in flight
     exi_command_record commands[$];
     exi_lookup_record lookups_open[$];
@@ -113,6 +122,7 @@ package exi_ref_pkg;
       ctrl_before = '0;
       ctrl_changing = 0;
       tick_period = TICK_PERIOD_RESET;
+      long_period_since = 0;
       scratch = '0;
       seed_refused = 0;
       timer_on = 0;
@@ -277,6 +287,10 @@ package exi_ref_pkg;
             anchor_time = wheel_high(upto);
             anchor_cycle = from;
           end
+          if (data[19:0] < window_period)
+            long_period_since = NEVER;
+          else if (tick_period[19:0] < window_period)
+            long_period_since = upto;
           tick_period = data;
         end
         R_SEED_LO, R_SEED_HI: begin
@@ -400,6 +414,7 @@ package exi_ref_pkg;
         node.born_lo = cycle;
         node.due_lo = wheel_low(cycle) + c.timeout;
         node.due_hi = NEVER;
+        node.window_from = cycle;
         chains[c.key].push_back(node);
         lane_nodes[node.lane].push_back(node);
         record.node = node;
@@ -645,10 +660,11 @@ package exi_ref_pkg;
             m.die_hi = cycle;
           end
           else begin
-            if (wheel_low(record.accepted) > m.due_hi + 1)
+            if (window_holds(m) && wheel_low(record.accepted) > m.due_hi + 1)
               fail($sformatf("%s: refresh ok long after the node was due: %s", what, m.text()));
             m.due_lo = wheel_low(record.accepted) + c.timeout;
             m.due_hi = longint'(n.info) + c.timeout;
+            m.window_from = record.accepted;
           end
         end
         ST_CONSUMED: begin
@@ -718,8 +734,12 @@ package exi_ref_pkg;
           fail($sformatf("%s: no live expectation with that handle and action", what));
         return 0;
       end
-      if (longint'(n.info) < m.due_lo || longint'(n.info) > m.due_hi + 1)
+      if (longint'(n.info) < m.due_lo)
+        fail($sformatf("%s: expired before its due tick %0d: %s", what, m.due_lo, m.text()));
+      else if (longint'(n.info) > m.due_hi + 1 && window_holds(m))
         fail($sformatf("%s: wheel time outside the due window %0d..%0d of %s", what, m.due_lo, m.due_hi + 1, m.text()));
+      if (longint'(n.info) > m.due_hi + 1)
+        late_expiries++;
       if (m.term == TERM_NONE) begin
         m.term = TERM_EXPIRED;
         m.die_lo = wheel_reach(m.due_lo);
@@ -731,6 +751,39 @@ package exi_ref_pkg;
           m.die_hi = cycle;
       end
       return 1;
+    endfunction
+
+    // the strict window applies to a node whose life since its last insert
+    // or refresh saw only long periods and a ready notice port, and whose due
+    // ticks it shares with at most 16 nodes
+    function bit window_holds(exi_node m);
+      int due;
+      if (long_period_since == NEVER || long_period_since > m.window_from)
+        return 0;
+      if (notice_stall_last >= m.window_from)
+        return 0;
+      due = 0;
+      for (int l = 0; l < LANES; l++)
+        foreach (lane_nodes[l][i]) begin
+          exi_node x;
+          x = lane_nodes[l][i];
+          if (x.refused || x.due_hi < m.due_lo || x.due_lo > m.due_hi)
+            continue;
+          if ((x.term == TERM_DELETED || x.term == TERM_CONSUMED) && x.die_hi < wheel_reach(x.due_lo))
+            continue;
+          due++;
+        end
+      return due <= window_due_most;
+    endfunction
+
+    // live nodes whose due tick is at most the given wheel time
+    function void due_nodes(longint upto_time, ref exi_node found[$]);
+      found.delete();
+      for (int l = 0; l < LANES; l++)
+        foreach (lane_nodes[l][i])
+          if (!lane_nodes[l][i].refused && lane_nodes[l][i].term == TERM_NONE && lane_nodes[l][i].born_hi != NEVER &&
+              lane_nodes[l][i].due_hi <= upto_time)
+            found.push_back(lane_nodes[l][i]);
     endfunction
 
     // lookups
@@ -920,7 +973,7 @@ package exi_ref_pkg;
             fail($sformatf("no %s event seen for %s", m.term == TERM_CONSUMED ? "consuming lookup" : "expired notice",
                            m.text()));
           m.await_event = 0;
-          if (m.term == TERM_NONE && timer_on && wheel_low(cycle) > m.due_hi + 2)
+          if (m.term == TERM_NONE && timer_on && wheel_low(cycle) > m.due_hi + 2 && window_holds(m))
             fail($sformatf("no expired notice by wheel time %0d for %s", wheel_low(cycle), m.text()));
         end
     endfunction

@@ -134,6 +134,7 @@ module exi_tb;
     $display("FIGURE cycles %0d", cyc);
     $display("checked %0d lookups and %0d notices (%0d expired), %0d errors", model.checked_lookups,
              model.checked_notices, model.expired_notices, total);
+    $display("FIGURE late_expiries %0d", model.late_expiries);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -307,6 +308,8 @@ module exi_tb;
     cmd_data <= command_held ? pack_command(command_current) : '0;
 
     // output readiness
+    if (ntf_ready !== 1'b1)
+      model.notice_stall_last = cyc;
     lkrsp_ready <= !response_hold && rng.below(100) >= response_stall_percent;
     ntf_ready <= !notice_hold && rng.below(100) >= notice_stall_percent;
   end
@@ -580,6 +583,45 @@ module exi_tb;
     model.check_quiet(cyc);
   endtask
 
+  // every node still live whose due tick is near expires once; the run waits
+  // for it, since backed-up ticks may carry it past the one-tick window
+  task automatic final_expiries();
+    exi_node due[$];
+    bit [31:0] now;
+    longint horizon;
+    longint latest;
+    longint limit;
+    longint start;
+    int left;
+    if (!model.timer_on || !model.ctrl[2] || bist_mode || !initialized)
+      return;
+    settle();
+    reg_read_value(R_WHEEL_TIME, now);
+    horizon = 20000 / model.effective_period();
+    model.due_nodes(longint'(now) + horizon, due);
+    if (due.size() == 0)
+      return;
+    latest = now;
+    foreach (due[i])
+      if (due[i].due_hi > latest)
+        latest = due[i].due_hi;
+    limit = (latest - now + 4) * model.effective_period() * 3 + 4000;
+    start = cyc;
+    do begin
+      wait_cycles(50);
+      left = 0;
+      foreach (due[i])
+        if (due[i].term == TERM_NONE)
+          left++;
+    end while (left > 0 && cyc < start + limit);
+    $display("end of run: %0d nodes due by wheel time %0d, waited %0d cycles, %0d left", due.size(), latest, cyc - start,
+             left);
+    foreach (due[i])
+      if (due[i].term == TERM_NONE)
+        fail($sformatf("no expired notice %0d cycles after wheel time %0d for %s", cyc - start, now, due[i].text()));
+    settle_timer();
+  endtask
+
   // the notice of the command with this action, after it has arrived
   task automatic notice_of(bit [15:0] action, output notice_t n);
     int waited;
@@ -717,6 +759,7 @@ module exi_tb;
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    final_expiries();
     finish_bench();
   end
 
