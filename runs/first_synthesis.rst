@@ -20,7 +20,7 @@ SLVT cells are all allowed.
      - 15,872
    * - standard-cell area
      - about 9,200 um2
-     - 8,998 um2 (37,720 with the macros' 28,722)
+     - 9,527 um2 (37,720 with the macros, which their Liberty gives as 28,192)
    * - SLVT share
      - at most 28%
      - 0.1% (56 cells)
