@@ -183,6 +183,7 @@ module exi_tb;
   int peak_outstanding;
   notice_t notice_by_action[int];
   longint notice_cycle_by_action[int];
+  longint command_accept_cycle[int];
   notice_t expired_log[$];
   longint expired_log_cycles[$];
   notice_t insert_log[$];
@@ -294,6 +295,7 @@ module exi_tb;
     // commands
     if (!ignoring && cmd_valid && cmd_ready === 1'b1) begin
       model.command_accepted(command_current, cyc);
+      command_accept_cycle[int'(command_current.action)] = cyc;
       commands_accepted++;
       command_held = 0;
     end

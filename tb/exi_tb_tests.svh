@@ -162,6 +162,360 @@
   endtask
 
   // ------------------------------------------------------------------
+  // ticks of 512 cycles: the one-tick expiry window, and the protocol
+  // models' counterexamples 1 to 4
+  // ------------------------------------------------------------------
+
+  // commands accepted from edge_base on see wheel time tick_base
+  longint edge_base;
+  longint tick_base;
+  int long_period = 512;
+  int window_misses;
+
+  function automatic longint tick_at(longint cycle);
+    longint d;
+    d = cycle - edge_base;
+    if (d >= 0)
+      return tick_base + d / long_period;
+    return tick_base - (-d + long_period - 1) / long_period;
+  endfunction
+
+  function automatic longint edge_of(longint tick);
+    return edge_base + (tick - tick_base) * long_period;
+  endfunction
+
+  // the first edge at least margin cycles ahead
+  function automatic longint next_edge(int margin);
+    longint e;
+    e = edge_of(tick_at(cyc) + 1);
+    while (e < cyc + margin)
+      e += long_period;
+    return e;
+  endfunction
+
+  task automatic wait_until(longint cycle);
+    while (cyc < cycle)
+      @(posedge core_clk);
+  endtask
+
+  // invalid commands over a period show where the wheel time steps; a
+  // backlog of ticks from a shorter period drains first
+  task automatic find_tick_edge();
+    bit [15:0] actions[$];
+    longint steps[$];
+    longint previous;
+    longint start;
+    bit found;
+    found = 0;
+    for (int attempt = 0; attempt < 8 && !found; attempt++) begin
+      actions.delete();
+      steps.delete();
+      start = cyc;
+      while (cyc < start + long_period + 24) begin
+        if (command_queue.size() == 0) begin
+          command_t c;
+          c = make_change(OP_INVALID, 0, 0, new_action(), 1);
+          actions.push_back(c.action);
+          send_command(c);
+        end
+        @(posedge core_clk);
+      end
+      wait_commands();
+      previous = -1;
+      foreach (actions[i]) begin
+        notice_t n;
+        n = notice_by_action[int'(actions[i])];
+        if (previous >= 0 && n.info != previous) begin
+          steps.push_back(command_accept_cycle[int'(actions[i])]);
+          edge_base = command_accept_cycle[int'(actions[i])];
+          tick_base = n.info;
+        end
+        previous = n.info;
+      end
+      found = steps.size() == 1 ||
+              (steps.size() == 2 && steps[1] - steps[0] >= long_period - 8 && steps[1] - steps[0] <= long_period + 8);
+    end
+    if (!found) begin
+      fail($sformatf("the wheel time did not step once a period of %0d cycles", long_period));
+      edge_base = cyc;
+      tick_base = 0;
+    end
+  endtask
+
+  // the expired notice of a node, or -1
+  function automatic longint expired_time(bit [10:0] handle, bit [15:0] action, longint after);
+    for (int i = expired_log.size() - 1; i >= 0; i--)
+      if (expired_log[i].handle == handle && expired_log[i].action == action && expired_log_cycles[i] > after)
+        return longint'(expired_log[i].info);
+    return -1;
+  endfunction
+
+  // a node inserted or refreshed with timeout n by the command with this
+  // action expires between wheel times t + n and t + n + 1, t being the
+  // wheel time between the command's acceptance and its notice
+  task automatic check_window(string what, bit [10:0] handle, bit [15:0] action, int timeout, bit late_allowed = 0);
+    longint accepted;
+    longint answered;
+    longint seen;
+    longint low;
+    longint high;
+    accepted = command_accept_cycle[int'(action)];
+    answered = notice_cycle_by_action[int'(action)];
+    low = tick_at(accepted - 4) + timeout;
+    high = tick_at(answered + 4) + timeout + 1;
+    seen = expired_time(handle, action, accepted);
+    if (seen < 0)
+      fail($sformatf("%s: node %0d accepted at %0d never expired", what, handle, accepted));
+    else if (seen < low || (seen > high && !late_allowed)) begin
+      fail($sformatf("%s: node %0d accepted at %0d (wheel time %0d) expired at wheel time %0d, window %0d..%0d", what,
+                     handle, accepted, tick_at(accepted), seen, low, high));
+      window_misses++;
+    end
+  endtask
+
+  // counterexample 2 and the second review's late link: an insert and a
+  // refresh with timeout 1 accepted in each cycle from 30 before a tick to 5
+  // after it
+  task automatic links_around_tick();
+    bit [31:0] keys[LANES];
+    bit [15:0] actions[$];
+    bit [10:0] handles[$];
+    int spread[4];
+    for (int l = 0; l < LANES; l++)
+      keys[l] = key_in_lane(l);
+    for (int offset = -30; offset <= 5; offset++) begin
+      longint tick_edge;
+      notice_t target;
+      notice_t node;
+      command_t c;
+      int a;
+      int b;
+      a = (offset + 30) % LANES;
+      b = (a + 1 + (offset + 30) / LANES) % LANES;
+      if (b == a)
+        b = (a + 1) % LANES;
+      insert_now(make_insert(keys[b], rng.next128(), 128, 16'h0, 16'hffff, 8191, 0), target);
+      tick_edge = next_edge(60);
+      wait_until(tick_edge + offset - 2);
+      @(negedge core_clk);
+      c = make_insert(keys[a], rng.next128(), rng.range(0, 128), 16'(rng.next32()), 16'(rng.next32()), 1, rng.below(2));
+      send_command(c);
+      actions.push_back(c.action);
+      @(negedge core_clk);
+      send_command(make_change(OP_REFRESH, target.handle, target.info[7:0], target.action, 1));
+      actions.push_back(target.action);
+      handles.push_back(target.handle);
+      notice_of(c.action, node);
+      handles.insert(handles.size() - 1, node.handle);
+    end
+    wait_commands();
+    wait_cycles(3 * long_period);
+    settle_timer();
+    spread = '{0, 0, 0, 0};
+    foreach (actions[i]) begin
+      longint seen;
+      check_window("link around a tick", handles[i], actions[i], 1);
+      seen = expired_time(handles[i], actions[i], command_accept_cycle[int'(actions[i])]);
+      if (seen >= 0) begin
+        longint late;
+        late = seen - tick_at(command_accept_cycle[int'(actions[i])]);
+        spread[late < 0 ? 0 : late > 3 ? 3 : late]++;
+      end
+    end
+    $display("links around a tick: expired 1, 2, 3 or more ticks after acceptance: %0d %0d %0d", spread[1], spread[2],
+             spread[3]);
+  endtask
+
+  // counterexample 1: with the notice port held, deletes and refreshes fill
+  // a lane's timer requests just before a tick at which more of its nodes
+  // are due than its expiry queue holds
+  task automatic sequencer_wait(int offset);
+    bit [31:0] keys[4];
+    bit [15:0] due_actions[$];
+    bit [10:0] due_handles[$];
+    notice_t due_nodes[8];
+    notice_t long_nodes[5];
+    longint start;
+    longint tick_edge;
+    longint due_tick;
+    int lane;
+    bit ready_seen;
+    lane = rng.below(LANES);
+    for (int i = 0; i < 4; i++)
+      keys[i] = key_in_lane(lane);
+    start = next_edge(40) + 8;
+    wait_until(start);
+    due_tick = tick_at(start) + 2;
+    for (int i = 0; i < 8; i++)
+      send_command(make_insert(keys[i % 4], rng.next128(), 128, 16'h0, 16'hffff, 2, 0));
+    for (int i = 0; i < 5; i++)
+      send_command(make_insert(keys[i % 4], rng.next128(), 128, 16'h0, 16'hffff, 8191, 0));
+    wait_commands();
+    for (int i = 0; i < 13; i++) begin
+      notice_t n;
+      n = insert_log[insert_log.size() - 13 + i];
+      if (i < 8)
+        due_nodes[i] = n;
+      else
+        long_nodes[i - 8] = n;
+    end
+    tick_edge = edge_of(due_tick);
+    wait_until(tick_edge - 60);
+    notice_hold = 1;
+    wait_until(tick_edge + offset - 10);
+    @(negedge core_clk);
+    send_command(make_change(OP_DELETE, due_nodes[0].handle, due_nodes[0].info[7:0], due_nodes[0].action, 1));
+    send_command(make_change(OP_REFRESH, long_nodes[0].handle, long_nodes[0].info[7:0], long_nodes[0].action, 3));
+    send_command(make_change(OP_DELETE, due_nodes[1].handle, due_nodes[1].info[7:0], due_nodes[1].action, 1));
+    send_command(make_change(OP_REFRESH, long_nodes[1].handle, long_nodes[1].info[7:0], long_nodes[1].action, 3));
+    send_command(make_change(OP_REFRESH, due_nodes[2].handle, due_nodes[2].info[7:0], due_nodes[2].action, 4));
+    send_command(make_change(OP_DELETE, long_nodes[2].handle, long_nodes[2].info[7:0], long_nodes[2].action, 1));
+    send_command(make_change(OP_REFRESH, long_nodes[3].handle, long_nodes[3].info[7:0], long_nodes[3].action, 3));
+    send_command(make_change(OP_DELETE, long_nodes[4].handle, long_nodes[4].info[7:0], long_nodes[4].action, 1));
+    wait_until(tick_edge + 40);
+    notice_hold = 0;
+    settle();
+    ready_seen = 0;
+    for (int i = 0; i < 100 && !ready_seen; i++) begin
+      @(posedge core_clk);
+      ready_seen = lkreq_ready === 1'b1 && cmd_ready === 1'b1;
+    end
+    if (!ready_seen)
+      fail("lkreq_ready and cmd_ready not high again after the notice port was held over a tick");
+    wait_cycles(long_period);
+    settle_timer();
+
+    // the due nodes left alone expire once, at the tick they were due
+    for (int i = 0; i < 8; i++) begin
+      longint seen;
+      seen = expired_time(due_nodes[i].handle, due_nodes[i].action, start);
+      if (i == 0 || i == 1)
+        continue;
+      if (i == 2) begin
+        if (seen >= 0 && seen < due_tick)
+          fail($sformatf("refreshed node %0d expired at wheel time %0d before tick %0d", due_nodes[i].handle, seen,
+                         due_tick));
+        continue;
+      end
+      if (seen < due_tick || seen > due_tick + 1)
+        fail($sformatf("node %0d due at tick %0d, with the notice port held around it, expired at wheel time %0d",
+                       due_nodes[i].handle, due_tick, seen));
+    end
+  endtask
+
+  // counterexample 3: lookups waiting on a head while one-shot unlinks, an
+  // insert and expiries of the consumed nodes meet at a tick, with a
+  // one-shot key for each walk context of the lane
+  task automatic unlink_front(int offset);
+    bit [31:0] first_keys[WALK_CONTEXTS];
+    bit [127:0] first_addresses[WALK_CONTEXTS];
+    bit [31:0] second_key;
+    bit [127:0] second_address;
+    bit [127:0] new_address;
+    longint start;
+    longint tick_edge;
+    longint due_tick;
+    int lane;
+    lane = rng.below(LANES);
+    second_key = key_in_lane(lane);
+    second_address = rng.next128();
+    new_address = rng.next128();
+    start = next_edge(40) + 8;
+    wait_until(start);
+    due_tick = tick_at(start) + 2;
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      first_keys[i] = key_in_lane(lane);
+      first_addresses[i] = rng.next128();
+      send_command(make_insert(first_keys[i], first_addresses[i], 128, 16'h0, 16'h0, 2, 1));
+    end
+    send_command(make_insert(second_key, second_address, 128, 16'h0, 16'h0, 8191, 1));
+    wait_commands();
+    tick_edge = edge_of(due_tick);
+    wait_until(tick_edge + offset - 2);
+    @(negedge core_clk);
+    for (int i = 0; i < WALK_CONTEXTS; i++)
+      send_lookup(make_lookup(first_keys[i], first_addresses[i], 16'h0));
+    send_command(make_insert(second_key, new_address, 128, 16'h0, 16'h0, 2, 0));
+    send_lookup(make_lookup(second_key, second_address, 16'h0));
+    send_lookup(make_lookup(second_key, new_address, 16'h0));
+    wait_cycles(6);
+    for (int i = 0; i < WALK_CONTEXTS; i++)
+      send_lookup(make_lookup(first_keys[i], first_addresses[i], 16'h0));
+    settle();
+    for (int i = 0; i < WALK_CONTEXTS; i++)
+      send_lookup(make_lookup(first_keys[i], first_addresses[i], 16'h0));
+    send_lookup(make_lookup(second_key, second_address, 16'h0));
+    settle();
+  endtask
+
+  // counterexample 4: a consumption, an insert with timeout 1 on the same
+  // head, a lookup that must wait for it and a second consumption, just
+  // before the tick at which the new node is due
+  task automatic unlink_entry(int offset);
+    bit [31:0] first_key;
+    bit [31:0] second_key;
+    bit [127:0] first_address;
+    bit [127:0] second_address;
+    bit [127:0] new_address;
+    notice_t n;
+    command_t c;
+    longint tick_edge;
+    bit [31:0] status;
+    int lane;
+    lane = rng.below(LANES);
+    first_key = key_in_lane(lane);
+    second_key = key_in_lane(lane);
+    first_address = rng.next128();
+    second_address = rng.next128();
+    new_address = rng.next128();
+    send_command(make_insert(first_key, first_address, 128, 16'h0, 16'h0, 8191, 1));
+    send_command(make_insert(second_key, second_address, 128, 16'h0, 16'h0, 8191, 1));
+    wait_commands();
+    tick_edge = next_edge(60 - offset);
+    wait_until(tick_edge + offset - 2);
+    @(negedge core_clk);
+    send_lookup(make_lookup(second_key, second_address, 16'h0));
+    c = make_insert(second_key, new_address, 128, 16'h0, 16'h0, 1, 0);
+    send_command(c);
+    send_lookup(make_lookup(second_key, new_address, 16'h0));
+    send_lookup(make_lookup(first_key, first_address, 16'h0));
+    settle();
+    notice_of(c.action, n);
+    wait_cycles(2 * long_period);
+    settle_timer();
+    check_window("insert behind a consumption", n.handle, c.action, 1);
+    status = 0;
+    for (int i = 0; i < 4 && !status[2]; i++)
+      reg_read_value(R_STATUS, status);
+    if (!status[2])
+      fail("STATUS.idle not set after the lane's work has ended");
+    send_lookup(make_lookup(first_key, first_address, 16'h0));
+    send_lookup(make_lookup(second_key, second_address, 16'h0));
+    settle();
+  endtask
+
+  task automatic long_ticks();
+    reg_write_value(R_TICK_PERIOD, long_period);
+    reg_read_check(R_TICK_PERIOD);
+    window_misses = 0;
+    find_tick_edge();
+    $display("ticks of %0d cycles: wheel time %0d from cycle %0d", long_period, tick_base, edge_base);
+    links_around_tick();
+    foreach (seq_offsets[i])
+      sequencer_wait(seq_offsets[i]);
+    find_tick_edge();
+    foreach (front_offsets[i])
+      unlink_front(front_offsets[i]);
+    foreach (entry_offsets[i])
+      unlink_entry(entry_offsets[i]);
+    $display("FIGURE window_misses %0d", window_misses);
+  endtask
+
+  int seq_offsets[3] = '{-16, -4, 0};
+  int front_offsets[8] = '{-16, -12, -8, -6, -4, -2, 0, 2};
+  int entry_offsets[6] = '{-40, -20, -12, -6, -3, 0};
+
+  // ------------------------------------------------------------------
   // requests that meet on one key, node or slot
   // ------------------------------------------------------------------
 
@@ -174,7 +528,7 @@
     insert_now(make_insert(key, address, 128, 16'h0, 16'h0, timeout, 1), shot);
   endtask
 
-  // the lookup and the command, offset cycles apart, each offered at a falling edge
+  // the lookup and the command, offset cycles apart, each offered at a falling tick_edge
   task automatic race(lookup_t q, command_t c, int offset);
     @(negedge core_clk);
     if (offset >= 0) begin
@@ -269,6 +623,10 @@
     wait_commands();
     wait_cycles(16 * 6);
     settle_timer();
+
+    // ticks of 512 cycles
+    long_ticks();
+    reg_write_value(R_TICK_PERIOD, 16);
 
     // seed write against traffic is refused
     install_chains(8, 8191, chains);
@@ -638,7 +996,7 @@
                                16'(rng.next32()), 16'(rng.next32()), 8191, rng.below(2)));
   endtask
 
-  // a read or a write of SCRATCH with a reset starting at reg_clk edge k of it
+  // a read or a write of SCRATCH with a reset starting at reg_clk tick_edge k of it
   task automatic reset_in_access(int which, bit write, int k);
     bit [31:0] old_value;
     bit [31:0] value;
@@ -688,21 +1046,21 @@
       end
     join
     if (!acknowledged) begin
-      fail($sformatf("access not completed across reset %0d at edge %0d", which, k));
+      fail($sformatf("access not completed across reset %0d at tick_edge %0d", which, k));
       return;
     end
     if (which != 1)
       wait_initialized();
     if (!write && got != old_value && !(which != 1 && got == 0))
-      fail($sformatf("read of SCRATCH across reset %0d at edge %0d gave %08h, expected %08h%s", which, k, got, old_value,
+      fail($sformatf("read of SCRATCH across reset %0d at tick_edge %0d gave %08h, expected %08h%s", which, k, got, old_value,
                      which != 1 ? " or 0" : ""));
     if (write && got != 0)
       fail($sformatf("reg_rdata %08h after a write across reset %0d", got, which));
     reg_access(0, R_SCRATCH, 0, after, 0);
     if (write && !(after == value || (which != 1 && after == 0)))
-      fail($sformatf("write of SCRATCH across reset %0d at edge %0d left %08h, expected %08h", which, k, after, value));
+      fail($sformatf("write of SCRATCH across reset %0d at tick_edge %0d left %08h, expected %08h", which, k, after, value));
     if (!write && !(after == old_value || (which != 1 && after == 0)))
-      fail($sformatf("read of SCRATCH across reset %0d at edge %0d left %08h", which, k, after));
+      fail($sformatf("read of SCRATCH across reset %0d at tick_edge %0d left %08h", which, k, after));
     model.scratch = after;
   endtask
 
