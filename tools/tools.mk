@@ -37,6 +37,10 @@ SYNTHESIS_RUN = @echo "synthesis, log in $(SYNTHESIS_DIR)/synth.log"; $(SYNTHESI
 # place and route: the flow runs the stock scripts on this executable
 ROUTER_EXE := $(shell command -v laypnr)
 
+# four-state simulation, compiled and run at once; a gate netlist runs without its cells' specify blocks
+SIMULATE = poppy sim --threads $(THREADS) --seed 1 --timescale 1ns/1ps
+SIMULATE_GATES = poppy sim --threads $(THREADS) --seed 1 --timescale 1ns/1ps -nospecify
+
 # equivalence of the placed netlist with the RTL
 EQUIV_CMD := eqcheck
 EQUIV_REF_CMD := gatesyn ref
