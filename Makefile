@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .DEFAULT_GOAL := synth
 
