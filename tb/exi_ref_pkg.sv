@@ -358,6 +358,8 @@ package exi_ref_pkg;
             fail($sformatf("STATUS %08h: table empty clear with no expectation", data));
           if (live_count_low(from, upto) > 0 && data[3])
             fail($sformatf("STATUS %08h: table empty set with %0d live expectations", data, live_count_low(from, upto)));
+          if (data[2] && in_flight_before(from))
+            fail($sformatf("STATUS %08h: idle set while a lookup or command accepted before the read is in flight", data));
           if (data[3] && !data[2] && commands.size() == 0 && lookups_open.size() == 0 && !timer_on)
             fail($sformatf("STATUS %08h: not idle with nothing in flight", data));
           if (data[31:7] != 0)
@@ -784,6 +786,17 @@ package exi_ref_pkg;
           if (!lane_nodes[l][i].refused && lane_nodes[l][i].term == TERM_NONE && lane_nodes[l][i].born_hi != NEVER &&
               lane_nodes[l][i].due_hi <= upto_time)
             found.push_back(lane_nodes[l][i]);
+    endfunction
+
+    // a lookup or command accepted before this cycle and still unanswered
+    function bit in_flight_before(longint cycle);
+      foreach (lookups_open[i])
+        if (lookups_open[i].accepted < cycle)
+          return 1;
+      foreach (commands[i])
+        if (commands[i].accepted < cycle)
+          return 1;
+      return 0;
     endfunction
 
     // lookups

@@ -113,6 +113,15 @@
     // misses: no chain, and a chain with no match
     single_lookup(make_lookup(rng.next32(), rng.next128(), 16'(rng.next32())), l);
     $display("latency of a miss without chain %0d", l);
+
+    // in each lane every context decides a hit and then a lookup with no chain
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < WALK_CONTEXTS; i++)
+        send_lookup(chain_lookup(chains[lane], 1 + i % 3));
+      for (int i = 0; i < WALK_CONTEXTS; i++)
+        send_lookup(make_lookup(key_in_lane(lane), rng.next128(), 16'(rng.next32())));
+      wait_lookups();
+    end
     $display("FIGURE latency_first_node %0d", first_node);
     $display("FIGURE latency_per_node %0d", per_node);
     if (first_node > 13)
@@ -159,6 +168,47 @@
       wait_lookups();
     end
     settle();
+
+    // each lane: lookups in every cycle on two keys while commands on the
+    // same keys and lane take the lane's locks and master port
+    for (int lane = 0; lane < LANES; lane++) begin
+      chain_t hot[2];
+      int handles[$];
+      int generations[$];
+      hot[0] = make_chain(key_in_lane(lane));
+      hot[1] = make_chain(key_in_lane(lane));
+      send_chain(hot[0], 8191, 1);
+      send_chain(hot[1], 8191);
+      wait_commands();
+      for (int step = 0; step < 1200; step++) begin
+        @(negedge core_clk);
+        if (lookup_queue.size() < 4)
+          lookup_queue.push_back(chain_lookup(hot[rng.below(2)], rng.range(1, 3)));
+        if (command_queue.size() == 0 && rng.below(100) < 20) begin
+          chain_t ch;
+          ch = hot[rng.below(2)];
+          model.live_handles(ch.key, handles, generations);
+          case (rng.below(4))
+            0: send_command(make_insert(ch.key, rng.next128(), rng.range(0, 128), 16'(rng.next32()), 16'(rng.next32()),
+                                        8191, rng.below(2)));
+            1: send_command(make_insert(key_in_lane(lane), rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+            2: if (handles.size() > 3) begin
+                 int pick;
+                 pick = rng.below(handles.size() - 3);
+                 send_command(make_change(OP_DELETE, handles[pick], 8'(generations[pick]),
+                                          model.node_of(handles[pick]).action, 1));
+               end
+            default: if (handles.size() > 0) begin
+                 int pick;
+                 pick = rng.below(handles.size());
+                 send_command(make_change(OP_REFRESH, handles[pick], 8'(generations[pick]),
+                                          model.node_of(handles[pick]).action, 8191));
+               end
+          endcase
+        end
+      end
+      settle();
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -885,6 +935,7 @@
     wait_cycles(300);
     if (outstanding() != MAX_OUTSTANDING)
       fail($sformatf("%0d lookups outstanding with responses held, %0d expected", outstanding(), MAX_OUTSTANDING));
+    reg_read_check(R_STATUS);
     response_hold = 0;
     settle();
     notice_hold = 1;
@@ -893,6 +944,7 @@
     for (int i = 0; i < 100; i++)
       lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
     wait_cycles(400);
+    reg_read_check(R_STATUS);
     notice_hold = 0;
     settle();
     response_stall_percent = 50;
