@@ -15,7 +15,7 @@ export ADDITIONAL_LEFS = $(foreach macro,$(EXI_MACROS),$(PLATFORM_DIR)/lef/$(mac
 export ADDITIONAL_LIBS = $(foreach macro,$(EXI_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
-# slow corner for placement and repair; the three Vt flavours of synthesis, LVT first
+# slow corner for placement; the three Vt flavours of synthesis, LVT first
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
@@ -59,8 +59,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(EXI_FLOW_DIR)/place_checks.tcl
 
-# routing: signals on M2 to M7, M8 and M9 carry power only
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+# the clock tree and later stages are set in their own file, so that a change there leaves the
+# floorplan and placement standing
+include $(EXI_FLOW_DIR)/config_route.mk
 
 export SKIP_REPORT_METRICS = 1

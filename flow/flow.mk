@@ -25,7 +25,8 @@ EXI_STAGE_SCRIPTS = \
   2_2_floorplan_macro:geometry.tcl,macro_place.tcl \
   2_4_floorplan_pdn:pdn.tcl \
   3_1_place_gp_skip_io:scan_stitch.tcl \
-  3_5_place_dp:place_checks.tcl
+  3_5_place_dp:place_checks.tcl \
+  4_1_cts:config_route.mk,clock_trunk.tcl,clock_taps.tcl,post_cts.tcl
 
 .PHONY: exi-stale
 exi-stale:
@@ -72,7 +73,7 @@ PLACED_DEF = $(EXI_RESULTS)/3_place.def
 PLACED_NETLIST = $(EXI_RESULTS)/3_place.v
 FLOORPLAN_CHECK = $(call exi_check_file,,placed)
 
-.PHONY: floorplan place cts route final exi-core-size
+.PHONY: floorplan place cts grt route final exi-core-size
 floorplan: $(EXI_INPUTS) exi-stale
 	$(EXI_ORFS) floorplan
 	$(call exi_def,2_floorplan)
@@ -84,14 +85,25 @@ place: $(EXI_INPUTS) exi-stale
 	$(call exi_picture,3_place)
 	$(call exi_check,3_place,placed)
 
-cts: place
+# later stages go on from the saved database of the stage before
+cts: $(EXI_INPUTS) exi-stale
 	$(EXI_ORFS) cts
+	@cat $(EXI_REPORTS)/cts_clocks.txt
 
-route: cts
+grt: $(EXI_INPUTS) exi-stale
+	$(EXI_ORFS) $(EXI_RESULTS)/5_1_grt.odb
+	$(call exi_crossings)
+
+route: $(EXI_INPUTS) exi-stale
 	$(EXI_ORFS) route
 
-final: route
+final: $(EXI_INPUTS) exi-stale
 	$(EXI_ORFS) finish
+	$(call exi_picture,6_final)
+
+# wires that global routing takes over node bank B and the master of each lane
+exi_crossings = EXI_GUIDES=$(EXI_RESULTS)/route.guide EXI_DEF=$(EXI_RESULTS)/3_place.def \
+  python3 $(EXI_FLOW_DIR)/route_crossings.py | tee $(EXI_REPORTS)/5_crossings.txt
 
 # bump feed points for the sign-off configuration, from the floorplan's power grid
 .PHONY: power-sources

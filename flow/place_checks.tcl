@@ -5,9 +5,11 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# constraints that matched nothing were reported when the netlist was first read
+# constraints that matched nothing were reported when the netlist was first read; with two
+# corners the macros' single view is read once for each (STA-1140)
 set log [open [file join $::env(LOG_DIR) 1_synth.log]]
 set unmatched [lsearch -all -inline -regexp [split [read $log] "\n"] {WARNING STA-}]
+set unmatched [lsearch -all -inline -not -regexp $unmatched {STA-1140\].*/fake(ram|regfile)\w*\.lib: a library named}]
 close $log
 if {[llength $unmatched]} {
   utl::error FLW 961 "constraints that match nothing:\n[join $unmatched "\n"]"

@@ -1,0 +1,24 @@
+# both corners from the clock tree on, so that hold is repaired where sign-off checks it;
+# the macros have one typical view, which both corners take
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree: own trunk and taps, then the builder on the taps, the gated nets and reg_clk
+# (clock_trunk.tcl); taps balanced and SRAM clocks hung after it (clock_taps.tcl). The constraints are read
+# again once the tree stands, so repair follows in POST_CTS_TCL and not in the stock step.
+export PRE_CTS_TCL = $(EXI_FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(EXI_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export EXI_SDC = $(abspath $(EXI_FLOW_DIR)/../constraints/flow.sdc)
+export EXI_CLOCK_MAX_SKEW = 40
+export EXI_MACRO_CLOCK_LEAD = 80
+
+# repair margins in ps: sign-off reads hold a few ps worse than the flow's estimate
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# routing: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
