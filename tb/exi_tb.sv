@@ -172,6 +172,8 @@ module exi_tb;
   longint quiet_from = -1;
   longint quiet_until = -1;
   bit initialized;
+  bit bist_done_seen;
+  bit bist_fail_seen;
 
   longint lookups_accepted;
   longint lookups_answered;
@@ -219,6 +221,12 @@ module exi_tb;
         fail("bist_done or bist_fail high in functional mode");
       if (bist_mode && (lkreq_ready !== 1'b0 || cmd_ready !== 1'b0))
         fail("lkreq_ready or cmd_ready high while bist_mode is high");
+      if (bist_mode && bist_done_seen && bist_done !== 1'b1)
+        fail("bist_done fell before a core reset");
+      if (bist_mode && bist_fail === 1'b1 && bist_done !== 1'b1)
+        fail("bist_fail high without bist_done");
+      if (bist_mode && bist_done_seen && bist_fail !== bist_fail_seen)
+        fail("bist_fail changed after the March ended");
       if (model.ctrl_surely_clear(0) && lkreq_ready !== 1'b0)
         fail("lkreq_ready high while lookups are disabled");
       if (model.ctrl_surely_clear(1) && cmd_ready !== 1'b0)
@@ -231,6 +239,10 @@ module exi_tb;
       if (previous_notice_valid && !previous_notice_ready &&
           (ntf_valid !== 1'b1 || ntf_data !== previous_notice_data))
         fail("notice dropped or changed while not taken");
+    end
+    if (!ignoring && initialized && bist_done === 1'b1 && !bist_done_seen) begin
+      bist_done_seen = 1;
+      bist_fail_seen = bist_fail === 1'b1;
     end
     previous_response_valid = !ignoring && lkrsp_valid === 1'b1;
     previous_response_ready = lkrsp_ready;
@@ -413,6 +425,7 @@ module exi_tb;
   task automatic core_reset(int length = CORE_RESET_MIN, int bist = -1);
     @(posedge core_clk);
     core_resetting = 1;
+    bist_done_seen = 0;
     lookup_queue.delete();
     command_queue.delete();
     core_rst_n <= 1'b0;

@@ -209,6 +209,40 @@
       end
       settle();
     end
+
+    // each lane: lookups in every cycle on four keys while the engine works
+    // on other keys of the lane, so dispatches meet its master accesses
+    for (int lane = 0; lane < LANES; lane++) begin
+      chain_t busy[4];
+      notice_t others[$];
+      int start;
+      for (int i = 0; i < 4; i++) begin
+        busy[i] = make_chain(key_in_lane(lane));
+        send_chain(busy[i], 8191);
+      end
+      wait_commands();
+      start = insert_log.size();
+      for (int step = 0; step < 1000; step++) begin
+        @(negedge core_clk);
+        if (lookup_queue.size() < 4)
+          lookup_queue.push_back(chain_lookup(busy[rng.below(4)], rng.range(1, 3)));
+        for (int i = start; i < insert_log.size(); i++)
+          if (insert_log[i].status == ST_OK)
+            others.push_back(insert_log[i]);
+        start = insert_log.size();
+        if (command_queue.size() < 2) begin
+          if (others.size() > 0 && rng.below(2) == 0) begin
+            notice_t n;
+            n = others.pop_front();
+            send_command(make_change(OP_DELETE, n.handle, n.info[7:0], n.action, 1));
+          end
+          else begin
+            send_command(make_insert(key_in_lane(lane), rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+          end
+        end
+      end
+      settle();
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -456,7 +490,7 @@
   // counterexample 3: lookups waiting on a head while one-shot unlinks, an
   // insert and expiries of the consumed nodes meet at a tick, with a
   // one-shot key for each walk context of the lane
-  task automatic unlink_front(int offset);
+  task automatic unlink_front(int offset, int gap);
     bit [31:0] first_keys[WALK_CONTEXTS];
     bit [127:0] first_addresses[WALK_CONTEXTS];
     bit [31:0] second_key;
@@ -486,6 +520,7 @@
     for (int i = 0; i < WALK_CONTEXTS; i++)
       send_lookup(make_lookup(first_keys[i], first_addresses[i], 16'h0));
     send_command(make_insert(second_key, new_address, 128, 16'h0, 16'h0, 2, 0));
+    wait_cycles(gap);
     send_lookup(make_lookup(second_key, second_address, 16'h0));
     send_lookup(make_lookup(second_key, new_address, 16'h0));
     wait_cycles(6);
@@ -555,7 +590,7 @@
       sequencer_wait(seq_offsets[i]);
     find_tick_edge();
     foreach (front_offsets[i])
-      unlink_front(front_offsets[i]);
+      unlink_front(front_offsets[i], i % 4 * 3);
     foreach (entry_offsets[i])
       unlink_entry(entry_offsets[i]);
     $display("FIGURE window_misses %0d", window_misses);
