@@ -1167,6 +1167,17 @@
     reg_read_check(8'hff);
     reg_write_value(8'h40, rng.next32());
     reg_read_check(8'h40);
+
+    // a STATUS write without bit 1 changes nothing, and a BIST start in
+    // functional mode is ignored
+    reg_write_value(R_STATUS, 32'hffff_fffd);
+    reg_read_check(R_STATUS);
+    reg_write_value(R_BIST_CTRL, 32'h1);
+    reg_read_value(R_BIST_CTRL, data);
+    if (data != 0)
+      fail($sformatf("BIST_CTRL reads %08h after a start written in functional mode", data));
+    wait_cycles(100);
+    reg_read_check(R_STATUS);
     configure({rng.next32(), rng.next32()}, 16, 3'b111);
     install_chains(16, 8191, chains);
 
@@ -1286,6 +1297,12 @@
     reg_read_value(R_BIST_CTRL, data);
     if (data != 0)
       fail($sformatf("BIST_CTRL reads %08h after the March", data));
+
+    // a second start after the March is ignored
+    reg_write_value(R_BIST_CTRL, 32'h1);
+    reg_read_value(R_BIST_CTRL, data);
+    if (data != 0)
+      fail($sformatf("BIST_CTRL reads %08h after a start written once the March had ended", data));
     reg_read_check(R_STATUS);
     exi_fault_pkg::enable = 1'b0;
   endtask
