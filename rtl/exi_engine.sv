@@ -721,7 +721,13 @@ module exi_engine
                 node_buffer.owner_way <= insert_way;
                 node_buffer.generation <= node_buffer.generation + 8'd1;
                 node_buffer.spare <= 1'b0;
-                master_buffer[32 * insert_way +: 32] <= {1'b1, lock_tag, target};
+                // each way with constant bounds: a part-select at a computed base
+                // was simulated wrongly once the mutation check had rewritten it
+                for (int way = 0; way < WAYS; way++) begin
+                  if (insert_way == 2'(way)) begin
+                    master_buffer[32 * way +: 32] <= {1'b1, lock_tag, target};
+                  end
+                end
                 master_req <= 1'b1;
                 master_we <= 1'b1;
                 master_addr <= lock_row;
@@ -807,8 +813,12 @@ module exi_engine
           timer_request <= '{kind: TREQ_UNLINK, node: target, expiry: node_buffer.expiry};
           live <= live - 10'd1;
           if (target_is_head) begin
-            master_buffer[32 * job_way +: 9] <= node_buffer.chain_next;
-            master_buffer[32 * job_way + 31] <= node_buffer.chain_next_valid;
+            for (int way = 0; way < WAYS; way++) begin
+              if (job_way == 2'(way)) begin
+                master_buffer[32 * way +: 9] <= node_buffer.chain_next;
+                master_buffer[32 * way + 31] <= node_buffer.chain_next_valid;
+              end
+            end
             master_req <= 1'b1;
             master_we <= 1'b1;
             master_addr <= lock_row;
