@@ -1,7 +1,8 @@
 # Taps of the built tree. Each SRAM clock pin is hung through a buffer of its own on its tap's
 # tree, about EXI_MACRO_CLOCK_LEAD ps ahead of the registers that drive its inputs, so that the
 # macros' 50 ps input hold is met by skew and their read paths gain the same time. The builder
-# balances each tap on its own, so the taps end apart: early taps then get delay buffers.
+# balances each tap on its own, so the taps end apart: early taps then get delay buffers, and
+# the reg_clk tree is delayed to meet core_clk for shift.
 set block [ord::get_db_block]
 set lead $::env(EXI_MACRO_CLOCK_LEAD)
 
@@ -240,6 +241,59 @@ for {set round 0} {$round < 10} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
+# reg_clk: in shift both clocks come in phase from the tester and are timed as one, so the
+# small register-domain tree is delayed at its root until its registers meet core_clk's mean
+proc register_clock_mean {block} {
+  set gates {}
+  set sinks {}
+  foreach iterm [[$block findNet reg_clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      set net [[$inst findITerm Y] getNet]
+      lappend sinks {*}[tree_sinks $net gates]
+    } elseif {[is_register $inst]} {
+      lappend sinks $iterm
+    }
+  }
+  return [mean [lmap iterm $sinks {arrival $iterm}]]
+}
+set core_mean [mean [dict values [tap_means $block]]]
+set register_clock_first [register_clock_mean $block]
+set register_delay_cells 0
+set port_box [[$block findBTerm reg_clk] getBBox]
+for {set round 0} {$round < 20} {incr round} {
+  set behind [expr {$core_mean - [register_clock_mean $block]}]
+  if {$behind < 15.0} {
+    break
+  }
+  set root_net [$block findNet reg_clk]
+  for {set index 0} {$index < max(1, int($behind / 40.0))} {incr index} {
+    set name "clock_delay_reg_clk_$register_delay_cells"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$root_net getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {[$port_box xMax] + [ord::microns_to_dbu 2.0]}] [$port_box yMin]
+    $buffer setPlacementStatus PLACED
+    incr register_delay_cells
+  }
+  estimate_parasitics -placement
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_delay_reg_clk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set register_clock_line [format "reg_clk registers: mean %.1f ps before, %.1f ps after %d delay buffers at the root; core_clk tap mean %.1f ps" \
+  $register_clock_first [register_clock_mean $block] $register_delay_cells $core_mean]
+
 # register arrivals as built, and each macro's lead over the registers that drive it
 set lines {}
 foreach item $items entry $means {
@@ -269,8 +323,10 @@ set spread [format "core_clk registers at the slow corner: %d, arrival min %.1f,
 
 set file [open [file join $::env(REPORTS_DIR) clock_taps.txt] w]
 puts $file $spread
+puts $file $register_clock_line
 puts $file "tap means before delay buffers (ps): $first_means; $delay_cells delay buffers"
 puts $file [join $lines "\n"]
 close $file
 utl::info FLW 983 "clock taps: $delay_cells delay buffers ahead of early taps, $hung SRAM clock pins hung ahead of their registers"
 utl::info FLW 984 $spread
+utl::info FLW 985 $register_clock_line

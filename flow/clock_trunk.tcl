@@ -3,7 +3,7 @@
 # buffers start the branches to the four lanes and the north strip. Registers and clock gates
 # move to the tap of their region. The tree builder gets every gated net first, then the taps
 # and reg_clk. The SRAM clock pins are taken off here and hung on the register tree afterwards
-# (macro_clock_taps.tcl), so that the builder does not put them on a macro tree of their own.
+# (clock_taps.tcl), so that the builder does not put them on a macro tree of their own.
 source [file join [file dirname [info script]] geometry.tcl]
 
 set db [ord::get_db]

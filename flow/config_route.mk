@@ -14,9 +14,9 @@ export EXI_SDC = $(abspath $(EXI_FLOW_DIR)/../constraints/flow.sdc)
 export EXI_CLOCK_MAX_SKEW = 40
 export EXI_MACRO_CLOCK_LEAD = 80
 
-# repair margins in ps: sign-off reads hold a few ps worse than the flow's estimate
+# repair margins in ps: sign-off read hold up to 14 ps worse than the flow at the fast corner
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 
 # routing: signals on M2 to M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2

@@ -31,17 +31,21 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
+# Back-to-back macros keep their M1 to M4 obstructions at least M4's wide-metal spacing apart: on the
+# site grid alone they came 14 to 20 nm apart, which the router reports as spacing faults.
+set back_to_back 0.072
+
 # columns of a west lane, from the die edge inward
 set channel_w1 $::env(EXI_CHANNEL_W1)
 set node_a_x 0.0
 set node_b_x [snap_up [expr {$node_width + $channel_w1}] $site_width]
-set master_x [snap_up [expr {$node_b_x + $node_width}] $site_width]
+set master_x [snap_up [expr {$node_b_x + $node_width + $back_to_back}] $site_width]
 set column_west [expr {$master_x + $master_width}]
 
 # the same columns mirrored for the east lanes
 set east_node_a_x [snap_down [expr {$core_width - $node_width}] $site_width]
 set east_node_b_x [snap_down [expr {$core_width - $node_b_x - $node_width}] $site_width]
-set east_master_x [snap_down [expr {$core_width - $master_x - $master_width}] $site_width]
+set east_master_x [snap_down [expr {$east_node_b_x - $back_to_back - $master_width}] $site_width]
 set column_east $east_master_x
 set column_width [expr {$column_east - $column_west}]
 if {$column_width < 60.0} {

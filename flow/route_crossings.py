@@ -32,12 +32,14 @@ def macro_boxes(def_path):
     return boxes, units
 
 
-def lane_regions(boxes):
+def lane_regions(boxes, units):
+    # 2 um inside the macros' edges, clear of the gcells that reach their pins
+    inset = 2 * units
     regions = {}
     for lane in range(4):
         parts = [boxes[f"u_lane{lane}.{macro}"] for macro in LANE_MACROS]
-        regions[lane] = (min(p[0] for p in parts), min(p[1] for p in parts),
-                         max(p[2] for p in parts), max(p[3] for p in parts))
+        regions[lane] = (min(p[0] for p in parts) + inset, min(p[1] for p in parts) + inset,
+                         max(p[2] for p in parts) - inset, max(p[3] for p in parts) - inset)
     return regions
 
 
@@ -61,7 +63,7 @@ def guides(path):
 
 def main():
     boxes, units = macro_boxes(os.environ["EXI_DEF"])
-    regions = lane_regions(boxes)
+    regions = lane_regions(boxes, units)
     crossing = {lane: {} for lane in regions}
     for net, shapes in guides(os.environ["EXI_GUIDES"]):
         for lane, (rx0, ry0, rx1, ry1) in regions.items():
@@ -71,7 +73,7 @@ def main():
             on_m6 = [s for s in over if s[4] == "M6"]
             if on_m6 and min(s[0] for s in on_m6) <= rx0 and max(s[2] for s in on_m6) >= rx1:
                 crossing[lane].setdefault("across", set()).add(net)
-    height = (regions[0][3] - regions[0][1]) / units
+    height = (regions[0][3] - regions[0][1]) / units + 4
     tracks = int(height / M6_PITCH)
     print(f"M6 tracks over one lane's {height:.0f} um: {tracks}, before power straps and the router's derating")
     for lane in sorted(crossing):
@@ -79,7 +81,7 @@ def main():
         over = set().union(*kinds.values()) if kinds else set()
         layers = ", ".join(f"{kind} {len(nets)}" for kind, nets in sorted(kinds.items()))
         print(f"lane {lane}: {len(over)} nets over node bank B and the master; "
-              f"{len(kinds.get('across', ()))} cross them whole on M6 ({layers})")
+              f"{len(kinds.get('across', ()))} cross them east to west on M6 (nets by layer: {layers})")
 
 
 if __name__ == "__main__":
