@@ -20,7 +20,7 @@ FLOORPLAN_CHECK ?= scripts/check_floorplan
 # checks of the function in CI; mutants join once the testbench passes
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: synth model bench equivalence signoff ci ci-function ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: synth model bench equivalence signoff ci ci-function ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
 
 # synthesis
 synth: $(SYNTHESIS_NETLIST)
@@ -47,13 +47,21 @@ signoff: synth
 	$(MAKE) final
 	signoff run $(SIGNOFF_CONFIG)
 
-# CI, step by step
+# CI, step by step; every step runs, and any failure fails the whole
+CI_STEPS := function place equivalence early floorplan floorplan-cases
+
 ci:
-	$(MAKE) ci-function
-	$(MAKE) ci-place
-	$(MAKE) ci-equivalence
-	$(MAKE) ci-early
-	$(MAKE) ci-floorplan
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== ci step: $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    echo "=== $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "=== $$step failed"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS)
@@ -69,3 +77,6 @@ ci-early:
 
 ci-floorplan:
 	$(FLOORPLAN_CHECK) $(PLACED_DEF)
+
+ci-floorplan-cases:
+	$(MAKE) floorplan-check-cases

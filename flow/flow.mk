@@ -64,7 +64,7 @@ exi_def = EXI_ODB=$(EXI_RESULTS)/$(1).odb EXI_DEF=$(EXI_RESULTS)/$(1).def \
 exi_picture = QT_QPA_PLATFORM=offscreen EXI_LEFS="$(EXI_LEFS)" EXI_DEF=$(EXI_RESULTS)/$(1).def EXI_IMAGE=$(EXI_WORK)/$(1).png \
   $(EXI_OPENROAD) -exit -no_init $(EXI_FLOW_DIR)/picture.tcl > $(EXI_WORK)/$(1)_picture.log 2>&1
 
-exi_check_file = EXI_LEFS="$(EXI_LEFS)" EXI_CONFIG=$(EXI_FLOW_DIR)/config.mk EXI_STAGE=$(2) EXI_OPENROAD=$(EXI_OPENROAD) \
+exi_check_file = EXI_LEFS="$(EXI_LEFS)" EXI_CONFIG="$(EXI_FLOW_DIR)/config.mk $(EXI_FLOW_DIR)/config_route.mk" EXI_STAGE=$(2) EXI_OPENROAD=$(EXI_OPENROAD) \
   tclsh $(EXI_ROOT)/scripts/check_floorplan.tcl $(1)
 exi_check = $(call exi_check_file,$(EXI_RESULTS)/$(1).def,$(2))
 

@@ -18,14 +18,17 @@ read_def $env(EXI_DEF)
 set block [ord::get_db_block]
 set stage $env(EXI_STAGE)
 
+# settings files, in the order the flow reads them
 set settings {}
-set config [open $env(EXI_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config_file $env(EXI_CONFIG) {
+  set config [open $config_file]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $config
 }
-close $config
 
 set failures 0
 proc verdict {rule problems figure} {
