@@ -20,7 +20,7 @@ FLOORPLAN_CHECK ?= scripts/check_floorplan
 # checks of the function in CI; mutants join once the testbench passes
 FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: synth model bench equivalence signoff ci ci-function ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
+.PHONY: synth model bench equivalence signoff pin-order ci ci-function ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
 
 # synthesis
 synth: $(SYNTHESIS_NETLIST)
@@ -80,3 +80,7 @@ ci-floorplan:
 
 ci-floorplan-cases:
 	$(MAKE) floorplan-check-cases
+
+# the recorded pin order, from the floorplan
+pin-order:
+	python3 scripts/pin_order.py $(EXI_RESULTS)/2_floorplan.def doc/pin_order.rst
