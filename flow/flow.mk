@@ -101,6 +101,19 @@ final: $(EXI_INPUTS) exi-stale
 	$(EXI_ORFS) finish
 	$(call exi_picture,6_final)
 
+# hold ECO on the routed design against sign-off's parasitics (EXI_ECO_SPEF_DIR holds SS.spef and
+# FF.spef) under one mode's constraints; it replaces the fill stage, and the final report and the
+# GDS are made again from it
+EXI_ECO_SPEF_DIR ?= $(EXI_ROOT)/build/signoff/exi/parasitics
+EXI_ECO_SDC ?= $(EXI_ROOT)/constraints/shift.sdc
+.PHONY: eco
+eco:
+	cp $(EXI_RESULTS)/6_final.odb $(EXI_RESULTS)/6_final_before_eco.odb
+	$(EXI_ORFS) run RUN_SCRIPT=$(EXI_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  EXI_ECO_SPEF_DIR=$(EXI_ECO_SPEF_DIR) EXI_ECO_SDC=$(EXI_ECO_SDC)
+	$(EXI_ORFS) do-6_report do-gds
+	$(call exi_picture,6_final)
+
 # wires that global routing takes over node bank B and the master of each lane
 exi_crossings = EXI_GUIDES=$(EXI_RESULTS)/route.guide EXI_DEF=$(EXI_RESULTS)/3_place.def \
   python3 $(EXI_FLOW_DIR)/route_crossings.py | tee $(EXI_REPORTS)/5_crossings.txt

@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run that decided something, in order. WNS and TNS are setup slack of
+``core_clk``, hold the worst hold slack, both from sign-off where it ran and
+from the flow's own estimate otherwise (marked est.). Overflow counts global
+routing gcells over capacity after repair, DRC the detailed router's
+violations. Area is the placed design with macros, or the cell area where
+marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC count
+     - Area
+     - Record
+   * - first synthesis
+     - synthesis
+     - +3 est.
+     - 0 est.
+     -
+     -
+     -
+     - 8,998 um2 of cells
+     - first_synthesis
+   * - cts-1
+     - clock tree
+     - +2 est.
+     - 0 est.
+     - -29.7 est., 16,467 hold buffers
+     -
+     -
+     -
+     - clock_tree
+   * - cts-2
+     - clock tree
+     - -22 est.
+     - -1,397 est.
+     - +9.6 est., 4,614 hold buffers
+     -
+     -
+     -
+     - clock_tree
+   * - cts-3
+     - clock tree
+     - +2 est.
+     - 0 est.
+     - +10.0 est., 6,091 hold buffers
+     -
+     -
+     -
+     - clock_tree
+   * - route-1 (cts-4)
+     - GDS, sign-off slack and electrical
+     - +151
+     - 0
+     - -214 (shift), -4 (func, FF)
+     - 18
+     - 10
+     - 41,611 um2, 55%
+     - route_1
+   * - route-2
+     - GDS
+     -
+     -
+     -
+     - 32 before repair
+     - 2
+     -
+     - route_1
+   * - route-3
+     - GDS, sign-off slack, electrical and routing
+     - +155
+     - 0
+     - -20 (shift, FF)
+     - 12
+     - 0
+     - 41,995 um2, 55%
+     - route_3
+   * - route-3 with the hold ECO
+     - GDS, full sign-off
+     - see record
+     - see record
+     - +17.6 est. (shift)
+     -
+     - 0
+     - 93,476 cells
+     - route_3
