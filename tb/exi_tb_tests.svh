@@ -955,6 +955,25 @@
     send_command(make_change(OP_REFRESH, lane_log[6].handle, lane_log[6].info[7:0], lane_log[6].action, 3));
     settle();
 
+    // generations wrap: in each lane one node is freed and taken again 260
+    // times, each delete naming the generation that its insert returned
+    begin
+      bit [31:0] wrap_keys[LANES];
+      for (int l = 0; l < LANES; l++)
+        wrap_keys[l] = key_in_lane(l);
+      for (int round = 0; round < 260; round++) begin
+        start = insert_log.size();
+        for (int l = 0; l < LANES; l++)
+          send_command(make_insert(wrap_keys[l], rng.next128(), 128, 16'h0, 16'hffff, 8191, 0));
+        wait_commands();
+        for (int i = start; i < insert_log.size(); i++)
+          if (insert_log[i].status == ST_OK)
+            send_command(make_change(OP_DELETE, insert_log[i].handle, insert_log[i].info[7:0], insert_log[i].action, 1));
+        wait_commands();
+        wait_cycles(150);
+      end
+    end
+
     // timeouts 1 and 8,191
     insert_now(make_insert(rng.next32(), rng.next128(), 0, 16'h0, 16'h0, 1, 0), n);
     insert_now(make_insert(rng.next32(), rng.next128(), 0, 16'h0, 16'h0, 8191, 1), n);
