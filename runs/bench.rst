@@ -1,0 +1,152 @@
+Testbench runs
+==============
+
+The twelve runs of the top-level testbench were run by the sign-off command
+with ``--only lock,design,bench``, then ``--only coverage`` and ``--only
+mutants``, on committed sources (RTL of commit ca29b80, testbench of commit ad7df0c;
+coverage on the testbench of commit 49e1ab5). Each group was given its own
+output folder. No full sign-off run was made.
+
+Expiry window
+-------------
+
+The interface specification, section "Timeouts and expiry", now promises the
+one-tick expiry window only with a TICK_PERIOD of at least 512 cycles, the
+notice port ready and at most 16 nodes due in one tick. Before the change the
+bench held every expiry to the window, and races, races_timer and both random
+runs failed with expired notices one to three ticks late at TICK_PERIOD 16
+to 39, all of them where ticks back up. The reference model now checks the
+window only for a node whose life since its insert or last refresh saw a
+period of 512 or more and a ready notice port, and whose due ticks it shares
+with at most 16 nodes. It still checks in every run that no node expires
+before its due tick and that a node expires at most once, and each run
+ends by waiting for every node due within 20,000 cycles to expire.
+``FIGURE late_expiries`` counts the notices past the window, which are
+allowed where the window does not apply.
+
+The races run gains a part with ticks of 512 cycles, where the bench finds the
+tick edges from the wheel times of invalid commands and holds each expiry to
+the window. The part runs the protocol models' counterexamples 1 to 4 (see
+the Pimpernel-EXI protocol models document, section "Counterexamples") and
+the second review's late link, an insert and a refresh of timeout 1 accepted
+in each cycle from 30 before a tick to 5 after it. Of those 72 nodes, 62
+expired one tick after the wheel time at acceptance and 10 two ticks after,
+all within the window. A backlog of about 150 ticks, left by the races part
+at TICK_PERIOD 16, drained within about 1,000 cycles of the change to 512.
+
+Figures
+-------
+
+Run times are the simulator's wall time for each run, one run at a time on an
+otherwise idle machine, built as the bench check builds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Seconds
+     - Figures
+   * - workload
+     - 23,890
+     - 0.58
+     - lookups_per_kcycle 1,000 (at least 990), peak_reorder 31
+   * - latency
+     - 1,481
+     - 0.06
+     - latency_first_node 11 (at most 13), latency_per_node 3 (at most 3)
+   * - hotkey
+     - 19,440
+     - 0.46
+     - hotkey_lookups_per_kcycle 454 (at least 400)
+   * - races
+     - 70,009
+     - 1.27
+     - window_misses 0, late_expiries 1
+   * - races_timer
+     - 133,376
+     - 2.47
+     - late_expiries 7
+   * - limits
+     - 99,229
+     - 2.06
+     -
+   * - hash
+     - 11,518
+     - 0.25
+     -
+   * - resets, seeds 1 and 2
+     - 34,231 and 34,191
+     - 0.59 and 0.61
+     -
+   * - mbist
+     - 62,296
+     - 1.11
+     - bist_cycles 2,582 (at most 12,000)
+   * - random, seeds 1 and 2
+     - 9,024 and 9,538
+     - 0.20 and 0.22
+     - late_expiries 6 and 6
+
+The twelve runs take 9.9 s together, against 40 s.
+
+Coverage
+--------
+
+All runs together cover 98.9% of the RTL's lines (1,516 of 1,533) and 97.9% of
+its branches (522 of 533), against 90% for each. No exclusion is needed. What
+is left is mostly default arms of case statements, the engine's decision
+between stale and consumed after a lock grant when a node was already off
+its chain (the early answer takes every such case first), and a TICK_PERIOD
+under 16 inside the timer, which the register already raises to 16.
+
+Mutants
+-------
+
+The benches catch 24 of the 30 mutants drawn over all modules (80%, 26
+needed) and 19 of 20 in control logic (95%, 14 needed), so the check stays
+open in the testbench's pending list. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run fails
+   * - walker ``res_hit`` of lane 1 cleared in every cycle without a decision
+     - a registered result waits two cycles only when four contexts decide
+       within two cycles, which no run reached
+   * - register port fields taken outside the idle state
+     - the host holds the fields while ``reg_req`` is high, so the value taken
+       is the same
+   * - read enable of a lookup queue macro held high
+     - extra reads of a slot that is not rewritten change no output
+   * - bit 6 of the tag of a one-shot unlink held high (lane 1)
+     - the unlink locks another head; a lookup would have to walk the chain
+       in the few cycles of the chain write
+   * - bit 7 of the engine's cached free-list generation held low (lane 3)
+     - the cache is written only when a row-full refusal returns its node;
+       the node reuse test (260 reuses a lane) does not pass through it
+   * - bit 9 of the constant in the engine's due compare inverted
+     - it marks nodes 32,256 to 32,767 ticks ahead as due, beyond the largest
+       timeout of 8,191
+   * - oldest-first pick of the master port, lane 0 (control)
+     - two contexts must wait for the master port in the same cycle
+
+One survivor of the first runs, STATUS.idle forced high, was answered by a
+new check: idle must be clear while an accepted lookup or command is in
+flight.
+
+What failed
+-----------
+
+The first mutant runs could not judge the design. The mutant check simulates
+the RTL as Yosys reads it, and the netlist that Yosys wrote turned the
+engine's part-select writes at a computed base (``master_buffer[32 * way +:
+32]``) into selects at a negative offset. Verilator reads those selects
+unshifted (a small test shows ``a[-32 +: 128]`` of a 32-bit ``a`` read as
+``a``), so with no mutant on, the workload, hash and limits runs failed.
+With ``exi_engine`` simulated as written (a local copy of the configuration
+with a ``[[mutants.keep]]`` entry), the benches caught 26 of 30 and 18 of 20.
+The engine has since written its master ways with constant bounds (commit
+ca29b80), the check runs on the configuration as it stands, and the figures
+above come from that run, with mutants inside the engine.
