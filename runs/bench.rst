@@ -93,12 +93,12 @@ The twelve runs take 9.9 s together, against 40 s.
 Coverage
 --------
 
-All runs together cover 98.9% of the RTL's lines (1,516 of 1,533) and 97.9% of
-its branches (522 of 533), against 90% for each. No exclusion is needed. What
-is left is mostly default arms of case statements, the engine's decision
-between stale and consumed after a lock grant when a node was already off
-its chain (the early answer takes every such case first), and a TICK_PERIOD
-under 16 inside the timer, which the register already raises to 16.
+All runs together cover 98.9% of the RTL's lines (1,520 of 1,537) and 98.3% of
+its branches (528 of 537), against 90% for each, so no exclusion is needed.
+What is left is default arms of case statements, the engine's consumed or
+stale answer after a lock grant (the early answer takes these cases first),
+a TICK_PERIOD under 16 inside the timer (the register already raises it to
+16) and a pending-tick count at its limit.
 
 Mutants
 -------
