@@ -17,8 +17,8 @@ PLACED_DEF ?= build/exi/flow/results/asap7/exi/base/3_place.def
 PLACED_NETLIST ?= build/exi/flow/results/asap7/exi/base/3_place.v
 FLOORPLAN_CHECK ?= scripts/check_floorplan
 
-# checks of the function in CI; mutants join once the testbench passes
-FUNCTION_CHECKS ?= lock,design,bench
+# checks of the function in CI: the bench, its coverage since RTL freeze, and mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: synth model bench equivalence signoff pin-order ci ci-function ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
 
@@ -64,7 +64,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS)
 
 ci-place: synth
 	$(MAKE) place

@@ -1,4 +1,4 @@
-include = "signoff/exi.limits.toml"
+include = ["signoff/exi.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -59,3 +59,13 @@ reason = "the four-phase request and acknowledge of the register port, each sync
 scheme = "qualified"
 from = ["u_regs.hold_addr", "u_regs.hold_write", "u_regs.hold_wdata", "u_regs.read_hold"]
 reason = "address, write data and read data are held from before the request or acknowledge rises until the other side has taken them"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one DLLx1 lockup latch in each scan chain, between the last core_clk flop and the reg_clk flops that end the chain, so that shift crosses the clocks on the opposite phase"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is the tester's mode pin: the constraints' case analysis reads it to pick the shift mode, while scan_en alone switches the scan flops and the clock gates' test enables"
