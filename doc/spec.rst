@@ -231,6 +231,25 @@ cell estimate of 9,200 um2 the core is (9,200 + 28,722) / 0.52 = 72,900 um2,
 about 320 x 228 um. The outline is fixed at RTL freeze from the measured cell
 area and never grows.
 
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard-cell area of the scan netlist (first full RTL)
+     - 10,728 um2
+   * - macro area
+     - 28,722 um2
+   * - core area at 52%
+     - (10,728 + 28,722) / 0.52 = 75,865 um2
+   * - die and core, on the placement grid
+     - 325.890 x 232.740 um = 75,846 um2, 1.40:1, long edge north
+
+The die and the core are the same rectangle: the macros of the west, east and
+south edges sit flush with it. The extra width over the plan's geometry went
+to the central column (91.3 um) and the extra height to the north strip
+(49.6 um); channel W1 stays at 34 um and the tier gap at 15.1 um.
+
 The lanes sit 2 x 2: lanes 0 and 1 in the upper tier, lanes 2 and 3 in the
 lower tier against the south edge, lanes 0 and 2 in the west half. Within a
 west lane, from the die edge inward: node bank A with its pins facing east,
