@@ -607,6 +607,9 @@ package exi_ref_pkg;
         previous = history[handle][$];
         if (previous.generation == generation)
           fail($sformatf("%s: handle reused with the same generation %0d", what, generation));
+        else if (generation != previous.generation + 8'd1)
+          fail($sformatf("%s: handle reused with generation %0d, one above %0d expected", what, generation,
+                         previous.generation));
         for (int i = 0; i < history[handle].size(); i++) begin
           exi_node m;
           m = history[handle][i];

@@ -243,6 +243,36 @@
       end
       settle();
     end
+
+    // each lane: bursts of lookups in every cycle on sixteen keys of the
+    // lane, matches at depths 1 to 3 and keys with no chain mixed, so that
+    // both banks decide in the same cycle and results wait for the output
+    for (int lane = 0; lane < LANES; lane++) begin
+      chain_t many[16];
+      for (int i = 0; i < 16; i++) begin
+        many[i] = make_chain(key_in_lane(lane));
+        send_chain(many[i], 8191);
+      end
+      wait_commands();
+      for (int burst = 0; burst < 150; burst++) begin
+        int length;
+        length = rng.range(4, 24);
+        for (int i = 0; i < length; i++) begin
+          if (rng.below(8) == 0)
+            lookup_queue.push_back(make_lookup(key_in_lane(lane), rng.next128(), 16'(rng.next32())));
+          else
+            lookup_queue.push_back(chain_lookup(many[rng.below(16)], rng.range(1, 3)));
+        end
+        if (burst % 2 == 1)
+          for (int i = 0; i < 3; i++)
+            send_command(make_insert(key_in_lane(lane), rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+        while (lookup_queue.size() > 0)
+          @(negedge core_clk);
+        wait_cycles(rng.below(12));
+      end
+      wait_lookups();
+      settle();
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -956,22 +986,70 @@
     settle();
 
     // generations wrap: in each lane one node is freed and taken again 260
-    // times, each delete naming the generation that its insert returned
+    // times, each delete naming the generation that its insert returned.
+    // After rounds 100, 140 and 200 a fifth key of a full row of the lane is
+    // refused, which returns the freed node to the free list; the next round
+    // takes it again with the generation one above, and a delete naming the
+    // old generation is stale
     begin
       bit [31:0] wrap_keys[LANES];
-      for (int l = 0; l < LANES; l++)
+      bit [31:0] full_keys[LANES][5];
+      notice_t previous[LANES];
+      bit refused;
+      int retaken;
+      for (int l = 0; l < LANES; l++) begin
+        int full_bucket;
         wrap_keys[l] = key_in_lane(l);
+        do
+          full_bucket = l * 256 + rng.below(256);
+        while (full_bucket == hash_bucket(wrap_keys[l], model.seed) || full_bucket == bucket);
+        for (int i = 0; i < 5; i++)
+          full_keys[l][i] = key_in_bucket(full_bucket);
+        for (int i = 0; i < 4; i++)
+          send_command(make_insert(full_keys[l][i], rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+      end
+      wait_commands();
+      refused = 0;
+      retaken = 0;
       for (int round = 0; round < 260; round++) begin
         start = insert_log.size();
         for (int l = 0; l < LANES; l++)
           send_command(make_insert(wrap_keys[l], rng.next128(), 128, 16'h0, 16'hffff, 8191, 0));
         wait_commands();
-        for (int i = start; i < insert_log.size(); i++)
-          if (insert_log[i].status == ST_OK)
-            send_command(make_change(OP_DELETE, insert_log[i].handle, insert_log[i].info[7:0], insert_log[i].action, 1));
+        for (int i = start; i < insert_log.size(); i++) begin
+          notice_t w;
+          w = insert_log[i];
+          if (w.status != ST_OK)
+            continue;
+          if (refused && w.handle == previous[w.handle[10:9]].handle) begin
+            notice_t old;
+            old = previous[w.handle[10:9]];
+            retaken++;
+            if (w.info[7:0] != old.info[7:0] + 8'd1)
+              fail($sformatf("node %0d taken after a row-full refusal with generation %0d, %0d before",
+                             w.handle, w.info[7:0], old.info[7:0]));
+            send_command(make_change(OP_DELETE, old.handle, old.info[7:0], old.action, 1));
+          end
+          previous[w.handle[10:9]] = w;
+          send_command(make_change(OP_DELETE, w.handle, w.info[7:0], w.action, 1));
+        end
         wait_commands();
         wait_cycles(150);
+        refused = 0;
+        if (round == 100 || round == 140 || round == 200) begin
+          wait_cycles(model.free_slack);
+          start = insert_log.size();
+          for (int l = 0; l < LANES; l++)
+            send_command(make_insert(full_keys[l][4], rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+          wait_commands();
+          for (int i = start; i < insert_log.size(); i++)
+            if (insert_log[i].status != ST_ROW_FULL)
+              fail($sformatf("insert of a fifth key into a full row answered with status %0d", insert_log[i].status));
+          refused = 1;
+        end
       end
+      if (retaken != 3 * LANES)
+        fail($sformatf("%0d of %0d nodes refused for a full row were taken by the next insert", retaken, 3 * LANES));
     end
 
     // timeouts 1 and 8,191
