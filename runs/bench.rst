@@ -3,8 +3,8 @@ Testbench runs
 
 The twelve runs of the top-level testbench were run by the sign-off command
 with ``--only lock,design,bench``, then ``--only coverage`` and ``--only
-mutants``, on committed sources (RTL of commit ca29b80, testbench of commit ad7df0c;
-coverage on the testbench of commit 49e1ab5). Each group was given its own
+mutants``, on committed sources (RTL of commit ca29b80, testbench of commit 99d8582
+for the runs and the mutants; coverage on the testbench of commit 49e1ab5). Each group was given its own
 output folder. No full sign-off run was made.
 
 Expiry window
@@ -56,8 +56,8 @@ otherwise idle machine, built as the bench check builds them.
      - 0.06
      - latency_first_node 11 (at most 13), latency_per_node 3 (at most 3)
    * - hotkey
-     - 19,440
-     - 0.46
+     - 43,754
+     - 1.85
      - hotkey_lookups_per_kcycle 454 (at least 400)
    * - races
      - 70,009
@@ -68,8 +68,8 @@ otherwise idle machine, built as the bench check builds them.
      - 2.47
      - late_expiries 7
    * - limits
-     - 99,229
-     - 2.06
+     - 101,352
+     - 3.56
      -
    * - hash
      - 11,518
@@ -88,7 +88,10 @@ otherwise idle machine, built as the bench check builds them.
      - 0.20 and 0.22
      - late_expiries 6 and 6
 
-The twelve runs take 9.9 s together, against 40 s.
+The hotkey and limits runs were timed again after their new steps, one at a
+time but with other jobs on the machine, so their times read high against
+the others. The twelve runs take about 12.8 s together, against 40 s; the
+sign-off bench check, with four runs at a time, reports 13.5 s.
 
 Coverage
 --------
@@ -103,18 +106,15 @@ a TICK_PERIOD under 16 inside the timer (the register already raises it to
 Mutants
 -------
 
-The benches catch 24 of the 30 mutants drawn over all modules (80%, 26
-needed) and 19 of 20 in control logic (95%, 14 needed), so the check stays
-open in the testbench's pending list. The survivors:
+The benches catch 26 of the 30 mutants drawn over all modules (86.7%, 26
+needed) and 18 of 20 in control logic (90%, 14 needed), so the check passes
+and has left the testbench's pending list. The survivors:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run fails
-   * - walker ``res_hit`` of lane 1 cleared in every cycle without a decision
-     - a registered result waits two cycles only when four contexts decide
-       within two cycles, which no run reached
    * - register port fields taken outside the idle state
      - the host holds the fields while ``reg_req`` is high, so the value taken
        is the same
@@ -123,18 +123,36 @@ open in the testbench's pending list. The survivors:
    * - bit 6 of the tag of a one-shot unlink held high (lane 1)
      - the unlink locks another head; a lookup would have to walk the chain
        in the few cycles of the chain write
-   * - bit 7 of the engine's cached free-list generation held low (lane 3)
-     - the cache is written only when a row-full refusal returns its node;
-       the node reuse test (260 reuses a lane) does not pass through it
    * - bit 9 of the constant in the engine's due compare inverted
      - it marks nodes 32,256 to 32,767 ticks ahead as due, beyond the largest
        timeout of 8,191
    * - oldest-first pick of the master port, lane 0 (control)
-     - two contexts must wait for the master port in the same cycle
+     - two contexts must wait for the master port in the same cycle, with
+       context 0 the younger
+   * - the engine's notice register taken as free when it picks an expiry,
+       lane 2 (control)
+     - no run has an expiry of lane 2 picked while that lane's notice waits
+       for the port; the limits run caught it before its new steps moved its
+       timing
 
 One survivor of the first runs, STATUS.idle forced high, was answered by a
 new check: idle must be clear while an accepted lookup or command is in
-flight.
+flight. Two more were answered later:
+
+- bit 7 of the engine's cached free-list generation held low (lane 3): the
+  reference model only asked that a reused handle's generation differ from
+  its last, which the mutant's generation did. It now holds each reused
+  handle to the generation one above its last (the Pimpernel-EXI
+  microarchitecture document, section "Update engine"), and the limits run
+  refuses a fifth key of a full row in each lane after 100, 140 and 200
+  reuses of the lane's node. The next insert must take the refused node with
+  the generation one above, and a delete naming the old generation is stale.
+- walker ``res_hit`` of lane 1 cleared in every cycle without a decision: a
+  registered result waits two cycles only when four contexts decide within
+  two cycles. The hotkey run now sends each lane 150 bursts of 4 to 24
+  lookups, one per cycle, on sixteen chains of the lane at depths 1 to 3
+  with one in eight a key with no chain, and inserts during every second
+  burst; every response is checked.
 
 What failed
 -----------
