@@ -142,3 +142,36 @@ drives it, and a Verilog netlist keeps cells and nets in one name space. The
 final report's first step (``flow/final_layer_rc.tcl``) now gives every such
 net a ``_net`` suffix before the netlist is written (616 nets here), and the
 final report and GDS were made again from the ECO's database.
+
+Full sign-off on the ECO's database
+-----------------------------------
+
+``signoff run signoff/exi.toml`` (54 minutes on 8 cores) ended ``SIGNOFF
+FAIL``: 22 checks passed or had nothing to judge, among them slack (54 of
+54: setup +158 ps, hold +15.6 ps over every mode and corner), clocks,
+electrical, sdc, constrained, exceptions, corners, parasitics, placement,
+macros, grid, routing, drc, lvs, crossings, goals and power (114.3 mW).
+
+::
+
+  FAIL  equiv        fail registers: 7848 of 14174 registers' next states differ from the synthesised netlist
+  FAIL  rtl          fail registers: 7122 of 15567 registers' next states differ from the RTL
+  FAIL  gatesim      21 of 24 items passed (hotkey, races, random seed 2 on the final netlist)
+  FAIL  ir           fail drop/VDD: 8.6383 % (at most 2), 60.5 mV at u_ingress.u_queue3.u_ram (114.334, 191.904)
+  FAIL  structure    16 latches not listed under [[allow]]; scan_mode unread
+  ERROR record       runs/signoff.csv has no row for exi
+
+The equivalence, RTL and gate-level failures have one cause: every layout
+run of this record started from the netlist synthesized at 22:49, while the
+synthesis netlist was rebuilt at 00:35 from newer RTL. The stages were run
+with the flow's inputs held (``EXI_INPUTS=``) so that a change of the shared
+constraints would not remove them, and that also held the old netlist. The
+layout must be made again from the current netlist (``make final``, then
+``make eco`` on sign-off's parasitics).
+
+The IR drop is measured without the bump feed points: the sign-off
+configuration names no ``[power]`` sources, so the grid is fed as sign-off
+chooses, and the drop is 8.6%, centred on the queue macros in the north
+strip. ``flow/power_sources.toml`` holds the feed points for it. The lockup
+latches and ``scan_mode`` need entries in the sign-off configuration. Each
+miss stands in ``signoff/pending``.

@@ -84,11 +84,11 @@ marked.
      - 41,995 um2, 55%
      - route_3
    * - route-3 with the hold ECO
-     - GDS, full sign-off
-     - see record
-     - see record
-     - +17.6 est. (shift)
-     -
+     - GDS, full sign-off (FAIL)
+     - +158
      - 0
-     - 93,476 cells
+     - +15.6
+     - 
+     - 0
+     - 13,232 um2 of cells, 75,848 um2 core
      - route_3
