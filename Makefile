@@ -42,10 +42,18 @@ bench:
 equivalence: $(SYNTHESIS_NETLIST)
 	$(EQUIV_RUN)
 
-# the whole build and sign-off run
+# the whole build and sign-off run: layout, extraction for the hold ECO, the ECO,
+# then every check, IR at full MBIST activity, and the project's own checks
+ECO_PARASITICS := build/signoff/eco-parasitics
+
 signoff: synth
 	$(MAKE) final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS)
+	$(MAKE) eco EXI_ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run signoff/exi_mbist.toml --only power,ir -j $(THREADS)
+	$(MAKE) checks CHECK_NETLIST=$(EXI_RESULTS)/6_final.v CHECK_DEF=$(EXI_RESULTS)/6_final.def \
+	  CLOCK_DATABASE=$(EXI_RESULTS)/6_final.odb CLOCK_SPEF=$(EXI_RESULTS)/6_final.spef
 
 # CI, step by step; every step runs, and any failure fails the whole
 CI_STEPS := function place equivalence early floorplan floorplan-cases
