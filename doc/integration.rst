@@ -8,8 +8,14 @@ how the block is connected and what its figures rest on.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/exi/handoff/``.
+``make signoff`` builds the routed design from a clean checkout, signs it
+off and ends with ``make handoff``, which writes every view of that design
+into ``build/exi/handoff/``. The parasitics are the flow's one extraction,
+since ASAP7 has a single set of extraction rules. The timing views leave out
+the exceptions that end on ``bist_done``, ``bist_fail`` and ``scan_out``,
+which the timing-model writer drops, so those outputs read tighter at the
+chip level than they are. The mode constraints source the sign-off command's
+helper for port budgets and need it where they are read.
 
 .. list-table::
    :header-rows: 1
