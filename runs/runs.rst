@@ -92,3 +92,12 @@ marked.
      - 0
      - 13,232 um2 of cells, 75,848 um2 core
      - route_3
+   * - final (RTL freeze, hold ECO)
+     - GDS, full sign-off
+     - +131
+     - 0
+     - +17.7 (FF)
+     - 38
+     - 0
+     - 75,848 um2 core, 55.0%
+     - final
