@@ -96,8 +96,9 @@ Diagnosis and next steps
   The M5/M6 straps over the north strip and the pads' position relative to
   the strip are where to look; the grid was not changed in this run.
 * The IR check at full MBIST activity (``signoff/exi_mbist.toml --only
-  power,ir``) was started on this layout and had not finished when the
-  session's runs ended; it is unmeasured.
+  power,ir``) on this layout read 3.31% on VDD and 2.86% on VSS at the same
+  queue macro. The macros' power is a fixed figure in both modes, so the
+  variant differs from the functional run only in cell activity.
 * Clock latency is 460 ps against the plan's 300 ps. Hold repair after the
   tree and the ECO's 3,149 buffers (mostly scan paths in ``shift``) show that
   the plan's aim of few hold buffers (design review DR-11) is not met.

@@ -27,7 +27,7 @@ commit 99d8582, and from the layout rebuilt from it with the flow of commit
 | SLVT share of cells | at most 28% | 1.9% | own check, run final |
 | Starting utilization | 52% | 52.0% at the floorplan, 55.0% routed | run final |
 | Static IR drop per rail, func | at most 2% | 3.32% VDD, 2.87% VSS (estimate) | run final, sign-off ir |
-| Static IR drop per rail, full MBIST | at most 2% | not measured | `signoff/exi_mbist.toml` |
+| Static IR drop per rail, full MBIST | at most 2% | 3.31% VDD, 2.86% VSS (estimate) | run final, `signoff/exi_mbist.toml` |
 | MBIST March of all 17 macros | at most 12,000 cycles | 2,582, fault in each macro caught | bench `mbist` |
 | Scan chains | 16, lengths within 5% | 16 of 992 flops, flushed by the scan shift simulation of the placed netlist | own checks |
 | Clock skew / insertion, SS | under 60 ps / about 300 ps | 49 ps / 460 ps | run final, sign-off clocks |
@@ -42,7 +42,7 @@ because their old pending rows had nothing left under them, which were then
 removed. The items still open stand in `signoff/pending` with their figures
 and causes:
 the IR drop in functional mode (3.3%), two command-port inputs without a port
-buffer, the IR drop at full MBIST activity (not yet measured), the clock
+buffer, the IR drop at full MBIST activity (3.3%), the clock
 insertion delay and the hold-buffer count. The IR figures rest on abstract
 SRAM models and are estimates.
 
