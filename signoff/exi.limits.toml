@@ -63,6 +63,11 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 [[goal]]
+figure = "die_area_um2"
+min = 75847.0
+max = 75848.5
+
+[[goal]]
 figure = "macro_area_um2"
 min = 28721.0
 max = 28722.5
