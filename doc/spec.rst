@@ -301,33 +301,82 @@ back-to-back pairs with their pins facing outward.
 Power
 -----
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps that
-also cross every macro's M4 supply pins, and an M8/M9 mesh fed from the chip's
-bumps. Each rail's bumps lie on a 50 um grid, the two rails offset by 25 um in
-both directions, and each bump is a pad of about 16 um whose feed points lie on
-the M9 straps under it.
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1 and
+M2 rails, M5 and M6 straps over the whole core that also cross every macro's
+M4 supply pins, M7 straps that join M6 to an M8/M9 mesh, and M9 under the
+chip's bumps. The bumps of both rails sit on one 25 um grid centred on the die,
+with VDD and VSS alternating along both axes, so that each rail has a 50 um
+pitch and even margins on all four sides: VDD has 7 x 4 bumps and VSS 6 x 5.
+Each bump is a pad of 16 um, and its feed points lie on the M9 straps of its
+net under it (``flow/power_sources.tcl`` writes them for sign-off).
+
+The static drop is judged at the typical corner (0.70 V), so the 2% limit is
+14 mV per rail. The currents come from the sign-off power run of the
+functional workload, in which each macro draws its Liberty view's power plus
+the specification's figure for one access a clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Load
-     - Power at one access a clock
-   * - 8 node banks at 4 mW
-     - 32 mW
-   * - 4 master banks at 2.5 mW
-     - 10 mW
-   * - timer and 4 queue macros at 1 mW
-     - 5 mW
-   * - standard cells (estimate)
-     - about 70 mW
-   * - total over about 0.07 mm2
-     - about 117 mW, 1.6 W/mm2
+     - Power (run grid-1)
+     - Current density
+   * - 8 node banks, 2.3 + 4.0 mW each
+     - 50 mW
+     - 2.3 W/mm2
+   * - 4 master banks, 2.3 + 2.5 mW each
+     - 19 mW
+     - 3.4 W/mm2
+   * - timer macro, 2.3 + 1.0 mW
+     - 3.3 mW
+     - 9.4 W/mm2
+   * - 4 queue macros, 4.4 + 1.0 mW each
+     - 22 mW
+     - 53 W/mm2
+   * - standard cells
+     - 19 mW
+     - 0.4 W/mm2
+   * - total over 0.076 mm2
+     - 114 mW, 163 mA a rail
+     - 1.5 W/mm2
 
-With point feeds an M8/M9 mesh at this density drops 2.4 to 2.8%; with the
-feed points spread over each 16 um pad the expected drop is about 1.4% per
-rail, inside the 2% limit. Concurrent MBIST accesses every macro on every
-cycle, so the IR check is also run with the MBIST workload. These IR figures
-rest on abstract SRAM models and are estimates.
+The two-port queue macros clock both ports every cycle, so their Liberty power
+is twice that of the others, and on 102 um2 each they draw 7.8 mA, more than
+twenty times the density of a node bank. Their current is the hot spot of the
+grid, and the grid is sized from it.
+
+The 14 mV are shared out as follows: 3 mV from the bumps through M9 and M8,
+3 mV through M7 to M5 and their vias, 4 mV in the macros' pin connections
+(M4 pins and V4 cuts), 1 mV in the cell rails and their stacks to M5, and
+3 mV left for placement changes and the MBIST workload.
+
+* M8 and M9 carry no signals, so their straps are 1.8 um wide, just under the
+  width above which the kit asks for two cuts, at a 6 um pitch per rail. Each
+  layer then has 1.34 ohm a square per rail (0.401 ohm a square times 6/1.8),
+  against 2.0 with the former 1.6 um straps on 8 um. A bump that feeds 15 mA
+  to a load 25 um away then drops about 2 mV in the two layers together, and
+  a 16 um pad covers two or three M9 straps of its net.
+* M7 keeps 0.544 um straps on an 8 um pitch, which leaves 84% of its tracks
+  to signals. M6 keeps 0.288 um straps and M5 0.12 um straps on 5.4 um, which
+  leave 86% and 95% of their tracks, because M5 and M6 carry most of the long
+  buses.
+* Each queue macro's VDD and VSS pins are 12 M4 strips of 5.9 x 0.096 um
+  (5.1 ohm/um), fed at the macro's centre. The 5.4 um pitch of M5 crosses a
+  6 um macro with one strap of each net, with two V4 cuts (11.8 ohm each) per
+  strip: 0.65 mA through 5.9 ohm is 3.8 mV in the cuts alone, and the M6 run
+  to the single M7 strap of the net over the macro adds as much again.
+  Each queue macro therefore has its own grid: M5 straps of 0.408 um on a
+  1.2 um pitch, five of each net across the macro with seven cuts at each
+  strip, and M7 straps of 0.544 um on a 2 um pitch joined to M6 and M8. Over
+  queue 1 this gives 385 V4 cuts of VDD against 22, 105 V5 cuts against 6,
+  and 252 V6 cuts where there were none. M5 and M7 over the queue macros then
+  carry no signals, which costs 24 um of M5 and M7 tracks in the north strip.
+* The other macros keep the core's M5 and M6 straps across their pins.
+
+Run ``grid-1`` measured 0.79% on VDD and 1.27% on VSS with this grid, against
+3.32% and 2.87% before. The IR figures rest on abstract, typical-only SRAM
+models and are estimates. Concurrent MBIST accesses every macro on every
+cycle, so the IR check is also run with the MBIST workload.
 
 Clock tree
 ----------

@@ -43,9 +43,10 @@ export MACRO_PLACEMENT_TCL = $(EXI_FLOW_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-# power grid: M7 to M9 straps on an 8 um pitch, two M9 straps of each rail under a 16 um bump
+# power grid: M7 straps on an 8 um pitch, M8 and M9 on 6 um, per rail (Pimpernel-EXI specification, section "Power")
 export PDN_TCL = $(EXI_FLOW_DIR)/pdn.tcl
 export EXI_MESH_PITCH = 8
+export EXI_UPPER_MESH_PITCH = 6
 export PRE_FINAL_REPORT_TCL = $(EXI_FLOW_DIR)/final_layer_rc.tcl
 
 # placement
