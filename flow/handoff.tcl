@@ -1,25 +1,112 @@
-# the abstract (EXI_VIEW lef), or one corner's timing view (slow, fast) with only that corner
-# loaded, so that the fast view keeps the fast clock-to-output
+# Sessions of make handoff on sign-off's database (EXI_ODB). EXI_VIEW picks one:
+#   lef      the abstract, with the supply pins on the M9 straps
+#   slow     the timing view of one corner, with only that corner loaded, so that
+#   fast     the fast view keeps the fast clock-to-output
+#   budgets  the words of each port budget (at_mean_arrival) of one mode, at both corners
 set view $::env(EXI_VIEW)
 
+# M9 straps of a supply net, as rectangles in um
+proc m9_straps {net_name} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      lappend straps [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $edge}]
+    }
+  }
+  return [lsort -real -index 0 [lsort -unique $straps]]
+}
+
 if {$view eq "lef"} {
-  # abstract
   read_db $::env(EXI_ODB)
-  write_abstract_lef -bloat_occupied_layers $::env(EXI_OUT)
-} else {
-  # one corner's libraries
+  set abstract $::env(EXI_OUT).abstract
+  write_abstract_lef -bloat_occupied_layers $abstract
+  set file [open $abstract]
+  set text [read $file]
+  close $file
+
+  # The grid's own block pins are the M8 straps' ends at the die edge, where nothing can join
+  # them; the chip's bumps land on the M9 straps, so the supply pins become those straps and
+  # M9 leaves the obstruction, which holds nothing else.
+  foreach {net use} {VDD POWER VSS GROUND} {
+    set straps [m9_straps $net]
+    if {![llength $straps]} {
+      utl::error FLW 961 "$net has no M9 strap in [ord::get_db_block]"
+    }
+    set pin [list "  PIN $net" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT" "      LAYER M9 ;"]
+    foreach strap $straps {
+      lappend pin [format "        RECT  %.3f %.3f %.3f %.3f ;" {*}$strap]
+    }
+    lappend pin "    END" "  END $net"
+    if {![regsub "  PIN $net\n.*?\n  END $net\n" $text "[join $pin \n]\n" text]} {
+      utl::error FLW 962 "the abstract has no pin $net"
+    }
+    utl::info FLW 963 "$net: [llength $straps] M9 straps as pin shapes"
+  }
+  if {![regsub {\n    LAYER M9 ;\n(?: +RECT [^\n]*\n)+} $text "\n" text]} {
+    utl::error FLW 964 "the abstract has no M9 obstruction to take out"
+  }
+
+  set file [open $::env(EXI_OUT) w]
+  puts -nonewline $file $text
+  close $file
+  file delete $abstract
+} elseif {$view in {slow fast}} {
   foreach lib $::env([string toupper $view]_LIB_FILES) {
     read_liberty $lib
   }
   read_db $::env(EXI_ODB)
-
-  # constraints as after the tree, without driving cells
-  set ::clock_tree_built 1
-  read_sdc $::env(EXI_SDC)
   read_spef $::env(EXI_SPEF)
+
+  # the hand-off constraints, which propagate the clocks, without driving cells
+  read_sdc $::env(EXI_SDC)
+  report_parasitic_annotation
   report_worst_slack -max
   report_worst_slack -min
 
-  # timing view
   write_timing_model -library_name exi_top_$view -cell_name exi_top $::env(EXI_OUT)
+} elseif {$view eq "budgets"} {
+  # As sign-off reads them, after the SPEF and with the tree built, but with both corners
+  # loaded: the hand-off copy names one register for both, the one nearest the mean at each.
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::env(EXI_ODB)
+  read_spef -corner slow $::env(EXI_SPEF_SLOW)
+  read_spef -corner fast $::env(EXI_SPEF_FAST)
+  set ::clock_tree_built 1
+  read_sdc $::env(EXI_SDC)
+
+  set lines {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set words [at_mean_arrival $name]
+    if {[llength $words] != 4} {
+      utl::error FLW 965 "$name gives no reference pin: '$words'"
+    }
+    set pin [lindex $words 3]
+    set pin_name [get_full_name $pin]
+    set figures {}
+    foreach corner {slow fast} {
+      set mean [mean_clock_arrival $name $corner]
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        utl::error FLW 966 "no arrival of $name at $pin_name at the $corner corner: $text"
+      }
+      set arrival [expr {($early + $late) / 2.0}]
+      lappend figures $corner [format %.2f $mean] [format %.2f [expr {$arrival - $mean}]]
+      utl::info FLW 967 "$name, $corner: mean arrival [format %.1f $mean] ps, $pin_name [format %+.1f [expr {$arrival - $mean}]] ps from it"
+    }
+    lappend lines [list $name [list -clock $name -reference_pin $pin_name] $figures]
+  }
+  set file [open $::env(EXI_OUT) w]
+  puts $file [join $lines \n]
+  close $file
+} else {
+  utl::error FLW 960 "unknown view $view"
 }

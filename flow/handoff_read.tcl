@@ -1,0 +1,17 @@
+# A hand-off constraint file read alone, as chip integration reads it: the hand-off netlist and
+# one corner's libraries, in a folder of its own. Every warning or error of the read fails it.
+# env: EXI_LIBS, EXI_NETLIST, EXI_SDC
+foreach lib $::env(EXI_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(EXI_NETLIST)
+link_design exi_top
+
+puts "reading $::env(EXI_SDC)"
+if {[catch {read_sdc $::env(EXI_SDC)} message]} {
+  puts "Error: $message"
+  exit 1
+}
+puts "read $::env(EXI_SDC)"
+check_setup -verbose
+report_checks -path_delay max -group_path_count 1 -format end
