@@ -119,7 +119,7 @@ constraints without the ports' driving cells, which the timing-model writer
 would otherwise count into every arc. Clock latency is inside the arcs. On
 the routed design before the hold ECO, the arc from ``core_clk`` to
 ``lkrsp_valid`` read 639.0 ps in the slow view and 362.4 ps in the fast one, at
-the least load and slew, and every one of the 137 clock-to-output arcs of the
+the least load of 1.44 fF, and every one of the 137 clock-to-output arcs of the
 fast view was at most 0.58 of its slow figure.
 
 The timing-model writer keeps setup and hold arcs, the false paths for hold

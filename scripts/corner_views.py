@@ -43,7 +43,7 @@ if common:
     ratio = max(fast[key] / slow[key] for key in common)
     sample = ("lkrsp_valid", "core_clk") if ("lkrsp_valid", "core_clk") in common else common[0]
     lines.append(f"{sample[1]} to {sample[0]}: {slow[sample]:.1f} ps slow, {fast[sample]:.1f} ps fast "
-                 "(least load and slew)")
+                 "(least load)")
     lines.append(f"{len(common)} clock-to-output arcs; the fast view's highest share of the slow figure is {ratio:.2f}")
 if not any(line.startswith("FAIL") for line in lines):
     lines.insert(0, "PASS corner views: every clock-to-output arc is faster in the fast view")
