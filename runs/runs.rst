@@ -101,3 +101,12 @@ marked.
      - 0
      - 75,848 um2 core, 55.0%
      - final
+   * - grid-1 (power grid, no hold ECO)
+     - GDS, sign-off slack, power, IR, electrical
+     - +137
+     - 0
+     - +3.6 (shift, FF)
+     - 10
+     - 0
+     - 75,848 um2 core
+     - grid_1
