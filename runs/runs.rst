@@ -110,3 +110,48 @@ marked.
      - 0
      - 75,848 um2 core
      - grid_1
+   * - congestion-1 (density 0.40)
+     - global route
+     -
+     -
+     -
+     - 11
+     -
+     -
+     - congestion
+   * - congestion-2 (density 0.35)
+     - global route
+     -
+     -
+     -
+     - 11
+     -
+     -
+     - congestion
+   * - congestion-3 (queue channel)
+     - global route
+     -
+     -
+     -
+     - 41
+     -
+     -
+     - congestion
+   * - congestion-4 (M5 on 10.8 um)
+     - global route
+     -
+     -
+     -
+     - 18
+     -
+     -
+     - congestion
+   * - congestion-5 (lookup pins 60%)
+     - global route
+     -
+     -
+     -
+     - 10
+     -
+     -
+     - congestion
