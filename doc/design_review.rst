@@ -104,16 +104,23 @@ script that covers the case.
      - Channel W1 widened to about 34 um and holding the engine's
        read-modify-write buffer, the write-data builder and a copy of each
        context's compare fields, which leaves about 440 crossing wires.
-     - congestion map of the first placed run (no overflow over the lanes);
-       crossing count in the Pimpernel-EXI specification, section
-       "Floorplan"
+     - crossing count of run grid-1 (at most 174 nets of a lane cross on M6,
+       of 1,312 tracks); global routing of grid-1 still leaves 10 edges over
+       by one track, 2 of them over lane 0's master and node bank B, so the
+       aim of no overflow over the lanes is not met (runs record
+       "Global-route overflow after repair")
    * - DR-10
      - At 1.4 to 1.7 W/mm2 an M8/M9 mesh with one feed point a bump drops
        2.4 to 2.8%, over the 2% limit.
      - serious
      - Bumps are pads of about 16 um with their feed points spread over the
-       straps under them, about 1.4% expected.
-     - sign-off IR check in ``func`` and with the MBIST workload
+       straps under them. That alone left 3.32% (run final): the queue
+       macros draw 53 W/mm2 through one M5 strap of each net, and the bumps
+       sat off centre. Bumps now centred with even margins, M8/M9 straps of
+       1.8 um on 6 um, and the queue macros on their own M5 and M7 straps
+       (specification, section "Power").
+     - sign-off IR check in ``func`` (run grid-1: 0.79% VDD, 1.27% VSS) and
+       with the MBIST workload (0.78%, 1.27%)
    * - DR-11
      - The cell budget left out the 17 collars (about 8,000 cells) and the
        buffers for the macros' 50 ps input hold (about 12,500).
