@@ -106,8 +106,8 @@ script that covers the case.
        context's compare fields, which leaves about 440 crossing wires.
      - crossing count of run grid-1 (at most 174 nets of a lane cross on M6,
        of 1,312 tracks); global routing of grid-1 still leaves 10 edges over
-       by one track, 2 of them over lane 0's master and node bank B, so the
-       aim of no overflow over the lanes is not met (runs record
+       by one track, one over lane 0's master and one in lane 1's channel
+       W1, so the aim of no overflow over the lanes is not met (runs record
        "Global-route overflow after repair")
    * - DR-10
      - At 1.4 to 1.7 W/mm2 an M8/M9 mesh with one feed point a bump drops
