@@ -54,6 +54,8 @@ export PRE_FINAL_REPORT_TCL = $(EXI_FLOW_DIR)/final_layer_rc.tcl
 # channel rather than packing it at the bank pins: global routing after placement overflowed
 # 10 gcells at 0.45 and 30 at 0.60, with the same slack.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EXI_FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers.tcl
+export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1

@@ -1,0 +1,42 @@
+# Every port gets its buffer here, ahead of timing-driven placement, and the buffer and its net to
+# the port are made dont_touch. Left free, placement's own repair turned 31 port buffers into
+# inverter pairs, and the logic rebuilds of repair after the tree then merged two of those pairs
+# into the AO22 behind them, so that cmd_data[222] and cmd_data[225] drove that gate directly.
+set block [ord::get_db_block]
+
+# the stock step bars the platform's cells only after this hook
+set_dont_use $::env(DONT_USE_CELLS)
+buffer_ports
+
+# scan_en feeds the dont-touch branches of the scan enable tree, which buffer_ports passes by;
+# its buffer is the cell that buffer_ports chose
+set buffer_master [[[lindex [[[$block findBTerm cmd_valid] getNet] getITerms] 0] getInst] getMaster]
+set scan_enable [$block findNet scan_en]
+set branches [lmap iterm [$scan_enable getITerms] {$iterm getInst}]
+foreach inst $branches {
+  $inst setDoNotTouch 0
+}
+insert_buffer -net scan_en -buffer_cell [$buffer_master getName] -buffer_name scan_en_port_buffer
+foreach inst $branches {
+  $inst setDoNotTouch 1
+}
+
+# keep each buffer and its port's net
+set kept 0
+set passed {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net == "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set inst [expr {[llength $iterms] == 1 ? [[lindex $iterms 0] getInst] : "NULL"}]
+  if {$inst != "NULL" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr kept
+  } else {
+    lappend passed [$bterm getName]
+  }
+}
+utl::info FLW 944 "port buffers: $kept kept as they are; without one: [join $passed {, }]"
