@@ -4,6 +4,7 @@ EXI_ROOT := $(patsubst %/,%,$(dir $(EXI_FLOW_DIR)))
 EXI_WORK ?= $(EXI_ROOT)/build/exi/flow
 EXI_RESULTS = $(EXI_WORK)/results/asap7/exi/base
 EXI_REPORTS = $(EXI_WORK)/reports/asap7/exi/base
+EXI_LOGS = $(EXI_WORK)/logs/asap7/exi/base
 
 EXI_SYNTH_NETLIST ?= $(abspath $(SYNTHESIS_NETLIST))
 EXI_FLOW_SDC ?= $(EXI_ROOT)/constraints/flow.sdc
@@ -19,7 +20,11 @@ EXI_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(EXI_RESULTS)/1_2_yosys.v SDC_FILE=$(EXI_RESULTS)/1_2_yosys.sdc \
   -o $(EXI_RESULTS)/1_2_yosys.v -o $(EXI_RESULTS)/1_2_yosys.sdc
 
-# stage databases and the scripts that make them; a newer script removes its stage and the later ones follow
+# stage databases and the scripts that make them. A stamp beside each database keeps the scripts'
+# sha256 sums, and a change of content removes the stage, so that the later ones follow. A script that
+# is only newer brings the results and logs of its stage and of the later ones (named after it) to one
+# time instead, since the stock flow itself remakes a stage whose pin, macro or grid script is newer.
+# A database without a stamp goes by date once.
 EXI_STAGE_SCRIPTS = \
   2_1_floorplan:config.mk,core_size.tcl,geometry.tcl,scan_swap.tcl,pins.tcl \
   2_2_floorplan_macro:geometry.tcl,macro_place.tcl \
@@ -31,13 +36,27 @@ EXI_STAGE_SCRIPTS = \
 
 .PHONY: exi-stale
 exi-stale:
-	@for entry in $(EXI_STAGE_SCRIPTS); do \
+	@mkdir -p $(EXI_RESULTS) $(EXI_LOGS) && cd $(EXI_FLOW_DIR) && for entry in $(EXI_STAGE_SCRIPTS); do \
 	  stage=$${entry%%:*}; \
-	  for script in $$(echo $${entry#*:} | tr , ' '); do \
-	    if [ $(EXI_FLOW_DIR)/$$script -nt $(EXI_RESULTS)/$$stage.odb ] && [ -f $(EXI_RESULTS)/$$stage.odb ]; then \
-	      echo "$$script changed: $$stage is made again"; rm -f $(EXI_RESULTS)/$$stage.odb; \
-	    fi; \
-	  done; \
+	  scripts=$$(echo $${entry#*:} | tr , ' '); \
+	  database=$(EXI_RESULTS)/$$stage.odb; \
+	  stamp=$(EXI_RESULTS)/$$stage.sha256; \
+	  sums=$$(sha256sum $$scripts) || exit 1; \
+	  newer=$$(for script in $$scripts; do [ $$script -nt $$database ] && echo $$script; done); \
+	  if [ ! -f $$database ]; then \
+	    :; \
+	  elif [ ! -f $$stamp ]; then \
+	    [ -z "$$newer" ] || { echo "$$(echo $$newer) newer: $$stage is made again"; rm -f $$database; }; \
+	  elif [ "$$sums" != "$$(cat $$stamp)" ]; then \
+	    changed=$$(echo "$$sums" | diff - $$stamp | sed -n 's/^< [0-9a-f]*  //p'); \
+	    echo "$$(echo $$changed) changed: $$stage is made again"; rm -f $$database; \
+	  elif [ -n "$$newer" ]; then \
+	    for folder in $(EXI_RESULTS) $(EXI_LOGS); do \
+	      ls $$folder | LC_ALL=C awk -v stage=$$stage -v folder=$$folder '/^[2-6]_/ && $$0 >= stage {print folder "/" $$0}'; \
+	    done | xargs -r touch -d @$$(date +%s.%N); \
+	    echo "$$(echo $$newer) touched, content unchanged: $$stage stands"; \
+	  fi; \
+	  echo "$$sums" > $$stamp; \
 	done
 
 $(EXI_RESULTS)/1_2_yosys.v: $(EXI_SYNTH_NETLIST)
