@@ -55,6 +55,7 @@ export PRE_FINAL_REPORT_TCL = $(EXI_FLOW_DIR)/final_layer_rc.tcl
 # 10 gcells at 0.45 and 30 at 0.60, with the same slack.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EXI_FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers_at_pins.tcl
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
