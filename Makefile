@@ -54,7 +54,7 @@ signoff: synth
 	signoff run signoff/exi_mbist.toml --only power,ir -j $(THREADS)
 	$(MAKE) checks CHECK_NETLIST=$(EXI_RESULTS)/6_final.v CHECK_DEF=$(EXI_RESULTS)/6_final.def \
 	  CLOCK_DATABASE=$(EXI_RESULTS)/6_final.odb CLOCK_SPEF=$(EXI_RESULTS)/6_final.spef
-	$(MAKE) handoff
+	$(MAKE) -j 3 handoff EXI_THREADS=4
 
 # CI, step by step; every step runs, and any failure fails the whole
 CI_STEPS := function place equivalence early floorplan floorplan-cases
