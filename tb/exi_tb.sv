@@ -80,6 +80,10 @@ module exi_tb;
   int bench_errors;
   longint watchdog_cycles;
 
+  // every input changes this long after the rising edge of its own clock,
+  // so no edge samples an input that changes at it
+  localparam realtime DRIVE_DELAY = 0.2;
+
   // core cycle count: every process that samples at a rising edge sees the
   // edge's own number
   longint cyc = 0;
@@ -301,8 +305,8 @@ module exi_tb;
       lookup_current = lookup_queue.pop_front();
       lookup_held = 1;
     end
-    lkreq_valid <= lookup_held;
-    lkreq_data <= lookup_held ? pack_lookup(lookup_current) : '0;
+    lkreq_valid <= #(DRIVE_DELAY) lookup_held;
+    lkreq_data <= #(DRIVE_DELAY) lookup_held ? pack_lookup(lookup_current) : '0;
 
     // commands
     if (!ignoring && cmd_valid && cmd_ready === 1'b1) begin
@@ -318,14 +322,14 @@ module exi_tb;
       command_current = command_queue.pop_front();
       command_held = 1;
     end
-    cmd_valid <= command_held;
-    cmd_data <= command_held ? pack_command(command_current) : '0;
+    cmd_valid <= #(DRIVE_DELAY) command_held;
+    cmd_data <= #(DRIVE_DELAY) command_held ? pack_command(command_current) : '0;
 
     // output readiness
     if (ntf_ready !== 1'b1)
       model.notice_stall_last = cyc;
-    lkrsp_ready <= !response_hold && rng.below(100) >= response_stall_percent;
-    ntf_ready <= !notice_hold && rng.below(100) >= notice_stall_percent;
+    lkrsp_ready <= #(DRIVE_DELAY) !response_hold && rng.below(100) >= response_stall_percent;
+    ntf_ready <= #(DRIVE_DELAY) !notice_hold && rng.below(100) >= notice_stall_percent;
   end
 
   // ------------------------------------------------------------------
@@ -368,11 +372,11 @@ module exi_tb;
     longint acknowledged;
     int waited;
     @(posedge reg_clk);
-    reg_addr <= address;
-    reg_write <= write;
-    reg_wdata <= write ? data : 32'(rng.next32());
+    reg_addr <= #(DRIVE_DELAY) address;
+    reg_write <= #(DRIVE_DELAY) write;
+    reg_wdata <= #(DRIVE_DELAY) write ? data : 32'(rng.next32());
     @(posedge reg_clk);
-    reg_req <= 1'b1;
+    reg_req <= #(DRIVE_DELAY) 1'b1;
     requested = cyc;
     if (write)
       model.register_write_started(address, data);
@@ -385,7 +389,7 @@ module exi_tb;
       fail($sformatf("no reg_ack for the access to %02h", address));
     read_data = reg_rdata;
     acknowledged = cyc;
-    reg_req <= 1'b0;
+    reg_req <= #(DRIVE_DELAY) 1'b0;
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -421,22 +425,56 @@ module exi_tb;
   // resets and set-up
   // ------------------------------------------------------------------
 
-  // bist_mode may change only inside a core reset: a value of 0 or 1 is set there
+  // reset lengths in edges of the reset's own clock, as the block samples them
+  int core_low_edges = 0;
+  int reg_low_edges = 0;
+  int core_resets_applied = 0;
+  int core_resets_at_minimum = 0;
+  int reg_resets_applied = 0;
+  int reg_resets_at_minimum = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1 && core_low_edges > 0) begin
+      core_resets_applied++;
+      if (core_low_edges == CORE_RESET_MIN)
+        core_resets_at_minimum++;
+      if (core_low_edges < CORE_RESET_MIN)
+        fail($sformatf("core reset of %0d cycles applied, under the minimum", core_low_edges));
+    end
+    core_low_edges <= core_rst_n === 1'b1 ? 0 : core_low_edges + 1;
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b1 && reg_low_edges > 0) begin
+      reg_resets_applied++;
+      if (reg_low_edges == REG_RESET_MIN)
+        reg_resets_at_minimum++;
+      if (reg_low_edges < REG_RESET_MIN)
+        fail($sformatf("register reset of %0d cycles applied, under the minimum", reg_low_edges));
+    end
+    reg_low_edges <= reg_rst_n === 1'b1 ? 0 : reg_low_edges + 1;
+  end
+
+  // core_rst_n low for exactly length edges, counted from time 0 when it is
+  // already low; bist_mode may change only inside a core reset: a value of 0
+  // or 1 is set there
   task automatic core_reset(int length = CORE_RESET_MIN, int bist = -1);
     @(posedge core_clk);
     core_resetting = 1;
     bist_done_seen = 0;
     lookup_queue.delete();
     command_queue.delete();
-    core_rst_n <= 1'b0;
+    core_rst_n <= #(DRIVE_DELAY) 1'b0;
     if (bist >= 0)
-      bist_mode <= bist[0];
+      bist_mode <= #(DRIVE_DELAY) bist[0];
     // two synchronizer flops, then the registered outputs
     ignore_until = cyc + 4;
     quiet_from = cyc + 4;
     quiet_until = NEVER;
-    repeat (length) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    do
+      @(posedge core_clk);
+    while (core_low_edges + 1 < length);
+    core_rst_n <= #(DRIVE_DELAY) 1'b1;
     quiet_until = cyc + INIT_CYCLES;
     model.reset();
     lookup_accept_cycles.delete();
@@ -451,21 +489,24 @@ module exi_tb;
 
   task automatic reg_reset(int length = REG_RESET_MIN);
     @(posedge reg_clk);
-    reg_rst_n <= 1'b0;
+    reg_rst_n <= #(DRIVE_DELAY) 1'b0;
     reg_resetting = 1;
     reg_quiet_from = reg_edges + 4;
     reg_quiet_until = NEVER;
-    repeat (length) @(posedge reg_clk);
-    reg_rst_n <= 1'b1;
+    do
+      @(posedge reg_clk);
+    while (reg_low_edges + 1 < length);
+    reg_rst_n <= #(DRIVE_DELAY) 1'b1;
     reg_quiet_until = reg_edges + 1;
     reg_resetting = 0;
   endtask
 
-  // both resets, then wait for the initialization sweep
-  task automatic power_on();
+  // both resets, then wait for the initialization sweep; at_minimum gives
+  // each its minimum length counted from time 0
+  task automatic power_on(bit at_minimum = 0);
     fork
-      core_reset(CORE_RESET_MIN + rng.below(8));
-      reg_reset(REG_RESET_MIN + rng.below(3));
+      core_reset(at_minimum ? CORE_RESET_MIN : CORE_RESET_MIN + rng.below(8));
+      reg_reset(at_minimum ? REG_RESET_MIN : REG_RESET_MIN + rng.below(3));
     join
     wait_initialized();
   endtask
@@ -756,8 +797,6 @@ module exi_tb;
 
   initial begin
     core_resetting = 0;
-    reg_rst_n = 1'b0;
-    core_rst_n = 1'b0;
     #(1.0);
     $display("test %s seed %0d core period %0.3f ns reg period %0.3f ns reg phase %0.3f ns", test_name, seed_arg,
              core_period, reg_period, reg_phase);

@@ -1192,11 +1192,11 @@
     value = rng.next32();
     reg_write_value(R_SCRATCH, old_value);
     @(posedge reg_clk);
-    reg_addr <= R_SCRATCH;
-    reg_write <= write;
-    reg_wdata <= write ? value : rng.next32();
+    reg_addr <= #(DRIVE_DELAY) R_SCRATCH;
+    reg_write <= #(DRIVE_DELAY) write;
+    reg_wdata <= #(DRIVE_DELAY) write ? value : rng.next32();
     @(posedge reg_clk);
-    reg_req <= 1'b1;
+    reg_req <= #(DRIVE_DELAY) 1'b1;
     acknowledged = 0;
     fork
       begin
@@ -1209,7 +1209,7 @@
             got = reg_rdata;
           end
         end
-        reg_req <= 1'b0;
+        reg_req <= #(DRIVE_DELAY) 1'b0;
         waited = 0;
         while (reg_ack !== 1'b0 && waited < 4000) begin
           @(posedge reg_clk);
