@@ -62,7 +62,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,commands",
       "+test=hotkey",
       "+test=races",
       "+test=races_timer",

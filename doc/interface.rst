@@ -93,6 +93,58 @@ of CTRL is clear. ``lkreq_ready`` is also low while 32 lookups are
 outstanding (accepted and not yet answered). ``cmd_ready`` is also low while
 the command cannot be queued to its lane.
 
+Command rate
+~~~~~~~~~~~~
+
+The command path holds one command at a time, from its acceptance until the
+lane's engine has taken it, or until the path has answered it itself when it is
+invalid. It hashes the key for two cycles and steers the command in the third,
+and ``cmd_ready`` is registered, so it rises one cycle after the command has
+left. Back to back, an invalid command is therefore accepted every 4 cycles
+and any other command at best every 6 cycles, when its engine takes it at once.
+
+An engine carries out one job at a time and takes a command only while its
+notice buffer is free and its queue of four wheel edits has room. Every
+insert, delete and refresh that is carried out queues one wheel edit (a link,
+an unlink or a move), and one sequencer carries out the edits of all lanes,
+each as one to five micro-jobs in the engines. A long run of such commands is
+accepted at the rate of the engine and the sequencer, not of the command path.
+The rates below hold with the notice port ready, no lookups and a TICK_PERIOD
+of 800, for 64 commands (first three rows) or 128 commands offered back to back
+to an idle block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commands
+     - Accepted per 1,000 cycles
+     - Set by
+   * - invalid
+     - 250, one every 4 cycles
+     - the command path
+   * - delete of a free node, lanes in turn
+     - 166, one every 6 cycles
+     - the command path
+   * - delete of a free node, all in one lane
+     - 142, one every 7 cycles
+     - the engine's read-ahead job of 7 cycles
+   * - insert, lanes in turn, each due in another wheel slot
+     - at least 110
+     - the sequencer's link into an empty slot, 8 cycles with its micro-job
+   * - insert, lanes in turn, all due in one wheel slot
+     - at least 55
+     - the sequencer's link into an occupied slot, with two micro-jobs
+   * - insert, all in one lane
+     - at least 55
+     - the engine's insert job of 11 cycles with its free-list refill, and the
+       link's micro-job
+   * - refresh of a live node, in random order
+     - at least 30
+     - the sequencer's move: an unlink and a link
+   * - delete of a live node, in random order
+     - at least 38
+     - the sequencer's unlink, and the engine's unlink from the chain
+
 Lookup request fields
 ~~~~~~~~~~~~~~~~~~~~~
 

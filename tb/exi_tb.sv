@@ -79,6 +79,7 @@ module exi_tb;
   exi_ref_model model;
   int bench_errors;
   longint watchdog_cycles;
+  longint watchdog_start = 0;
 
   // every input changes this long after the rising edge of its own clock,
   // so no edge samples an input that changes at it
@@ -147,7 +148,7 @@ module exi_tb;
   endtask
 
   always @(posedge core_clk)
-    if (cyc > watchdog_cycles) begin
+    if (cyc - watchdog_start > watchdog_cycles) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       finish_bench();
     end
@@ -795,12 +796,8 @@ module exi_tb;
 
   `include "exi_tb_tests.svh"
 
-  initial begin
-    core_resetting = 0;
-    #(1.0);
-    $display("test %s seed %0d core period %0.3f ns reg period %0.3f ns reg phase %0.3f ns", test_name, seed_arg,
-             core_period, reg_period, reg_phase);
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "hotkey": test_hotkey();
@@ -811,8 +808,25 @@ module exi_tb;
       "resets": test_resets();
       "mbist": test_mbist();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
+      "commands": test_commands();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int start;
+    core_resetting = 0;
+    #(1.0);
+    $display("test %s seed %0d core period %0.3f ns reg period %0.3f ns reg phase %0.3f ns", test_name, seed_arg,
+             core_period, reg_period, reg_phase);
+    // a run may name several tests, each from its own power-on
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        watchdog_start = cyc;
+        run_test(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     final_expiries();
     finish_bench();
   end

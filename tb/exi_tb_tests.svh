@@ -1541,3 +1541,89 @@
     if (count != 0)
       fail($sformatf("%0d expectations still live %0d cycles after the last insert", count, limit));
   endtask
+
+  // ------------------------------------------------------------------
+  // command port rate
+  // ------------------------------------------------------------------
+
+  // a batch offered back to back from an idle block; commands per 1,000
+  // cycles over the whole batch and over its second half
+  task automatic command_batch(string what, command_t batch[$], output int whole, output int sustained);
+    longint first;
+    longint middle;
+    longint last;
+    bit [31:0] status;
+    do
+      reg_read_value(R_STATUS, status);
+    while (!status[2]);
+    foreach (batch[i])
+      send_command(batch[i]);
+    wait_commands();
+    first = command_accept_cycle[int'(batch[0].action)];
+    middle = command_accept_cycle[int'(batch[batch.size() / 2].action)];
+    last = command_accept_cycle[int'(batch[$].action)];
+    whole = int'((longint'(batch.size() - 1) * 1000) / (last - first));
+    sustained = int'((longint'(batch.size() - 1 - batch.size() / 2) * 1000) / (last - middle));
+    $display("%0d %s in %0d cycles: %0d per 1,000 cycles, %0d over the second half", batch.size(), what,
+             last - first, whole, sustained);
+  endtask
+
+  task automatic check_command_rate(string figure, string what, command_t batch[$], int least, int most = 1000);
+    int whole;
+    int sustained;
+    command_batch(what, batch, whole, sustained);
+    $display("FIGURE %s %0d", figure, whole);
+    if (whole < least || whole > most)
+      fail($sformatf("%s accepted at %0d per 1,000 cycles, %0d to %0d specified", what, whole, least, most));
+  endtask
+
+  // each batch of the command rate table of the interface, offered back to
+  // back with no lookup and the notice port ready
+  task automatic test_commands();
+    command_t batch[$];
+    exi_node live[$];
+    watchdog_cycles = 40000;
+    power_on();
+    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
+
+    // answered by the command path, or at the read-ahead of a dead node
+    for (int i = 0; i < 64; i++)
+      batch.push_back(make_change(OP_INVALID, rng.below(2048), 8'(rng.next32()), new_action(), rng.below(8192)));
+    check_command_rate("commands_invalid_per_kcycle", "invalid commands", batch, 250, 250);
+    batch.delete();
+    for (int i = 0; i < 64; i++)
+      batch.push_back(make_change(OP_DELETE, (i % LANES) * LANE_NODES + rng.below(LANE_NODES), 8'(rng.next32()),
+                                  new_action(), 1));
+    check_command_rate("commands_dead_per_kcycle", "deletes of free nodes, lanes in turn", batch, 166, 167);
+    batch.delete();
+    for (int i = 0; i < 64; i++)
+      batch.push_back(make_change(OP_DELETE, 2 * LANE_NODES + rng.below(LANE_NODES), 8'(rng.next32()), new_action(), 1));
+    check_command_rate("commands_dead_lane_per_kcycle", "deletes of free nodes in one lane", batch, 142, 143);
+
+    // carried out, each with a wheel edit
+    batch.delete();
+    for (int i = 0; i < 128; i++)
+      batch.push_back(make_insert(key_in_lane(i % LANES), rng.next128(), 0, 16'(rng.next32()), 16'h0, 7000 + i, 0));
+    check_command_rate("inserts_per_kcycle", "inserts, lanes in turn, slots in turn", batch, 110);
+    batch.delete();
+    for (int i = 0; i < 128; i++)
+      batch.push_back(make_insert(key_in_lane(i % LANES), rng.next128(), 0, 16'(rng.next32()), 16'h0, 8191, 0));
+    check_command_rate("inserts_slot_per_kcycle", "inserts, lanes in turn, one slot", batch, 55);
+    batch.delete();
+    for (int i = 0; i < 128; i++)
+      batch.push_back(make_insert(key_in_lane(1), rng.next128(), 0, 16'(rng.next32()), 16'h0, 6000 + i, 0));
+    check_command_rate("inserts_lane_per_kcycle", "inserts in one lane, slots in turn", batch, 55);
+    model.live_nodes(live);
+    live.shuffle();
+    batch.delete();
+    for (int i = 0; i < 128; i++)
+      batch.push_back(make_change(OP_REFRESH, live[i].handle, live[i].generation, live[i].action, 8000));
+    check_command_rate("refreshes_per_kcycle", "refreshes", batch, 30);
+    model.live_nodes(live);
+    live.shuffle();
+    batch.delete();
+    for (int i = 0; i < 128; i++)
+      batch.push_back(make_change(OP_DELETE, live[i].handle, live[i].generation, live[i].action, 1));
+    check_command_rate("deletes_per_kcycle", "deletes", batch, 38);
+    settle();
+  endtask
