@@ -897,6 +897,13 @@ package exi_ref_pkg;
       end
     endfunction
 
+    function bit reused_in_chain(bit [31:0] key, exi_node m);
+      for (int i = 0; i < chains[key].size(); i++)
+        if (chains[key][i] != m && chains[key][i].handle == m.handle)
+          return 1;
+      return 0;
+    endfunction
+
     function void check_lookup(exi_lookup_record record);
       lookup_t q;
       response_t r;
@@ -930,7 +937,11 @@ package exi_ref_pkg;
           if (!possibly_allocated(m, from, upto))
             continue;
           sure = surely_present(m, from, upto);
-          if (r.hit && m.handle == int'(r.handle) && m.fits(q) && possibly_present(m, from, upto)) begin
+
+          // a handle freed and taken again inside the window names two
+          // nodes of the chain, and only the action tells them apart
+          if (r.hit && m.handle == int'(r.handle) && m.fits(q) && possibly_present(m, from, upto) &&
+              !(r.action != m.action && reused_in_chain(q.key, m))) begin
             found = 1;
             if (r.depth < (depth_low + 1 > 7 ? 7 : depth_low + 1) || r.depth > (depth_high + 1 > 7 ? 7 : depth_high + 1))
               fail($sformatf("%s: depth outside %0d..%0d", what, depth_low + 1, depth_high + 1));

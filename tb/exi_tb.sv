@@ -78,6 +78,7 @@ module exi_tb;
   bit [63:0] name_mix;
   exi_ref_model model;
   int bench_errors;
+  bit verbose_resets;
   longint watchdog_cycles;
   longint watchdog_start = 0;
 

@@ -1180,8 +1180,10 @@
                                16'(rng.next32()), 16'(rng.next32()), 8191, rng.below(2)));
   endtask
 
-  // a read or a write of SCRATCH with a reset starting at reg_clk tick_edge k of it
-  task automatic reset_in_access(int which, bit write, int k);
+  // a read or a write of SCRATCH with a reset starting k edges after the one
+  // that raised reg_req, counted in reg_clk edges or, with core_steps, in
+  // core_clk edges
+  task automatic reset_in_access(int which, bit write, int k, bit core_steps = 0);
     bit [31:0] old_value;
     bit [31:0] value;
     bit [31:0] got;
@@ -1217,7 +1219,10 @@
         end
       end
       begin
-        repeat (k) @(posedge reg_clk);
+        if (core_steps)
+          repeat (k) @(posedge core_clk);
+        else
+          repeat (k) @(posedge reg_clk);
         if (which == 0)
           core_reset();
         else if (which == 1)
@@ -1230,29 +1235,184 @@
       end
     join
     if (!acknowledged) begin
-      fail($sformatf("access not completed across reset %0d at tick_edge %0d", which, k));
+      fail($sformatf("access not completed across reset %0d at step %0d", which, k));
       return;
     end
     if (which != 1)
       wait_initialized();
     if (!write && got != old_value && !(which != 1 && got == 0))
-      fail($sformatf("read of SCRATCH across reset %0d at tick_edge %0d gave %08h, expected %08h%s", which, k, got, old_value,
+      fail($sformatf("read of SCRATCH across reset %0d at step %0d gave %08h, expected %08h%s", which, k, got, old_value,
                      which != 1 ? " or 0" : ""));
     if (write && got != 0)
       fail($sformatf("reg_rdata %08h after a write across reset %0d", got, which));
     reg_access(0, R_SCRATCH, 0, after, 0);
     if (write && !(after == value || (which != 1 && after == 0)))
-      fail($sformatf("write of SCRATCH across reset %0d at tick_edge %0d left %08h, expected %08h", which, k, after, value));
+      fail($sformatf("write of SCRATCH across reset %0d at step %0d left %08h, expected %08h", which, k, after, value));
     if (!write && !(after == old_value || (which != 1 && after == 0)))
-      fail($sformatf("read of SCRATCH across reset %0d at tick_edge %0d left %08h", which, k, after));
+      fail($sformatf("read of SCRATCH across reset %0d at step %0d left %08h", which, k, after));
     model.scratch = after;
+  endtask
+
+  // an access whose fields are set during a reset and whose request rises
+  // offset reg_clk edges after the reset is released (which 0 core, 1
+  // register); one held through initialization completes after it
+  task automatic access_after_reset(int which, bit write, int offset);
+    bit [31:0] old_value;
+    bit [31:0] value;
+    bit [31:0] got;
+    bit [31:0] after;
+    bit [31:0] expected;
+    longint requested;
+    int waited;
+    old_value = rng.next32();
+    value = rng.next32();
+    reg_write_value(R_SCRATCH, old_value);
+    @(posedge reg_clk);
+    reg_addr <= #(DRIVE_DELAY) R_SCRATCH;
+    reg_write <= #(DRIVE_DELAY) write;
+    reg_wdata <= #(DRIVE_DELAY) write ? value : rng.next32();
+    if (which == 0) begin
+      core_reset();
+      @(posedge reg_clk);
+    end
+    else begin
+      reg_reset();
+    end
+    repeat (offset) @(posedge reg_clk);
+    reg_req <= #(DRIVE_DELAY) 1'b1;
+    requested = cyc;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 3000);
+    got = reg_rdata;
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack for an access %0d reg_clk cycles after reset %0d", offset, which));
+    if (which == 0 && cyc <= quiet_until)
+      fail($sformatf("access %0d reg_clk cycles after a core reset acknowledged during initialization", offset));
+    reg_req <= #(DRIVE_DELAY) 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b0 && waited < 3000);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("reg_ack stuck after an access %0d reg_clk cycles after reset %0d", offset, which));
+    if (which == 0)
+      wait_initialized();
+    expected = write ? 0 : which == 0 ? 0 : old_value;
+    if (got != expected)
+      fail($sformatf("%s of SCRATCH %0d reg_clk cycles after reset %0d gave %08h, expected %08h",
+                     write ? "write" : "read", offset, which, got, expected));
+    reg_access(0, R_SCRATCH, 0, after, 0);
+    expected = write ? value : which == 0 ? 0 : old_value;
+    if (after != expected)
+      fail($sformatf("%s of SCRATCH %0d reg_clk cycles after reset %0d left %08h, expected %08h",
+                     write ? "write" : "read", offset, which, after, expected));
+    model.scratch = after;
+  endtask
+
+  // random traffic of random length, then a reset of each domain alone or of
+  // both with a random skew, at the minimum length, with an identity read in
+  // flight; after it the block must hold its reset values and work
+  task automatic random_resets(int count);
+    chain_t chains[$];
+    exi_node live[$];
+    int which;
+    int skew;
+    int length;
+    bit [31:0] identity;
+    for (int round = 0; round < count; round++) begin
+      if (round == 0 || !model.ctrl[1]) begin
+        configure({rng.next32(), rng.next32()}, 16 + rng.below(48), 3'b111);
+        install_chains(4 + rng.below(8), 8191, chains);
+      end
+      response_stall_percent = rng.below(3) == 0 ? rng.below(60) : 0;
+      notice_stall_percent = rng.below(3) == 0 ? rng.below(60) : 0;
+      length = rng.below(600);
+      for (int step = 0; step < length; step++) begin
+        @(posedge core_clk);
+        if (lookup_queue.size() < 4 && rng.below(100) < 70)
+          lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+        if (command_queue.size() < 2 && rng.below(100) < 10) begin
+          chain_t ch;
+          model.live_nodes(live);
+          ch = chains[rng.below(chains.size())];
+          case (rng.below(4))
+            0: send_command(make_insert(ch.key, ch.address1, ch.prefix1, ch.port1, ch.mask1, 1 + rng.below(20),
+                                        rng.below(2)));
+            1: if (live.size() > 0) begin
+                 exi_node m;
+                 m = live[rng.below(live.size())];
+                 send_command(make_change(OP_DELETE, m.handle, m.generation, m.action, 1));
+               end
+            2: if (live.size() > 0) begin
+                 exi_node m;
+                 m = live[rng.below(live.size())];
+                 send_command(make_change(OP_REFRESH, m.handle, m.generation, m.action, 1 + rng.below(20)));
+               end
+            default: send_command(make_insert(ch.key, rng.next128(), rng.range(0, 128), 16'(rng.next32()),
+                                              16'(rng.next32()), 8191, rng.below(2)));
+          endcase
+        end
+      end
+      which = rng.below(3);
+      skew = rng.range(-12, 12);
+      fork
+        reg_access(0, R_ID, 0, identity, 0);
+        begin
+          wait_cycles(rng.below(40));
+          if (which == 0)
+            core_reset();
+          else if (which == 1)
+            reg_reset();
+          else
+            fork
+              begin
+                wait_cycles(skew > 0 ? skew : 0);
+                core_reset();
+              end
+              begin
+                wait_cycles(skew < 0 ? -skew : 0);
+                reg_reset();
+              end
+            join
+        end
+      join
+      if (identity != ID_VALUE)
+        fail($sformatf("ID read across reset %0d gave %08h", which, identity));
+      if (verbose_resets)
+        $display("random reset %0d at cycle %0d: %0d cycles of traffic, reset %0d, skew %0d", round, cyc, length, which,
+                 skew);
+      response_stall_percent = 0;
+      notice_stall_percent = 0;
+      if (which != 1) begin
+        wait_initialized();
+        reg_read_check(R_CTRL);
+        reg_read_check(R_TICK_PERIOD);
+        reg_read_check(R_SEED_LO);
+        reg_read_check(R_SEED_HI);
+        reg_read_check(R_SCRATCH);
+        reg_read_check(R_LIVE_COUNT);
+        reg_read_check(R_WHEEL_TIME);
+        reg_read_check(R_STATUS);
+      end
+      else begin
+        reg_read_check(R_CTRL);
+        reg_read_check(R_LIVE_COUNT);
+        settle();
+      end
+    end
+    settle();
   endtask
 
   task automatic test_resets();
     chain_t chains[$];
     bit [31:0] data;
-    watchdog_cycles = 150000;
-    power_on();
+    watchdog_cycles = 400000;
+    verbose_resets = $test$plusargs("verbose_resets");
+    power_on(1);
     reg_read_check(R_ID);
     reg_read_check(R_CTRL);
     reg_read_check(R_TICK_PERIOD);
@@ -1322,14 +1482,41 @@
         for (int k = 0; k < 12; k++)
           reset_in_access(which, write, k);
 
+    // a core reset alone and with a register reset in each core_clk cycle
+    // of a read and of a write
+    for (int which = 0; which < 3; which += 2)
+      for (int write = 0; write < 2; write++)
+        for (int k = 0; k < 8 * 9; k++)
+          reset_in_access(which, write, k, 1);
+
     // a register access from the first reg_clk cycle after a register reset
     reg_reset();
     reg_write_value(R_SCRATCH, 32'h1234_5678);
     reg_read_check(R_SCRATCH);
+
+    // requests rising in each of the first reg_clk cycles after a release,
+    // and about the end of initialization after a core reset
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        access_after_reset(1, write, offset);
+        access_after_reset(0, write, offset);
+      end
+      for (int offset = INIT_CYCLES / 8 - 3; offset < INIT_CYCLES / 8 + 4; offset++)
+        access_after_reset(0, write, offset);
+    end
+
     reg_write_value(R_CTRL, 32'h7);
     install_chains(4, 8191, chains);
     traffic_burst(chains, 50, 4);
     settle();
+
+    // from random states
+    random_resets(16);
+    $display("core resets %0d, %0d of them at %0d cycles; register resets %0d, %0d of them at %0d cycles",
+             core_resets_applied, core_resets_at_minimum, CORE_RESET_MIN, reg_resets_applied, reg_resets_at_minimum,
+             REG_RESET_MIN);
+    if (core_resets_at_minimum != core_resets_applied || reg_resets_at_minimum != reg_resets_applied)
+      fail("a reset of the resets run is longer than its minimum");
   endtask
 
   // ------------------------------------------------------------------
