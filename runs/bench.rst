@@ -2,10 +2,142 @@ Testbench runs
 ==============
 
 The twelve runs of the top-level testbench were run by the sign-off command
-with ``--only lock,design,bench``, then ``--only coverage`` and ``--only
-mutants``, on committed sources (RTL of commit ca29b80, testbench of commit 99d8582
-for the runs and the mutants; coverage on the testbench of commit 49e1ab5). Each group was given its own
-output folder. No full sign-off run was made.
+with ``--only lock,design,bench,coverage,mutants`` on committed sources (RTL of
+commit ca29b80, testbench of commit 86ee3ad), in one output folder. The
+gate-level runs were not made, because the sign-off's gate-level check also
+needs the routed netlist, which this work tree had not built.
+
+Drive timing
+------------
+
+Every input of the block, in both clock domains, changes 200 ps after the
+rising edge of its own clock: the bench assigns each one with a nonblocking
+assignment delayed by that amount. Before, the register-domain inputs and the
+north inputs changed at the edge itself, so which edge saw a new value rested
+on the simulator's order of events, most of all on a netlist whose clock
+reaches its flops through buffers. Every run passed again after the change.
+Outputs are still sampled at the edge, where they hold the values of the cycle
+before.
+
+Resets
+------
+
+The resets run (seeds 1 and 2) applies every reset at exactly its minimum
+length, 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``reg_clk`` cycles for
+``reg_rst_n``, counted in the edges that sample the reset low. The power-on
+reset that starts it is counted from time 0. The bench fails any reset that it
+applies under the minimum, and the resets run also fails one over it; seed 1
+applies 376 core resets and 219 register resets. The bench checks in every
+run that the north ready and valid outputs are low from the fourth cycle after
+``core_rst_n`` falls until the initialization sweep has ended, that
+``reg_ack`` and ``reg_rdata`` are low during a register reset, and that no
+response or notice of a transfer accepted before a core reset ever leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+     - What it checks
+   * - core reset alone, in mid-traffic
+     - resets, "core reset alone in mid-traffic" and the random part
+     - a burst of 300 lookups and 20 inserts, reset after 50 to 150 cycles:
+       quiet outputs, nothing answered from before the reset, every register
+       read back at its reset value, the table empty and working again
+   * - register reset alone, in mid-traffic
+     - resets, "register reset alone in mid-traffic", the random part and the
+       sweep through a transfer
+     - north traffic goes on and is checked by the model, SCRATCH and CTRL
+       keep their values, and an access held across the reset completes
+   * - an access in the first cycle after the core reset ends
+     - resets, the step after "core reset alone" and "requests rising in each
+       of the first reg_clk cycles"
+     - lookups and commands are offered from the first or second cycle after
+       the release and are accepted from the first cycle that CTRL allows; a SCRATCH read
+       or write whose request rises 0 to 5 ``reg_clk`` cycles after the
+       release, and 29 to 35 cycles after it around the end of the 256-cycle
+       sweep, is acknowledged only after the sweep, on the reset value
+   * - an access in the first cycle after the register reset ends
+     - resets, "requests rising in each of the first reg_clk cycles"
+     - a SCRATCH read or write whose request rises in the cycle of the release
+       and in each of the 5 after it completes once, with the value kept
+   * - each reset alone at its minimum length
+     - resets, every step
+     - every reset of the run is exactly 8 or 4 cycles long, or the run fails
+   * - both resets together at their minimum length
+     - resets, "both together, from traffic", the sweep through a transfer and
+       the random part
+     - both resets from the same cycle, and in the random part with their
+       starts up to 12 ``core_clk`` cycles apart in either order
+   * - from a random start state, alone and together
+     - resets, the random part (16 rounds)
+     - random traffic of 0 to 599 cycles (lookups, inserts, deletes, refreshes
+       with timeouts of 1 to 20 ticks at a TICK_PERIOD of 16 to 63, random
+       stalls of both north outputs), with an ID read in flight, then the core
+       reset, the register reset or both: the read completes with the ID, the
+       registers read their reset values, the model checks the traffic after
+       it
+   * - from a random start state, at power-on
+     - resets, the power-on reset, on the netlists
+     - the sign-off's gate-level check runs each run from three random states
+       and from all ones; the resets run starts with both resets at exactly
+       their minimum from time 0, so this covers both together from a random
+       state, and no other item; the gate-level runs were not made in this
+       round
+   * - each reset in each cycle of a transfer between the clocks
+     - resets, "each reset in each reg_clk cycle" and "in each core_clk
+       cycle"
+     - a SCRATCH read and write with the core reset, the register reset or
+       both starting 0 to 11 ``reg_clk`` cycles after the request, and the core
+       reset alone or with the register reset starting 0 to 71 ``core_clk``
+       cycles after it (the whole transfer): the access completes, a read
+       gives the old value or, after a core reset, zero, and a write leaves
+       its value or zero
+
+Command rate
+------------
+
+The latency run also runs the commands test, which offers each batch of the
+command rate table in the Pimpernel-EXI interface document, section "Command
+rate", back to back to an idle block with no lookups and the notice port
+ready, and holds it to the stated figure. The figures (commands per 1,000
+cycles, first to last acceptance):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Batch
+     - Measured
+     - Specified
+   * - invalid commands (``commands_invalid_per_kcycle``)
+     - 250
+     - 250
+   * - deletes of free nodes, lanes in turn (``commands_dead_per_kcycle``)
+     - 166
+     - 166
+   * - deletes of free nodes, one lane (``commands_dead_lane_per_kcycle``)
+     - 143
+     - 142
+   * - inserts, lanes and wheel slots in turn (``inserts_per_kcycle``)
+     - 118
+     - at least 110
+   * - inserts, lanes in turn, one slot (``inserts_slot_per_kcycle``)
+     - 60
+     - at least 55
+   * - inserts in one lane (``inserts_lane_per_kcycle``)
+     - 59
+     - at least 55
+   * - refreshes (``refreshes_per_kcycle``)
+     - 34
+     - at least 30
+   * - deletes (``deletes_per_kcycle``)
+     - 43
+     - at least 38
+
+Only invalid commands are accepted every 4 cycles. Any command that reaches
+an engine takes at least 6 cycles, and a run of inserts, deletes or refreshes
+is set by the engine's job and the wheel sequencer, at 8 to 30 cycles a
+command. Seeds 1 to 5 gave the same figures.
 
 Expiry window
 -------------
@@ -38,7 +170,7 @@ Figures
 -------
 
 Run times are the simulator's wall time for each run, one run at a time on an
-otherwise idle machine, built as the bench check builds them.
+otherwise idle machine, with the binary that the bench check built.
 
 .. list-table::
    :header-rows: 1
@@ -48,50 +180,52 @@ otherwise idle machine, built as the bench check builds them.
      - Seconds
      - Figures
    * - workload
-     - 23,890
-     - 0.58
-     - lookups_per_kcycle 1,000 (at least 990), peak_reorder 31
-   * - latency
-     - 1,481
-     - 0.06
-     - latency_first_node 11 (at most 13), latency_per_node 3 (at most 3)
+     - 23,866
+     - 0.60
+     - lookups_per_kcycle 1,000 (at least 990), peak_reorder 28
+   * - latency and commands
+     - 16,481
+     - 0.36
+     - latency_first_node 11 (at most 13), latency_per_node 3 (at most 3), the
+       command rates above
    * - hotkey
-     - 43,754
-     - 1.85
+     - 44,002
+     - 0.79
      - hotkey_lookups_per_kcycle 454 (at least 400)
    * - races
-     - 70,009
-     - 1.27
-     - window_misses 0, late_expiries 1
+     - 70,058
+     - 0.65
+     - window_misses 0, late_expiries 0
    * - races_timer
-     - 133,376
-     - 2.47
+     - 134,530
+     - 1.28
      - late_expiries 7
    * - limits
-     - 101,352
-     - 3.56
+     - 101,648
+     - 1.21
      -
    * - hash
-     - 11,518
-     - 0.25
+     - 12,271
+     - 0.16
      -
    * - resets, seeds 1 and 2
-     - 34,231 and 34,191
-     - 0.59 and 0.61
+     - 237,002 and 236,922
+     - 2.29 and 2.29
      -
    * - mbist
-     - 62,296
-     - 1.11
+     - 64,828
+     - 0.65
      - bist_cycles 2,582 (at most 12,000)
    * - random, seeds 1 and 2
-     - 9,024 and 9,538
-     - 0.20 and 0.22
-     - late_expiries 6 and 6
+     - 9,977 and 9,602
+     - 0.14 and 0.13
+     - late_expiries 3 and 5
 
-The hotkey and limits runs were timed again after their new steps, one at a
-time but with other jobs on the machine, so their times read high against
-the others. The twelve runs take about 12.8 s together, against 40 s; the
-sign-off bench check, with four runs at a time, reports 13.5 s.
+The twelve runs take 10.6 s together, against 40 s. The resets runs grew
+from about 34,000 cycles each to about 237,000, most of it the sweep through
+each ``core_clk`` cycle of a transfer (288 accesses, each with a core reset
+and its sweep). The sign-off bench check passed with the build and the
+coverage build beside it on three threads.
 
 Coverage
 --------
@@ -107,8 +241,8 @@ Mutants
 -------
 
 The benches catch 26 of the 30 mutants drawn over all modules (86.7%, 26
-needed) and 18 of 20 in control logic (90%, 14 needed), so the check passes
-and has left the testbench's pending list. The survivors:
+needed) and 19 of 20 in control logic (95%, 14 needed), one proved
+equivalent. The survivors:
 
 .. list-table::
    :header-rows: 1
@@ -118,22 +252,23 @@ and has left the testbench's pending list. The survivors:
    * - register port fields taken outside the idle state
      - the host holds the fields while ``reg_req`` is high, so the value taken
        is the same
-   * - read enable of a lookup queue macro held high
+   * - read enable of a lookup queue macro held high (queue 2)
      - extra reads of a slot that is not rewritten change no output
    * - bit 6 of the tag of a one-shot unlink held high (lane 1)
      - the unlink locks another head; a lookup would have to walk the chain
        in the few cycles of the chain write
-   * - bit 9 of the constant in the engine's due compare inverted
+   * - bit 9 of the constant in the engine's due compare inverted (lane 3)
      - it marks nodes 32,256 to 32,767 ticks ahead as due, beyond the largest
        timeout of 8,191
-   * - oldest-first pick of the master port, lane 0 (control)
-     - two contexts must wait for the master port in the same cycle, with
-       context 0 the younger
    * - the engine's notice register taken as free when it picks an expiry,
        lane 2 (control)
      - no run has an expiry of lane 2 picked while that lane's notice waits
-       for the port; the limits run caught it before its new steps moved its
-       timing
+       for the port
+
+The oldest-first pick of the master port in lane 0, a survivor of the last
+round, is now caught by the hotkey run. No test was aimed at it: the new
+drive timing and power-on lengths moved the run's cycles, so the catch is
+not a sign that the case is tested on purpose.
 
 One survivor of the first runs, STATUS.idle forced high, was answered by a
 new check: idle must be clear while an accepted lookup or command is in
@@ -168,3 +303,12 @@ with a ``[[mutants.keep]]`` entry), the benches caught 26 of 30 and 18 of 20.
 The engine has since written its master ways with constant bounds (commit
 ca29b80), the check runs on the configuration as it stands, and the figures
 above come from that run, with mutants inside the engine.
+
+The random part of the resets run failed at first with seed 1, on a lookup
+whose window saw handle 0 freed by expiry and taken by a new insert. The
+block answered with the older node of that handle, which was live at the
+lookup's acceptance, and the reference model, which looked up the response's
+handle from the newest node down, held it to the newer node and reported a
+wrong action and depth. The model now passes over a node of the same handle
+whose action differs from the response's when the chain holds another node of
+that handle. The design was right.
