@@ -6,6 +6,8 @@ module exi_xcheck_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int REG_RESET_CYCLES = 4;
   localparam int RUN_CYCLES = 3000;
+  // inputs change this long after the rising edge of their own clock
+  localparam realtime DRIVE_DELAY = 0.2;
 
   // ports: every input known, every register of the design unknown
   logic core_clk = 1'b0;
@@ -126,16 +128,16 @@ module exi_xcheck_tb;
   task automatic reg_access(bit write, bit [7:0] address, bit [31:0] data);
     int waited = 0;
     @(posedge reg_clk);
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    reg_write <= #(DRIVE_DELAY) write;
+    reg_addr <= #(DRIVE_DELAY) address;
+    reg_wdata <= #(DRIVE_DELAY) data;
     @(posedge reg_clk);
-    reg_req <= 1'b1;
+    reg_req <= #(DRIVE_DELAY) 1'b1;
     while (reg_ack !== 1'b1 && waited < 200) begin
       @(posedge reg_clk);
       waited++;
     end
-    reg_req <= 1'b0;
+    reg_req <= #(DRIVE_DELAY) 1'b0;
     while (reg_ack !== 1'b0 && waited < 400) begin
       @(posedge reg_clk);
       waited++;
@@ -161,11 +163,11 @@ module exi_xcheck_tb;
       end
       begin
         repeat (CORE_RESET_CYCLES) @(posedge core_clk);
-        core_rst_n <= 1'b1;
+        core_rst_n <= #(DRIVE_DELAY) 1'b1;
       end
       begin
         repeat (REG_RESET_CYCLES) @(posedge reg_clk);
-        reg_rst_n <= 1'b1;
+        reg_rst_n <= #(DRIVE_DELAY) 1'b1;
       end
     join
     released = 1'b1;
@@ -190,24 +192,24 @@ module exi_xcheck_tb;
     for (int step = 0; step < 400; step++) begin
       @(posedge core_clk);
       if (!lkreq_valid || lkreq_ready === 1'b1) begin
-        lkreq_valid <= next_draw() % 3 == 0;
+        lkreq_valid <= #(DRIVE_DELAY) next_draw() % 3 == 0;
         for (int word = 0; word < 6; word++)
-          lkreq_data[word * 32 +: 32] <= next_draw();
+          lkreq_data[word * 32 +: 32] <= #(DRIVE_DELAY) next_draw();
       end
       if (!cmd_valid || cmd_ready === 1'b1) begin
-        cmd_valid <= next_draw() % 5 == 0;
+        cmd_valid <= #(DRIVE_DELAY) next_draw() % 5 == 0;
         for (int word = 0; word < 8; word++)
-          cmd_data[word * 32 +: 32] <= next_draw();
-        cmd_data[231:230] <= 2'(next_draw() % 3);
+          cmd_data[word * 32 +: 32] <= #(DRIVE_DELAY) next_draw();
+        cmd_data[231:230] <= #(DRIVE_DELAY) 2'(next_draw() % 3);
       end
-      lkrsp_ready <= next_draw() % 4 != 0;
-      ntf_ready <= next_draw() % 4 != 0;
+      lkrsp_ready <= #(DRIVE_DELAY) next_draw() % 4 != 0;
+      ntf_ready <= #(DRIVE_DELAY) next_draw() % 4 != 0;
     end
     @(posedge core_clk);
-    lkreq_valid <= 1'b0;
-    cmd_valid <= 1'b0;
-    lkrsp_ready <= 1'b1;
-    ntf_ready <= 1'b1;
+    lkreq_valid <= #(DRIVE_DELAY) 1'b0;
+    cmd_valid <= #(DRIVE_DELAY) 1'b0;
+    lkrsp_ready <= #(DRIVE_DELAY) 1'b1;
+    ntf_ready <= #(DRIVE_DELAY) 1'b1;
     reg_access(1'b0, 8'h07, 32'h0);
     repeat (RUN_CYCLES - 700) @(posedge core_clk);
 
