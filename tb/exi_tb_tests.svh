@@ -895,6 +895,24 @@
   // limits: invalid commands, row and lane full, stale handles, stalls
   // ------------------------------------------------------------------
 
+  // a lane's notice queue filled behind a held notice port while its nodes
+  // fall due: each expiry waits for room, and no notice is lost
+  task automatic expiries_behind_notices(int lane);
+    notice_t n;
+    bit [31:0] key;
+    reg_write_value(R_TICK_PERIOD, 16);
+    key = key_in_lane(lane);
+    for (int i = 0; i < 4; i++)
+      insert_now(make_insert(key, rng.next128(), 0, 16'h0, 16'h0, 12, 0), n);
+    notice_hold = 1;
+    for (int i = 0; i < 8; i++)
+      send_command(make_change(OP_DELETE, lane * LANE_NODES + rng.below(LANE_NODES), 8'(rng.next32()), new_action(),
+                               1));
+    wait_cycles(16 * 24);
+    notice_hold = 0;
+    settle_timer();
+  endtask
+
   task automatic test_limits();
     notice_t n;
     notice_t row_nodes[5];
@@ -1092,6 +1110,8 @@
     response_stall_percent = 0;
     notice_stall_percent = 0;
     settle_timer();
+    for (int lane = 0; lane < LANES; lane++)
+      expiries_behind_notices(lane);
   endtask
 
   // ------------------------------------------------------------------
