@@ -3,7 +3,7 @@ Testbench runs
 
 The twelve runs of the top-level testbench were run by the sign-off command
 with ``--only lock,design,bench,coverage,mutants`` on committed sources (RTL of
-commit ca29b80, testbench of commit 86ee3ad), in one output folder. The
+commit ca29b80, testbench of commit 8152663), in one output folder. The
 gate-level runs were not made, because the sign-off's gate-level check also
 needs the routed netlist, which this work tree had not built.
 
@@ -201,8 +201,8 @@ otherwise idle machine, with the binary that the bench check built.
      - 1.28
      - late_expiries 7
    * - limits
-     - 101,648
-     - 1.21
+     - 104,293
+     - 1.67
      -
    * - hash
      - 12,271
@@ -221,7 +221,9 @@ otherwise idle machine, with the binary that the bench check built.
      - 0.14 and 0.13
      - late_expiries 3 and 5
 
-The twelve runs take 10.6 s together, against 40 s. The resets runs grew
+The limits run was timed again after its new step. The twelve runs take
+11.1 s together, against 40 s; a second pass while the machine carried other
+work took 16.1 s. The resets runs grew
 from about 34,000 cycles each to about 237,000, most of it the sweep through
 each ``core_clk`` cycle of a transfer (288 accesses, each with a core reset
 and its sweep). The sign-off bench check passed with the build and the
@@ -241,8 +243,8 @@ Mutants
 -------
 
 The benches catch 26 of the 30 mutants drawn over all modules (86.7%, 26
-needed) and 19 of 20 in control logic (95%, 14 needed), one proved
-equivalent. The survivors:
+needed) and all 20 in control logic (14 needed), one proved equivalent. The
+survivors:
 
 .. list-table::
    :header-rows: 1
@@ -260,15 +262,21 @@ equivalent. The survivors:
    * - bit 9 of the constant in the engine's due compare inverted (lane 3)
      - it marks nodes 32,256 to 32,767 ticks ahead as due, beyond the largest
        timeout of 8,191
-   * - the engine's notice register taken as free when it picks an expiry,
-       lane 2 (control)
-     - no run has an expiry of lane 2 picked while that lane's notice waits
-       for the port
 
-The oldest-first pick of the master port in lane 0, a survivor of the last
-round, is now caught by the hotkey run. No test was aimed at it: the new
-drive timing and power-on lengths moved the run's cycles, so the catch is
-not a sign that the case is tested on purpose.
+The control survivor of the last round, the engine's notice queue taken as
+free when it picks an expiry (lane 2), is answered by a new step of the
+limits run. For each lane it inserts four nodes due in 12 ticks of 16
+cycles, holds the notice port not ready and sends eight deletes to the lane,
+which fill the output register, the lane's notice buffer and its engine's
+queue of four. The nodes fall due behind them, and each expiry must wait for
+room. A temporary probe on the engines, not kept in the bench, counted 242
+cycles in which lane 2's engine had an expiry ready and no room, where it had
+none before. The mutant loses an expired notice and the run fails.
+
+The oldest-first pick of the master port in lane 0, the other control
+survivor of the last round, is now caught by the hotkey run. No test was
+aimed at it: the new drive timing and power-on lengths moved the run's
+cycles, so the catch is not a sign that the case is tested on purpose.
 
 One survivor of the first runs, STATUS.idle forced high, was answered by a
 new check: idle must be clear while an accepted lookup or command is in
