@@ -42,8 +42,8 @@ response or notice of a transfer accepted before a core reset ever leaves.
    * - core reset alone, in mid-traffic
      - resets, "core reset alone in mid-traffic" and the random part
      - a burst of 300 lookups and 20 inserts, reset after 50 to 150 cycles:
-       quiet outputs, nothing answered from before the reset, every register
-       read back at its reset value, the table empty and working again
+       quiet outputs, nothing answered from before the reset, the registers
+       read back at their reset values, the table empty and working again
    * - register reset alone, in mid-traffic
      - resets, "register reset alone in mid-traffic", the random part and the
        sweep through a transfer
@@ -53,10 +53,11 @@ response or notice of a transfer accepted before a core reset ever leaves.
      - resets, the step after "core reset alone" and "requests rising in each
        of the first reg_clk cycles"
      - lookups and commands are offered from the first or second cycle after
-       the release and are accepted from the first cycle that CTRL allows; a SCRATCH read
-       or write whose request rises 0 to 5 ``reg_clk`` cycles after the
-       release, and 29 to 35 cycles after it around the end of the 256-cycle
-       sweep, is acknowledged only after the sweep, on the reset value
+       the release and are accepted from the first cycle that CTRL allows; a
+       SCRATCH read or write whose request rises in each of the first 6
+       ``reg_clk`` cycles after the release, and 29 to 35 cycles after it
+       about the end of the 256-cycle sweep, is acknowledged only after the
+       sweep, on the reset value
    * - an access in the first cycle after the register reset ends
      - resets, "requests rising in each of the first reg_clk cycles"
      - a SCRATCH read or write whose request rises in the cycle of the release
@@ -74,9 +75,10 @@ response or notice of a transfer accepted before a core reset ever leaves.
      - random traffic of 0 to 599 cycles (lookups, inserts, deletes, refreshes
        with timeouts of 1 to 20 ticks at a TICK_PERIOD of 16 to 63, random
        stalls of both north outputs), with an ID read in flight, then the core
-       reset, the register reset or both: the read completes with the ID, the
-       registers read their reset values, the model checks the traffic after
-       it
+       reset, the register reset or both: the read completes with the ID,
+       after a core reset the registers read their reset values, after a
+       register reset CTRL and LIVE_COUNT keep theirs, and the model checks
+       the traffic after it
    * - from a random start state, at power-on
      - resets, the power-on reset, on the netlists
      - the sign-off's gate-level check runs each run from three random states
