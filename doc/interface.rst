@@ -104,7 +104,7 @@ left. Back to back, an invalid command is therefore accepted every 4 cycles
 and any other command at best every 6 cycles, when its engine takes it at once.
 
 An engine carries out one job at a time and takes a command only while its
-notice buffer is free and its queue of four wheel edits has room. Every
+queue of four notices and its queue of four wheel edits both have room. Every
 insert, delete and refresh that is carried out queues one wheel edit (a link,
 an unlink or a move), and one sequencer carries out the edits of all lanes,
 each as one to five micro-jobs in the engines. A long run of such commands is
