@@ -407,7 +407,8 @@ interface document by an author other than the RTL's. The testbench runs are:
        positions 1 to 3; prints the sustained rate and the peak reorder
        occupancy
    * - latency
-     - first-node and per-node latency without contention
+     - first-node and per-node latency without contention, and the command
+       port's back-to-back rates of the interface document
    * - hotkey
      - the single-key rate
    * - races
@@ -418,14 +419,16 @@ interface document by an author other than the RTL's. The testbench runs are:
    * - hash
      - structured key sets over several seeds
    * - resets
-     - each reset alone and both together, at the minimum length, in mid-traffic
-       and in each cycle of a register transfer, and an access in the first
-       cycle after each reset
+     - each reset alone and both together, exactly at the minimum length, in
+       mid-traffic, after random traffic of random length, and in each core
+       and register cycle of a register transfer, and an access in each of the
+       first cycles after each reset
    * - mbist
      - the March over all 17 macros, a fault in each macro caught, entry and
        exit through core reset with traffic before and after
 
 The protocol models, the scan shift simulation, the four-state run after reset
-and the checks of the floorplan, scan chains, SLVT share, utilization, clock
-skew and IR drop under MBIST are the project's own scripts; the remaining
-checks are made by the sign-off command.
+and the checks of the floorplan, scan chains, SLVT share, utilization and
+clock skew are the project's own scripts; the remaining checks, IR drop under
+MBIST among them (a second sign-off configuration with the mbist run as its
+workload), are made by the sign-off command.
