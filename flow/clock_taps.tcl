@@ -135,10 +135,21 @@ foreach entry $::exi_macro_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm A] connect [lindex $path $level 0]
   [$buffer findITerm Y] connect $net
-  $clock_iterm connect $net
   set pin_box [$clock_iterm getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
+
+  # a second buffer at the macro drives its clock pin, so that the long wire from the tree
+  # carries no macro load and the pin sees a sharp edge
+  set pin_buffer [odb::dbInst_create $block $buffer_master "macro_clock_pin_$hung"]
+  set pin_net [odb::dbNet_create $block "macro_clock_pin_$hung"]
+  $pin_net setSigType CLOCK
+  [$pin_buffer findITerm A] connect $net
+  [$pin_buffer findITerm Y] connect $pin_net
+  $clock_iterm connect $pin_net
+  $pin_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $pin_buffer setPlacementStatus PLACED
+  $pin_buffer setDoNotTouch 1
   incr hung
   lappend items [list [$buffer findITerm A] [list arrival $clock_iterm] $target $path $level]
   lappend means [list $inst_name $pin_name [dict values $registers]]

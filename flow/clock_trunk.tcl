@@ -71,26 +71,9 @@ foreach name {lane0 lane1 lane2 lane3 north} {
   set offset [expr {$offset + 2.0}]
 }
 
-# registers, latches and clock gates move to the tap of their region
-set moved {}
-foreach iterm $sinks {
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set name [region $x $y $centre_x $trunk_y $north_strip_bottom]
-  $iterm disconnect
-  $iterm connect [dict get $taps $name]
-  dict incr moved $name
-}
-
-# the trunk stays as placed; the builder and the repairs size and move only what is below the taps
-foreach name $trunk_cells {
-  [$block findInst $name] setDoNotTouch 1
-}
-
-# clock gates move to the middle of their registers, and the builder makes their subtrees
-# first; the trees of the taps, built after them, then allow for the time behind each gate
+# clock gates move to the middle of their registers ahead of the taps, so that each gate joins the
+# tap of the region where its registers are; the builder makes their subtrees first, and the trees
+# of the taps, built after them, then allow for the time behind each gate
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -111,6 +94,24 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
   lappend gated_nets [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
 }
+# registers, latches and clock gates move to the tap of their region
+set moved {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set name [region $x $y $centre_x $trunk_y $north_strip_bottom]
+  $iterm disconnect
+  $iterm connect [dict get $taps $name]
+  dict incr moved $name
+}
+
+# the trunk stays as placed; the builder and the repairs size and move only what is below the taps
+foreach name $trunk_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
+
 detailed_placement
 clock_tree_synthesis -clk_nets $gated_nets -buf_list BUFx12_ASAP7_75t_L
 
