@@ -202,7 +202,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # taps: delay buffers ahead of each tap whose registers come early, one a round and tap,
-# until every tap's mean lies within 12 ps of the latest
+# until every tap's mean lies within EXI_TAP_TOLERANCE ps of the latest
 proc tap_means {block} {
   set means {}
   foreach net [$block getNets] {
@@ -226,7 +226,7 @@ for {set round 0} {$round < 10} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
   set added 0
   dict for {name tap_mean} $tap_means {
-    if {$tap_mean >= $latest - 12.0} {
+    if {$tap_mean >= $latest - $::env(EXI_TAP_TOLERANCE)} {
       continue
     }
     set tap [$block findInst $name]

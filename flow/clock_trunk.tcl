@@ -8,7 +8,8 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set clock_buffer_master BUFx12_ASAP7_75t_L
+set trunk_master $::env(EXI_TRUNK_BUFFER)
+set tap_master $::env(EXI_TAP_BUFFER)
 
 # clock wires are estimated as M5, on which the builder routes them, not by the platform's mean
 set_wire_rc -clock -layer M5
@@ -43,13 +44,16 @@ foreach iterm [$core_clock getITerms] {
 # trunk along the tier gap, from the port to the central column
 set trunk_y [expr {($tier_gap_bottom + $tier_gap_top) / 2.0}]
 set centre_x [expr {($column_west + $column_east) / 2.0}]
-set trunk_points [list 2.0 [expr {$centre_x / 3.0}] [expr {2.0 * $centre_x / 3.0}] $centre_x]
+set trunk_points [list 2.0]
+for {set index 1} {$index < $::env(EXI_TRUNK_BUFFERS)} {incr index} {
+  lappend trunk_points [expr {$index * $centre_x / ($::env(EXI_TRUNK_BUFFERS) - 1)}]
+}
 set sinks [$core_clock getITerms]
 set net $core_clock
 set trunk_cells {}
 set index 0
 foreach x $trunk_points {
-  set net [clock_buffer $clock_buffer_master "clock_trunk_$index" $x $trunk_y $net]
+  set net [clock_buffer $trunk_master "clock_trunk_$index" $x $trunk_y $net]
   lappend trunk_cells "clock_trunk_$index"
   incr index
 }
@@ -67,7 +71,7 @@ proc region {x y centre_x trunk_y north_strip_bottom} {
 set taps {}
 set offset 0
 foreach name {lane0 lane1 lane2 lane3 north} {
-  dict set taps $name [clock_buffer $clock_buffer_master "clock_tap_$name" [expr {$centre_x - 4.0 + $offset}] [expr {$trunk_y + 2.0}] $trunk_end]
+  dict set taps $name [clock_buffer $tap_master "clock_tap_$name" [expr {$centre_x - 4.0 + $offset}] [expr {$trunk_y + 2.0}] $trunk_end]
   set offset [expr {$offset + 2.0}]
 }
 
@@ -113,7 +117,7 @@ foreach name $trunk_cells {
 }
 
 detailed_placement
-clock_tree_synthesis -clk_nets $gated_nets -buf_list BUFx12_ASAP7_75t_L
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $::env(EXI_CLOCK_BUFFERS)
 
 # nets for the builder in the flow's own step: the taps and the register clock
 set tree_nets [lmap name [dict keys $taps] {get_nets "clock_tap_$name"}]
@@ -121,7 +125,7 @@ lappend tree_nets [get_nets reg_clk]
 set gates [llength $gated_nets]
 
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
-  -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -max_skew $::env(EXI_CLOCK_MAX_SKEW)]
+  -root_buf $::env(EXI_CLOCK_ROOT_BUFFER) -buf_list $::env(EXI_CLOCK_BUFFERS) -max_skew $::env(EXI_CLOCK_MAX_SKEW)]
 
 set summary [join [lmap {name count} $moved {format "%s %d" $name $count}] ", "]
 utl::info FLW 971 "clock trunk: [llength $trunk_cells] buffers from the west port to x $centre_x um at y $trunk_y um; taps $summary; $gates gated nets; [llength $::exi_macro_clock_pins] SRAM clock pins off the tree"

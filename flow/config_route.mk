@@ -12,6 +12,16 @@ export POST_CTS_TCL = $(EXI_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export EXI_SDC = $(abspath $(EXI_FLOW_DIR)/../constraints/flow.sdc)
 export EXI_CLOCK_MAX_SKEW = 40
+# Two BUFx24 carry the trunk to the central column in 97 ps at the slow corner, where four BUFx12
+# took 126 ps. The builder makes BUFx12 trees below the taps.
+export EXI_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export EXI_TRUNK_BUFFERS = 2
+export EXI_TAP_BUFFER = BUFx12_ASAP7_75t_L
+export EXI_CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export EXI_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L
+# Early taps get delay buffers until they lie within one delay buffer (about 24 ps) of the latest
+# tap, not 12 ps: each buffer adds its own variation to every path that leaves the tap.
+export EXI_TAP_TOLERANCE = 24
 export EXI_MACRO_CLOCK_LEAD = 80
 
 # repair margins in ps: sign-off read hold up to 14 ps worse than the flow at the fast corner
