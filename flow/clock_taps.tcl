@@ -201,6 +201,48 @@ set items $next
 detailed_placement
 estimate_parasitics -placement
 
+# a macro still more than a delay buffer ahead of its aim gets delay buffers between its two
+# buffers, one a round, since the level above it is the only coarser step
+set macro_delay_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach item $items {
+    lassign $item pin measure target
+    if {$target - [{*}$measure] < 24.0} {
+      continue
+    }
+    set hung_buffer [$pin getInst]
+    set hung_net [[$hung_buffer findITerm Y] getNet]
+    set name "macro_clock_delay_$macro_delay_cells"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$hung_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set load [$iterm getInst]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $load setDoNotTouch 1
+      }
+    }
+    $hung_buffer setDoNotTouch 0
+    [$buffer findITerm A] connect $hung_net
+    $hung_buffer setDoNotTouch 1
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$hung_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr macro_delay_cells
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # taps: delay buffers ahead of each tap whose registers come early, one a round and tap,
 # until every tap's mean lies within EXI_TAP_TOLERANCE ps of the latest
 proc tap_means {block} {
@@ -338,6 +380,6 @@ puts $file $register_clock_line
 puts $file "tap means before delay buffers (ps): $first_means; $delay_cells delay buffers"
 puts $file [join $lines "\n"]
 close $file
-utl::info FLW 983 "clock taps: $delay_cells delay buffers ahead of early taps, $hung SRAM clock pins hung ahead of their registers"
+utl::info FLW 983 "clock taps: $delay_cells delay buffers ahead of early taps, $hung SRAM clock pins hung ahead of their registers, $macro_delay_cells delay buffers on SRAM clocks"
 utl::info FLW 984 $spread
 utl::info FLW 985 $register_clock_line
