@@ -24,8 +24,11 @@ export EXI_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L
 export EXI_TAP_TOLERANCE = 24
 export EXI_MACRO_CLOCK_LEAD = 80
 
-# repair margins in ps: sign-off read hold up to 14 ps worse than the flow at the fast corner
-export SETUP_SLACK_MARGIN = 0
+# repair margins in ps: sign-off read hold up to 14 ps worse than the flow at the fast corner.
+# Hold repair spends setup slack down to the setup margin. With 0, global routing put hold
+# buffers on endpoints whose long paths then set the worst setup (u_cmd's notice registers), and
+# setup in func read +100 ps by the flow's extraction and +111 at sign-off; with 120, +166.
+export SETUP_SLACK_MARGIN = 120
 export HOLD_SLACK_MARGIN = 15
 
 # routing: signals on M2 to M7, M8 and M9 carry power only
