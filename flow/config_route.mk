@@ -24,6 +24,9 @@ export EXI_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L
 export EXI_TAP_TOLERANCE = 24
 export EXI_MACRO_CLOCK_LEAD = 80
 
+# global routing repairs hold too, so its session reads back clock reconvergence pessimism removal
+export PRE_GLOBAL_ROUTE_TCL = $(EXI_FLOW_DIR)/crpr.tcl
+
 # repair margins in ps: sign-off read hold up to 14 ps worse than the flow at the fast corner.
 # Hold repair spends setup slack down to the setup margin. With 0, global routing put hold
 # buffers on endpoints whose long paths then set the worst setup (u_cmd's notice registers), and

@@ -9,6 +9,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] crpr.tcl]
 
 # the mode's constraints as after the tree, and the design as sign-off extracted it
 set ::clock_tree_built 1

@@ -167,9 +167,7 @@ report_clock_skew -hold >> $clock_report
 # the tree before repair, for the hold endpoints by class
 orfs_write_db [file join $::env(RESULTS_DIR) 4_1_cts_tree.odb]
 
-# hold is repaired with clock reconvergence pessimism removed, as sign-off times it
-set ::sta_crpr_enabled 1
-utl::info FLW 986 "clock reconvergence pessimism removal [expr {[sta::crpr_enabled] ? "on" : "off"}], mode $::sta_crpr_mode"
+source [file join [file dirname [info script]] crpr.tcl]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
