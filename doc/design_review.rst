@@ -118,11 +118,16 @@ script that covers the case.
      - The cell budget left out the 17 collars (about 8,000 cells) and the
        buffers for the macros' 50 ps input hold (about 12,500).
      - serious
-     - MBIST budgeted at 8,000 cells; SRAM clock pins on taps about 80 ps
-       early, so macro input hold is met by skew; estimate corrected to
-       about 57,000 cells.
-     - first synthesis record in runs/ (63,067 cells); hold buffer count
-       after clock tree synthesis
+     - MBIST budgeted at 8,000 cells; SRAM clock pins hung about 80 ps
+       early, each through a buffer at the macro, so macro input hold is met
+       by skew; estimate corrected to about 57,000 cells. Met: no macro input
+       is under the hold margin before repair, and with the scan chains
+       ordered along the tree the flow and the hold ECO add 1,945 hold
+       buffers in all (2.6% of the placed cells, the ECO on the flow's own
+       extraction), inside the specification's 2,500.
+     - first synthesis run record (63,067 cells); run record Hold endpoints
+       by class (hold buffers by class after the tree, at global routing and
+       in the ECO)
    * - DR-12
      - A seed write raced an insert that was still in flight.
      - minor

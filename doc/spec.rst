@@ -99,8 +99,8 @@ macros, which have only a typical view, by 10%.
    * - macro input, from a register to the macro pin
      - 50 ps x 1.1 = 55 ps setup, about 1,150 ps left
    * - macro input hold
-     - 50 ps; met by hanging the macro clock pins on taps about 80 ps ahead of
-       their launching registers
+     - 50 ps; met by hanging the macro clock pins about 80 ps ahead of their
+       launching registers
    * - register port and scan pins
      - 4 ns in and out on a 10 ns clock
 
@@ -218,7 +218,12 @@ Every flip-flop is replaced by its scan twin after the floorplan, and the
 chains are stitched by location after global placement into 16 chains whose
 lengths differ by at most 5%. Each chain ends on a few register-domain flops
 behind a lockup latch, so ``scan_out`` is launched by ``reg_clk`` in every
-mode and no chain ends on a synchronizer's first stage. The clock gates take
+mode and no chain ends on a synchronizer's first stage. Once the clock tree is
+built, the ``core_clk`` flops of each chain are put in the order in which a
+walk of the tree reaches them, keeping the last flop next to the latch, so
+that neighbours in a chain share their last clock buffer. A chain then changes
+clock leaf about 60 times, where the order by location changed it at two
+flops in three, and shift paths need almost no hold buffers. The clock gates take
 ``scan_en`` on their test enable, and ``scan_en`` is buffered as a tree.
 
 Floorplan
@@ -332,15 +337,52 @@ rest on abstract SRAM models and are estimates.
 Clock tree
 ----------
 
-``core_clk`` enters on the west edge at the tier gap and runs as a trunk to
-the die centre, then branches to the four lanes and the north strip. The tree
-builder clusters the leaves with every gated net listed. The SRAM clock pins
-are taken off before clock tree synthesis and hung after it on taps about
-80 ps ahead of the registers that drive them, so the 50 ps input hold of the
-3,138 macro input pins is met by skew rather than by buffers, and read paths
-gain the same margin. Targets at the slow corner: insertion delay about
-300 ps, register skew under 60 ps. ``reg_clk`` is a small separate tree in the
-west end of the north strip.
+``core_clk`` enters on the west edge at the tier gap and runs as a trunk of two
+BUFx24 buffers to the die centre, where five tap buffers start the branches to
+the four lanes and the north strip. Each clock gate is placed at the middle of
+its registers and joins the tap of the region where they lie. The tree builder
+makes the gated subtrees first and then the tap trees, which allow for the
+time behind each gate. Taps that end early get delay buffers until they lie
+within one delay buffer (about 24 ps) of the latest tap.
+
+The SRAM clock pins are taken off before clock tree synthesis and hung after it
+on the branch of their launching registers, about 80 ps ahead of them, through
+one buffer beside the tree and one at the macro pin. The 50 ps input hold of the
+3,138 macro input pins is therefore met by skew, and read paths gain the same
+margin. ``reg_clk`` is a small separate tree in the west end of the north
+strip, delayed at its root to meet the ``core_clk`` registers, because shift
+times both clocks as one.
+
+.. list-table:: Clock tree targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - mean insertion delay of the ``core_clk`` registers, slow corner
+     - 390 ps, within 60 ps (about 300 ps at the typical corner)
+   * - register skew, slow corner
+     - under 60 ps
+   * - SRAM clock lead over the mean of its launching registers, slow corner
+     - 80 ps, within 40 ps
+   * - hold buffers
+     - at most 2,000 from the flow and 500 from the hold ECO, about 3% of
+       the placed cells
+
+The insertion delay follows from the clock port on the west edge. The trunk
+takes about 97 ps to the centre, and from there the east lanes and the far
+corners of the west lanes lie 150 to 250 um of wire away, which the builder
+crosses in five to ten levels of about 35 ps each. The first plan of 300 ps
+assumed a tree fed at the die centre. Every path between two registers is
+derated on the part of the tree that the two clocks do not share, so the depth
+costs hold margin on paths between branches and on the north inputs, whose
+minimum delay counts from the mean arrival.
+
+Hold buffers are few because the hold of each large group of endpoints is met
+at its cause: the macro inputs by the SRAM lead, and the scan paths by the
+order of the chains, which follows the tree (see Test). What the flow and the
+ECO still insert goes mostly to the north inputs, whose registers see the
+clock later than the mean by their skew plus the derate on about 390 ps of
+tree, and to short functional paths between branches.
 
 Verification
 ------------

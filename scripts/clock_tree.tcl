@@ -3,7 +3,7 @@
 # usage: tclsh clock_tree.tcl DATABASE, with EXI_ROUTER (the place and route executable that wrote
 # the database), EXI_SDC, EXI_LIB_DIR (the kit's NLDM folder) and EXI_MACRO_LIBS in the
 # environment; EXI_SPEF (a routed database's parasitics, else they are estimated from placement),
-# EXI_INSERTION_PS (300), EXI_INSERTION_TOLERANCE_PS (60), EXI_SKEW_MAX_PS (60),
+# EXI_INSERTION_PS (390), EXI_INSERTION_TOLERANCE_PS (60), EXI_SKEW_MAX_PS (60),
 # EXI_MACRO_EARLY_PS (80) and EXI_MACRO_TOLERANCE_PS (40) are optional.
 # Skew is the latest minus the earliest clock arrival over the registers of core_clk. The targets
 # bind at the slow corner; the typical and fast corners are printed.
@@ -108,7 +108,7 @@ foreach path $inputs {
   }
 }
 
-set insertion [setting EXI_INSERTION_PS 300]
+set insertion [setting EXI_INSERTION_PS 390]
 set insertion_tolerance [setting EXI_INSERTION_TOLERANCE_PS 60]
 set skew_max [setting EXI_SKEW_MAX_PS 60]
 set macro_early [setting EXI_MACRO_EARLY_PS 80]

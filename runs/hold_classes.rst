@@ -1,0 +1,248 @@
+Hold endpoints by class
+=======================
+
+The layout as frozen (run ``final``) carried 9,548 hold buffers after the tree
+and 3,149 more from the hold ECO, about 14% of its placed cells. This record
+sorts the hold endpoints by cause, counts the buffers that repair put on each
+class, and follows each fix.
+
+Both layouts below come from the same synthesis netlist (62,269 cells) and the
+same placement, built with ``make synth final``. The baseline is the flow of
+commit b7b8eaa rebuilt, so its counts differ from those of run
+``final``, which came from an older netlist. The tree is saved before repair
+(``4_1_cts_tree.odb``) and timed in each mode's constraints (``func``,
+``mbist``, ``shift``) at the slow and the fast corner, with placement
+parasitics and clock reconvergence pessimism removal on. An endpoint counts
+when its hold slack is under the flow's repair margin of 15 ps in some mode
+and corner. Each hold buffer that repair added is followed through buffers
+and logic to the register and macro pins that it reaches, and it is counted in
+the first class of those pins in the order of the tables. The hold ECO ran
+under the ``shift`` constraints on the flow's own extraction for both
+corners, not on sign-off's.
+
+Classes
+-------
+
+Scan, ``QN`` to ``SI``
+  The chains were stitched by location before the tree, in 5 um bands, and
+  neighbours hung on different clock leaves at 9,458 of some 14,300 links. A
+  shift path has no logic, so the skew between two leaves, and the derate on
+  the part of the tree that the two clocks do not share, decide its hold. The
+  worst one (``shift``, fast corner) crossed from lane 3's tap to lane 0's,
+  with 77 ps of skew and 10 ps of pessimism removed::
+
+    Startpoint: u_lane3.u_engine.micro[21]$_SDFFE_PP0P_
+    Endpoint: u_lane3.u_walker.g_copy[1].copy_addr[103]$_DFF_P_
+                    15.4    0.7  259.2 ^ u_lane3.u_engine.micro[21]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.3   16.3   37.1  296.3 v u_lane3.u_engine.micro[21]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
+                    16.3    0.1  296.3 v u_lane3.u_walker.g_copy[1].copy_addr[103]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+         5   53.3   29.4   22.0  155.2 ^ clkbuf_0_clock_tap_lane0/Y (BUFx12_ASAP7_75t_L)
+         1    2.9   21.2   53.3  208.5 ^ u_lane3.u_walker.g_copy[1].u_copy_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+                    12.2    1.4  336.3 ^ u_lane3.u_walker.g_copy[1].copy_addr[103]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                          -10.0  336.3   clock reconvergence pessimism
+                                 -45.5   slack (VIOLATED)
+
+SRAM inputs
+  The buffer of each SRAM clock stood beside the tree and drove the whole
+  wire to the macro. On the node A banks, at the die edge, that wire took
+  227 ps with a 516 ps slew at the clock pin by the placement estimate (88 ps
+  once routed), so no level of the branch was early enough, and the four node
+  A banks were clocked within 16 ps of their registers instead of 80 ps ahead
+  (``func``, fast corner, on the same tree with the chains reordered, which
+  leaves the macros as they were)::
+
+    Startpoint: u_lane0.u_engine.node_buffer[150]$_SDFFE_PP0P_
+    Endpoint: u_lane0.u_node_a.u_ram
+                    13.9    0.7  262.8 ^ u_lane0.u_engine.node_buffer[150]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+                    28.3    0.8  363.2 ^ u_lane0.u_node_a.u_ram/wd_in[150] (fakeram7_256x256)
+         1   62.4   15.4   20.4  153.5 ^ macro_clock_11/Y (BUFx12_ASAP7_75t_L)
+                   515.6  227.6  381.2 ^ u_lane0.u_node_a.u_ram/clk (fakeram7_256x256)
+                           50.0  425.9   library hold time
+                                 -62.7   slack (VIOLATED)
+
+Register-port crossings
+  In ``shift`` both clocks are timed as one, and the ``reg_clk`` tree is
+  delayed at its root by 13 to 17 buffers to meet ``core_clk``. The two trees
+  share no cell, so the whole derate of both counts. None missed at the tree;
+  the ECO pads them, since the flow's constraints leave these paths out.
+
+North inputs
+  The minimum input delay of the north ports is 0 from the mean register
+  arrival. Their registers in the north strip see the clock later than the
+  mean, and the derate of 5% early and late on about 450 ps of tree adds
+  some 45 ps. The reference pin below stands for the mean, timed early; the
+  capturing register is timed late (``func``, slow corner)::
+
+    Startpoint: lkreq_data[147] (input port clocked by core_clk)
+    Endpoint: u_ingress.request[147]$_DFF_P_
+                    17.6    1.3  450.6 ^ u_lane0.u_walker.disp_q[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                            0.0  450.6 v input external delay
+                    12.5    0.1  481.7 v u_ingress.request[147]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                    29.0    0.9  492.5 ^ u_ingress.request[147]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 -28.6   slack (VIOLATED)
+
+Functional paths
+  Short paths between registers on different branches. Buffers that global
+  routing added on endpoints that met hold at the tree are counted here too.
+
+Before
+------
+
+Endpoints under 15 ps of hold slack before repair (of them, those under 0),
+and hold buffers added at each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Failing
+     - Worst (ps)
+     - After the tree
+     - At global routing
+     - Hold ECO
+   * - scan ``QN`` to ``SI``
+     - 3,178
+     - 1,098
+     - -45.5
+     - 4,738
+     - 3,363
+     - 2,318
+   * - SRAM inputs
+     - 1,729
+     - 1,148
+     - -82.9
+     - 5,344
+     - 79
+     - 3
+   * - register-port crossings (``shift``)
+     - 33
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 55
+   * - north inputs
+     - 363
+     - 179
+     - -28.6
+     - 944
+     - 646
+     - 0
+   * - functional
+     - 53
+     - 6
+     - -5.2
+     - 113
+     - 926
+     - 170
+   * - total
+     - 5,356
+     - 2,431
+     -
+     - 11,139
+     - 5,014
+     - 2,546
+
+``func`` and ``mbist`` give the same endpoints, since the scan inputs are
+checked in every mode; ``shift`` adds the crossings.
+
+Fixes
+-----
+
+* Scan: once the tree is built, the ``core_clk`` flops of each chain are put
+  in the order in which a walk of the tree reaches them, nearest load first,
+  and the last flop stays next to the lockup latch. Each chain keeps its
+  flops, latch and tail, so lengths (901 to 902), the lockup latches and the
+  chain ends are as before, and no chain ends on a synchronizer. Leaf changes
+  fell from 9,458 to 969, and the scan endpoints under the margin from 3,178
+  to 31. ``make scan-shift`` passes on the routed netlist after the ECO.
+* SRAM inputs: a second buffer at each macro drives its clock pin, so the long
+  wire carries no macro load, and a macro still more than a delay buffer ahead
+  of its aim gets one. The leads came to 70 to 104 ps at the slow corner once
+  routed, and no SRAM input is under the margin before repair.
+* Clock gates join the tap of the region where their registers are. Before,
+  a gate joined the tap of the place where the placer had left it and was
+  then moved to its registers: lane 3's copy gates hung on lane 0's tap at
+  the end of a long wire, as in the scan path above, which deepened lane 0's
+  tree and every tap that was delayed to meet it.
+* With these, a trunk of two BUFx24 and taps balanced within one delay buffer,
+  the mean insertion delay fell from 481 to 391 ps at the slow corner (see the
+  run record Clock tree), which narrows every class that the derate widens.
+* Hold repair keeps 120 ps of setup in hand. With no setup margin, global
+  routing put hold buffers on endpoints whose long paths then set the worst
+  setup slack.
+
+After
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Failing
+     - Worst (ps)
+     - After the tree
+     - At global routing
+     - Hold ECO
+   * - scan ``QN`` to ``SI``
+     - 31
+     - 3
+     - -14.4
+     - 34
+     - 36
+     - 143
+   * - SRAM inputs
+     - 0
+     - 0
+     -
+     - 1
+     - 1
+     - 1
+   * - register-port crossings (``shift``)
+     - 19
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 43
+   * - north inputs
+     - 358
+     - 295
+     - -30.2
+     - 636
+     - 540
+     - 6
+   * - functional
+     - 38
+     - 6
+     - -3.7
+     - 68
+     - 296
+     - 140
+   * - total
+     - 446
+     - 304
+     -
+     - 739
+     - 873
+     - 333
+
+The flow and the ECO together add 1,945 hold buffers, 2.6% of the 74,603
+placed cells, against 18,583 before.
+
+Open
+----
+
+* The north inputs are now the largest class, and their count did not fall.
+  Their minimum input delay is the specification's, counted from the mean
+  arrival, so the derate on the tree and the lateness of the north-strip
+  registers against the mean remain. Registers clocked earlier, or a minimum
+  input delay agreed with the parser, would remove them; neither was tried.
+* The ECO ran on the flow's own extraction. ``make signoff`` runs it on
+  sign-off's parasitics, under which run ``final`` needed 3,149 buffers where
+  the flow's extraction asked for 2,546 on the baseline; the figure for the
+  new layout under sign-off's parasitics was not measured.
+* The scan-input hold in ``shift`` at the ECO (143 buffers) was not traced
+  further; it sits at the leaf changes that the reorder leaves.
