@@ -1,5 +1,6 @@
-# After the tree: SRAM clocks back on taps, the constraints again with propagated clocks and
-# port budgets from the built tree, then setup and hold repair at both corners.
+# After the tree: SRAM clocks back on taps, scan chains in the order of the tree, the constraints
+# again with propagated clocks and port budgets from the built tree, then setup and hold repair
+# at both corners.
 source [file join [file dirname [info script]] clock_taps.tcl]
 
 # Scan chains along the tree. Placement stitched each chain by location, so neighbours in a chain

@@ -143,8 +143,8 @@ judged at the tree with placement parasitics, at the slow corner: the median
 and the spread of the ``core_clk`` register arrivals (``FLW-0984``), the hold
 buffers that repair added after the tree, and the flow's worst setup slack,
 whose constraints time ``scan_en`` at the north budget (the baseline's
--23 ps lies on such a path). Three went on to the routed design:
-``tolerance``, ``layers`` and ``SRAM delay``.
+-23 ps lies on such a path). ``tolerance``, ``layers`` and ``SRAM delay``
+went on to the routed design.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,12 @@ Balancing the taps within one delay buffer instead of 12 ps used five delay
 buffers instead of six and cut the hold buffers after the tree from 1,045 to
 731, for 3 ps more spread. Clock wires on M5 to M7, routed, gave 5 ps less
 insertion but 43 ps of skew and 1,748 hold buffers in the flow against
-1,459, so they were not kept.
+1,459, so they were not kept. With every clock buffer in SLVT as well
+(``tolerance`` with the SLVT cells, routed), the mean insertion came to 353 ps
+at the slow corner, but the flow and the ECO added 2,381 hold buffers against
+1,945, setup in ``func`` read +156 ps against +166 by the flow's extraction,
+and two queue macros were clocked only 26 and 31 ps ahead of their
+registers; that was not kept either.
 
 Routed result
 -------------
