@@ -135,10 +135,21 @@ foreach entry $::exi_macro_clock_pins {
   $net setSigType CLOCK
   [$buffer findITerm A] connect [lindex $path $level 0]
   [$buffer findITerm Y] connect $net
-  $clock_iterm connect $net
   set pin_box [$clock_iterm getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
+
+  # a second buffer at the macro drives its clock pin, so that the long wire from the tree
+  # carries no macro load and the pin sees a sharp edge
+  set pin_buffer [odb::dbInst_create $block $buffer_master "macro_clock_pin_$hung"]
+  set pin_net [odb::dbNet_create $block "macro_clock_pin_$hung"]
+  $pin_net setSigType CLOCK
+  [$pin_buffer findITerm A] connect $net
+  [$pin_buffer findITerm Y] connect $pin_net
+  $clock_iterm connect $pin_net
+  $pin_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $pin_buffer setPlacementStatus PLACED
+  $pin_buffer setDoNotTouch 1
   incr hung
   lappend items [list [$buffer findITerm A] [list arrival $clock_iterm] $target $path $level]
   lappend means [list $inst_name $pin_name [dict values $registers]]
@@ -190,8 +201,50 @@ set items $next
 detailed_placement
 estimate_parasitics -placement
 
+# a macro still more than a delay buffer ahead of its aim gets delay buffers between its two
+# buffers, one a round, since the level above it is the only coarser step
+set macro_delay_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach item $items {
+    lassign $item pin measure target
+    if {$target - [{*}$measure] < 24.0} {
+      continue
+    }
+    set hung_buffer [$pin getInst]
+    set hung_net [[$hung_buffer findITerm Y] getNet]
+    set name "macro_clock_delay_$macro_delay_cells"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$hung_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        set load [$iterm getInst]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $load setDoNotTouch 1
+      }
+    }
+    $hung_buffer setDoNotTouch 0
+    [$buffer findITerm A] connect $hung_net
+    $hung_buffer setDoNotTouch 1
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$hung_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr macro_delay_cells
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # taps: delay buffers ahead of each tap whose registers come early, one a round and tap,
-# until every tap's mean lies within 12 ps of the latest
+# until every tap's mean lies within EXI_TAP_TOLERANCE ps of the latest
 proc tap_means {block} {
   set means {}
   foreach net [$block getNets] {
@@ -215,7 +268,7 @@ for {set round 0} {$round < 10} {incr round} {
   set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
   set added 0
   dict for {name tap_mean} $tap_means {
-    if {$tap_mean >= $latest - 12.0} {
+    if {$tap_mean >= $latest - $::env(EXI_TAP_TOLERANCE)} {
       continue
     }
     set tap [$block findInst $name]
@@ -327,6 +380,6 @@ puts $file $register_clock_line
 puts $file "tap means before delay buffers (ps): $first_means; $delay_cells delay buffers"
 puts $file [join $lines "\n"]
 close $file
-utl::info FLW 983 "clock taps: $delay_cells delay buffers ahead of early taps, $hung SRAM clock pins hung ahead of their registers"
+utl::info FLW 983 "clock taps: $delay_cells delay buffers ahead of early taps, $hung SRAM clock pins hung ahead of their registers, $macro_delay_cells delay buffers on SRAM clocks"
 utl::info FLW 984 $spread
 utl::info FLW 985 $register_clock_line

@@ -12,10 +12,26 @@ export POST_CTS_TCL = $(EXI_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export EXI_SDC = $(abspath $(EXI_FLOW_DIR)/../constraints/flow.sdc)
 export EXI_CLOCK_MAX_SKEW = 40
+# Two BUFx24 carry the trunk to the central column in 97 ps at the slow corner, where four BUFx12
+# took 126 ps. The builder makes BUFx12 trees below the taps.
+export EXI_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export EXI_TRUNK_BUFFERS = 2
+export EXI_TAP_BUFFER = BUFx12_ASAP7_75t_L
+export EXI_CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export EXI_CLOCK_BUFFERS = BUFx12_ASAP7_75t_L
+# Early taps get delay buffers until they lie within one delay buffer (about 24 ps) of the latest
+# tap, not 12 ps: each buffer adds its own variation to every path that leaves the tap.
+export EXI_TAP_TOLERANCE = 24
 export EXI_MACRO_CLOCK_LEAD = 80
 
-# repair margins in ps: sign-off read hold up to 14 ps worse than the flow at the fast corner
-export SETUP_SLACK_MARGIN = 0
+# global routing repairs hold too, so its session reads back clock reconvergence pessimism removal
+export PRE_GLOBAL_ROUTE_TCL = $(EXI_FLOW_DIR)/crpr.tcl
+
+# repair margins in ps: sign-off read hold up to 14 ps worse than the flow at the fast corner.
+# Hold repair spends setup slack down to the setup margin. With 0, global routing put hold
+# buffers on endpoints whose long paths then set the worst setup (u_cmd's notice registers), and
+# setup in func read +100 ps by the flow's extraction and +111 at sign-off; with 120, +166.
+export SETUP_SLACK_MARGIN = 120
 export HOLD_SLACK_MARGIN = 15
 
 # routing: signals on M2 to M7, M8 and M9 carry power only
