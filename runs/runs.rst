@@ -155,3 +155,21 @@ marked.
      -
      -
      - congestion
+   * - clock rework, margin 0 (tolerance, SRAM delay)
+     - GDS, sign-off slack
+     - +111
+     - 0
+     - +17.6 (FF), 1,750 hold buffers
+     -
+     - 0
+     -
+     - clock_tree, hold_classes
+   * - clock rework, margin 120 (kept)
+     - GDS, hold ECO
+     - +166 est.
+     - 0 est.
+     - +18.0 est. (FF), 1,945 hold buffers
+     -
+     - 0
+     - 74,603 cells, 11,559 um2
+     - clock_tree, hold_classes
