@@ -301,7 +301,9 @@ North pins carry the lookup request and response over the west half and the
 command and notice over the east half, inside the north strip's span. West
 pins sit in the north strip and the tier gap, since the node banks cover the
 rest of the west edge. The north strip holds the four queue macros as two
-back-to-back pairs with their pins facing outward.
+back-to-back pairs with their pins facing outward, 14 um above lane 0's
+macros, so that wires between the north strip and the central column pass
+under them on every layer rather than on M6 over the macros' seam.
 
 Power
 -----

@@ -35,6 +35,10 @@ export EXI_CHANNEL_W1 = 34
 export EXI_TIER_GAP = 15
 export EXI_QUEUE_CHANNEL = 20
 
+# Rows under the queue macros. Flush on lane 0's macros, a wire across the seam had only M6, and
+# global routing overflowed there; 14 um of rows is the least that keeps taps and cells.
+export EXI_QUEUE_LIFT = 14.0
+
 export POST_FLOORPLAN_TCL = $(EXI_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(EXI_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(EXI_FLOW_DIR)/macro_place.tcl

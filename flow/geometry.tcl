@@ -63,8 +63,8 @@ if {$north_strip_height < 30.0} {
   utl::error FLW 903 "north strip of $north_strip_height um is too low for ingress and command path"
 }
 
-# queue macros: two back-to-back pairs on top of lane 0, the east pair ending at the central column
-set queue_y [snap_up $north_strip_bottom $row_height]
+# queue macros: two back-to-back pairs over lane 0, the east pair ending at the central column
+set queue_y [snap_up [expr {$north_strip_bottom + $::env(EXI_QUEUE_LIFT)}] $row_height]
 set queue_pair_width [expr {[snap_up $queue_width $site_width] + $queue_width}]
 set queue_pair2_x [snap_down [expr {$column_west - $queue_pair_width}] $site_width]
 set queue_pair1_x [snap_down [expr {$queue_pair2_x - $::env(EXI_QUEUE_CHANNEL) - $queue_pair_width}] $site_width]
