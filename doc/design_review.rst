@@ -105,10 +105,11 @@ script that covers the case.
        read-modify-write buffer, the write-data builder and a copy of each
        context's compare fields, which leaves about 440 crossing wires.
      - crossing count of run grid-1 (at most 174 nets of a lane cross on M6,
-       of 1,312 tracks); global routing of grid-1 still leaves 10 edges over
-       by one track, one over lane 0's master and one in lane 1's channel
-       W1, so the aim of no overflow over the lanes is not met (runs record
-       "Global-route overflow after repair")
+       of 1,312 tracks); global routing of run congestion-6, with the queue
+       macros lifted off lane 0's macros, leaves 7 edges over by one track,
+       none over a lane's macros but two vertical ones in lane 0's channel
+       W1, so overflow is not yet zero (runs record "Global-route overflow
+       after repair")
    * - DR-10
      - At 1.4 to 1.7 W/mm2 an M8/M9 mesh with one feed point a bump drops
        2.4 to 2.8%, over the 2% limit.

@@ -1,4 +1,4 @@
-Global-route overflow after repair (congestion-1 to congestion-5)
+Global-route overflow after repair (congestion-1 to congestion-6)
 =================================================================
 
 Run ``final`` left 38 gcell edges over the router's adjusted capacity after
@@ -58,13 +58,24 @@ the same overflow list.
      - 10
      - the north strip's middle clears, the queue macros' seam and the tier
        gap take its place
+   * - congestion-6
+     - with the port buffers and the clock tree rework (16 edges, 9 of them
+       at the seam), the queue macros 14 um above lane 0's macros, the least
+       row height that keeps taps, so that wires across the seam pass under
+       the queues on M2 to M7
+     - 7
+     - north strip (3), tier gap (1), channel W1 of lane 0 (2 vertical
+       edges), none over a lane's macros
 
-None of the attempts reached zero, and none was kept. The overflow stays at
-the 10 edges of grid-1, each over by one track with free tracks left, and the
-detailed route of every run was clean. It is listed in ``signoff/pending``
-(``grt_overflow``). The likely remaining cause is the seam between the queue
-macros and lane 0's macros, where a gcell over both macros has only M6 and the
-queue macros' own straps add V5 and V6 cuts on it.
+Congestion-1 to congestion-5 were not kept. The port buffers and the clock
+tree rework, merged after them, raised the count from 10 to 16, 9 of the 16
+being M6 edges of capacity 6 over the top of lane 0's node bank B and master,
+where a wire between the north strip and the central column had only M6 over
+the seam of the queue macros and lane 0's macros. Congestion-6 removes that
+seam and was kept (commit d594ed0). The overflow is not zero: the 7 edges that
+remain are each over by one track with free tracks left, and the detailed
+route of every run was clean. It stays listed in ``signoff/pending``
+(``grt_overflow``).
 
 The crossing count of grid-1 over node bank B and the master
 (``flow/route_crossings.py`` on its routing guides)::

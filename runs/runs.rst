@@ -173,3 +173,12 @@ marked.
      - 0
      - 74,603 cells, 11,559 um2
      - clock_tree, hold_classes
+   * - congestion-6 (queue macros 14 um up, kept)
+     - global route
+     -
+     -
+     -
+     - 7
+     -
+     -
+     - congestion
