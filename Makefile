@@ -90,6 +90,6 @@ ci-floorplan:
 ci-floorplan-cases:
 	$(MAKE) floorplan-check-cases
 
-# the recorded pin order, from the floorplan
+# the recorded pin order, from the routed design, held to the interface field layout
 pin-order:
-	python3 scripts/pin_order.py $(EXI_RESULTS)/2_floorplan.def doc/pin_order.rst
+	python3 scripts/pin_order.py $(EXI_RESULTS)/6_final.def doc/pin_order.rst --interface doc/interface.rst
