@@ -816,7 +816,9 @@ module exi_tb;
 
   initial begin
     int start;
-    core_resetting = 0;
+    // core_rst_n is low from time 0, so outputs are ignored until the first reset task takes over;
+    // a netlist starts from a random state and may show a valid before reset has acted
+    core_resetting = 1;
     #(1.0);
     $display("test %s seed %0d core period %0.3f ns reg period %0.3f ns reg phase %0.3f ns", test_name, seed_arg,
              core_period, reg_period, reg_phase);
