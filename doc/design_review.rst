@@ -128,14 +128,16 @@ script that covers the case.
      - serious
      - MBIST budgeted at 8,000 cells; SRAM clock pins hung about 80 ps
        early, each through a buffer at the macro, so macro input hold is met
-       by skew; estimate corrected to about 57,000 cells. Met: no macro input
-       is under the hold margin before repair, and with the scan chains
-       ordered along the tree the flow and the hold ECO add 1,945 hold
-       buffers in all (2.6% of the placed cells, the ECO on the flow's own
-       extraction), inside the specification's 2,500.
+       by skew; estimate corrected to about 57,000 cells. Macro input hold
+       is met by skew: no macro input is under the hold margin before
+       repair. With the scan chains ordered along the tree the flow and the
+       hold ECO added 1,945 hold buffers in the clock rework, inside the
+       specification's 2,500, but 2,617 in run release-1, after the port
+       buffers were fixed at their pins and the queue macros lifted; the
+       total is listed open.
      - first synthesis run record (63,067 cells); run record Hold endpoints
        by class (hold buffers by class after the tree, at global routing and
-       in the ECO)
+       in the ECO); hold buffer counts of run release-1
    * - DR-12
      - A seed write raced an insert that was still in flight.
      - minor

@@ -1,23 +1,31 @@
 name,figure,value
 exi,bench_bist_cycles,2582
-exi,bench_cycles,23890
+exi,bench_commands_dead_lane_per_kcycle,143
+exi,bench_commands_dead_per_kcycle,166
+exi,bench_commands_invalid_per_kcycle,250
+exi,bench_cycles,23866
+exi,bench_deletes_per_kcycle,43
 exi,bench_hotkey_lookups_per_kcycle,454
+exi,bench_inserts_lane_per_kcycle,59
+exi,bench_inserts_per_kcycle,118
+exi,bench_inserts_slot_per_kcycle,60
 exi,bench_late_expiries,0
 exi,bench_latency_first_node,11
 exi,bench_latency_per_node,3
 exi,bench_lookups_per_kcycle,1000
-exi,bench_peak_reorder,31
+exi,bench_peak_reorder,28
+exi,bench_refreshes_per_kcycle,34
 exi,bench_window_misses,0
-exi,cell_area_um2,12801.3
+exi,cell_area_um2,11417.8
 exi,core_area_um2,75847.6
 exi,die_area_um2,75847.6
 exi,excepted_endpoints,964
 exi,exceptions,18
-exi,hold_slack_ns,0.017729
+exi,hold_slack_ns,0.017572
 exi,max_delays_ns,11.25
 exi,period_ns,1.25
 exi,power_mw,113.624
-exi,setup_slack_ns,0.131123
+exi,setup_slack_ns,0.190107
 exi,synth_cells,62252
 exi,timed_endpoints,110520
-exi,wire_length_um,1.13498e+06
+exi,wire_length_um,1.07511e+06
