@@ -246,3 +246,68 @@ Open
   new layout under sign-off's parasitics was not measured.
 * The scan-input hold in ``shift`` at the ECO (143 buffers) was not traced
   further; it sits at the leaf changes that the reorder leaves.
+
+Release-1
+---------
+
+Run ``release-1`` carries 2,617 hold buffers (1,257 after the tree, 965 at
+global routing, 395 in the hold ECO), over the specification's 2,500. Between
+the clock rework and the release, the port buffers were made dont_touch ahead
+of placement and moved back to their pins, and the queue macros were lifted
+14 um. The same classification on the release tree (its saved tree before
+repair, all three modes, both corners, placement parasitics, pessimism
+removal on) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - after the tree, release-1 / rework
+     - at global routing
+     - hold ECO
+   * - scan ``QN`` to ``SI``
+     - 46 / 34
+     - 43 / 36
+     - 253 / 143
+   * - SRAM inputs
+     - 0 / 1
+     - 3 / 1
+     - 16 / 1
+   * - register-port crossings
+     - 0 / 0
+     - 0 / 0
+     - 32 / 43
+   * - north inputs
+     - 1,169 / 636
+     - 641 / 540
+     - 1 / 6
+   * - functional
+     - 42 / 68
+     - 278 / 296
+     - 93 / 140
+   * - total
+     - 1,257 / 739
+     - 965 / 873
+     - 395 / 333
+
+The north inputs account for 629 of the 672 more buffers. The 414 north input
+buffers now stay the cell that port buffering chose, ``BUFx3_ASAP7_75t_SL``,
+where repair had turned 396 of them into ``BUFx2_ASAP7_75t_R``; the SLVT cell
+is about twice as fast, and the mean data path from a north port to its
+register fell from 77 to 56 ps at the slow corner. The worst path, ``func``,
+slow corner, tree before repair::
+
+  release:  0.0  336.8 v input external delay            (ref u_lane2.u_engine.micro[7]/CLK)
+            19.2  356.8 v input631/Y (BUFx3_ASAP7_75t_SL)
+                  389.0 ^ u_ingress.request[128]$_DFF_P_/CLK      hold 8.8   slack -49.9
+  rework:   0.0  351.0 v input external delay            (ref u_lane3.u_walker.disp_q[100]/CLK)
+            41.3  394.1 v input471/Y (BUFx2_ASAP7_75t_R)
+                  395.7 ^ u_ingress.request[128]$_DFF_P_/CLK      hold 3.0   slack -11.3
+
+Hold repair alone on a copy of the release tree (1,254 buffers, against the
+flow's 1,257) gave 967 with the north input buffers swapped to
+``BUFx2_ASAP7_75t_R``, 852 with the delay buffer of the north tap bypassed,
+and 594 with both, with setup on the tree unchanged. None of these trials was
+carried through routing or sign-off, so the hold-buffer figure stays open in
+``signoff/pending``. The ECO column is not like for like: the release ECO
+read sign-off's extraction and the rework's the flow's own.
