@@ -51,7 +51,7 @@ signoff: synth
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS)
 	$(MAKE) eco EXI_ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	signoff run signoff/exi_mbist.toml --only power,ir -j $(THREADS)
+	signoff run signoff/exi_mbist.toml -j $(THREADS)
 	$(MAKE) checks CHECK_NETLIST=$(EXI_RESULTS)/6_final.v CHECK_DEF=$(EXI_RESULTS)/6_final.def \
 	  CLOCK_DATABASE=$(EXI_RESULTS)/6_final.odb CLOCK_SPEF=$(EXI_RESULTS)/6_final.spef
 	$(MAKE) -j 3 handoff EXI_THREADS=4

@@ -1,5 +1,5 @@
 # IR drop at full MBIST activity: the base configuration with the bench's MBIST run as the power
-# workload, timed in the mbist mode. Run as signoff run signoff/exi_mbist.toml --only power,ir
+# workload, timed in the mbist mode; make signoff runs it in full after the base configuration
 include = ["signoff/exi.toml"]
 
 [power]
