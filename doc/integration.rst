@@ -116,11 +116,11 @@ Each timing view is written in an OpenROAD session of its own with only that
 corner's libraries and SPEF loaded, so that the fast view carries the fast
 clock-to-output. The views model the functional mode, from its hand-off
 constraints without the ports' driving cells, which the timing-model writer
-would otherwise count into every arc. Clock latency is inside the arcs. On
-the routed design before the hold ECO, the arc from ``core_clk`` to
-``lkrsp_valid`` read 639.0 ps in the slow view and 362.4 ps in the fast one, at
-the least load of 1.44 fF, and every one of the 137 clock-to-output arcs of the
-fast view was at most 0.58 of its slow figure.
+would otherwise count into every arc. Clock latency is inside the arcs. In
+release 1.0 (run ``release-1``) the arc from ``core_clk`` to ``lkrsp_valid``
+reads 561.2 ps in the slow view and 324.3 ps in the fast one, at the least
+load of 1.44 fF, and every one of the 137 clock-to-output arcs of the fast
+view is at most 0.60 of its slow figure.
 
 The timing-model writer keeps setup and hold arcs, the false paths for hold
 among them, but drops the other exceptions on port paths and the ports that
@@ -215,10 +215,9 @@ at any phase. The minimum lengths cover the two synchronizer stages, one cycle
 of the synchronous reset and the crossing handshake stage that each domain
 owns. The north budgets count from the mean clock arrival at the block's
 registers, so the chip's clock tree must balance the neighbour's registers to
-it. Each hand-off constraint file gives that arrival in its first lines. On the
-routed design that the hand-off was tried on, before the hold ECO of ``make
-signoff``, it was 456 ps at the slow corner and 277 ps at the fast corner for
-``core_clk``, and 460 ps and 280 ps for ``reg_clk``.
+it. Each hand-off constraint file gives that arrival in its first lines. In
+release 1.0 it is 351.4 ps at the slow corner and 223.2 ps at the fast corner
+for ``core_clk``, and 345.9 ps and 210.4 ps for ``reg_clk``.
 
 Timing at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -271,17 +270,20 @@ power grid by its own rule of pitch and margins; the map is never typed in.
 
 .. include:: bump_map.rst
 
-**Placeholder:** the static IR drop on VDD and VSS, in functional mode and at
-full MBIST activity, is entered here from the final sign-off run.
+In release 1.0 (run ``release-1``) the static drop is 0.97% on VDD and 1.07%
+on VSS in functional mode, and the same 0.97% and 1.07% at full MBIST activity, against
+the block's limit of 2% a rail. These figures are estimates, since the
+macros' currents rest on abstract, typical-only SRAM models.
 
 The drop is computed at the power of sign-off's workload run on the final
-netlist at the typical corner (0.7 V), with the macros' fixed figures added:
-8 node banks at 4 mW, 4 master banks at 2.5 mW, and the timer and 4 queue
-macros at 1 mW, 47 mW together. On the layout of run ``final`` that power was
-113.6 mW in functional mode, so the drop assumes about 162 mA on each rail, of
-which the macros draw about 67 mA. The 2% limit a rail is this block's whole
-budget; a chip level that adds its own drop must share the limit out between
-the levels.
+netlist at the typical corner (0.7 V). Each macro draws its Liberty view's
+power plus the specification's figure for one access a clock: 8 node banks at
+4 mW, 4 master banks at 2.5 mW, and the timer and 4 queue macros at 1 mW,
+47 mW together. In run ``release-1`` that power was 113.0 mW in functional
+mode, so the drop assumes about 161 mA on each rail, of which the macros draw
+about 135 mA (94.7 mW) and the standard cells the rest. The 2% limit a rail is
+this block's whole budget; a chip level that adds its own drop must share the
+limit out between the levels.
 
 Memory BIST
 -----------

@@ -4,8 +4,14 @@ Testbench runs
 The twelve runs of the top-level testbench were run by the sign-off command
 with ``--only lock,design,bench,coverage,mutants`` on committed sources (RTL of
 commit ca29b80, testbench of commit 8152663), in one output folder. The
-gate-level runs were not made, because the sign-off's gate-level check also
-needs the routed netlist, which this work tree had not built.
+gate-level runs were made in the full sign-off runs of ``make signoff``
+(runs record "Release 1.0"). In the first of them every gate-level run failed
+in its first cycle, because the monitors took a valid notice that the
+netlist, started from a random state, showed before reset had acted; the
+testbench now ignores outputs from time 0 until its first reset task takes
+over (commit 8b04f9b), and in run ``release-1`` all 24 gate-level runs pass on
+the synthesized and on the routed netlist with its hold buffers, from three
+random starts and from all ones, the mbist run among them.
 
 Drive timing
 ------------
@@ -84,8 +90,8 @@ response or notice of a transfer accepted before a core reset ever leaves.
      - the sign-off's gate-level check runs each run from three random states
        and from all ones; the resets run starts with both resets at exactly
        their minimum from time 0, so this covers both together from a random
-       state, and no other item; the gate-level runs were not made in this
-       round
+       state, and no other item; made in run ``release-1``, where every run
+       passes on both netlists
    * - each reset in each cycle of a transfer between the clocks
      - resets, "each reset in each reg_clk cycle" and "in each core_clk
        cycle"

@@ -182,3 +182,12 @@ marked.
      -
      -
      - congestion
+   * - release-1 (make signoff, clean checkout)
+     - GDS, full sign-off PASS, MBIST variant, own checks, hand-off
+     - +190
+     - 0
+     - +17.6 (FF), 2,617 hold buffers
+     - 7
+     - 0
+     - 75,848 um2 core, 53.2%, 76,025 cells
+     - release_1

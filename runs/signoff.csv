@@ -29,3 +29,33 @@ exi,setup_slack_ns,0.190107
 exi,synth_cells,62252
 exi,timed_endpoints,110520
 exi,wire_length_um,1.07511e+06
+exi_mbist,bench_bist_cycles,2582
+exi_mbist,bench_commands_dead_lane_per_kcycle,143
+exi_mbist,bench_commands_dead_per_kcycle,166
+exi_mbist,bench_commands_invalid_per_kcycle,250
+exi_mbist,bench_cycles,64828
+exi_mbist,bench_deletes_per_kcycle,43
+exi_mbist,bench_hotkey_lookups_per_kcycle,454
+exi_mbist,bench_inserts_lane_per_kcycle,59
+exi_mbist,bench_inserts_per_kcycle,118
+exi_mbist,bench_inserts_slot_per_kcycle,60
+exi_mbist,bench_late_expiries,0
+exi_mbist,bench_latency_first_node,11
+exi_mbist,bench_latency_per_node,3
+exi_mbist,bench_lookups_per_kcycle,1000
+exi_mbist,bench_peak_reorder,28
+exi_mbist,bench_refreshes_per_kcycle,34
+exi_mbist,bench_window_misses,0
+exi_mbist,cell_area_um2,11417.8
+exi_mbist,core_area_um2,75847.6
+exi_mbist,die_area_um2,75847.6
+exi_mbist,excepted_endpoints,964
+exi_mbist,exceptions,18
+exi_mbist,hold_slack_ns,0.017572
+exi_mbist,max_delays_ns,11.25
+exi_mbist,period_ns,1.25
+exi_mbist,power_mw,112.893
+exi_mbist,setup_slack_ns,0.190107
+exi_mbist,synth_cells,62252
+exi_mbist,timed_endpoints,110520
+exi_mbist,wire_length_um,1.07511e+06

@@ -7,43 +7,53 @@ wildcarded), and the packet parser asks one lookup per core clock whether a
 remote endpoint may use a pinhole. It is built flat in ASAP7 at 800 MHz with
 17 SRAM macros, memory BIST and scan.
 
-![Routed layout of Pimpernel-EXI](runs/final_small.png)
+![Routed layout of Pimpernel-EXI, release 1.0](runs/release_small.png)
 
 ## Targets and results
 
-Figures come from the RTL frozen at commit ca29b80, with the testbench of
-commit 99d8582, and from the layout rebuilt from it with the flow of commit
-17ee9b8 (run `final`, record `runs/final.rst`), signed off by
-`signoff run signoff/exi.toml`.
+Every figure below comes from run `release-1` (record `runs/release_1.rst`):
+`make signoff` from a clean checkout of commit e7cdb30 with `build/` empty,
+whose RTL is frozen at commit ca29b80 and whose flow and testbench are those of
+release 1.0 (tag `v1.0`), with the full sign-off run of `signoff/exi.toml`, its
+MBIST variant and the project's own checks on the routed netlist. The tagged
+commit adds documents, run records and the MBIST variant's recorded figures to
+e7cdb30, and runs that variant in full in `make signoff`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, all three modes, SS 0.63 V 100 C with OCV | met | func and mbist +131 ps, shift +683 ps | run final, sign-off slack |
-| Hold at SS and FF | met | +17.7 ps (FF), +38.0 ps (SS) | run final, sign-off slack |
+| Setup, all three modes, SS 0.63 V 100 C with OCV | met | func +190 ps, mbist +195 ps, shift +795 ps | run release-1, sign-off slack |
+| Hold at SS and FF | met | +17.6 ps (FF), +44.3 ps (SS) | run release-1, sign-off slack |
 | Lookup latency to a decision at the first node | at most 13 cycles | 11 | bench `latency` |
 | Latency per further node | at most 3 cycles | 3 | bench `latency` |
 | Sustained lookups, mean walk of two | at least 990 per 1,000 cycles | 1,000 | bench `workload` |
 | Single-key rate at depth 2 | 400 per 1,000 cycles (specification) | 454 | bench `hotkey` |
-| SLVT share of cells | at most 28% | 1.9% | own check, run final |
-| Starting utilization | 52% | 52.0% at the floorplan, 55.0% routed | run final |
-| Static IR drop per rail, func | at most 2% | 3.32% VDD, 2.87% VSS (estimate) | run final, sign-off ir |
-| Static IR drop per rail, full MBIST | at most 2% | 3.31% VDD, 2.86% VSS (estimate) | run final, `signoff/exi_mbist.toml` |
-| MBIST March of all 17 macros | at most 12,000 cycles | 2,582, fault in each macro caught | bench `mbist` |
-| Scan chains | 16, lengths within 5% | 16 of 992 flops, flushed by the scan shift simulation of the placed netlist | own checks |
-| Clock skew / insertion, SS | under 60 ps / about 300 ps | 49 ps / 460 ps | run final, sign-off clocks |
-| Cells at synthesis | about 50,000 estimated | 62,252 | run final |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | CI, sign-off mutants |
+| Command port, back to back | 250 invalid, at least 110 inserts per 1,000 cycles (specification) | 250, 118 | bench `latency,commands` |
+| SLVT share of cells | at most 28% | 4.2% | own check, run release-1 |
+| Starting utilization | 52% | 52.0% at the floorplan, 53.2% routed | run release-1 |
+| Static IR drop per rail, func | at most 2% | 0.97% VDD, 1.07% VSS (estimate) | run release-1, sign-off ir |
+| Static IR drop per rail, full MBIST | at most 2% | 0.97% VDD, 1.07% VSS (estimate) | run release-1, `signoff/exi_mbist.toml` |
+| MBIST March of all 17 macros | at most 12,000 cycles | 2,582, fault in each macro caught; passes on the routed netlist | bench `mbist`, sign-off gatesim |
+| Scan chains | 16, lengths within 5% | 16 of 901 to 902 flops, flushed through every chain on the routed netlist | own checks, run release-1 |
+| Clock skew / insertion, SS | under 60 ps / 390 ps (specification) | 56 ps / 351 ps (sign-off); 44 ps / 373 ps (own check) | run release-1 |
+| Hold buffers | at most 2,500 (specification) | 2,617 (1,257 after the tree, 965 at global routing, 395 in the hold ECO) | run release-1 |
+| Global-route overflow after repair | none | 7 gcell edges, each by one track, none over a lane's macros | run congestion-6 |
+| Cells at synthesis / placed | about 50,000 estimated | 62,252 / 76,025 | run release-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off mutants |
 | Coverage | 90% of lines and branches | 98.9% and 98.3% | sign-off coverage |
-| DRC, LVS, routing | clean | clean | run final |
+| DRC, LVS, routing | clean | clean | run release-1 |
 
-**The design is not signed off.** The last full run ends SIGNOFF FAIL: the
-electrical check failed without a pending row, and five checks failed only
-because their old pending rows had nothing left under them, which were then
-removed. The items still open stand in `signoff/pending` with their figures
-and causes:
-the IR drop in functional mode (3.3%), two command-port inputs without a port
-buffer, the IR drop at full MBIST activity (3.3%), the clock
-insertion delay and the hold-buffer count. The IR figures rest on abstract
+**Sign-off.** `make signoff` from a clean checkout of release 1.0 gives
+SIGNOFF PASS for `exi` and for its MBIST variant (`signoff/exi_mbist.toml`),
+and the project's own checks pass on
+the routed netlist: the scan shift through all 16 chains, the four-state run
+after reset, the SLVT share and utilization, and the clock insertion and skew.
+**The design is not signed off on every target:** two figures that the
+specification sets and that no check measures are missed and stand in
+`signoff/pending` with their causes: the global-route overflow after repair (7 gcell edges,
+each over by one track, with a clean detailed route) and the hold-buffer
+budget (2,617 against 2,500, from the north input buffers).
+`signoff run signoff/exi.toml --release` on the same build also gives SIGNOFF
+PASS. The IR and MBIST figures rest on abstract, typical-only
 SRAM models and are estimates.
 
 Pimpernel-EXI is one flat level (`exi`), so flat timing across a hierarchy
@@ -70,6 +80,7 @@ or a failing test.
 | `doc/design_review.rst` | the review table and the test or run that covers each finding |
 | `doc/integration.rst` | hand-off views, connection, what the MBIST covers, estimates |
 | `doc/pin_order.rst` | the recorded pin order (generated) |
+| `doc/bump_map.rst` | the bump map of each rail (generated) |
 | `runs/runs.rst` | the table of layout runs, with a record of each |
 
 ## Building
