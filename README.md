@@ -52,9 +52,9 @@ specification sets and that no check measures are missed and stand in
 `signoff/pending` with their causes: the global-route overflow after repair (7 gcell edges,
 each over by one track, with a clean detailed route) and the hold-buffer
 budget (2,617 against 2,500, from the north input buffers).
-`signoff run signoff/exi.toml --release` on the same build also gives SIGNOFF
-PASS. The IR and MBIST figures rest on abstract, typical-only
-SRAM models and are estimates.
+`signoff run signoff/exi.toml --release` on the same build also gives
+SIGNOFF PASS. The IR and MBIST figures rest on abstract, typical-only SRAM
+models and are estimates.
 
 Pimpernel-EXI is one flat level (`exi`), so flat timing across a hierarchy
 does not apply.
@@ -88,16 +88,16 @@ or a failing test.
 The tools that the project needs are the sign-off command `signoff`, which is
 the project's sign-off and judges every check, and the synthesis, place and
 route, simulation and equivalence tools named in `tools/README.rst`, with
-their versions and the step each runs. OpenROAD-flow-scripts, Yosys,
-Verilator, KLayout and the ASAP7 platform come from the machine; `make model`
-also needs Debian's `rumur`.
+their versions and the step each runs. OpenROAD-flow-scripts, OpenROAD and
+OpenSTA, Yosys, Verilator, KLayout and the ASAP7 platform come from the
+machine; `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, synthesis and placement, equivalence of the placed netlist, early sign-off of the placed design, the floorplan and scan check and its bad inputs |
 | `make synth` | synthesis to `build/exi/synth/exi_top.v` |
 | `make place` | the layout through global placement |
-| `make signoff` | the whole layout, the hold ECO, every sign-off check, IR at full MBIST activity, the own checks and the hand-off views |
+| `make signoff` | the whole layout, the hold ECO, every sign-off check of the block and of its MBIST variant, the own checks and the hand-off views (about 52 minutes on 8 threads with the MBIST variant limited to power and IR, run release-1; its full run adds about 35) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the routed design into `build/exi/handoff/` |
 | `make checks` | the own checks: scan shift through every chain, four-state run after reset, SLVT share and utilization, clock insertion and skew |
 | `make model` | the protocol models, outside CI |
