@@ -381,7 +381,9 @@ The 14 mV are shared out as follows: 3 mV from the bumps through M9 and M8,
 * The other macros keep the core's M5 and M6 straps across their pins.
 
 Run ``grid-1`` measured 0.79% on VDD and 1.27% on VSS with this grid, against
-3.32% and 2.87% before. The IR figures rest on abstract, typical-only SRAM
+3.32% and 2.87% before, and release 1.0 (run ``release-1``, queue macros
+lifted off lane 0's macros) 0.97% and 1.07%, in functional mode and at full
+MBIST activity alike. The IR figures rest on abstract, typical-only SRAM
 models and are estimates. Concurrent MBIST accesses every macro on every
 cycle, so the IR check is also run with the MBIST workload.
 
