@@ -62,6 +62,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EXI_FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers_at_pins.tcl
 export DONT_BUFFER_PORTS = 1
+export EXI_INPUT_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1

@@ -6,11 +6,15 @@ set block [ord::get_db_block]
 
 # the stock step bars the platform's cells only after this hook
 set_dont_use $::env(DONT_USE_CELLS)
-buffer_ports
+# Inputs get the slow RVT buffer. Kept dont_touch, the fast SLVT cell that buffer_ports chose stays
+# to the end, and the north inputs, timed from the mean clock arrival to registers clocked later,
+# then took 1,169 hold buffers after the tree where 636 had served (Hold endpoints by class, Release-1).
+buffer_ports -inputs -buffer_cell $::env(EXI_INPUT_PORT_BUFFER)
+buffer_ports -outputs
 
 # scan_en feeds the dont-touch branches of the scan enable tree, which buffer_ports passes by;
-# its buffer is the cell that buffer_ports chose
-set buffer_master [[[lindex [[[$block findBTerm cmd_valid] getNet] getITerms] 0] getInst] getMaster]
+# its buffer is the cell that buffer_ports chose for the outputs
+set buffer_master [[[lindex [[[$block findBTerm cmd_ready] getNet] getITerms] 0] getInst] getMaster]
 set scan_enable [$block findNet scan_en]
 set branches [lmap iterm [$scan_enable getITerms] {$iterm getInst}]
 foreach inst $branches {
