@@ -16,19 +16,19 @@ exi,bench_lookups_per_kcycle,1000
 exi,bench_peak_reorder,28
 exi,bench_refreshes_per_kcycle,34
 exi,bench_window_misses,0
-exi,cell_area_um2,11417.8
+exi,cell_area_um2,11427.7
 exi,core_area_um2,75847.6
 exi,die_area_um2,75847.6
 exi,excepted_endpoints,964
 exi,exceptions,18
-exi,hold_slack_ns,0.017572
+exi,hold_slack_ns,0.017494
 exi,max_delays_ns,11.25
 exi,period_ns,1.25
-exi,power_mw,113.624
-exi,setup_slack_ns,0.190107
+exi,power_mw,113.543
+exi,setup_slack_ns,0.189976
 exi,synth_cells,62252
 exi,timed_endpoints,110520
-exi,wire_length_um,1.07511e+06
+exi,wire_length_um,1.08546e+06
 exi_mbist,bench_bist_cycles,2582
 exi_mbist,bench_commands_dead_lane_per_kcycle,143
 exi_mbist,bench_commands_dead_per_kcycle,166
@@ -46,16 +46,16 @@ exi_mbist,bench_lookups_per_kcycle,1000
 exi_mbist,bench_peak_reorder,28
 exi_mbist,bench_refreshes_per_kcycle,34
 exi_mbist,bench_window_misses,0
-exi_mbist,cell_area_um2,11417.8
+exi_mbist,cell_area_um2,11427.7
 exi_mbist,core_area_um2,75847.6
 exi_mbist,die_area_um2,75847.6
 exi_mbist,excepted_endpoints,964
 exi_mbist,exceptions,18
-exi_mbist,hold_slack_ns,0.017572
+exi_mbist,hold_slack_ns,0.017494
 exi_mbist,max_delays_ns,11.25
 exi_mbist,period_ns,1.25
-exi_mbist,power_mw,112.893
-exi_mbist,setup_slack_ns,0.190107
+exi_mbist,power_mw,113.439
+exi_mbist,setup_slack_ns,0.189976
 exi_mbist,synth_cells,62252
 exi_mbist,timed_endpoints,110520
-exi_mbist,wire_length_um,1.07511e+06
+exi_mbist,wire_length_um,1.08546e+06

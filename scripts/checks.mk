@@ -16,6 +16,8 @@ CHAIN_LIST ?= $(EXI_REPORTS)/scan_chains.txt
 CLOCK_DATABASE ?= $(EXI_RESULTS)/4_cts.odb
 CLOCK_SDC ?= $(CHECKS_ROOT)/constraints/func.sdc
 CLOCK_SPEF ?=
+HOLD_FLOW_DATABASE ?= $(EXI_RESULTS)/6_final_before_eco.odb
+HOLD_FINAL_DATABASE ?= $(EXI_RESULTS)/6_final.odb
 
 CHECKS_SIM_ENV = EXI_SIMULATE="$(SIMULATE)" EXI_SIMULATE_GATES="$(SIMULATE_GATES)" \
   EXI_CELL_MODEL_DIR=$(CHECKS_PLATFORM)/verilog/stdcell
@@ -25,11 +27,11 @@ CHECKS_CLOCK_ENV = EXI_ROUTER=$(ROUTER_EXE) EXI_LEFS="$(EXI_LEFS)" EXI_LIB_DIR=$
   EXI_RC_TCL=$(CHECKS_PLATFORM)/setRC.tcl
 
 .PHONY: checks checks-cases scan-shift scan-shift-cases xcheck xcheck-rtl xcheck-netlist xcheck-cases \
-  cell-share cell-share-cases clock-tree clock-tree-cases
+  cell-share cell-share-cases clock-tree clock-tree-cases hold-buffers hold-buffers-cases
 
-checks: scan-shift xcheck cell-share clock-tree
+checks: scan-shift xcheck cell-share clock-tree hold-buffers
 
-checks-cases: scan-shift-cases xcheck-cases cell-share-cases clock-tree-cases
+checks-cases: scan-shift-cases xcheck-cases cell-share-cases clock-tree-cases hold-buffers-cases
 
 # scan shift through every chain
 scan-shift:
@@ -51,6 +53,10 @@ cell-share:
 # insertion delay and skew after the clock tree
 clock-tree:
 	$(CHECKS_CLOCK_ENV) EXI_SDC=$(CLOCK_SDC) EXI_SPEF=$(CLOCK_SPEF) tclsh $(CHECKS_ROOT)/scripts/clock_tree.tcl $(CLOCK_DATABASE)
+
+# hold buffers of the flow and of the hold ECO, by class, against their budgets
+hold-buffers:
+	EXI_ROUTER=$(ROUTER_EXE) tclsh $(CHECKS_ROOT)/scripts/hold_classes.tcl $(HOLD_FLOW_DATABASE) $(HOLD_FINAL_DATABASE)
 
 # a check run on a bad input must fail and print the expected line: $(call checks_expect_failure,NAME,COMMAND,LINE)
 checks_expect_failure = mkdir -p $(CHECKS_WORK)/cases; log=$(CHECKS_WORK)/cases/$(1).log; \
@@ -86,3 +92,10 @@ clock-tree-cases:
 	@$(call checks_expect_failure,clock_tree_unbalanced,\
 	  $(CHECKS_CLOCK_ENV) EXI_SDC=$(CHECKS_CASES)/clock_tree/unbalanced_tree.sdc \
 	    tclsh $(CHECKS_ROOT)/scripts/clock_tree.tcl $(CHECKS_CASES)/clock_tree/unbalanced_tree.def,core_clk register skew)
+
+# the placed design has no hold buffers, and the two databases swapped give the ECO a negative count
+hold-buffers-cases:
+	@$(call checks_expect_failure,hold_buffers_placed,\
+	  EXI_ROUTER=$(ROUTER_EXE) tclsh $(CHECKS_ROOT)/scripts/hold_classes.tcl $(EXI_RESULTS)/3_place.odb $(HOLD_FINAL_DATABASE),not a routed design)
+	@$(call checks_expect_failure,hold_buffers_swapped,\
+	  EXI_ROUTER=$(ROUTER_EXE) tclsh $(CHECKS_ROOT)/scripts/hold_classes.tcl $(HOLD_FINAL_DATABASE) $(HOLD_FLOW_DATABASE),fewer than the flow's)
