@@ -133,11 +133,14 @@ script that covers the case.
        repair. With the scan chains ordered along the tree the flow and the
        hold ECO added 1,945 hold buffers in the clock rework, inside the
        specification's 2,500, but 2,617 in run release-1, after the port
-       buffers were fixed at their pins and the queue macros lifted; the
-       total is listed open.
+       buffers were fixed at their pins and the queue macros lifted. With
+       RVT buffers on the input ports, run release-2 has 2,047 (1,654 from
+       the flow, 393 from the ECO), inside the budget, and ``make
+       hold-buffers`` checks it in ``make signoff``.
      - first synthesis run record (63,067 cells); run record Hold endpoints
        by class (hold buffers by class after the tree, at global routing and
-       in the ECO); hold buffer counts of run release-1
+       in the ECO); hold buffer counts of runs release-1 and release-2; the
+       own check hold-buffers
    * - DR-12
      - A seed write raced an insert that was still in flight.
      - minor

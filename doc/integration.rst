@@ -117,8 +117,8 @@ corner's libraries and SPEF loaded, so that the fast view carries the fast
 clock-to-output. The views model the functional mode, from its hand-off
 constraints without the ports' driving cells, which the timing-model writer
 would otherwise count into every arc. Clock latency is inside the arcs. In
-release 1.0 (run ``release-1``) the arc from ``core_clk`` to ``lkrsp_valid``
-reads 561.2 ps in the slow view and 324.3 ps in the fast one, at the least
+release 2.0 (run ``release-2``) the arc from ``core_clk`` to ``lkrsp_valid``
+reads 559.8 ps in the slow view and 323.9 ps in the fast one, at the least
 load of 1.44 fF, and every one of the 137 clock-to-output arcs of the fast
 view is at most 0.60 of its slow figure.
 
@@ -270,8 +270,8 @@ power grid by its own rule of pitch and margins; the map is never typed in.
 
 .. include:: bump_map.rst
 
-In release 1.0 (run ``release-1``) the static drop is 0.97% on VDD and 1.07%
-on VSS in functional mode, and the same 0.97% and 1.07% at full MBIST activity, against
+In release 2.0 (run ``release-2``) the static drop is 0.98% on VDD and 1.11%
+on VSS in functional mode, and 0.98% and 1.10% at full MBIST activity, against
 the block's limit of 2% a rail. These figures are estimates, since the
 macros' currents rest on abstract, typical-only SRAM models.
 
@@ -279,8 +279,8 @@ The drop is computed at the power of sign-off's workload run on the final
 netlist at the typical corner (0.7 V). Each macro draws its Liberty view's
 power plus the specification's figure for one access a clock: 8 node banks at
 4 mW, 4 master banks at 2.5 mW, and the timer and 4 queue macros at 1 mW,
-47 mW together. In run ``release-1`` that power was 113.0 mW in functional
-mode, so the drop assumes about 161 mA on each rail, of which the macros draw
+47 mW together. In run ``release-2`` that power was 113.5 mW in functional
+mode, so the drop assumes about 162 mA on each rail, of which the macros draw
 about 135 mA (94.7 mW) and the standard cells the rest. The 2% limit a rail is
 this block's whole budget; a chip level that adds its own drop must share the
 limit out between the levels.

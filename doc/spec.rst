@@ -435,7 +435,11 @@ at its cause: the macro inputs by the SRAM lead, and the scan paths by the
 order of the chains, which follows the tree (see Test). What the flow and the
 ECO still insert goes mostly to the north inputs, whose registers see the
 clock later than the mean by their skew plus the derate on about 390 ps of
-tree, and to short functional paths between branches.
+tree, and to short functional paths between branches. The input ports' own
+buffers are the slow RVT ``BUFx2``, which are kept at the pins to the end and
+so carry part of that delay: with the fast SLVT buffer that port buffering
+chooses by default, the flow inserted 2,222 hold buffers (run
+``release-1``), and with the RVT buffer 1,654 (run ``release-2``).
 
 Verification
 ------------

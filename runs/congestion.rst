@@ -85,3 +85,11 @@ The crossing count of grid-1 over node bank B and the master
   lane 1: 570 nets over node bank B and the master; 171 cross them east to west on M6
   lane 2: 237 nets over node bank B and the master; 90 cross them east to west on M6
   lane 3: 225 nets over node bank B and the master; 109 cross them east to west on M6
+
+Release-2 leaves 8 edges after repair with the same floorplan: the input port
+buffers, now the RVT ``BUFx2``, change placement and repair, and the edges
+move within the same places, six in the north strip just south and east of the
+queue macros (x 75 to 140 um, y 187 to 193 um, where the walkers of lanes 1
+and 3 meet the ingress logic) and two in the tier gap east of the centre
+(x 232 um, y 92 um). Each is over by one track with free tracks left, and the
+detailed route is clean.

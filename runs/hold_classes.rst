@@ -311,3 +311,64 @@ and 594 with both, with setup on the tree unchanged. None of these trials was
 carried through routing or sign-off, so the hold-buffer figure stays open in
 ``signoff/pending``. The ECO column is not like for like: the release ECO
 read sign-off's extraction and the rework's the flow's own.
+
+Release-2
+---------
+
+Input ports now get ``BUFx2_ASAP7_75t_R`` as their port buffer
+(``EXI_INPUT_PORT_BUFFER`` in the flow configuration), and outputs keep the
+cell that port buffering chooses. The buffers stay dont_touch at their pins,
+so this is the cell that the north inputs keep to the end; the cause is the
+one measured above, and the trial on the release tree had given 967 buffers
+after the tree instead of 1,254. The north tap's delay buffer was not
+bypassed: it would have moved the north strip one delay buffer ahead of the
+other taps, against a sign-off skew of 56 ps under the specification's 60.
+
+``make hold-buffers`` counts the buffers of the routed design before the
+hold ECO and after it, each by the class of the pins that it reaches and the
+pin or port that drives it. Functional takes the register-port crossings
+here, since the database does not say which clock a register takes, so the
+classes are coarser than in the tables above. In run ``release-2``
+(``make signoff`` from a clean checkout of commit 17846c3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Flow
+     - Hold ECO
+     - Total
+   * - scan input
+     - 84
+     - 215
+     - 299
+   * - SRAM input
+     - 0
+     - 7
+     - 7
+   * - input port ``lkreq_data``
+     - 759
+     - 0
+     - 759
+   * - input port ``cmd_data``
+     - 91
+     - 0
+     - 91
+   * - functional and crossings
+     - 720
+     - 171
+     - 891
+   * - total
+     - 1,654
+     - 393
+     - 2,047
+
+The flow inserts 767 after the tree (against 1,257 in release-1) and 887 at
+global routing (965), and the ECO 393 (395): 2,047 in all against 2,617,
+inside the specification's 2,000 from the flow and 500 from the ECO. Setup
+at SS in ``func`` stays at +190 ps. The lookup inputs remain the largest
+class, for the reason given above, and the functional class grows at global
+routing, where the clock wires' estimate changes the skew between branches.
+
+The check fails on a placed database (no hold buffers) and on the two
+databases swapped (``make hold-buffers-cases``).

@@ -191,3 +191,12 @@ marked.
      - 0
      - 75,848 um2 core, 53.2%, 76,025 cells
      - release_1
+   * - release-2 (RVT input port buffers; make signoff, clean checkout)
+     - GDS, full sign-off PASS, MBIST variant, own checks, hand-off
+     - +190
+     - 0
+     - +17.5 (FF), 2,047 hold buffers
+     - 8
+     - 0
+     - 75,848 um2 core, 53.2%, 75,854 cells
+     - release_2, hold_classes
