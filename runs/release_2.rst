@@ -108,6 +108,22 @@ Own checks
   PASS hold buffers from the eco: 393, at most 500
   PASS corner views: every clock-to-output arc is faster in the fast view
 
+Release run
+-----------
+
+``signoff run signoff/exi.toml --release``, in the working checkout on the
+identical layout, with its own output folder::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        54 of 54 items passed, 534 s
+  PASS  drc          3 of 3 items passed, 1573 s
+  PASS  mutants      2 of 2 items passed, 1624 s
+  PASS  record       32 of 32 items passed, 0 s
+  SIGNOFF PASS exi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``make ci``) passed 6 of 6 steps on a clean clone of commit a740efa in
+9.7 minutes on 4 threads, with an empty home folder.
+
 Hand-off
 --------
 
