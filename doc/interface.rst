@@ -59,7 +59,10 @@ Register-domain reset
    registers are not affected. A request that the host still holds
    (``reg_req`` high) when the reset ends is carried out again, so every
    register is idempotent: a repeated write leaves the same state, and reads
-   have no side effect.
+   have no side effect. The one exception is a clear of LONG_WALKS (release
+   2.1 on), a counter that goes on counting between the two executions: a
+   repeated clear leaves the count that the last execution leaves, and takes
+   effect at that last execution.
 
 North ports
 -----------
@@ -485,9 +488,51 @@ raises ``reg_ack`` with ``reg_rdata`` valid (reads). The host then drops
      - RW
      - 0
      - free for the host
+   * - 0x0c
+     - LONG_WALKS
+     - RO, write clears
+     - 0
+     - long-walk count (release 2.1 on): lookup responses that transferred
+       with walk depth 7, 32 bits, saturating at 0xffffffff; a write of any
+       value clears it (section Long-walk count)
 
-Other addresses read 0 and ignore writes. A seed write is carried out only
+Other addresses read 0 and ignore writes. Release 2.0 has no LONG_WALKS:
+there 0x0c reads 0 and ignores writes. A seed write is carried out only
 while CTRL bits 0 and 1 are clear, STATUS.idle is set and the table is empty.
+
+Long-walk count
+~~~~~~~~~~~~~~~
+
+LONG_WALKS (release 2.1 on) counts lookup responses that transfer
+(``lkrsp_valid`` and ``lkrsp_ready`` high at one rising edge of ``core_clk``)
+with walk depth 7, the saturated value of the depth field: seven or more
+nodes were compared. A chain holds the expectations of one key (one local
+address, port and protocol), so the count shows keys that hold many
+expectations, whose lookups walk long chains and lower the sustained lookup
+rate below one per cycle. It does not show a flood of keys that share one
+master row: a row holds four keys, and the rest are refused with a row-full
+notice, so their chains stay short.
+
+- Delay. A long response that transfers at a rising edge of ``core_clk``
+  enters the count at the next rising edge (a fixed delay of one core cycle),
+  and a read carried out in the core domain at a later edge returns it from
+  the second edge after the transfer on.
+- Clear. A write of any value to 0x0c clears the count at the rising edge at
+  which the write is carried out in the core domain. A long response that
+  would enter the count at that same edge (one that transferred one cycle
+  before it) is discarded: the clear takes priority over a count in the same
+  cycle. After a clear, LONG_WALKS therefore holds exactly the long responses
+  that transferred at the clear's edge or later, as long as it has not
+  saturated.
+- Saturation. At 0xffffffff the count stays until it is cleared or the core
+  is reset.
+- Resets. A core reset clears the count (it reads 0 in the first access
+  after initialization). A register-domain reset alone leaves it unchanged.
+  A clear that is held across a register-domain reset and carried out again
+  takes effect at its last execution: the long responses between the two
+  executions are discarded too.
+- MBIST. No lookup response transfers while ``bist_mode`` is high, so the
+  count stays 0.
 
 Macro numbering for BIST_FAIL: 0 to 3 the lookup queue macros, 4 to 7 the
 master banks of lanes 0 to 3, 8 to 15 the node banks (8 + 2 x lane + bank),
