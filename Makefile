@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := synth
 

@@ -1,0 +1,62 @@
+# the long-walk count, an ECO on release 2.0's routed database: the patches make a copy of the
+# rtl, the bench and design.json in build/, which is synthesized and signed off by signoff/exi_eco1.toml
+ECO_NAME := long_walks
+ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/*.patch)
+ECO_DIR := build/eco/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/exi_top.v
+ECO_CONFIG := signoff/exi_eco1.toml
+ECO_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+.PHONY: eco-source eco-synth eco-bench
+
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(DESIGN_FILES) $(wildcard tb/*) $(ECO_PATCHES) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_DESIGN) $(ECO_SRC)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT) tools/tools.mk
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTHESIS_RUN) $(ECO_SYNTH_DIR) $(TOP) $(SYNTHESIS_SDC) $(ECO_DESIGN_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[012]|slvt cells" $(ECO_SYNTH_DIR)/synth.log
+
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench
+
+# the ECO stage: the patch's cones copied into release 2.0's final database (make signoff's eco
+# stage has made it), placed, clocked, stitched and routed there, then the final report and the GDS
+ECO_VARIANT := eco1
+ECO_RESULTS = $(EXI_WORK)/results/asap7/exi/$(ECO_VARIANT)
+ECO_LOGS = $(EXI_WORK)/logs/asap7/exi/$(ECO_VARIANT)
+ECO_LIBS = $(SYNTHESIS_CELL_LIBS) $(SYNTHESIS_MACRO_LIBS)
+ECO_QUEUE_MACRO := fakeregfile_32x46
+
+.PHONY: eco-cones eco-layout
+
+eco-cones: $(ECO_DIR)/cones.tcl
+
+$(ECO_DIR)/cones.tcl: $(ECO_SYNTH_NETLIST) $(SYNTHESIS_NETLIST) scripts/eco_cones.py
+	python3 scripts/eco_cones.py --base $(SYNTHESIS_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+	  $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_VARIANT)_ --tcl $@ --summary $(ECO_DIR)/cones.json
+
+eco-layout: $(ECO_DIR)/cones.tcl
+	test -f $(EXI_RESULTS)/6_final_before_eco.odb || { echo "release 2.0's database has not had its hold ECO"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(EXI_ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(EXI_FLOW_DIR)/eco_patch.tcl RUN_LOG_NAME_STEM=7_eco_patch \
+	  EXI_ECO_START=$(EXI_RESULTS)/6_final.odb EXI_ECO_START_SDC=$(EXI_RESULTS)/6_final.sdc \
+	  EXI_ECO_CONES=$(abspath $(ECO_DIR)/cones.tcl) EXI_ECO_PREFIX=$(ECO_VARIANT)_ EXI_ECO_QUEUE_MACRO=$(ECO_QUEUE_MACRO) \
+	  EXI_ECO_REMOVED=$(abspath $(ECO_DIR)/removed.txt) EXI_ECO_REMOVED_FILL=$(abspath $(ECO_DIR)/removed_fill.txt) \
+	  EXI_ECO_CHAIN_LIST=$(EXI_REPORTS)/scan_chains.txt EXI_FLOW_SDC=$(EXI_FLOW_SDC)
+	$(EXI_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	QT_QPA_PLATFORM=offscreen EXI_LEFS="$(EXI_LEFS)" EXI_DEF=$(ECO_RESULTS)/6_final.def EXI_IMAGE=$(EXI_WORK)/$(ECO_VARIANT)_6_final.png \
+	  $(EXI_OPENROAD) -exit -no_init $(EXI_FLOW_DIR)/picture.tcl > $(EXI_WORK)/$(ECO_VARIANT)_picture.log 2>&1
