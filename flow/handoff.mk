@@ -17,7 +17,10 @@ EXI_SIGNOFF_NETLIST = $(EXI_SIGNOFF_RUN)/layout/final.v
 EXI_SPEF_CORNER_slow = SS
 EXI_SPEF_CORNER_fast = FF
 exi_signoff_spef = $(EXI_SIGNOFF_RUN)/parasitics/$(EXI_SPEF_CORNER_$(1)).spef
-EXI_SIGNOFF_INPUTS = $(EXI_SIGNOFF_DB) $(EXI_SIGNOFF_NETLIST) $(call exi_signoff_spef,slow) $(call exi_signoff_spef,fast)
+# sign-off's timing script of each corner, which names the libraries that it timed with
+exi_signoff_sta = $(EXI_SIGNOFF_RUN)/timing/func/$(EXI_SPEF_CORNER_$(1))/sta.tcl
+EXI_SIGNOFF_INPUTS = $(EXI_SIGNOFF_DB) $(EXI_SIGNOFF_NETLIST) $(call exi_signoff_spef,slow) $(call exi_signoff_spef,fast) \
+  $(call exi_signoff_sta,slow) $(call exi_signoff_sta,fast)
 
 EXI_HANDOFF_CORNERS = slow fast
 EXI_HANDOFF_MODES = func mbist shift
@@ -25,7 +28,9 @@ EXI_HANDOFF_VIEWS = $(addprefix $(EXI_HANDOFF)/exi_top,.gds .def .v .lef \
   $(foreach corner,$(EXI_HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) \
   $(foreach mode,$(EXI_HANDOFF_MODES),_$(mode).sdc)) \
   $(EXI_HANDOFF)/pin_order.rst $(EXI_HANDOFF)/bump_map.rst
-EXI_HANDOFF_KEPT = $(foreach mode,$(EXI_HANDOFF_MODES),$(EXI_HANDOFF_WORK)/budgets_$(mode).tcl) $(EXI_HANDOFF_WORK)/func_undriven.sdc
+EXI_HANDOFF_LIBRARIES = $(foreach corner,$(EXI_HANDOFF_CORNERS),$(EXI_HANDOFF_WORK)/libraries_$(corner).txt)
+EXI_HANDOFF_KEPT = $(foreach mode,$(EXI_HANDOFF_MODES),$(EXI_HANDOFF_WORK)/budgets_$(mode).tcl) $(EXI_HANDOFF_WORK)/func_undriven.sdc \
+  $(EXI_HANDOFF_LIBRARIES)
 .SECONDARY: $(EXI_HANDOFF_KEPT)
 EXI_HANDOFF_CHECKS = $(foreach mode,$(EXI_HANDOFF_MODES),$(EXI_HANDOFF_WORK)/read_$(mode).ok) \
   $(EXI_HANDOFF_WORK)/corner_views.txt
@@ -35,7 +40,7 @@ EXI_HANDOFF_CHECKS = $(foreach mode,$(EXI_HANDOFF_MODES),$(EXI_HANDOFF_WORK)/rea
 EXI_HANDOFF_SESSION = $(EXI_ORFS) run RUN_SCRIPT=$(EXI_FLOW_DIR)/handoff.tcl \
   OPENROAD_EXE=$(shell command -v $(EXI_OPENROAD)) EXI_ODB=$(EXI_SIGNOFF_DB)
 exi_handoff_log = $(EXI_WORK)/logs/asap7/exi/base/8_handoff_$(1).log
-exi_lib_files = $$($(EXI_ORFS) print-$(1)_LIB_FILES | sed -n 's/^$(1)_LIB_FILES: //p')
+exi_lib_files = $$(cat $(EXI_HANDOFF_WORK)/libraries_$(1).txt)
 
 .PHONY: handoff handoff-docs pin-order-cases
 handoff: $(EXI_HANDOFF_VIEWS) $(EXI_HANDOFF_CHECKS) pin-order-cases
@@ -53,6 +58,15 @@ $(EXI_HANDOFF_WORK)/signoff_run: $(EXI_SIGNOFF_DEF) $(EXI_SIGNOFF_GDS) $(EXI_SIG
 	done
 	mkdir -p $(@D)
 	touch $@
+
+# Every session reads the libraries that sign-off timed the corner with: the kit's files, and the
+# copies in its run folder where it mends a kit file. Its sequential libraries' clock gates would
+# otherwise pass no rising edge where their enable is held at 1.
+$(EXI_HANDOFF_WORK)/libraries_%.txt: $(EXI_HANDOFF_WORK)/signoff_run
+	sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(call exi_signoff_sta,$*) | tr -d '"' > $@.new
+	@test -s $@.new || { echo "$(call exi_signoff_sta,$*) names no library"; exit 1; }
+	@for lib in $$(cat $@.new); do test -s $$lib || { echo "$$lib, which sign-off timed with, is missing"; exit 1; }; done
+	mv $@.new $@
 
 # layout and the design that LVS held it to, as sign-off read them
 $(EXI_HANDOFF)/exi_top.gds: $(EXI_HANDOFF_WORK)/signoff_run
@@ -110,9 +124,10 @@ pin-order-cases:
 
 # each mode's port budgets on the routed design, then its constraints as one file
 $(EXI_HANDOFF_WORK)/budgets_%.tcl: $(EXI_HANDOFF_WORK)/signoff_run $(EXI_ROOT)/constraints/%.sdc \
-  $(wildcard $(EXI_ROOT)/constraints/*.sdc) $(EXI_FLOW_DIR)/handoff.tcl
+  $(wildcard $(EXI_ROOT)/constraints/*.sdc) $(EXI_FLOW_DIR)/handoff.tcl $(EXI_HANDOFF_LIBRARIES)
 	rm -f $@
 	$(EXI_HANDOFF_SESSION) RUN_LOG_NAME_STEM=8_handoff_budgets_$* EXI_VIEW=budgets EXI_SDC=$(EXI_ROOT)/constraints/$*.sdc \
+	  EXI_LIBS_SLOW="$(call exi_lib_files,slow)" EXI_LIBS_FAST="$(call exi_lib_files,fast)" \
 	  EXI_SPEF_SLOW=$(call exi_signoff_spef,slow) EXI_SPEF_FAST=$(call exi_signoff_spef,fast) EXI_OUT=$@ > /dev/null || \
 	  { tail -5 $(call exi_handoff_log,budgets_$*); exit 1; }
 
@@ -121,10 +136,11 @@ $(EXI_HANDOFF)/exi_top_%.sdc: $(EXI_HANDOFF_WORK)/budgets_%.tcl $(EXI_ROOT)/scri
 	tclsh $(EXI_ROOT)/scripts/handoff_sdc.tcl $(EXI_ROOT)/constraints/$*.sdc $< $@
 
 # each copy read alone, in a folder of its own, by the netlist and the slow libraries
-$(EXI_HANDOFF_WORK)/read_%.ok: $(EXI_HANDOFF)/exi_top_%.sdc $(EXI_HANDOFF)/exi_top.v $(EXI_FLOW_DIR)/handoff_read.tcl
+$(EXI_HANDOFF_WORK)/read_%.ok: $(EXI_HANDOFF)/exi_top_%.sdc $(EXI_HANDOFF)/exi_top.v $(EXI_FLOW_DIR)/handoff_read.tcl \
+  $(EXI_HANDOFF_WORK)/libraries_slow.txt
 	rm -rf $(EXI_HANDOFF_WORK)/read_$* $@
 	mkdir -p $(EXI_HANDOFF_WORK)/read_$*
-	cd $(EXI_HANDOFF_WORK)/read_$* && EXI_LIBS="$(call exi_lib_files,SLOW)" EXI_NETLIST=$(EXI_HANDOFF)/exi_top.v \
+	cd $(EXI_HANDOFF_WORK)/read_$* && EXI_LIBS="$(call exi_lib_files,slow)" EXI_NETLIST=$(EXI_HANDOFF)/exi_top.v \
 	  EXI_SDC=$(EXI_HANDOFF)/exi_top_$*.sdc sta -no_splash -exit $(EXI_FLOW_DIR)/handoff_read.tcl > read.log 2>&1 || \
 	  { tail -5 read.log; exit 1; }
 	@sed -n '/^reading /,/^read /p' $(EXI_HANDOFF_WORK)/read_$*/read.log | grep -i -E "warning|error" && \
@@ -138,9 +154,10 @@ $(EXI_HANDOFF_WORK)/func_undriven.sdc: $(EXI_HANDOFF)/exi_top_func.sdc
 	! grep -n set_driving_cell $@
 
 # one session a corner, so that the fast view keeps the fast clock-to-output
-$(EXI_HANDOFF)/exi_top_%.lib: $(EXI_HANDOFF_WORK)/func_undriven.sdc $(EXI_HANDOFF)/exi_top_%.spef $(EXI_FLOW_DIR)/handoff.tcl
+$(EXI_HANDOFF)/exi_top_%.lib: $(EXI_HANDOFF_WORK)/func_undriven.sdc $(EXI_HANDOFF)/exi_top_%.spef $(EXI_FLOW_DIR)/handoff.tcl \
+  $(EXI_HANDOFF_WORK)/libraries_%.txt
 	rm -f $@
-	$(EXI_HANDOFF_SESSION) RUN_LOG_NAME_STEM=8_handoff_$* EXI_VIEW=$* EXI_SDC=$< \
+	$(EXI_HANDOFF_SESSION) RUN_LOG_NAME_STEM=8_handoff_$* EXI_VIEW=$* EXI_SDC=$< EXI_LIBS="$(call exi_lib_files,$*)" \
 	  EXI_SPEF=$(EXI_HANDOFF)/exi_top_$*.spef EXI_OUT=$@ > /dev/null || \
 	  { tail -5 $(call exi_handoff_log,$*); exit 1; }
 

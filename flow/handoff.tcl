@@ -54,7 +54,7 @@ if {$view eq "lef"} {
   close $file
   file delete $abstract
 } elseif {$view in {slow fast}} {
-  foreach lib $::env([string toupper $view]_LIB_FILES) {
+  foreach lib $::env(EXI_LIBS) {
     read_liberty $lib
   }
   read_db $::env(EXI_ODB)
@@ -72,7 +72,7 @@ if {$view eq "lef"} {
   # loaded: the hand-off copy names one register for both, the one nearest the mean at each.
   define_corners slow fast
   foreach corner {slow fast} {
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    foreach lib $::env(EXI_LIBS_[string toupper $corner]) {
       read_liberty -corner $corner $lib
     }
   }
