@@ -27,11 +27,11 @@ CHECKS_CLOCK_ENV = EXI_ROUTER=$(ROUTER_EXE) EXI_LEFS="$(EXI_LEFS)" EXI_LIB_DIR=$
   EXI_RC_TCL=$(CHECKS_PLATFORM)/setRC.tcl
 
 .PHONY: checks checks-cases scan-shift scan-shift-cases xcheck xcheck-rtl xcheck-netlist xcheck-cases \
-  cell-share cell-share-cases clock-tree clock-tree-cases hold-buffers hold-buffers-cases
+  cell-share cell-share-cases clock-tree clock-tree-cases hold-buffers hold-buffers-cases worst-paths worst-paths-cases
 
 checks: scan-shift xcheck cell-share clock-tree hold-buffers
 
-checks-cases: scan-shift-cases xcheck-cases cell-share-cases clock-tree-cases hold-buffers-cases
+checks-cases: scan-shift-cases xcheck-cases cell-share-cases clock-tree-cases hold-buffers-cases worst-paths-cases
 
 # scan shift through every chain
 scan-shift:
@@ -99,3 +99,35 @@ hold-buffers-cases:
 	  EXI_ROUTER=$(ROUTER_EXE) tclsh $(CHECKS_ROOT)/scripts/hold_classes.tcl $(EXI_RESULTS)/3_place.odb $(HOLD_FINAL_DATABASE),not a routed design)
 	@$(call checks_expect_failure,hold_buffers_swapped,\
 	  EXI_ROUTER=$(ROUTER_EXE) tclsh $(CHECKS_ROOT)/scripts/hold_classes.tcl $(HOLD_FINAL_DATABASE) $(HOLD_FLOW_DATABASE),fewer than the flow's)
+
+# worst setup and hold path of each mode and corner of a sign-off run, as an excerpt for its run record
+SIGNOFF_RUN ?= $(CHECKS_ROOT)/build/signoff/exi
+OUT ?= $(CHECKS_WORK)/worst_paths.rst
+worst_paths = python3 $(CHECKS_ROOT)/scripts/worst_paths.py $(1) $(2) --modes func,mbist,shift --corners slow=SS,fast=FF
+
+worst-paths:
+	$(call worst_paths,$(SIGNOFF_RUN),$(OUT))
+
+# one small path report in every mode and corner passes; without the shift mode, or with a report cut
+# off inside a line, the excerpt fails
+WORST_PATHS_CASES = $(CHECKS_WORK)/cases/worst_paths
+worst-paths-cases:
+	@rm -rf $(WORST_PATHS_CASES)
+	@for run in complete no_shift cut_line; do \
+	  for mode in func mbist shift; do \
+	    for corner in SS FF; do \
+	      mkdir -p $(WORST_PATHS_CASES)/$$run/timing/$$mode/$$corner; \
+	      cp $(CHECKS_CASES)/worst_paths/setup.rpt $(CHECKS_CASES)/worst_paths/hold.rpt $(WORST_PATHS_CASES)/$$run/timing/$$mode/$$corner/; \
+	    done; \
+	  done; \
+	  cp $(CHECKS_CASES)/worst_paths/report.json $(WORST_PATHS_CASES)/$$run/; \
+	done
+	@rm -r $(WORST_PATHS_CASES)/no_shift/timing/shift
+	@cp $(CHECKS_CASES)/worst_paths/hold_cut.rpt $(WORST_PATHS_CASES)/cut_line/timing/mbist/FF/hold.rpt
+	@$(call worst_paths,$(WORST_PATHS_CASES)/complete,$(WORST_PATHS_CASES)/complete.rst) > $(WORST_PATHS_CASES)/complete.log || \
+	  { cat $(WORST_PATHS_CASES)/complete.log; echo "worst_paths_complete: a complete run folder failed"; exit 1; }
+	@echo "worst_paths_complete: $$(cat $(WORST_PATHS_CASES)/complete.log)"
+	@$(call checks_expect_failure,worst_paths_no_shift,\
+	  $(call worst_paths,$(WORST_PATHS_CASES)/no_shift,$(WORST_PATHS_CASES)/no_shift.rst),timing/shift/SS/setup.rpt: missing)
+	@$(call checks_expect_failure,worst_paths_cut_line,\
+	  $(call worst_paths,$(WORST_PATHS_CASES)/cut_line,$(WORST_PATHS_CASES)/cut_line.rst),mbist/FF/hold.rpt:16: cannot parse)
