@@ -771,6 +771,11 @@ transport registers on the result path.
      - out
      - 1
      - no lookup outstanding
+   * - ``long_walk``
+     - out
+     - 1
+     - one-cycle pulse after a response with walk depth 7 transfers (release
+       2.1 on)
    * - ``disp_valid``, ``disp``
      - out
      - 4, ``dispatch_t`` x 4
@@ -923,6 +928,11 @@ Register block ports
      - in
      - 1, 1, 17, 32
      - from ``u_bist``
+   * - ``long_walk``
+     - in
+     - 1
+     - the long-walk pulse from ``u_ingress``, counted in LONG_WALKS (release
+       2.1 on)
    * - ``lookup_enable``, ``command_enable``, ``timer_enable``
      - out
      - 1
@@ -952,6 +962,42 @@ Status inputs (``idle``, the live count sum, ``wheel_time``) are registered
 before use, so the seed refusal looks at values one or two cycles old. A
 TICK_PERIOD write below 16 stores 16. A BIST_CTRL start is taken only with
 ``bist_mode`` high and no March running or ended since the core reset.
+
+Long-walk count
+~~~~~~~~~~~~~~~
+
+From release 2.1 on, the block counts long walks in LONG_WALKS. The register
+is added as an ECO on release 2.0's layout, so the units keep their release
+2.0 structure, and the change consists of one pulse flop in ``u_ingress``, a
+counter and a wider read mux in ``u_regs``, and the wire between them. It
+adds 33 flops.
+
+The event is taken at the response output register. The flop ``long_walk``
+in ``u_ingress`` loads ``lkrsp_valid & lkrsp_ready`` and a compare of the
+registered depth bits (``lkrsp_data[2:0]``) with 7 at every edge, and
+``rst_n`` clears it. It reads nothing else and drives only ``u_regs``, so no
+logic is added on the response path itself. A long response that transfers
+at edge n gives a pulse in the cycle after that edge, and the counter takes
+the pulse at edge n + 1. This one cycle is the whole delay of the event.
+
+The counter ``long_walks`` (32 bits) sits in ``u_regs``. Both units lie in
+the north strip, so only the one-bit pulse runs between them and no 32-bit
+bus crosses the die. At each edge the counter takes the first of these that
+applies:
+
+#. core reset (``core_rst_sync_n`` low) clears it
+#. a write access to 0x0c (``write_access`` with ``hold_addr`` equal to
+   ``REG_LONG_WALKS``) clears it, whatever the data
+#. the pulse adds one, unless the count is already all ones
+
+A clear therefore discards a pulse that arrives in its own cycle. The
+register-domain reset does not reach the counter, and a write to 0x0c
+changes no other register.
+
+The read mux gains the input ``REG_LONG_WALKS`` and its output still loads
+``read_hold`` on a read access. ``read_hold`` and its crossing to ``reg_clk``
+are unchanged, so a read returns the count held before its own edge in the
+core domain, and a pulse counted at that same edge appears in the next read.
 
 Top
 ~~~
