@@ -1,8 +1,3 @@
-# Taps of the built tree. Each SRAM clock pin is hung through a buffer of its own on its tap's
-# tree, about EXI_MACRO_CLOCK_LEAD ps ahead of the registers that drive its inputs, so that the
-# macros' 50 ps input hold is met by skew and their read paths gain the same time. The builder
-# balances each tap on its own, so the taps end apart: early taps then get delay buffers, and
-# the reg_clk tree is delayed to meet core_clk for shift.
 set block [ord::get_db_block]
 set lead $::env(EXI_MACRO_CLOCK_LEAD)
 
@@ -14,7 +9,7 @@ proc is_clock_buffer {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
-# rising-edge arrival at the slow corner
+# slow-corner rise arrival
 proc arrival {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin arrival_max_rise]
@@ -24,7 +19,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# register clock pins below a net, through buffers; clock gates are kept apart
+# register clock pins below a net
 proc tree_sinks {net gates_name} {
   upvar $gates_name gates
   set sinks {}
@@ -48,7 +43,7 @@ proc tree_sinks {net gates_name} {
   return $sinks
 }
 
-# the branch above a clock pin, up to its tap: {net arrival-at-the-driver-input} a level
+# branch above a clock pin up to its tap
 proc clock_path {iterm} {
   set path {}
   set net [$iterm getNet]
@@ -68,7 +63,7 @@ proc clock_path {iterm} {
   return $path
 }
 
-# SRAM clock pins: launching registers through at most four levels of logic
+# launching registers of SRAM clock pins
 set pin_inputs {
   clk {addr_in ce_in we_in wd_in}
   rclk {raddr_in ren_in}
@@ -119,7 +114,7 @@ foreach entry $::exi_macro_clock_pins {
   set register_mean [mean $arrivals]
   set target [expr {$register_mean - $lead}]
 
-  # the branch of the register nearest the mean; the buffer adds about 20 ps
+  # branch of the register nearest the mean
   set nearest ""
   set distance 1e9
   foreach register [dict values $registers] value $arrivals {
@@ -139,8 +134,7 @@ foreach entry $::exi_macro_clock_pins {
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
 
-  # a second buffer at the macro drives its clock pin, so that the long wire from the tree
-  # carries no macro load and the pin sees a sharp edge
+  # a second buffer at the macro drives the pin, so the long wire from the tree carries no macro load
   set pin_buffer [odb::dbInst_create $block $buffer_master "macro_clock_pin_$hung"]
   set pin_net [odb::dbNet_create $block "macro_clock_pin_$hung"]
   $pin_net setSigType CLOCK
@@ -156,8 +150,7 @@ foreach entry $::exi_macro_clock_pins {
 }
 detailed_placement
 
-# a macro's buffer hangs on a net beside that net's driver, so the tree above sees one short
-# load and the buffer drives the wire to the macro
+# the buffer sits beside the net's driver, so the tree above sees one short load
 proc hang {pin net} {
   $pin disconnect
   $pin connect $net
@@ -166,8 +159,7 @@ proc hang {pin net} {
   [$pin getInst] setLocation [$box xMin] [$box yMin]
 }
 
-# every level of each branch is timed, all pins together, and each pin keeps the level whose
-# lead comes nearest the aim without falling short of it by more than 20 ps
+# each pin keeps the branch level whose lead is nearest its aim and at most 20 ps short of it
 set depth [tcl::mathfunc::max {*}[lmap item $items {llength [lindex $item 3]}]]
 set trials {}
 for {set level 0} {$level < $depth} {incr level} {
@@ -201,8 +193,7 @@ set items $next
 detailed_placement
 estimate_parasitics -placement
 
-# a macro still more than a delay buffer ahead of its aim gets delay buffers between its two
-# buffers, one a round, since the level above it is the only coarser step
+# delay buffers for SRAM clocks still early
 set macro_delay_cells 0
 for {set round 0} {$round < 4} {incr round} {
   set added 0
@@ -243,8 +234,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# taps: delay buffers ahead of each tap whose registers come early, one a round and tap,
-# until every tap's mean lies within EXI_TAP_TOLERANCE ps of the latest
+# delay buffers ahead of early taps
 proc tap_means {block} {
   set means {}
   foreach net [$block getNets] {
@@ -294,8 +284,8 @@ for {set round 0} {$round < 10} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# reg_clk: in shift both clocks come in phase from the tester and are timed as one, so the
-# small register-domain tree is delayed at its root until its registers meet core_clk's mean
+# in shift both clocks come in phase from the tester and are timed as one, so reg_clk is
+# delayed at its root until its registers meet core_clk's mean
 proc register_clock_mean {block} {
   set gates {}
   set sinks {}
@@ -347,7 +337,7 @@ estimate_parasitics -placement
 set register_clock_line [format "reg_clk registers: mean %.1f ps before, %.1f ps after %d delay buffers at the root; core_clk tap mean %.1f ps" \
   $register_clock_first [register_clock_mean $block] $register_delay_cells $core_mean]
 
-# register arrivals as built, and each macro's lead over the registers that drive it
+# arrivals and macro leads as built
 set lines {}
 foreach item $items entry $means {
   lassign $item pin measure target path level

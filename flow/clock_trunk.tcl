@@ -1,9 +1,3 @@
-# Clock structure ahead of the tree builder. core_clk enters on the west edge in the tier gap
-# and runs as a trunk of placed buffers along the gap to the central column, where five tap
-# buffers start the branches to the four lanes and the north strip. Registers and clock gates
-# move to the tap of their region. The tree builder gets every gated net first, then the taps
-# and reg_clk. The SRAM clock pins are taken off here and hung on the register tree afterwards
-# (clock_taps.tcl), so that the builder does not put them on a macro tree of their own.
 source [file join [file dirname [info script]] geometry.tcl]
 
 set db [ord::get_db]
@@ -11,7 +5,7 @@ set block [ord::get_db_block]
 set trunk_master $::env(EXI_TRUNK_BUFFER)
 set tap_master $::env(EXI_TAP_BUFFER)
 
-# clock wires are estimated as M5, on which the builder routes them, not by the platform's mean
+# clock wires are estimated as M5, where the builder routes them, not by the platform's mean
 set_wire_rc -clock -layer M5
 
 proc micron {value} {
@@ -30,7 +24,7 @@ proc clock_buffer {master name x y input_net} {
   return $output_net
 }
 
-# SRAM clock pins come off the clock
+# SRAM clock pins come off core_clk until clock_taps.tcl hangs them back, or the builder gives them a tree of their own
 set core_clock [$block findNet core_clk]
 set ::exi_macro_clock_pins {}
 foreach iterm [$core_clock getITerms] {
@@ -41,7 +35,7 @@ foreach iterm [$core_clock getITerms] {
   }
 }
 
-# trunk along the tier gap, from the port to the central column
+# trunk along the tier gap
 set trunk_y [expr {($tier_gap_bottom + $tier_gap_top) / 2.0}]
 set centre_x [expr {($column_west + $column_east) / 2.0}]
 set trunk_points [list 2.0]
@@ -59,7 +53,7 @@ foreach x $trunk_points {
 }
 set trunk_end $net
 
-# taps: one per lane and one for the north strip, all at the end of the trunk
+# taps for the lanes and the north strip
 proc region {x y centre_x trunk_y north_strip_bottom} {
   if {$y >= $north_strip_bottom} {
     return north
@@ -75,9 +69,8 @@ foreach name {lane0 lane1 lane2 lane3 north} {
   set offset [expr {$offset + 2.0}]
 }
 
-# clock gates move to the middle of their registers ahead of the taps, so that each gate joins the
-# tap of the region where its registers are; the builder makes their subtrees first, and the trees
-# of the taps, built after them, then allow for the time behind each gate
+# clock gates move to the middle of their registers so that each joins its registers' tap, and their
+# subtrees are built first so that the tap trees allow for the delay behind each gate
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -98,7 +91,7 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
   lappend gated_nets [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
 }
-# registers, latches and clock gates move to the tap of their region
+# sinks to the tap of their region
 set moved {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
@@ -111,7 +104,7 @@ foreach iterm $sinks {
   dict incr moved $name
 }
 
-# the trunk stays as placed; the builder and the repairs size and move only what is below the taps
+# trunk stays as placed
 foreach name $trunk_cells {
   [$block findInst $name] setDoNotTouch 1
 }
@@ -119,7 +112,7 @@ foreach name $trunk_cells {
 detailed_placement
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $::env(EXI_CLOCK_BUFFERS)
 
-# nets for the builder in the flow's own step: the taps and the register clock
+# tap and reg_clk nets for the stock step
 set tree_nets [lmap name [dict keys $taps] {get_nets "clock_tap_$name"}]
 lappend tree_nets [get_nets reg_clk]
 set gates [llength $gated_nets]

@@ -5,7 +5,7 @@ export PLATFORM = asap7
 EXI_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 export EXI_FLOW_DIR
 
-# netlist and constraints are given by the including make (flow.mk)
+# netlist and constraints from flow.mk
 export SYNTH_NETLIST_FILES ?=
 export SDC_FILE ?=
 
@@ -15,19 +15,18 @@ export ADDITIONAL_LEFS = $(foreach macro,$(EXI_MACROS),$(PLATFORM_DIR)/lef/$(mac
 export ADDITIONAL_LIBS = $(foreach macro,$(EXI_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export GDS_ALLOW_EMPTY = fake.*
 
-# slow corner for placement; the three Vt flavours of synthesis, LVT first
+# slow corner, Vt flavours with LVT first
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # floorplan
-# Core = die: macros sit flush with the die edge, and the grid has no ring.
-# EXI_CELL_AREA is the standard-cell area of the scan netlist in um2, measured on the first full RTL
-# (make exi-core-size prints it) and frozen with the outline at RTL freeze.
+# scan netlist cell area in um2 from make exi-core-size, frozen with the outline at RTL freeze
 export EXI_CELL_AREA ?= 10728
 export EXI_MACRO_AREA = 28722
 export EXI_UTILIZATION = 0.52
 export EXI_ASPECT = 1.4
 EXI_CORE := $(shell tclsh $(EXI_FLOW_DIR)/core_size.tcl $(EXI_CELL_AREA) $(EXI_MACRO_AREA) $(EXI_UTILIZATION) $(EXI_ASPECT))
+# core and die are one, since the macros sit flush with the die edge and the grid has no ring
 export DIE_AREA = 0 0 $(EXI_CORE)
 export CORE_AREA = 0 0 $(EXI_CORE)
 
@@ -35,41 +34,38 @@ export EXI_CHANNEL_W1 = 34
 export EXI_TIER_GAP = 15
 export EXI_QUEUE_CHANNEL = 20
 
-# Rows under the queue macros. Flush on lane 0's macros, a wire across the seam had only M6, and
-# global routing overflowed there; 14 um of rows is the least that keeps taps and cells.
+# 14 um of rows under the queue macros, the least that keeps taps and cells, since flush on lane 0's
+# macros a wire across the seam had only M6 and global routing overflowed there
 export EXI_QUEUE_LIFT = 14.0
 
 export POST_FLOORPLAN_TCL = $(EXI_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(EXI_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(EXI_FLOW_DIR)/macro_place.tcl
 
-# rows stay 2 um clear of the macros: pin access on M4 and the macro grid's halo
+# rows stay 2 um clear of the macros for M4 pin access and the macro grid's halo
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
-# power grid: M7 straps on an 8 um pitch, M8 and M9 on 6 um, per rail (Pimpernel-EXI specification, section "Power")
+# power grid, pitches per rail from the specification's section "Power"
 export PDN_TCL = $(EXI_FLOW_DIR)/pdn.tcl
 export EXI_MESH_PITCH = 8
 export EXI_UPPER_MESH_PITCH = 6
 export PRE_FINAL_REPORT_TCL = $(EXI_FLOW_DIR)/final_layer_rc.tcl
 
 # placement
-# Cells fill about a fifth of the free rows, and the node banks' 256-bit buses meet the
-# compare logic in W1. A density target under the stock 0.60 spreads that logic over the
-# channel rather than packing it at the bank pins: global routing after placement overflowed
-# 10 gcells at 0.45 and 30 at 0.60, with the same slack.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EXI_FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers_at_pins.tcl
 export DONT_BUFFER_PORTS = 1
 export EXI_INPUT_PORT_BUFFER ?= BUFx2_ASAP7_75t_R
+# a density under the stock 0.60 spreads the compare logic over W1 instead of packing it at the
+# bank pins, and global routing overflowed 10 gcells at 0.45 against 30 at 0.60, with the same slack
 export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(EXI_FLOW_DIR)/place_checks.tcl
 
-# the clock tree and later stages are set in their own file, so that a change there leaves the
-# floorplan and placement standing
+# later stages are set in their own file, so that a change there leaves floorplan and placement standing
 include $(EXI_FLOW_DIR)/config_route.mk
 
 export SKIP_REPORT_METRICS = 1

@@ -1,4 +1,3 @@
-# Global route of the placed design, for the congestion map before the clock tree.
 read_db $env(EXI_ODB)
 source $env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,9 +1,3 @@
-# Hold ECO on the routed design, against the parasitics that sign-off extracted, under the
-# constraints of each mode that misses (EXI_ECO_SDC). In shift both clocks are timed as one,
-# which the flow's constraints do not do, so paths between reg_clk and core_clk are repaired
-# only here. Only new and resized cells move, and only the nets whose pins changed are routed
-# again. Run by 'make eco'; the result replaces the fill stage, from which the final report
-# and the GDS are made again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -11,7 +5,9 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] crpr.tcl]
 
-# the mode's constraints as after the tree, and the design as sign-off extracted it
+# the mode's constraints and sign-off's parasitics
+# shift times both clocks as one, which the flow's constraints do not, so paths between reg_clk
+# and core_clk are repaired only here
 set ::clock_tree_built 1
 source $::env(EXI_ECO_SDC)
 read_spef -corner slow $::env(EXI_ECO_SPEF_DIR)/SS.spef
@@ -29,7 +25,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# only new and resized cells move in legalization
+# only new and resized cells move
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && ![$inst isFixed]} {
@@ -43,7 +39,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# wires of every net on a new, moved or resized cell are removed and routed again
+# reroute the nets of changed cells
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -72,6 +68,6 @@ check_placement
 report_worst_slack -max
 report_worst_slack -min
 
-# the database goes on with the flow's own constraints
+# the database goes on with the flow's constraints
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

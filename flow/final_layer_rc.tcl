@@ -1,10 +1,10 @@
-# The platform gives M8 and M9 no resistance, and the drop analysis of the final report stops
-# without it; the values are the extraction rules'. Only the grid uses these layers.
+# the platform gives M8 and M9 no resistance and the final report's drop analysis stops without it,
+# so the extraction rules' values are set here
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# A Verilog netlist keeps cells and nets in one name space, and the clock steps name each new
-# net after the cell that drives it; such nets take a suffix before the final netlist is written.
+# the clock steps name new nets after their driving cells, which a Verilog netlist cannot tell
+# apart, so such nets take a suffix
 set renamed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[[ord::get_db_block] findInst [$net getName]] != "NULL"} {

@@ -1,4 +1,3 @@
-# Layout targets. The including Makefile gives ROUTER_EXE and SYNTHESIS_NETLIST (tools/tools.mk).
 EXI_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 EXI_ROOT := $(patsubst %/,%,$(dir $(EXI_FLOW_DIR)))
 EXI_WORK ?= $(EXI_ROOT)/build/exi/flow
@@ -12,19 +11,17 @@ EXI_THREADS ?= 8
 EXI_OPENROAD ?= openroad
 EXI_SOURCES_TOML ?= $(EXI_FLOW_DIR)/power_sources.toml
 
-# The netlist comes from synthesis, so the flow's own synthesis is skipped with -o.
-# Make's -o also hides a new netlist from the flow: a new netlist removes every stage instead.
+# -o skips the flow's own synthesis but also hides a new netlist from the flow, so a new netlist
+# removes every stage instead
 EXI_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(EXI_FLOW_DIR)/config.mk WORK_HOME=$(EXI_WORK) \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(EXI_THREADS) \
   SYNTH_NETLIST_FILES=$(EXI_RESULTS)/1_2_yosys.v SDC_FILE=$(EXI_RESULTS)/1_2_yosys.sdc \
   -o $(EXI_RESULTS)/1_2_yosys.v -o $(EXI_RESULTS)/1_2_yosys.sdc
 
-# stage databases and the scripts that make them. A stamp beside each database keeps the scripts'
-# sha256 sums, and a change of content removes the stage, so that the later ones follow. A script that
-# is only newer brings the results and logs of its stage and of the later ones (named after it) to one
-# time instead, since the stock flow itself remakes a stage whose pin, macro or grid script is newer.
-# A database without a stamp goes by date once.
+# stage databases and their scripts
+# a changed script removes its stage, while one that is only newer gets the stage's files touched,
+# since the stock flow remakes a stage whose pin, macro or grid script is newer
 EXI_STAGE_SCRIPTS = \
   2_1_floorplan:config.mk,core_size.tcl,geometry.tcl,scan_swap.tcl,pins.tcl \
   2_2_floorplan_macro:geometry.tcl,macro_place.tcl \
@@ -72,7 +69,7 @@ $(EXI_RESULTS)/1_2_yosys.sdc: $(wildcard $(dir $(EXI_FLOW_SDC))*.sdc)
 
 EXI_INPUTS = $(EXI_RESULTS)/1_2_yosys.v $(EXI_RESULTS)/1_2_yosys.sdc
 
-# a stage as DEF for the open tools, its picture, and the floorplan check
+# DEF, picture and floorplan check of a stage
 EXI_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeregfile_32x46 fakeram_256x128 fakeram7_256x256 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
@@ -88,7 +85,7 @@ exi_check_file = EXI_LEFS="$(EXI_LEFS)" EXI_CONFIG="$(EXI_FLOW_DIR)/config.mk $(
   tclsh $(EXI_ROOT)/scripts/check_floorplan.tcl $(1)
 exi_check = $(call exi_check_file,$(EXI_RESULTS)/$(1).def,$(2))
 
-# for the Makefile's checks of the placed design
+# placed design for the checks
 PLACED_DEF = $(EXI_RESULTS)/3_place.def
 PLACED_NETLIST = $(EXI_RESULTS)/3_place.v
 FLOORPLAN_CHECK = $(call exi_check_file,,placed)
@@ -105,7 +102,7 @@ place: $(EXI_INPUTS) exi-stale
 	$(call exi_picture,3_place)
 	$(call exi_check,3_place,placed)
 
-# later stages go on from the saved database of the stage before
+# later stages
 cts: $(EXI_INPUTS) exi-stale
 	$(EXI_ORFS) cts
 	@cat $(EXI_REPORTS)/cts_clocks.txt
@@ -121,9 +118,7 @@ final: $(EXI_INPUTS) exi-stale
 	$(EXI_ORFS) finish
 	$(call exi_picture,6_final)
 
-# hold ECO on the routed design against sign-off's parasitics (EXI_ECO_SPEF_DIR holds SS.spef and
-# FF.spef) under one mode's constraints; it replaces the fill stage, and the final report and the
-# GDS are made again from it
+# hold ECO on sign-off's parasitics, which replaces the fill stage, so the report and GDS are made again
 EXI_ECO_SPEF_DIR ?= $(EXI_ROOT)/build/signoff/exi/parasitics
 EXI_ECO_SDC ?= $(EXI_ROOT)/constraints/shift.sdc
 .PHONY: eco
@@ -134,29 +129,29 @@ eco:
 	$(EXI_ORFS) do-6_report do-gds
 	$(call exi_picture,6_final)
 
-# wires that global routing takes over node bank B and the master of each lane
+# global route crossings over the lanes
 exi_crossings = EXI_GUIDES=$(EXI_RESULTS)/route.guide EXI_DEF=$(EXI_RESULTS)/3_place.def \
   python3 $(EXI_FLOW_DIR)/route_crossings.py | tee $(EXI_REPORTS)/5_crossings.txt
 
-# bump feed points for the sign-off configuration, from the floorplan's power grid
+# bump feed points for sign-off
 .PHONY: power-sources
 power-sources:
 	EXI_ODB=$(EXI_RESULTS)/2_floorplan.odb EXI_TOML=$(EXI_SOURCES_TOML) \
 	  $(ROUTER_EXE) -exit -no_init $(EXI_FLOW_DIR)/power_sources.tcl > $(EXI_WORK)/power_sources.log 2>&1
 	grep FLW-0952 $(EXI_WORK)/power_sources.log
 
-# global route of the placed design: overflow and the congestion report
+# congestion after placement
 .PHONY: congestion
 congestion:
 	EXI_ODB=$(EXI_RESULTS)/3_place.odb EXI_REPORT=$(EXI_REPORTS)/3_congestion.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  nice $(ROUTER_EXE) -exit -no_init -threads $(EXI_THREADS) $(EXI_FLOW_DIR)/congestion.tcl > $(EXI_WORK)/3_congestion.log 2>&1
 	grep -A12 "Final congestion report" $(EXI_WORK)/3_congestion.log
 
-# the scan netlist's cell area, to freeze EXI_CELL_AREA from
+# cell area for EXI_CELL_AREA
 exi-core-size:
 	EXI_LEFS="$(EXI_LEFS)" EXI_NETLIST=$(EXI_SYNTH_NETLIST) $(ROUTER_EXE) -exit -no_init $(EXI_FLOW_DIR)/scan_area.tcl
 
-# the floorplan check must fail on each bad input, with the lines listed beside it
+# floorplan check on bad inputs
 .PHONY: floorplan-check-cases
 floorplan-check-cases:
 	@mkdir -p $(EXI_WORK)

@@ -1,7 +1,3 @@
-# Floorplan geometry in um, shared by the macro and pin placement.
-# Lanes 0 and 1 form the upper tier, 2 and 3 the lower tier; lanes 0 and 2 are west.
-# East columns mirror the west ones about the die's vertical centre line.
-
 set site_width 0.054
 set row_height 0.270
 
@@ -31,18 +27,18 @@ proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
-# Back-to-back macros keep their M1 to M4 obstructions at least M4's wide-metal spacing apart: on the
-# site grid alone they came 14 to 20 nm apart, which the router reports as spacing faults.
+# back-to-back macros are kept M4's wide-metal spacing apart, since on the site grid alone their
+# obstructions came 14 to 20 nm apart and the router reported spacing faults
 set back_to_back 0.072
 
-# columns of a west lane, from the die edge inward
+# west lane columns
 set channel_w1 $::env(EXI_CHANNEL_W1)
 set node_a_x 0.0
 set node_b_x [snap_up [expr {$node_width + $channel_w1}] $site_width]
 set master_x [snap_up [expr {$node_b_x + $node_width + $back_to_back}] $site_width]
 set column_west [expr {$master_x + $master_width}]
 
-# the same columns mirrored for the east lanes
+# east lane columns, mirrored
 set east_node_a_x [snap_down [expr {$core_width - $node_width}] $site_width]
 set east_node_b_x [snap_down [expr {$core_width - $node_b_x - $node_width}] $site_width]
 set east_master_x [snap_down [expr {$east_node_b_x - $back_to_back - $master_width}] $site_width]
@@ -52,7 +48,7 @@ if {$column_width < 60.0} {
   utl::error FLW 902 "central column of $column_width um is too narrow for the lane control"
 }
 
-# tiers: lower tier on the south edge, then the tier gap, the upper tier and the north strip
+# tiers from south to north
 set lower_y 0.0
 set upper_y [snap_up [expr {$node_height + $::env(EXI_TIER_GAP)}] $row_height]
 set tier_gap_bottom $node_height
@@ -63,12 +59,12 @@ if {$north_strip_height < 30.0} {
   utl::error FLW 903 "north strip of $north_strip_height um is too low for ingress and command path"
 }
 
-# queue macros: two back-to-back pairs over lane 0, the east pair ending at the central column
+# queue pairs over lane 0
 set queue_y [snap_up [expr {$north_strip_bottom + $::env(EXI_QUEUE_LIFT)}] $row_height]
 set queue_pair_width [expr {[snap_up $queue_width $site_width] + $queue_width}]
 set queue_pair2_x [snap_down [expr {$column_west - $queue_pair_width}] $site_width]
 set queue_pair1_x [snap_down [expr {$queue_pair2_x - $::env(EXI_QUEUE_CHANNEL) - $queue_pair_width}] $site_width]
 
-# timer macro on the south edge in the middle of the central column
+# timer macro
 set timer_x [snap_down [expr {($core_width - $timer_width) / 2.0}] $site_width]
 set timer_y 0.0

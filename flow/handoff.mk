@@ -1,6 +1,3 @@
-# Hand-off views of the signed-off design. The GDS and the DEF are the files that sign-off's
-# configuration names; the netlist, the database and the parasitics come from its full run, so
-# that the names in the netlist and in the SPEF are the ones that sign-off timed.
 EXI_HANDOFF ?= $(EXI_ROOT)/build/exi/handoff
 EXI_HANDOFF_WORK = $(EXI_WORK)/handoff
 EXI_SIGNOFF_CONFIG ?= $(EXI_ROOT)/signoff/exi.toml
@@ -10,10 +7,11 @@ EXI_INTERFACE_DOC = $(EXI_ROOT)/doc/interface.rst
 exi_signoff_file = $(EXI_ROOT)/$(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"][sys.argv[2]])' $(EXI_SIGNOFF_CONFIG) $(1))
 EXI_SIGNOFF_GDS := $(call exi_signoff_file,gds)
 EXI_SIGNOFF_DEF := $(call exi_signoff_file,def)
+# database, netlist and parasitics from sign-off's full run, so that their names are the ones it timed
 EXI_SIGNOFF_DB = $(EXI_SIGNOFF_RUN)/layout/final.odb
 EXI_SIGNOFF_NETLIST = $(EXI_SIGNOFF_RUN)/layout/final.v
-# ASAP7 has one set of extraction rules, so sign-off's slow (max RC) and fast (min RC) parasitics
-# come from one extraction; each is still taken under its own corner's name
+# ASAP7 has one set of extraction rules, so both corners' parasitics come from one extraction, each
+# still taken under its own corner's name
 EXI_SPEF_CORNER_slow = SS
 EXI_SPEF_CORNER_fast = FF
 exi_signoff_spef = $(EXI_SIGNOFF_RUN)/parasitics/$(EXI_SPEF_CORNER_$(1)).spef
@@ -48,7 +46,7 @@ handoff: $(EXI_HANDOFF_VIEWS) $(EXI_HANDOFF_CHECKS) pin-order-cases
 	@ls -l $(EXI_HANDOFF_VIEWS)
 	@cat $(EXI_HANDOFF_WORK)/corner_views.txt
 
-# sign-off's run must be of the routed design as it stands
+# sign-off run of the layout as it stands
 $(EXI_SIGNOFF_RUN)/%:
 	@echo "$@ is missing: the hand-off takes it from the full sign-off run (signoff run $(EXI_SIGNOFF_CONFIG))"; exit 1
 
@@ -68,7 +66,7 @@ $(EXI_HANDOFF_WORK)/libraries_%.txt: $(EXI_HANDOFF_WORK)/signoff_run
 	@for lib in $$(cat $@.new); do test -s $$lib || { echo "$$lib, which sign-off timed with, is missing"; exit 1; }; done
 	mv $@.new $@
 
-# layout and the design that LVS held it to, as sign-off read them
+# GDS and DEF as sign-off read them
 $(EXI_HANDOFF)/exi_top.gds: $(EXI_HANDOFF_WORK)/signoff_run
 	mkdir -p $(@D)
 	cp $(EXI_SIGNOFF_GDS) $@
@@ -93,7 +91,7 @@ $(EXI_HANDOFF)/exi_top.lef: $(EXI_HANDOFF_WORK)/signoff_run $(EXI_FLOW_DIR)/hand
 	$(EXI_HANDOFF_SESSION) RUN_LOG_NAME_STEM=8_handoff_lef EXI_VIEW=lef EXI_OUT=$@ > /dev/null || \
 	  { tail -5 $(call exi_handoff_log,lef); exit 1; }
 
-# pin order and bump map, checked against the committed documents
+# pin order and bump map against the committed documents
 $(EXI_HANDOFF)/pin_order.rst: $(EXI_HANDOFF_WORK)/signoff_run $(EXI_HANDOFF)/exi_top.lef \
   $(EXI_INTERFACE_DOC) $(EXI_ROOT)/scripts/pin_order.py
 	python3 $(EXI_ROOT)/scripts/pin_order.py $(EXI_SIGNOFF_DEF) $@ --interface $(EXI_INTERFACE_DOC) --lef $(EXI_HANDOFF)/exi_top.lef
@@ -108,7 +106,7 @@ handoff-docs: $(EXI_HANDOFF_WORK)/signoff_run $(EXI_HANDOFF)/exi_top.lef
 	  --interface $(EXI_INTERFACE_DOC) --lef $(EXI_HANDOFF)/exi_top.lef
 	python3 $(EXI_ROOT)/scripts/bump_map.py $(EXI_SOURCES_TOML) $(EXI_SIGNOFF_DEF) $(EXI_ROOT)/doc/bump_map.rst
 
-# the pin order generator must refuse each bad input, with the lines listed beside it
+# pin order on bad inputs
 pin-order-cases:
 	@mkdir -p $(EXI_HANDOFF_WORK)
 	@for def in $(EXI_ROOT)/tests/cases/pin_order/*.def; do \
@@ -122,7 +120,7 @@ pin-order-cases:
 	  echo "$$def: refused as expected"; \
 	done
 
-# each mode's port budgets on the routed design, then its constraints as one file
+# port budgets and constraints of each mode
 $(EXI_HANDOFF_WORK)/budgets_%.tcl: $(EXI_HANDOFF_WORK)/signoff_run $(EXI_ROOT)/constraints/%.sdc \
   $(wildcard $(EXI_ROOT)/constraints/*.sdc) $(EXI_FLOW_DIR)/handoff.tcl $(EXI_HANDOFF_LIBRARIES)
 	rm -f $@
@@ -135,7 +133,7 @@ $(EXI_HANDOFF)/exi_top_%.sdc: $(EXI_HANDOFF_WORK)/budgets_%.tcl $(EXI_ROOT)/scri
 	mkdir -p $(@D)
 	tclsh $(EXI_ROOT)/scripts/handoff_sdc.tcl $(EXI_ROOT)/constraints/$*.sdc $< $@
 
-# each copy read alone, in a folder of its own, by the netlist and the slow libraries
+# each constraint file read alone
 $(EXI_HANDOFF_WORK)/read_%.ok: $(EXI_HANDOFF)/exi_top_%.sdc $(EXI_HANDOFF)/exi_top.v $(EXI_FLOW_DIR)/handoff_read.tcl \
   $(EXI_HANDOFF_WORK)/libraries_slow.txt
 	rm -rf $(EXI_HANDOFF_WORK)/read_$* $@
@@ -148,7 +146,7 @@ $(EXI_HANDOFF_WORK)/read_%.ok: $(EXI_HANDOFF)/exi_top_%.sdc $(EXI_HANDOFF)/exi_t
 	grep -q "^read $(EXI_HANDOFF)/exi_top_$*.sdc" $(EXI_HANDOFF_WORK)/read_$*/read.log
 	touch $@
 
-# the timing views' constraints: func without driving cells, which write_timing_model counts into every arc
+# the timing views take func without driving cells, which write_timing_model counts into every arc
 $(EXI_HANDOFF_WORK)/func_undriven.sdc: $(EXI_HANDOFF)/exi_top_func.sdc
 	grep -v "^ *set_driving_cell" $< > $@
 	! grep -n set_driving_cell $@

@@ -1,11 +1,6 @@
-# Sessions of make handoff on sign-off's database (EXI_ODB). EXI_VIEW picks one:
-#   lef      the abstract, with the supply pins on the M9 straps
-#   slow     the timing view of one corner, with only that corner loaded, so that
-#   fast     the fast view keeps the fast clock-to-output
-#   budgets  the words of each port budget (at_mean_arrival) of one mode, at both corners
 set view $::env(EXI_VIEW)
 
-# M9 straps of a supply net, as rectangles in um
+# M9 straps of a net in um
 proc m9_straps {net_name} {
   set straps {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -27,9 +22,8 @@ if {$view eq "lef"} {
   set text [read $file]
   close $file
 
-  # The grid's own block pins are the M8 straps' ends at the die edge, where nothing can join
-  # them; the chip's bumps land on the M9 straps, so the supply pins become those straps and
-  # M9 leaves the obstruction, which holds nothing else.
+  # the grid's own supply pins are M8 strap ends at the die edge, where nothing can join them, so
+  # the M9 straps under the bumps become the pins and M9 leaves the obstruction
   foreach {net use} {VDD POWER VSS GROUND} {
     set straps [m9_straps $net]
     if {![llength $straps]} {
@@ -54,13 +48,14 @@ if {$view eq "lef"} {
   close $file
   file delete $abstract
 } elseif {$view in {slow fast}} {
+  # only this corner is loaded, so that the fast view keeps the fast clock-to-output
   foreach lib $::env(EXI_LIBS) {
     read_liberty $lib
   }
   read_db $::env(EXI_ODB)
   read_spef $::env(EXI_SPEF)
 
-  # the hand-off constraints, which propagate the clocks, without driving cells
+  # hand-off constraints without driving cells
   read_sdc $::env(EXI_SDC)
   report_parasitic_annotation
   report_worst_slack -max
@@ -68,8 +63,7 @@ if {$view eq "lef"} {
 
   write_timing_model -library_name exi_top_$view -cell_name exi_top $::env(EXI_OUT)
 } elseif {$view eq "budgets"} {
-  # As sign-off reads them, after the SPEF and with the tree built, but with both corners
-  # loaded: the hand-off copy names one register for both, the one nearest the mean at each.
+  # both corners are loaded, since the hand-off copy names one reference register for both
   define_corners slow fast
   foreach corner {slow fast} {
     foreach lib $::env(EXI_LIBS_[string toupper $corner]) {

@@ -1,6 +1,3 @@
-# A hand-off constraint file read alone, as chip integration reads it: the hand-off netlist and
-# one corner's libraries, in a folder of its own. Every warning or error of the read fails it.
-# env: EXI_LIBS, EXI_NETLIST, EXI_SDC
 foreach lib $::env(EXI_LIBS) {
   read_liberty $lib
 }

@@ -1,5 +1,3 @@
-# Fixed macro placement from the data flow. Macros are found by master and instance path.
-# fakeram pins are all on the left edge in R0, so MY turns them east.
 source [file join [file dirname [info script]] geometry.tcl]
 
 proc find_macro {master_pattern path_pattern} {
@@ -20,7 +18,8 @@ proc place_fixed {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# lanes: node bank A at the die edge, channel W1, node bank B, master back to back with B
+# lanes, node bank A at the die edge
+# fakeram pins are on the left edge in R0, so MY turns them east
 foreach {lane west y} [list 0 1 $upper_y 1 0 $upper_y 2 1 $lower_y 3 0 $lower_y] {
   set node_a [find_macro fakeram7_256x256 "u_lane${lane}\\M.*u_node_a\\M"]
   set node_b [find_macro fakeram7_256x256 "u_lane${lane}\\M.*u_node_b\\M"]
@@ -36,7 +35,8 @@ foreach {lane west y} [list 0 1 $upper_y 1 0 $upper_y 2 1 $lower_y 3 0 $lower_y]
   }
 }
 
-# queue pairs back to back, pins outward; queue K is u_queue<K> or the K-th of a generated u_queue
+# queue pairs back to back, pins outward
+# a generated u_queue names queue K by index instead of u_queue<K>
 foreach {queue x orientation} [list \
     0 $queue_pair1_x R0 \
     1 [snap_up [expr {$queue_pair1_x + $queue_width}] $site_width] MY \
@@ -48,7 +48,7 @@ foreach {queue x orientation} [list \
 
 place_fixed [find_macro fakeram7_256x32 "u_timer\\M"] $timer_x $timer_y R0
 
-# every macro must be placed here, none is left to the macro placer
+# none is left to the macro placer
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
     utl::error FLW 912 "macro [$inst getName] has no place in the floorplan"

@@ -3,7 +3,7 @@ foreach lef $env(EXI_LEFS) {
 }
 read_def $env(EXI_DEF)
 
-# cells and macros over the signal layers, without the power grid; resolution in um a pixel
+# without the power grid, resolution in um a pixel
 set resolution [expr {[info exists env(EXI_RESOLUTION)] ? $env(EXI_RESOLUTION) : 0.1}]
 save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \

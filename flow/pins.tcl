@@ -1,8 +1,6 @@
-# Pin placement by interface. Buses are laid in bit order, bit 0 first (west on the north
-# edge, south on the west edge), so that the abutting blocks' bit order can be matched.
 source [file join [file dirname [info script]] geometry.tcl]
 
-# port names of a bus in bit order, or the port itself
+# bus ports from bit 0, so that the abutting blocks' bit order can be matched
 proc bus_ports {name} {
   set bits {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -18,7 +16,7 @@ proc bus_ports {name} {
   return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
-# spreads the ports evenly over a span of one edge, on the tracks of M4 and M5
+# even spread over an edge span, on track
 proc place_span {names edge layer from to} {
   set ports [concat {*}[lmap name $names {bus_ports $name}]]
   set step [expr {($to - $from) / [llength $ports]}]
@@ -37,18 +35,18 @@ proc place_span {names edge layer from to} {
   return [llength $ports]
 }
 
-# north edge: lookup over the west half, command and notice over the east half
+# north edge, lookup and command halves
 set middle [expr {$core_width / 2.0}]
 set lookup [place_span {lkreq_valid lkreq_ready lkreq_data lkrsp_valid lkrsp_ready lkrsp_data} \
   north M5 4.0 [expr {$middle - 4.0}]]
 set command [place_span {cmd_valid cmd_ready cmd_data ntf_valid ntf_ready ntf_data} \
   north M5 [expr {$middle + 4.0}] [expr {$core_width - 4.0}]]
 
-# west edge, tier gap: core clock (trunk), core reset, scan inputs and BIST
+# west edge, tier gap
 set gap [place_span {scan_in scan_mode scan_en core_rst_n core_clk bist_mode bist_done bist_fail} \
   west M4 [expr {$tier_gap_bottom + 1.0}] [expr {$tier_gap_top - 1.0}]]
 
-# west edge, north strip: register clock domain and scan outputs
+# west edge, north strip
 set strip [place_span {scan_out reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata} \
   west M4 [expr {$north_strip_bottom + 1.0}] [expr {$core_height - 1.0}]]
 

@@ -1,12 +1,11 @@
-# The placed design must be legal, powered and fully constrained, or the flow stops here.
 check_placement -verbose
 
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# constraints that matched nothing were reported when the netlist was first read; with two
-# corners the macros' single view is read once for each (STA-1140)
+# constraints that matched nothing, from the first read
+# STA-1140 is expected, since the macros' single view is read once for each corner
 set log [open [file join $::env(LOG_DIR) 1_synth.log]]
 set unmatched [lsearch -all -inline -regexp [split [read $log] "\n"] {WARNING STA-}]
 set unmatched [lsearch -all -inline -not -regexp $unmatched {STA-1140\].*/fake(ram|regfile)\w*\.lib: a library named}]
@@ -15,7 +14,7 @@ if {[llength $unmatched]} {
   utl::error FLW 961 "constraints that match nothing:\n[join $unmatched "\n"]"
 }
 
-# unconstrained endpoints and unclocked registers; a port may be bounded by set_max_delay alone
+# unconstrained endpoints and unclocked registers
 set report [file join $::env(REPORTS_DIR) 3_check_setup.txt]
 check_setup -verbose -unconstrained_endpoints -no_clock > $report
 if {[file size $report]} {

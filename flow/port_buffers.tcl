@@ -1,19 +1,13 @@
-# Every port gets its buffer here, ahead of timing-driven placement, and the buffer and its net to
-# the port are made dont_touch. Left free, placement's own repair turned 31 port buffers into
-# inverter pairs, and the logic rebuilds of repair after the tree then merged two of those pairs
-# into the AO22 behind them, so that cmd_data[222] and cmd_data[225] drove that gate directly.
 set block [ord::get_db_block]
 
 # the stock step bars the platform's cells only after this hook
 set_dont_use $::env(DONT_USE_CELLS)
-# Inputs get the slow RVT buffer. Kept dont_touch, the fast SLVT cell that buffer_ports chose stays
-# to the end, and the north inputs, timed from the mean clock arrival to registers clocked later,
-# then took 1,169 hold buffers after the tree where 636 had served (Hold endpoints by class, Release-1).
+# inputs get the slow RVT buffer, since with the kept SLVT one the north inputs took 1,169 hold
+# buffers after the tree where 636 had served (Hold endpoints by class, Release-1)
 buffer_ports -inputs -buffer_cell $::env(EXI_INPUT_PORT_BUFFER)
 buffer_ports -outputs
 
-# scan_en feeds the dont-touch branches of the scan enable tree, which buffer_ports passes by;
-# its buffer is the cell that buffer_ports chose for the outputs
+# buffer_ports passes by scan_en, whose loads are dont-touch, so it gets the output buffer cell here
 set buffer_master [[[lindex [[[$block findBTerm cmd_ready] getNet] getITerms] 0] getInst] getMaster]
 set scan_enable [$block findNet scan_en]
 set branches [lmap iterm [$scan_enable getITerms] {$iterm getInst}]
@@ -25,7 +19,8 @@ foreach inst $branches {
   $inst setDoNotTouch 1
 }
 
-# keep each buffer and its port's net
+# each buffer and its port's net are kept, since placement's repair turned 31 port buffers into inverter
+# pairs and repair after the tree merged two of them into an AO22 that cmd_data[222] and cmd_data[225] then drove
 set kept 0
 set passed {}
 foreach bterm [$block getBTerms] {

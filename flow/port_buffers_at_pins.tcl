@@ -1,9 +1,8 @@
-# Port buffers are moved back to their pins after global placement, which pulls them towards their
-# loads. A scan_in buffer had stood 270 um from its pin, on a dont-touch net that repair cannot buffer,
-# and the slew at its input failed at the slow corner. Detailed placement then puts them on rows.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
+# port buffers go back to their pins after global placement, which had pulled a scan_in buffer 270 um
+# away on a dont-touch net that repair cannot buffer, and its input slew failed at the slow corner
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net == "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {

@@ -1,19 +1,16 @@
-# After the tree: SRAM clocks back on taps, scan chains in the order of the tree, the constraints
-# again with propagated clocks and port budgets from the built tree, then setup and hold repair
-# at both corners.
 source [file join [file dirname [info script]] clock_taps.tcl]
 
-# Scan chains along the tree. Placement stitched each chain by location, so neighbours in a chain
-# hung on different clock leaves and every such shift path needed hold buffers. Each chain keeps
-# its flops, its lockup latch and its tail; only the order of its core_clk flops changes, to the
-# order in which a walk of the tree reaches them, and the last one stays next to the latch.
+# scan order along the tree
+# chains stitched by location hung neighbours on different clock leaves, and every such shift path
+# needed hold buffers
+# only the core_clk flops are reordered, and the last one stays next to the lockup latch
 set block [ord::get_db_block]
 
 proc scan_pass_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
-# the cell behind a net, through the buffers and inverters that repair put on it
+# cell behind a net, past buffers and inverters
 proc scan_source {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -34,7 +31,7 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# walk of the tree: at each net the nearest load comes next, a register or a cell that drives a subtree
+# tree walk, nearest load first
 proc tree_walk {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -76,7 +73,7 @@ set ::tree_count 0
 set ::tree_position [list 0 0]
 tree_walk [$block findNet core_clk]
 
-# chains as stitched: each scan flop and latch after the cell that drives its scan input
+# chains as stitched
 set next_cell {}
 set first_cells {}
 foreach inst [$block getInsts] {
@@ -139,7 +136,7 @@ foreach first $first_cells {
   }
 }
 
-# buffers and inverters that now drive nothing go, with their nets
+# buffers left without loads
 set removed 0
 foreach net $old_nets {
   while {[$net getFirstOutput] ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
@@ -165,7 +162,7 @@ report_clock_latency > $clock_report
 report_clock_skew >> $clock_report
 report_clock_skew -hold >> $clock_report
 
-# the tree before repair, for the hold endpoints by class
+# tree before repair, for the hold classes
 orfs_write_db [file join $::env(RESULTS_DIR) 4_1_cts_tree.odb]
 
 source [file join [file dirname [info script]] crpr.tcl]

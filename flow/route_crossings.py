@@ -1,9 +1,3 @@
-"""Counts the nets that global routing takes over node bank B and the master bank of each lane.
-
-The macros block M1 to M4, so every guide over them lies on M5 to M7; a net crosses the pair
-east to west on M6. Reads the placed DEF for the macro places and the flow's route guides.
-"""
-
 import os
 import re
 import sys
@@ -70,6 +64,7 @@ def main():
             over = [s for s in shapes if s[0] < rx1 and s[2] > rx0 and s[1] < ry1 and s[3] > ry0]
             for shape in over:
                 crossing[lane].setdefault(shape[4], set()).add(net)
+            # the macros block M1 to M4, so a net crosses the pair east to west on M6
             on_m6 = [s for s in over if s[4] == "M6"]
             if on_m6 and min(s[0] for s in on_m6) <= rx0 and max(s[2] for s in on_m6) >= rx1:
                 crossing[lane].setdefault("across", set()).add(net)

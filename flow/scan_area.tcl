@@ -1,4 +1,3 @@
-# Standard-cell area of the scan netlist: every DFFHQNx<n> counted as the SDFHx<n> that replaces it.
 foreach lef $env(EXI_LEFS) {
   read_lef $lef
 }
@@ -13,6 +12,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock]} {
     continue
   }
+  # each flop counts as the scan flop that replaces it
   if {[regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} [$master getName] -> strength library]} {
     set master [$db findMaster SDFHx${strength}_$library]
     incr flops

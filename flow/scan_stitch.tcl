@@ -1,11 +1,8 @@
-# Scan chains stitched by location after a first global placement: 16 chains of equal length,
-# each ending on register-domain flops behind a lockup latch, so that scan_out is launched by
-# reg_clk. scan_en reaches the scan enables through a buffer tree built here by location.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
 
-# pins are fixed in the floorplan, so the flow skipped its first placement: place for the stitch
+# the flow skips its first placement when the floorplan fixes the pins, so placement runs here
 set unplaced 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -17,7 +14,7 @@ if {$unplaced} {
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
-# the port that clocks a net, through clock gates, buffers and inverters
+# clock port behind a net
 proc clock_root {net} {
   while {$net != "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -40,7 +37,7 @@ proc clock_root {net} {
   return ""
 }
 
-# the instance that drives a net, through buffers and inverters
+# driver past buffers and inverters
 proc source_inst {net} {
   while {$net != "NULL"} {
     set driver [$net getFirstOutput]
@@ -100,7 +97,7 @@ if {[llength $chain_ends] < $chain_count} {
   utl::error FLW 942 "only [llength $chain_ends] register-domain flops can end a chain, $chain_count needed"
 }
 
-# chain lengths: all flops shared out equally, register-domain flops as equally among the tails
+# chain lengths and reg_clk tails
 set total [expr {[llength $core_flops] + [llength $register_flops]}]
 set tails {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -120,7 +117,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend core_lengths [expr {$length - [llength [dict get $tails $chain]]}]
 }
 
-# core flops in four columns by x, each cut in four by y, each group in a serpentine of 5 um bands
+# core flops in four columns of four groups, each a serpentine of 5 um bands
 set band [ord::microns_to_dbu 5.0]
 set by_x [lsort -integer -index 1 $core_flops]
 set groups {}
@@ -143,7 +140,7 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 
-# library suffix of the kit's cells, taken from the flops
+# library suffix
 regexp {_(ASAP7_75t_\w+)$} [[[lindex $core_flops 0 0] getMaster] getName] -> library
 set latch_master [$db findMaster DLLx1_$library]
 set buffer_master [$db findMaster BUFx2_$library]
@@ -159,7 +156,7 @@ proc output_net {inst pin} {
   return $net
 }
 
-# removes a cell that ties a port low, with the tie cell behind it
+# tie-off of a port and its tie cell
 proc remove_tie_driver {inst} {
   set input_nets {}
   foreach iterm [$inst getITerms] {
@@ -179,7 +176,7 @@ proc remove_tie_driver {inst} {
   }
 }
 
-# stitch: scan_in, core flops, lockup latch, register-domain tail, buffer, scan_out
+# stitch: scan_in, core flops, lockup latch, reg_clk tail, buffer, scan_out
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set core_part [lindex $groups $chain]
@@ -208,7 +205,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [output_net $inst QN]
   }
 
-  # the tied-off scan output of the RTL gets the chain
+  # scan_out, tied off in the RTL
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
@@ -226,7 +223,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $chain [expr {[llength $core_part] + [llength $tail]}] [llength $core_part] [llength $tail] [[lindex $tail end] getName]]
 }
 
-# scan_en tree: a leaf buffer for every 32 enables in chain order, a buffer for each chain's leaves
+# scan_en tree, a leaf buffer per 32 enables
 set scan_enable [$block findNet scan_en]
 set gate_enables {}
 foreach iterm [$scan_enable getITerms] {
@@ -277,7 +274,7 @@ foreach iterm $trunk_inputs {
   $iterm connect $scan_enable
 }
 
-# the tree stays as built: the flow's buffer removal before placement would undo it
+# the tree is kept, or the flow's buffer removal before placement undoes it
 foreach inst [$block getInsts] {
   if {[string match scan_en_* [$inst getName]]} {
     $inst setDoNotTouch 1

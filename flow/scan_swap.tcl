@@ -1,6 +1,3 @@
-# Scan flops replace every flip-flop. The kit's only scan flops are SDFH (rising edge, QN
-# only, no asynchronous reset), so the netlist may hold DFFHQN flops alone. The pins differ,
-# so each flop is made anew under its own name.
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -9,6 +6,8 @@ if {$scan_enable == "NULL"} {
   utl::error FLW 931 "no scan_en net"
 }
 
+# the kit's only scan flop is SDFH (rising edge, QN only, no asynchronous reset) and its pins differ,
+# so each DFFHQN is made anew under its own name and any other flop is an error
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -33,7 +32,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock gates take scan_en on their test enable; the RTL wires it, a tie or an open pin is replaced
+# clock gate test enables tied off or open go to scan_en
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICGx* [[$inst getMaster] getName]]} {

@@ -1,10 +1,3 @@
-# SLVT share of the cells and utilization of a placed or routed DEF.
-# usage: tclsh cell_share.tcl DEF, with EXI_LEFS (technology first) and EXI_OPENROAD in the
-# environment, and optionally EXI_SLVT_MAX_PCT (28) and EXI_UTILIZATION_PCT (52).
-# Utilization is counted as sign-off counts it: cells, taps and macros over the core, without fill
-# and decap. The outline is sized at the starting utilization and never grows, so a placed or
-# routed design may not fall below it; the growth over it is printed.
-
 # started from tclsh, it runs itself in OpenROAD on the DEF
 if {![namespace exists ::ord]} {
   if {$argc != 1} {
@@ -65,7 +58,7 @@ proc um2 {box} {
   return [expr {[ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
 }
 
-# cells by kind
+# cells by kind, with fill and decaps left out of utilization as sign-off leaves them out
 set cells 0
 set slvt 0
 set unplaced 0

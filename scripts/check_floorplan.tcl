@@ -1,7 +1,3 @@
-# Holds a floorplanned or placed DEF and the flow's settings to the floorplan and scan rules.
-# usage: tclsh check_floorplan.tcl DEF, with EXI_LEFS, EXI_CONFIG (flow/config.mk), EXI_STAGE
-# (floorplan or placed) and EXI_OPENROAD in the environment. Exits 1 on any failure.
-
 # started from tclsh, it runs itself in OpenROAD on the DEF
 if {![namespace exists ::ord]} {
   set env(EXI_DEF) [file normalize [lindex $argv 0]]
@@ -18,7 +14,7 @@ read_def $env(EXI_DEF)
 set block [ord::get_db_block]
 set stage $env(EXI_STAGE)
 
-# settings files, in the order the flow reads them
+# settings in the flow's read order
 set settings {}
 foreach config_file $env(EXI_CONFIG) {
   set config [open $config_file]
@@ -69,7 +65,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# utilization: the outline follows from the settings, and placement and repair stay in bounds
+# utilization
 set utilization [dict get $settings EXI_UTILIZATION]
 set outline_area [expr {([dict get $settings EXI_CELL_AREA] + [dict get $settings EXI_MACRO_AREA]) / $utilization}]
 set outline_width [expr {sqrt($outline_area * [dict get $settings EXI_ASPECT])}]
@@ -88,7 +84,7 @@ if {$measured > $utilization + 0.12} {
 verdict utilization $problems [format "die %.3f x %.3f um, cells and macros %.1f%% of the core (start %.0f%%)" \
   $die_width $die_height [expr {100 * $measured}] [expr {100 * $utilization}]]
 
-# macro spacing: flush (under 0.3 um) or at least 14 um from each other and from the die edge
+# macro spacing
 set flush 0.3
 set row_minimum 14.0
 set problems {}
@@ -117,7 +113,7 @@ foreach first $macros {
 }
 verdict "macro spacing" $problems "[llength $macros] macros flush or at least $row_minimum um apart"
 
-# orientation: pins on a vertical edge (left in R0), facing a channel of at least 14 um
+# orientation, pins on the left edge in R0
 set problems {}
 foreach macro $macros {
   lassign $macro inst x0 y0 x1 y1
@@ -147,7 +143,7 @@ foreach macro $macros {
 }
 verdict "macro pins" $problems "every macro's pin edge faces a channel"
 
-# halo: no cell within the rows' halo of a macro
+# macro halo
 set halo [dict get $settings MACRO_ROWS_HALO_X]
 set problems {}
 foreach inst [$block getInsts] {
@@ -168,7 +164,7 @@ foreach inst [$block getInsts] {
 }
 verdict halo $problems "no cell within $halo um of a macro"
 
-# tiers: macros above each other in x leave the tier gap, at least EXI_TIER_GAP
+# tier gap
 set tier_gap [dict get $settings EXI_TIER_GAP]
 set lower_top 0.0
 set upper_bottom $die_height
@@ -189,7 +185,7 @@ if {$upper_bottom - $lower_top < $tier_gap} {
 verdict "tier gap" $problems [format "%.2f um between the tiers, %.2f um north strip" \
   [expr {$upper_bottom - $lower_top}] [expr {$die_height - $upper_top}]]
 
-# pins: side by interface, signal layers M1 to M7
+# pin sides and layers
 set problems {}
 set counts {}
 foreach bterm [$block getBTerms] {
@@ -234,7 +230,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict pins $problems [join [lmap {side count} $counts {format "%d %s" $count $side}] ", "]
 
-# routing layers: the flow's setting and any signal wire present
+# routing layers
 set problems {}
 if {[dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
   lappend problems "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER]"
@@ -252,7 +248,7 @@ foreach net [$block getNets] {
 }
 verdict "routing layers" $problems "signals on M1 to M7"
 
-# scan chains: traced from scan_out back to scan_in through buffers and lockup latches
+# scan chains, traced back from scan_out
 proc driver_inst {net} {
   if {$net == "NULL"} {
     return "NULL"

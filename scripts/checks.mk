@@ -1,15 +1,10 @@
-# The project's own checks of the targets that sign-off does not measure, and their bad inputs.
-# The including Makefile gives tools/tools.mk (ROUTER_EXE, THREADS, and SIMULATE and SIMULATE_GATES,
-# the simulator's four-state commands for RTL and for gate netlists) and flow/flow.mk (EXI_RESULTS,
-# EXI_REPORTS, EXI_LEFS, EXI_OPENROAD).
-
 CHECKS_ROOT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))))
 CHECKS_WORK ?= $(CHECKS_ROOT)/build/checks
 CHECKS_CASES := $(CHECKS_ROOT)/tests/cases
 CHECKS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 checks_comma := ,
 
-# inputs: the placed design now, the routed one later (make scan-shift CHECK_NETLIST=.../6_final.v)
+# inputs, the placed design by default
 CHECK_NETLIST ?= $(PLACED_NETLIST)
 CHECK_DEF ?= $(PLACED_DEF)
 CHAIN_LIST ?= $(EXI_REPORTS)/scan_chains.txt
@@ -37,7 +32,7 @@ checks-cases: scan-shift-cases xcheck-cases cell-share-cases clock-tree-cases ho
 scan-shift:
 	$(CHECKS_SIM_ENV) tclsh $(CHECKS_ROOT)/scripts/scan_shift.tcl $(CHECK_NETLIST) $(CHAIN_LIST) $(CHECKS_WORK)/scan_shift
 
-# four-state run after reset, on the RTL and on the netlist
+# four-state run after reset
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
@@ -50,15 +45,15 @@ xcheck-netlist:
 cell-share:
 	$(CHECKS_SHARE_ENV) tclsh $(CHECKS_ROOT)/scripts/cell_share.tcl $(CHECK_DEF)
 
-# insertion delay and skew after the clock tree
+# clock insertion delay and skew
 clock-tree:
 	$(CHECKS_CLOCK_ENV) EXI_SDC=$(CLOCK_SDC) EXI_SPEF=$(CLOCK_SPEF) tclsh $(CHECKS_ROOT)/scripts/clock_tree.tcl $(CLOCK_DATABASE)
 
-# hold buffers of the flow and of the hold ECO, by class, against their budgets
+# hold buffers by class
 hold-buffers:
 	EXI_ROUTER=$(ROUTER_EXE) tclsh $(CHECKS_ROOT)/scripts/hold_classes.tcl $(HOLD_FLOW_DATABASE) $(HOLD_FINAL_DATABASE)
 
-# a check run on a bad input must fail and print the expected line: $(call checks_expect_failure,NAME,COMMAND,LINE)
+# $(call checks_expect_failure,NAME,COMMAND,LINE) fails unless COMMAND fails and prints LINE
 checks_expect_failure = mkdir -p $(CHECKS_WORK)/cases; log=$(CHECKS_WORK)/cases/$(1).log; \
   if ( $(2) ) > $$log 2>&1; then echo "$(1): the check passed a bad input, log in $$log"; exit 1; fi; \
   grep -q "$(3)" $$log || { echo "$(1): no '$(3)' in $$log"; exit 1; }; \
@@ -93,7 +88,7 @@ clock-tree-cases:
 	  $(CHECKS_CLOCK_ENV) EXI_SDC=$(CHECKS_CASES)/clock_tree/unbalanced_tree.sdc \
 	    tclsh $(CHECKS_ROOT)/scripts/clock_tree.tcl $(CHECKS_CASES)/clock_tree/unbalanced_tree.def,core_clk register skew)
 
-# the placed design has no hold buffers, and the two databases swapped give the ECO a negative count
+# bad inputs, the placed design and the two databases swapped
 hold-buffers-cases:
 	@$(call checks_expect_failure,hold_buffers_placed,\
 	  EXI_ROUTER=$(ROUTER_EXE) tclsh $(CHECKS_ROOT)/scripts/hold_classes.tcl $(EXI_RESULTS)/3_place.odb $(HOLD_FINAL_DATABASE),not a routed design)

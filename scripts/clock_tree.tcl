@@ -1,14 +1,5 @@
-# Clock insertion delay and skew at each corner, registers and macro clock pins apart, on a
-# database after clock tree synthesis (.odb, or .def with EXI_LEFS).
-# usage: tclsh clock_tree.tcl DATABASE, with EXI_ROUTER (the place and route executable that wrote
-# the database), EXI_SDC, EXI_LIB_DIR (the kit's NLDM folder) and EXI_MACRO_LIBS in the
-# environment; EXI_SPEF (a routed database's parasitics, else they are estimated from placement),
-# EXI_INSERTION_PS (390), EXI_INSERTION_TOLERANCE_PS (60), EXI_SKEW_MAX_PS (60),
-# EXI_MACRO_EARLY_PS (80) and EXI_MACRO_TOLERANCE_PS (40) are optional.
-# Skew is the latest minus the earliest clock arrival over the registers of core_clk. The targets
-# bind at the slow corner; the typical and fast corners are printed.
-
 set corners {SS TT FF}
+# the targets bind at the slow corner, and the others are printed
 set judged_corner SS
 
 proc setting {name default} {
@@ -16,7 +7,7 @@ proc setting {name default} {
   return [expr {[info exists env($name)] && $env($name) ne "" ? $env($name) : $default}]
 }
 
-# corner session: figures of one corner as lines "clock ..." and "macro ..."
+# session of one corner
 if {[namespace exists ::ord]} {
   set corner $env(EXI_CORNER)
   set database $env(EXI_DATABASE)
@@ -81,7 +72,7 @@ if {[namespace exists ::ord]} {
   exit 0
 }
 
-# from tclsh: one session a corner, then the verdict
+# from tclsh, one session a corner
 proc fail {message} {
   puts "FAIL clock tree: $message"
   exit 1

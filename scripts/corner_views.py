@@ -2,8 +2,6 @@
 import re
 import sys
 
-# Each clock-to-output arc of the fast timing view must be faster than the slow view's. With
-# both corners loaded in one session, the fast view took the slow corner's figures.
 if len(sys.argv) != 4:
     sys.exit("usage: corner_views.py SLOW.lib FAST.lib REPORT")
 slow_path, fast_path, report_path = sys.argv[1:]
@@ -36,6 +34,7 @@ if not common:
     lines.append(f"FAIL corner views: no clock-to-output arc found in both {slow_path} and {fast_path}")
 if set(slow) != set(fast):
     lines.append(f"FAIL corner views: the views differ in their arcs ({len(slow)} slow, {len(fast)} fast)")
+# the fast view once took the slow corner's figures, when both corners were loaded in one session
 slower = [key for key in common if fast[key] >= slow[key]]
 for pin, clock in slower:
     lines.append(f"FAIL corner views: {clock} to {pin} reads {fast[(pin, clock)]:.1f} ps fast, {slow[(pin, clock)]:.1f} ps slow")

@@ -1,8 +1,4 @@
 #!/usr/bin/env tclsh
-# usage: handoff_sdc.tcl MODE.sdc BUDGETS OUTPUT.sdc
-# A mode's constraints as one file that reads alone: the files it sources are written in, the
-# clocks are propagated, and each at_mean_arrival of the sign-off helper becomes the words it
-# gave on the routed design (BUDGETS, from the budgets session of flow/handoff.tcl).
 lassign $argv mode_sdc budgets_path output_path
 set mode [file rootname [file tail $mode_sdc]]
 
@@ -21,7 +17,7 @@ foreach entry [split [string trim $budgets] \n] {
   lappend notes "#   $clock at [join $figure_text {, }]"
 }
 
-# a file with the neighbours that it sources written in
+# sourced files written in
 proc expand {path} {
   set file [open $path]
   set lines [split [string trimright [read $file] \n] \n]
@@ -44,14 +40,14 @@ proc expand {path} {
 }
 set text [string trimleft [join [expand $mode_sdc] \n] \n]
 
-# the routed design's clocks are propagated
+# propagated clocks
 set conditional {if \{\[info exists ::clock_tree_built\] && \$::clock_tree_built\} \{\n\s*(set_propagated_clock \[all_clocks\])\n\}}
 if {![regsub $conditional $text {\1} text]} {
   puts stderr "FAIL $mode_sdc: no propagated clocks after the tree"
   exit 1
 }
 
-# port budgets
+# each at_mean_arrival becomes the words it gave on the routed design
 foreach clock [dict keys $words] {
   set found 0
   incr found [regsub -all "\\{\\*\\}\\\[at_mean_arrival $clock\\\]" $text [string map {& \\& \\ \\\\} [dict get $words $clock]] text]

@@ -1,13 +1,3 @@
-# Hold buffers against the specification's budget (section Clock tree targets).
-# usage: tclsh hold_classes.tcl FLOW_ODB FINAL_ODB, with EXI_ROUTER in the environment, and
-# optionally EXI_FLOW_HOLD_BUDGET (2000) and EXI_ECO_HOLD_BUDGET (500). FLOW_ODB is the routed
-# design before the hold ECO and FINAL_ODB the design after it.
-# Each buffer named hold* is followed forward through buffers to the pins that it reaches, and back
-# through buffers to the pin that drives it, and counted in the first class that fits, in the order
-# of the run record Hold endpoints by class: scan input, SRAM input, input port (by port name),
-# functional. Functional takes the register-port crossings too, since the database does not say
-# which clock a register takes.
-
 # started from tclsh, it runs itself in the router on each database
 if {![namespace exists ::ord]} {
   if {$argc != 2} {
@@ -18,6 +8,7 @@ if {![namespace exists ::ord]} {
     puts "FAIL hold buffers: EXI_ROUTER is not set"
     exit 1
   }
+  # budgets of the specification's section Clock tree targets
   set budgets [list flow [expr {[info exists env(EXI_FLOW_HOLD_BUDGET)] ? $env(EXI_FLOW_HOLD_BUDGET) : 2000}] \
     eco [expr {[info exists env(EXI_ECO_HOLD_BUDGET)] ? $env(EXI_ECO_HOLD_BUDGET) : 500}]]
   set tables {}
@@ -109,7 +100,7 @@ proc loads {net} {
   return $found
 }
 
-# the driving pin or port past buffers, as {kind name}
+# driving pin or port past buffers
 proc origin {net} {
   for {set depth 0} {$depth < 1000} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -141,6 +132,7 @@ foreach inst [$block getInsts] {
   lassign [origin [input_net $inst]] kind name
   set pins [lmap iterm $sinks {[$iterm getMTerm] getName}]
   set masters [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}]
+  # classes in the order of the run record Hold endpoints by class
   if {"SI" in $pins} {
     set class "scan input"
   } elseif {[llength [lsearch -all -regexp $masters {^fake}]]} {
@@ -148,6 +140,7 @@ foreach inst [$block getInsts] {
   } elseif {$kind eq "port"} {
     set class "input port [regsub {\[.*} $name {}]"
   } else {
+    # functional takes the register-port crossings too, since the database does not say which clock a register takes
     set class functional
   }
   dict incr counts $class

@@ -5,7 +5,7 @@ import re
 import sys
 from collections import defaultdict
 
-# the data bus of each north interface and the section of the interface document with its fields
+# north data buses and their field sections
 FIELD_SECTIONS = {
     "lkreq_data": "Lookup request fields",
     "lkrsp_data": "Lookup response fields",
@@ -31,7 +31,7 @@ def fail():
     sys.exit(1)
 
 
-# rows of the first list-table after a section title, each a list of cell texts
+# rows of a section's first list-table
 def list_table(text, title):
     match = re.search(rf"^{re.escape(title)}\n[-~=^]+\n(.*?)(?=^\S[^\n]*\n[-~=^]+\n|\Z)", text, re.S | re.M)
     if not match:
@@ -52,7 +52,7 @@ def list_table(text, title):
     return rows[1:] if rows else None
 
 
-# interface: width of each data bus, and its fields as (high, low, name)
+# bus widths and fields from the interface
 interface = open(arguments.interface).read()
 widths = {}
 north_ports = list_table(interface, "North ports") or []
@@ -132,8 +132,7 @@ for name, direction, layer, x, y in pins:
     ports[(edge, base)].append((bit, direction, layer, x, y))
     placed[name] = (edge, along(edge, x, y))
 
-# each north bus runs from bit 0 at its west end, so that the field layout, lowest field first,
-# meets the abutting block's bits in the same order
+# each north bus runs from bit 0 at its west end, to meet the abutting block's bits in order
 for bus in FIELD_SECTIONS:
     edges = {edge for edge, base in ports if base == bus}
     if not edges:
@@ -154,7 +153,7 @@ for bus in FIELD_SECTIONS:
                           f"{field_of(bus, position)}")
             break
 
-# the abstract's pins, each by the centre of its first shape
+# abstract pins by the centre of their first shape
 if arguments.lef:
     lef = open(arguments.lef).read()
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", lef)

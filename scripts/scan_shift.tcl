@@ -1,8 +1,3 @@
-# Shifts a pattern through every scan chain of a stitched netlist and checks each chain's length
-# and content at scan_out against the chain list.
-# usage: tclsh scan_shift.tcl NETLIST CHAIN_LIST OUT_DIR, with EXI_SIMULATE_GATES (the simulator's
-# command for a gate netlist) and EXI_CELL_MODEL_DIR (the platform's stdcell models) in the environment.
-
 set check_name "scan shift"
 source [file join [file dirname [info script]] simulation.tcl]
 

@@ -1,8 +1,7 @@
-# procedures shared by the simulation checks; the caller sets check_name
-
 set root [file dirname [file dirname [file normalize [info script]]]]
 set macro_models {exi_fault_pkg.sv fakeregfile_32x46.sv fakeram_256x128.sv fakeram7_256x256.sv fakeram7_256x32.sv}
 
+# the caller sets check_name
 proc fail {message} {
   global check_name
   puts "FAIL $check_name: $message"
@@ -26,7 +25,7 @@ proc require_files {args} {
   }
 }
 
-# the cells of a netlist, or the kit's own cells that the RTL instantiates
+# cell models of a netlist or of the RTL
 proc cell_model_list {netlist model_dir out_dir} {
   global root
   if {[catch {exec tclsh [file join $root scripts cell_models.tcl] $netlist $model_dir $out_dir} message]} {
@@ -35,7 +34,7 @@ proc cell_model_list {netlist model_dir out_dir} {
   return [file normalize [file join $out_dir cells.f]]
 }
 
-# design files, macro models and the bench into one list; runs the simulator and returns the log
+# one file list, then the simulator
 proc simulate {command top design_files out_dir name plusargs} {
   global root macro_models
   file mkdir $out_dir

@@ -1,10 +1,3 @@
-# Four-state run from all-X: both resets at their minimum lengths, then traffic; no control
-# output may be unknown once the resets have acted.
-# usage: tclsh xcheck.tcl rtl|NETLIST OUT_DIR, with EXI_SIMULATE (the simulator's four-state
-# command), EXI_SIMULATE_GATES (the same for a gate netlist) and EXI_CELL_MODEL_DIR (the
-# platform's stdcell models) in the environment. The RTL's files come from design.json, under
-# EXI_SOURCE_ROOT if it is set (a patched copy), else under the project's root.
-
 set check_name "four-state"
 source [file join [file dirname [info script]] simulation.tcl]
 package require json
@@ -16,6 +9,7 @@ lassign $argv design out_dir
 require_env EXI_SIMULATE EXI_SIMULATE_GATES EXI_CELL_MODEL_DIR
 
 if {$design eq "rtl"} {
+  # a patched copy sets EXI_SOURCE_ROOT
   set sources [expr {[info exists env(EXI_SOURCE_ROOT)] && $env(EXI_SOURCE_ROOT) ne "" ? $env(EXI_SOURCE_ROOT) : $root}]
   require_files [file join $sources design.json]
   set channel [open [file join $sources design.json]]
