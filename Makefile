@@ -21,7 +21,7 @@ FLOORPLAN_CHECK ?= scripts/check_floorplan
 # checks of the function in CI: the bench, its coverage since RTL freeze, and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: synth model bench equivalence signoff pin-order ci ci-function ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
+.PHONY: synth model bench equivalence signoff eco-signoff pin-order ci ci-function ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
 
 # synthesis
 synth: $(SYNTHESIS_NETLIST)
@@ -55,7 +55,21 @@ signoff: synth
 	signoff run signoff/exi_mbist.toml -j $(THREADS)
 	$(MAKE) checks CHECK_NETLIST=$(EXI_RESULTS)/6_final.v CHECK_DEF=$(EXI_RESULTS)/6_final.def \
 	  CLOCK_DATABASE=$(EXI_RESULTS)/6_final.odb CLOCK_SPEF=$(EXI_RESULTS)/6_final.spef
-	$(MAKE) -j 3 handoff EXI_THREADS=4
+	$(MAKE) worst-paths SIGNOFF_RUN=build/signoff/exi OUT=build/signoff/exi_worst_paths.rst
+	$(MAKE) eco-signoff
+
+# the long-walk count as an ECO on that database, its sign-off and own checks, and the hand-off
+# views of release 2.1 from it
+eco-signoff:
+	$(MAKE) eco-layout
+	signoff run $(ECO_CONFIG) -j $(THREADS)
+	signoff run signoff/exi_eco1_mbist.toml -j $(THREADS)
+	$(MAKE) checks CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_DEF=$(ECO_RESULTS)/6_final.def \
+	  CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  CHAIN_LIST=$(ECO_REPORTS)/scan_chains.txt HOLD_FINAL_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	  CHECKS_WORK=$(CURDIR)/$(ECO_DIR)/checks EXI_DESIGN=$(ECO_DESIGN)
+	$(MAKE) worst-paths SIGNOFF_RUN=build/signoff/exi_eco1 OUT=build/signoff/exi_eco1_worst_paths.rst
+	$(MAKE) -j 3 handoff EXI_THREADS=4 EXI_SIGNOFF_CONFIG=$(CURDIR)/$(ECO_CONFIG) EXI_SIGNOFF_RUN=$(CURDIR)/build/signoff/exi_eco1
 
 # CI, step by step; every step runs, and any failure fails the whole
 CI_STEPS := function place equivalence early floorplan floorplan-cases

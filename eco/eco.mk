@@ -1,5 +1,4 @@
-# the long-walk count, an ECO on release 2.0's routed database: the patches make a copy of the
-# rtl, the bench and design.json in build/, which is synthesized and signed off by signoff/exi_eco1.toml
+# long-walk count, an ECO on release 2.0's routed database
 ECO_NAME := long_walks
 ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/*.patch)
 ECO_DIR := build/eco/$(ECO_NAME)
@@ -37,6 +36,7 @@ eco-bench: $(ECO_DESIGN)
 ECO_VARIANT := eco1
 ECO_RESULTS = $(EXI_WORK)/results/asap7/exi/$(ECO_VARIANT)
 ECO_LOGS = $(EXI_WORK)/logs/asap7/exi/$(ECO_VARIANT)
+ECO_REPORTS = $(EXI_WORK)/reports/asap7/exi/$(ECO_VARIANT)
 ECO_LIBS = $(SYNTHESIS_CELL_LIBS) $(SYNTHESIS_MACRO_LIBS)
 ECO_QUEUE_MACRO := fakeregfile_32x46
 
@@ -44,9 +44,9 @@ ECO_QUEUE_MACRO := fakeregfile_32x46
 
 eco-cones: $(ECO_DIR)/cones.tcl
 
-$(ECO_DIR)/cones.tcl: $(ECO_SYNTH_NETLIST) $(SYNTHESIS_NETLIST) scripts/eco_cones.py
+$(ECO_DIR)/cones.tcl: $(ECO_SYNTH_NETLIST) $(SYNTHESIS_NETLIST) scripts/eco_cones.py eco/$(ECO_NAME)/registers
 	python3 scripts/eco_cones.py --base $(SYNTHESIS_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
-	  $(addprefix --lib ,$(ECO_LIBS)) --prefix $(ECO_VARIANT)_ --tcl $@ --summary $(ECO_DIR)/cones.json
+	  $(addprefix --lib ,$(ECO_LIBS)) --changed eco/$(ECO_NAME)/registers --prefix $(ECO_VARIANT)_ --tcl $@ --summary $(ECO_DIR)/cones.json
 
 eco-layout: $(ECO_DIR)/cones.tcl
 	test -f $(EXI_RESULTS)/6_final_before_eco.odb || { echo "release 2.0's database has not had its hold ECO"; exit 1; }
@@ -60,3 +60,4 @@ eco-layout: $(ECO_DIR)/cones.tcl
 	$(EXI_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen EXI_LEFS="$(EXI_LEFS)" EXI_DEF=$(ECO_RESULTS)/6_final.def EXI_IMAGE=$(EXI_WORK)/$(ECO_VARIANT)_6_final.png \
 	  $(EXI_OPENROAD) -exit -no_init $(EXI_FLOW_DIR)/picture.tcl > $(EXI_WORK)/$(ECO_VARIANT)_picture.log 2>&1
+	python3 scripts/eco_except.py $(ECO_DIR)/removed.txt $(ECO_CONFIG)

@@ -51,7 +51,7 @@ foreach end $eco_boundary {
     foreach iterm [[$bterm getNet] getITerms] {
       lappend loads $iterm
     }
-    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       eco_error "port $name has no single buffer"
     }
     set buffer [[lindex $loads 0] getInst]

@@ -1,6 +1,5 @@
 import argparse
 import gzip
-import hashlib
 import json
 import re
 import sys
@@ -118,52 +117,6 @@ class Design:
     def is_register(self, name):
         return bool(SEQUENTIAL.match(self.cells[name][0]))
 
-    def function(self, master):
-        found = re.match(r"^([A-Za-z0-9]+?)x(p?\d+)", master)
-        return found.group(1) if found else master
-
-    def signature(self, net):
-        """a hash of the logic function that drives a net, down to registers, macros and ports"""
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            if current in self.ports["input"]:
-                self.memo[current] = "port:" + current
-                stack.pop()
-                continue
-            if current not in self.driver:
-                fail(f"net {current} has no driver")
-            name, pin = self.driver[current]
-            master, connections = self.cells[name]
-            if self.is_register(name):
-                self.memo[current] = f"reg:{name}:{pin}"
-                stack.pop()
-                continue
-            inputs = [(p, n) for p, (n, d) in sorted(connections.items()) if d == "input"]
-            missing = [n for _, n in inputs if n not in self.memo]
-            if missing:
-                stack.extend(missing)
-                continue
-            text = self.function(master) + ":" + pin + "(" + ",".join(f"{p}={self.memo[n]}" for p, n in inputs) + ")"
-            self.memo[current] = hashlib.sha1(text.encode()).hexdigest()
-            stack.pop()
-        return self.memo[net]
-
-    def register_signature(self, name):
-        master, connections = self.cells[name]
-        parts = []
-        for pin, (net, direction) in sorted(connections.items()):
-            if direction != "input":
-                continue
-            if pin in ("CLK", "rclk", "wclk", "clk"):
-                parts.append(f"{pin}={net}")
-            else:
-                parts.append(f"{pin}={self.signature(net)}")
-        return self.function(master) + "(" + ",".join(parts) + ")"
-
     def cone(self, nets):
         """combinational cells behind nets, and the nets where the cone ends"""
         cells = set()
@@ -194,6 +147,7 @@ def main():
     parser.add_argument("--base", required=True)
     parser.add_argument("--patched", required=True)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--changed", required=True)
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
@@ -211,20 +165,23 @@ def main():
     if removed:
         fail(f"registers removed by the patch: {' '.join(removed[:10])}")
     new = sorted(patched_registers - base_registers)
-    changed = sorted(
-        n for n in patched_registers & base_registers
-        if base.cells[n][0] != patched.cells[n][0] or base.register_signature(n) != patched.register_signature(n)
-    )
     for name in new:
         if not re.match(r"^DFFHQN", patched.cells[name][0]):
             fail(f"new register {name} is a {patched.cells[name][0]}; only DFFHQN flops can take scan")
-    for name in changed:
-        if base.cells[name][0].startswith("fake"):
-            fail(f"macro {name} has new input logic, which this ECO does not copy")
-    for port in sorted(patched.ports["output"]):
-        if base.signature(port) != patched.signature(port):
-            fail(f"output {port} has new logic, which this ECO does not copy")
 
+    # synthesis restructures the whole design, so the registers whose function the patch changes are
+    # named in the ECO's register list; sign-off's equivalence check proves every other one unchanged
+    changed = set()
+    for line in open(args.changed):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        pattern = re.compile(".*".join(re.escape(part) for part in line.split("*")) + "$")
+        matches = [n for n in patched_registers & base_registers if pattern.match(n)]
+        if not matches:
+            fail(f"{line} in {args.changed} matches no register of both designs")
+        changed.update(matches)
+    changed = sorted(changed)
     targets = new + changed
     data_nets = []
     for name in targets:

@@ -11,8 +11,14 @@ require_env EXI_SIMULATE EXI_SIMULATE_GATES EXI_CELL_MODEL_DIR
 if {$design eq "rtl"} {
   # a patched copy sets EXI_SOURCE_ROOT
   set sources [expr {[info exists env(EXI_SOURCE_ROOT)] && $env(EXI_SOURCE_ROOT) ne "" ? $env(EXI_SOURCE_ROOT) : $root}]
-  require_files [file join $sources design.json]
-  set channel [open [file join $sources design.json]]
+  set description_file [file join $sources design.json]
+  # an ECO's design.json names its patched files from the project's root
+  if {[info exists env(EXI_DESIGN)] && $env(EXI_DESIGN) ne ""} {
+    set sources $root
+    set description_file [file join $root $env(EXI_DESIGN)]
+  }
+  require_files $description_file
+  set channel [open $description_file]
   if {[catch {json::json2dict [read $channel]} description]} {
     fail "design.json does not parse: $description"
   }
