@@ -89,7 +89,7 @@ files hold the same extraction; each is sign-off's file for its own corner.
        power sources
    * - constraints
      - a copy sources another file, or gives any warning or error when read
-       alone by OpenSTA with the flat netlist and the slow libraries, in an
+       alone by OpenSTA with the flat netlist and sign-off's slow libraries, in an
        empty folder
    * - timing views
      - a clock-to-output arc of the fast view is not faster than the same arc
@@ -121,6 +121,17 @@ release 2.0 (run ``release-2``) the arc from ``core_clk`` to ``lkrsp_valid``
 reads 559.8 ps in the slow view and 323.9 ps in the fast one, at the least
 load of 1.44 fF, and every one of the 137 clock-to-output arcs of the fast
 view is at most 0.60 of its slow figure.
+
+Every hand-off session reads the libraries that sign-off timed the corner
+with, as its timing script for the functional mode names them: the platform's
+files, and in place of the platform's three sequential libraries of the corner
+the copies that sign-off writes into its run folder. Those copies leave out
+the condition on the clock gates' falling arc, with which a gate whose enable
+is held at 1 passes no rising edge. The release 2.0 views were written again
+so from the full sign-off run of the release layout (routed DEF byte for byte
+the release's). Every one of the 2,416 timing tables of each view equals the
+table of the view written with the platform's libraries, and the three
+constraint files, with their port budgets, are unchanged as well.
 
 The timing-model writer keeps setup and hold arcs, the false paths for hold
 among them, but drops the other exceptions on port paths and the ports that
