@@ -96,6 +96,23 @@ of CTRL is clear. ``lkreq_ready`` is also low while 32 lookups are
 outstanding (accepted and not yet answered). ``cmd_ready`` is also low while
 the command cannot be queued to its lane.
 
+After a core reset both readies stay low until a CTRL write sets their enable
+bits. CTRL takes the written value at a rising edge of ``core_clk``, and each
+ready follows its bit at the next rising edge. It rises there unless another
+condition above holds it low, and falls there when the write clears the bit.
+Because the edge at which a write is carried out cannot be seen at the ports,
+the delay is counted from the register port. Once the table is initialized,
+the block takes a request at the first rising edge of ``reg_clk`` at which
+``reg_req`` is high, and CTRL takes the value at the fourth rising edge of
+``core_clk`` after it (two synchronizer flops, one cycle to start the access
+and one to carry it out). Counting the first ``core_clk`` edge after that
+``reg_clk`` edge as the first, a ready that the write sets is still low at the
+fifth edge and high at the sixth, the first edge at which a transfer can take
+place. A ``core_clk`` edge at the same instant as the ``reg_clk`` edge does
+not count. In silicon, a ``core_clk`` edge too close after it for the first
+synchronizer flop can miss the request, which makes the delay one cycle
+longer.
+
 Command rate
 ~~~~~~~~~~~~
 

@@ -142,7 +142,7 @@
     int rate;
     int promised;
     int window;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     window = 2000;
     power_on();
     configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
@@ -273,6 +273,48 @@
       wait_lookups();
       settle();
     end
+
+    for (int lane = 0; lane < LANES; lane++)
+      dispatch_against_engine(lane);
+  endtask
+
+  // one to four lookups offered back to back 0 to 15 cycles after an insert
+  // into the lane and after its delete, so that each walk context of the lane
+  // is dispatched while the engine holds the master bank and must wait for it
+  task automatic dispatch_against_engine(int lane);
+    chain_t near[WALK_CONTEXTS];
+    int errors_before;
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      near[i] = make_chain(key_in_lane(lane));
+      send_chain(near[i], 8191);
+    end
+    wait_commands();
+    errors_before = bench_errors;
+    for (int offset = 0; offset < 16; offset++)
+      for (int count = 1; count <= WALK_CONTEXTS; count++) begin
+        command_t c;
+        notice_t n;
+        c = make_insert(key_in_lane(lane), rng.next128(), 0, 16'h0, 16'h0, 8191, 0);
+        for (int step = 0; step < 2; step++) begin
+          @(negedge core_clk);
+          send_command(c);
+          repeat (offset) @(negedge core_clk);
+          for (int i = 0; i < count; i++)
+            send_lookup(chain_lookup(near[i], 1 + (offset + i) % 3));
+          wait_lookups(1000);
+          wait_commands(1000);
+          if (bench_errors > errors_before) begin
+            fail($sformatf("lane %0d: lookups %0d cycles after a command, %0d back to back, not answered", lane, offset,
+                           count));
+            return;
+          end
+          notice_of(c.action, n);
+          if (n.status != ST_OK)
+            break;
+          c = make_change(OP_DELETE, n.handle, n.info[7:0], n.action, 1);
+        end
+      end
+    settle();
   endtask
 
   // ------------------------------------------------------------------
@@ -658,6 +700,41 @@
     end
   endtask
 
+  // a one-shot node consumed in each lane, at the head of its chain and behind
+  // a node that does not match, and three more lookups of its key offered 0 to
+  // 23 cycles after the consuming one, so that lookups reach the chain in
+  // every cycle of the node's unlink and match the wildcard node below it
+  task automatic lookups_during_unlink();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int behind = 0; behind < 2; behind++) begin
+        bit [31:0] key;
+        bit [127:0] address;
+        bit [127:0] other;
+        notice_t base;
+        key = key_in_lane(lane);
+        address = rng.next128();
+        other = other_top_byte(rng.next128(), address[127:120], address[127:120]);
+        insert_now(make_insert(key, rng.next128(), 0, 16'h0, 16'h0, 8191, 0), base);
+        for (int offset = 0; offset < 24; offset++) begin
+          notice_t shot;
+          notice_t front;
+          insert_now(make_insert(key, address, 128, 16'h0, 16'h0, 8191, 1), shot);
+          if (behind)
+            insert_now(make_insert(key, other, 128, 16'h0, 16'h0, 8191, 0), front);
+          @(negedge core_clk);
+          send_lookup(make_lookup(key, address, 16'h0));
+          repeat (offset) @(negedge core_clk);
+          for (int i = 0; i < 3; i++)
+            send_lookup(make_lookup(key, address, 16'(rng.next32())));
+          settle();
+          if (behind)
+            send_command(make_change(OP_DELETE, front.handle, front.info[7:0], front.action, 1));
+        end
+        send_command(make_change(OP_DELETE, base.handle, base.info[7:0], base.action, 1));
+        settle();
+      end
+  endtask
+
   task automatic test_races();
     bit [31:0] key;
     bit [127:0] address;
@@ -717,6 +794,9 @@
         send_lookup(make_lookup(key, address, 16'h0));
       settle();
     end
+
+    // lookups of a consumed node's key in each cycle of its unlink
+    lookups_during_unlink();
 
     // a consumed node: a later delete and refresh are answered consumed
     oneshot_key(key, address, shot, 8191);
@@ -1427,6 +1507,39 @@
     settle();
   endtask
 
+  // a CTRL write with no traffic, where lkreq_ready and cmd_ready show the old
+  // bits at the fifth core_clk edge after the reg_clk edge that takes the
+  // request and the new ones at the sixth
+  task automatic ctrl_write_timed(bit [2:0] value);
+    bit [2:0] old_bits;
+    old_bits = model.ctrl[2:0];
+    fork
+      reg_write_value(R_CTRL, {29'h0, value});
+      begin
+        realtime taken;
+        longint first;
+        do
+          @(posedge reg_clk);
+        while (reg_req !== 1'b1);
+        taken = $realtime;
+        @(posedge core_clk);
+        // a core_clk edge at the same instant does not see the request yet
+        if ($realtime == taken)
+          @(posedge core_clk);
+        first = cyc;
+        while (cyc < first + 4)
+          @(posedge core_clk);
+        if (lkreq_ready !== old_bits[0] || cmd_ready !== old_bits[1])
+          fail($sformatf("CTRL %03b to %03b: lkreq_ready %b and cmd_ready %b at the fifth core_clk edge after the request",
+                         old_bits, value, lkreq_ready, cmd_ready));
+        @(posedge core_clk);
+        if (lkreq_ready !== value[0] || cmd_ready !== value[1])
+          fail($sformatf("CTRL %03b to %03b: lkreq_ready %b and cmd_ready %b at the sixth core_clk edge after the request",
+                         old_bits, value, lkreq_ready, cmd_ready));
+      end
+    join
+  endtask
+
   task automatic test_resets();
     chain_t chains[$];
     bit [31:0] data;
@@ -1495,6 +1608,27 @@
     reg_write_value(R_CTRL, 32'h7);
     settle();
     reg_read_check(R_LIVE_COUNT);
+
+    // after a core reset, the ready outputs follow CTRL writes at the stated
+    // delay, rising and falling
+    for (int round = 0; round < 6; round++) begin
+      core_reset();
+      wait_initialized();
+      case (round % 3)
+        0: begin
+          ctrl_write_timed(3'b011);
+          ctrl_write_timed(3'b000);
+        end
+        1: begin
+          ctrl_write_timed(3'b001);
+          ctrl_write_timed(3'b011);
+        end
+        default: begin
+          ctrl_write_timed(3'b110);
+          ctrl_write_timed(3'b111);
+        end
+      endcase
+    end
 
     // each reset in each reg_clk cycle of a read and of a write
     for (int which = 0; which < 3; which++)
