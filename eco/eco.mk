@@ -39,6 +39,9 @@ ECO_LOGS = $(EXI_WORK)/logs/asap7/exi/$(ECO_VARIANT)
 ECO_REPORTS = $(EXI_WORK)/reports/asap7/exi/$(ECO_VARIANT)
 ECO_LIBS = $(SYNTHESIS_CELL_LIBS) $(SYNTHESIS_MACRO_LIBS)
 ECO_QUEUE_MACRO := fakeregfile_32x46
+# new cells fill at most this share of the free area in each bin
+ECO_BIN_UM := 2.7
+ECO_BIN_SHARE := 0.15
 
 .PHONY: eco-cones eco-layout
 
@@ -54,7 +57,7 @@ eco-layout: $(ECO_DIR)/cones.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	$(EXI_ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(EXI_FLOW_DIR)/eco_patch.tcl RUN_LOG_NAME_STEM=7_eco_patch \
 	  EXI_ECO_START=$(EXI_RESULTS)/6_final.odb EXI_ECO_START_SDC=$(EXI_RESULTS)/6_final.sdc \
-	  EXI_ECO_CONES=$(abspath $(ECO_DIR)/cones.tcl) EXI_ECO_PREFIX=$(ECO_VARIANT)_ EXI_ECO_QUEUE_MACRO=$(ECO_QUEUE_MACRO) \
+	  EXI_ECO_CONES=$(abspath $(ECO_DIR)/cones.tcl) EXI_ECO_PREFIX=$(ECO_VARIANT)_ EXI_ECO_QUEUE_MACRO=$(ECO_QUEUE_MACRO) EXI_ECO_BIN_UM=$(ECO_BIN_UM) EXI_ECO_BIN_SHARE=$(ECO_BIN_SHARE) \
 	  EXI_ECO_REMOVED=$(abspath $(ECO_DIR)/removed.txt) EXI_ECO_REMOVED_FILL=$(abspath $(ECO_DIR)/removed_fill.txt) \
 	  EXI_ECO_CHAIN_LIST=$(EXI_REPORTS)/scan_chains.txt EXI_FLOW_SDC=$(EXI_FLOW_SDC)
 	$(EXI_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

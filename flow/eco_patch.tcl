@@ -206,14 +206,71 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
   }
 }
-foreach inst $new_cells {
+# the new cells take at most a share of each bin's free area, the nearest bin with room first, so that
+# the patch does not pile its pins into the few gcells around its mean place
+set bin [expr {int($::env(EXI_ECO_BIN_UM) * [$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set used {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    set box [$inst getBBox]
+    set key [list [expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]]
+    dict incr used $key [expr {[$box dx] * [$box dy]}]
+  }
+}
+set share $::env(EXI_ECO_BIN_SHARE)
+proc room {key} {
+  global used bin share core
+  lassign $key bx by
+  if {$bx < [$core xMin] / $bin || $by < [$core yMin] / $bin || ($bx + 1) * $bin > [$core xMax] || ($by + 1) * $bin > [$core yMax]} {
+    return 0
+  }
+  set taken [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+  return [expr {$share * ($bin * $bin - $taken)}]
+}
+set added_area {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_cells] {
   if {![dict exists $position [$inst getName]]} {
     eco_error "no place for [$inst getName]: none of its nets reaches a placed cell"
   }
   lassign [dict get $position [$inst getName]] x y
+  set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  set home_x [expr {$x / $bin}]
+  set home_y [expr {$y / $bin}]
+  set found ""
+  for {set ring 0} {$ring < 40 && $found eq ""} {incr ring} {
+    set best ""
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} {
+          continue
+        }
+        set key [list [expr {$home_x + $dx}] [expr {$home_y + $dy}]]
+        set taken [expr {[dict exists $added_area $key] ? [dict get $added_area $key] : 0}]
+        if {$taken + $area <= [room $key]} {
+          set distance [expr {abs($dx) + abs($dy)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $key
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    set found $best
+  }
+  if {$found eq ""} {
+    eco_error "no bin with room near [$inst getName]"
+  }
+  dict incr added_area $found $area
+  lassign $found bx by
+  if {$bx != $home_x || $by != $home_y} {
+    set x [expr {$bx * $bin + $bin / 2}]
+    set y [expr {$by * $bin + $bin / 2}]
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+utl::info FLW 966 "eco: new cells spread over [dict size $added_area] bins of $::env(EXI_ECO_BIN_UM) um"
 
 # the north strip starts above the highest macro that is not a queue macro
 set strip_bottom 0
@@ -453,7 +510,7 @@ foreach net [dict values $touched] {
 set added [expr {[llength [$block getInsts]] - [dict size $before] + [llength $removed]}]
 utl::info FLW 964 "eco: [llength $new_cells] patch cells ([llength $new_flops] flops, $scan_count on scan chains), $added cells added in all, [llength $removed] removed, [dict size $touched] nets routed again"
 
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 
 # fill goes back in its old places where nothing new stands, and the gaps take new fill
