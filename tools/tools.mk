@@ -12,6 +12,8 @@ SYNTHESIS_SCRIPT := tools/synth.tcl
 SYNTHESIS_DIR := build/exi/synth
 SYNTHESIS_NETLIST := $(SYNTHESIS_DIR)/exi_top.v
 SYNTHESIS_STAGES := $(SYNTHESIS_DIR)/stages
+# the folder of a run's log and record; a patched copy synthesizes into its own
+SYNTHESIS_LOG_DIR ?= $(SYNTHESIS_DIR)
 SYNTHESIS_VTS := LVT RVT SLVT
 SYNTHESIS_CELL_LIBS := $(foreach vt,$(SYNTHESIS_VTS), \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -32,7 +34,7 @@ SLVT_MAX_PCT := 28
 SYNTHESIS_ENV := SYNTH_CELL_LIBS="$(strip $(SYNTHESIS_CELL_LIBS))" SYNTH_MACRO_LIBS="$(SYNTHESIS_MACRO_LIBS)" \
   SYNTH_DONT_USE="$(SYNTHESIS_DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_SLVT_PRICE=$(SYNTHESIS_SLVT_PRICE) \
   SYNTH_SLVT_MAX_PCT=$(SLVT_MAX_PCT)
-SYNTHESIS_RUN = @echo "synthesis, log in $(SYNTHESIS_DIR)/synth.log"; $(SYNTHESIS_ENV) nice $(SYNTHESIS_CMD) --run-record $(SYNTHESIS_DIR)/run.json $(SYNTHESIS_SCRIPT)
+SYNTHESIS_RUN = @echo "synthesis, log in $(SYNTHESIS_LOG_DIR)/synth.log"; $(SYNTHESIS_ENV) nice $(SYNTHESIS_CMD) --run-record $(SYNTHESIS_LOG_DIR)/run.json $(SYNTHESIS_SCRIPT)
 
 # place and route: the flow runs the stock scripts on this executable
 ROUTER_EXE := $(shell command -v laypnr)
