@@ -21,7 +21,7 @@ FLOORPLAN_CHECK ?= scripts/check_floorplan
 # checks of the function in CI: the bench, its coverage since RTL freeze, and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: synth model bench equivalence signoff eco-signoff pin-order ci ci-function ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
+.PHONY: synth model bench equivalence signoff eco-signoff pin-order ci ci-function ci-eco ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
 
 # synthesis
 synth: $(SYNTHESIS_NETLIST)
@@ -72,7 +72,7 @@ eco-signoff:
 	$(MAKE) -j 3 handoff EXI_THREADS=4 EXI_SIGNOFF_CONFIG=$(CURDIR)/$(ECO_CONFIG) EXI_SIGNOFF_RUN=$(CURDIR)/build/signoff/exi_eco1
 
 # CI, step by step; every step runs, and any failure fails the whole
-CI_STEPS := function place equivalence early floorplan floorplan-cases
+CI_STEPS := function eco place equivalence early floorplan floorplan-cases
 
 ci:
 	@passed=0; failed=0; \
@@ -89,6 +89,10 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS)
+
+# the ECO's patched copy: its lock, design and bench checks
+ci-eco: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS)
 
 ci-place: synth
 	$(MAKE) place

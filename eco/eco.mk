@@ -22,6 +22,7 @@ $(ECO_DESIGN): design.json $(DESIGN_FILES) $(wildcard tb/*) $(ECO_PATCHES) scrip
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
+$(ECO_SYNTH_NETLIST): SYNTHESIS_LOG_DIR = $(ECO_SYNTH_DIR)
 $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(wildcard constraints/*.sdc) $(SYNTHESIS_SCRIPT) tools/tools.mk
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(SYNTHESIS_RUN) $(ECO_SYNTH_DIR) $(TOP) $(SYNTHESIS_SDC) $(ECO_DESIGN_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
