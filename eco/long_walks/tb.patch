@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 19:16:57.409857951 +0000
-+++ b/design.json	2026-12-23 19:16:57.422369731 +0000
+--- a/design.json	2026-12-23 19:20:07.829887831 +0000
++++ b/design.json	2026-12-23 19:20:07.834022978 +0000
 @@ -67,7 +67,7 @@
        "+test=races",
        "+test=races_timer",
@@ -11,8 +11,8 @@ diff -ruN a/design.json b/design.json
        "+test=resets +seed=2",
        "+test=mbist",
 diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
---- a/tb/exi_ref_pkg.sv	2026-12-23 19:16:57.409244620 +0000
-+++ b/tb/exi_ref_pkg.sv	2026-12-23 19:16:57.417772547 +0000
+--- a/tb/exi_ref_pkg.sv	2026-12-23 19:20:07.829437797 +0000
++++ b/tb/exi_ref_pkg.sv	2026-12-23 19:20:07.834346034 +0000
 @@ -105,6 +105,13 @@
      notice_t pending_expiries[$];
      longint pending_expiry_cycles[$];
@@ -111,8 +111,8 @@ diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
          void'(consumption_seen(record, 1));
        lookups_waiting.push_back(record);
 diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
---- a/tb/exi_tb.sv	2026-12-23 19:16:57.409470253 +0000
-+++ b/tb/exi_tb.sv	2026-12-23 19:16:57.417380582 +0000
+--- a/tb/exi_tb.sv	2026-12-23 19:20:07.829654674 +0000
++++ b/tb/exi_tb.sv	2026-12-23 19:20:07.834704757 +0000
 @@ -796,6 +796,7 @@
    // ------------------------------------------------------------------
  
@@ -131,8 +131,8 @@ diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
    endtask
 diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 --- a/tb/exi_tb_long_walks.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/exi_tb_long_walks.svh	2026-12-23 19:16:57.417928059 +0000
-@@ -0,0 +1,593 @@
++++ b/tb/exi_tb_long_walks.svh	2026-12-23 19:20:07.963119996 +0000
+@@ -0,0 +1,596 @@
 +  // ------------------------------------------------------------------
 +  // long-walk count
 +  // ------------------------------------------------------------------
@@ -281,6 +281,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +
 +  // a disable and an enable of lookups bound the carry-out delay
 +  task automatic walk_calibrate();
++    localparam int READY_LAG = 1;
 +    bit [31:0] ignored;
 +    longint disable_anchor;
 +    longint enable_anchor;
@@ -296,7 +297,9 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +      fail("lkreq_ready not high before lookups were disabled");
 +      return;
 +    end
-+    low = int'(ready_last - disable_anchor);
++    // each ready follows its CTRL bit one core edge after the write is carried out (interface,
++    // section North ports), so the carry-out edge is one before the edge at which the ready changes
++    low = int'(ready_last - disable_anchor) - READY_LAG;
 +    wait_cycles(4);
 +    ready_first = -1;
 +    ready_watch = 1;
@@ -308,7 +311,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +                     enable_anchor));
 +      return;
 +    end
-+    high = int'(ready_first - 1 - enable_anchor);
++    high = int'(ready_first - 1 - enable_anchor) - READY_LAG;
 +    walk_delays.push_back(low);
 +    if (low != high) begin
 +      fail($sformatf("carry-out delay bracketed by lkreq_ready to %0d..%0d core edges after the anchor", low, high));
@@ -727,8 +730,8 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +    walk_expect("lookups after leaving MBIST", 5);
 +  endtask
 diff -ruN a/tb/exi_tb_pkg.sv b/tb/exi_tb_pkg.sv
---- a/tb/exi_tb_pkg.sv	2026-12-23 19:16:57.409547358 +0000
-+++ b/tb/exi_tb_pkg.sv	2026-12-23 19:16:57.417578743 +0000
+--- a/tb/exi_tb_pkg.sv	2026-12-23 19:20:07.829718684 +0000
++++ b/tb/exi_tb_pkg.sv	2026-12-23 19:20:07.835369244 +0000
 @@ -15,6 +15,7 @@
    localparam int REG_RESET_MIN = 4;
    localparam int BIST_MACROS = 17;
