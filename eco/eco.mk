@@ -65,3 +65,21 @@ eco-layout: $(ECO_DIR)/cones.tcl
 	QT_QPA_PLATFORM=offscreen EXI_LEFS="$(EXI_LEFS)" EXI_DEF=$(ECO_RESULTS)/6_final.def EXI_IMAGE=$(EXI_WORK)/$(ECO_VARIANT)_6_final.png \
 	  $(EXI_OPENROAD) -exit -no_init $(EXI_FLOW_DIR)/picture.tcl > $(EXI_WORK)/$(ECO_VARIANT)_picture.log 2>&1
 	python3 scripts/eco_except.py $(ECO_DIR)/removed.txt $(ECO_CONFIG)
+
+# the ECO stage must stop on a cone end joined to a port net in place of its buffer's output
+.PHONY: eco-layout-cases
+eco-layout-cases: $(ECO_DIR)/cones.tcl
+	@mkdir -p $(ECO_DIR)/cases $(EXI_WORK)/results/asap7/exi/$(ECO_VARIANT)_case $(EXI_WORK)/logs/asap7/exi/$(ECO_VARIANT)_case
+	@buffer=$$(awk '/^NETS/{n=1} n && $$2 == "lkrsp_ready" {print; exit}' $(EXI_RESULTS)/6_final.def | grep -o '( [^ ]* A )' | awk '{print $$2}'); \
+	  test -n "$$buffer" || { echo "no buffer on lkrsp_ready in $(EXI_RESULTS)/6_final.def"; exit 1; }; \
+	  sed "s|{port {lkrsp_ready} {lkrsp_ready} {}}|{cell {lkrsp_ready} {$$buffer} {A}}|" $(ECO_DIR)/cones.tcl > $(ECO_DIR)/cases/port_net.tcl; \
+	  ! cmp -s $(ECO_DIR)/cones.tcl $(ECO_DIR)/cases/port_net.tcl || { echo "the case changed nothing"; exit 1; }
+	@if $(EXI_ORFS) run FLOW_VARIANT=$(ECO_VARIANT)_case RUN_SCRIPT=$(EXI_FLOW_DIR)/eco_patch.tcl RUN_LOG_NAME_STEM=7_eco_patch \
+	  EXI_ECO_START=$(EXI_RESULTS)/6_final.odb EXI_ECO_START_SDC=$(EXI_RESULTS)/6_final.sdc \
+	  EXI_ECO_CONES=$(abspath $(ECO_DIR)/cases/port_net.tcl) EXI_ECO_PREFIX=$(ECO_VARIANT)_ EXI_ECO_QUEUE_MACRO=$(ECO_QUEUE_MACRO) \
+	  EXI_ECO_BIN_UM=$(ECO_BIN_UM) EXI_ECO_BIN_SHARE=$(ECO_BIN_SHARE) \
+	  EXI_ECO_REMOVED=$(abspath $(ECO_DIR)/cases/removed.txt) EXI_ECO_REMOVED_FILL=$(abspath $(ECO_DIR)/cases/removed_fill.txt) \
+	  EXI_ECO_CHAIN_LIST=$(EXI_REPORTS)/scan_chains.txt EXI_FLOW_SDC=$(EXI_FLOW_SDC) > $(ECO_DIR)/cases/port_net.log 2>&1; then \
+	  echo "eco stage: passed a cone end on the port net"; exit 1; fi
+	@grep -q "is on the port net lkrsp_ready" $(ECO_DIR)/cases/port_net.log || { echo "no port-net message in $(ECO_DIR)/cases/port_net.log"; exit 1; }
+	@echo "eco stage: stops as expected, $$(grep -m1 -o 'eco: .*is on the port net lkrsp_ready' $(ECO_DIR)/cases/port_net.log)"

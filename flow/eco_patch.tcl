@@ -86,6 +86,9 @@ foreach cell $eco_cells {
       eco_error "new register $name is a $master_name"
     }
     set master_name SDFHx${strength}_$library
+    # the database keeps the brackets of the start's register names escaped, and the DEF writer
+    # copies a name as it stands
+    set name [string map {[ \\[ ] \\]} $name]
   }
   set master [$db findMaster $master_name]
   if {$master == "NULL"} {
@@ -96,7 +99,13 @@ foreach cell $eco_cells {
   }
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin synth_net} $pins {
-    [$inst findITerm $pin] connect [dict get $net_map $synth_net]
+    set iterm [$inst findITerm $pin]
+    set net [dict get $net_map $synth_net]
+    # no new cell reads a port net: a port reaches the patch only through its buffer
+    if {[$iterm isInputSignal] && [llength [$net getBTerms]]} {
+      eco_error "$name/$pin is on the port net [$net getName]"
+    }
+    $iterm connect $net
   }
   lappend new_cells $inst
   if {$is_register} {
