@@ -291,3 +291,82 @@ script that covers the case.
        entries only for the job it holds, and the sequencer always drains
        the timer request queue, so an entry is always freed.
      - protocol models (counterexample ce_unlink_entry, and lock_retry)
+
+ECO 1 review
+------------
+
+The plan of release 2.1's change, the long-walk count (LONG_WALKS, made as an
+ECO on release 2.0's routed database), was reviewed against the requirements
+and the released documents, RTL and sign-off configuration. The last column
+names the bench case, check or run record that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ECO-1
+     - The hash is bijective and a row holds four keys, so 100 keys chosen
+       for one row give four inserts and 96 row-full refusals, every chain
+       one node long, and a count of 0: the count cannot show a hash flood.
+     - serious
+     - The count is specified as a monitor of long per-key chains, which
+       lower the sustained lookup rate; row-full refusals reach the host in
+       the notices (interface, section Long-walk count).
+     - bench long_walks: a key's chain grown to nine nodes, counted from
+       seven on, and 100 keys on one row, with four inserts, 96 row-full
+       notices and a count of 0
+   * - ECO-2
+     - Cones copied by name land on the dont_touch port nets of
+       ``lkrsp_ready`` and ``bist_mode``, beside their buffers: an
+       unbuffered port fails sign-off's electrical check, and
+       ``lkrsp_ready`` would bypass the RVT input buffer on which the input
+       hold budget rests.
+     - serious
+     - Every port input of a copied cone connects to the output net of that
+       port's buffer, and the ECO stage stops if a new cell's input is on a
+       port net.
+     - sign-off electrical on the ECO layout; ``make eco-layout-cases``
+       shows the ECO stage stopping on a cone end joined to the port net
+   * - ECO-3
+     - A north-strip flop stitched ahead of a lockup latch that lies inside
+       the lanes adds two long scan nets and shift paths between taps, and
+       hold buffers against the ECO's remaining budget.
+     - minor
+     - New flops join only the chains whose lockup latch lies in the north
+       strip, the fewest added first and then the nearest. In release 2.0
+       all 16 lockup latches lie there, beside the register block's
+       ``reg_clk`` flops that end the chains.
+     - own scan shift check through all 16 chains on the ECO netlist; own
+       hold-buffer check on the ECO database
+   * - ECO-4
+     - "Nearest leaf" can pick a reorder-entry clock gate's output, a queue
+       macro's early clock buffer or a ``reg_clk`` leaf, so that counts are
+       missed, repeated or clocked outside the port-register window.
+     - minor
+     - Each new flop takes the clock net of the nearest start register whose
+       leaf net reaches ``core_clk`` through buffers and inverters only and
+       clocks registers only.
+     - sign-off clocks and equivalence on the ECO layout
+   * - ECO-5
+     - A clear carried out at cycle A and again at cycle B after a
+       register-domain reset discards the long responses between them, so
+       "a repeated write leaves the same state" is not true of it.
+     - minor
+     - The interface says that a replayed clear takes effect at its last
+       execution and qualifies the idempotence sentence (sections
+       Register-domain reset and Long-walk count).
+     - bench long_walks: a clear held across a register-domain reset, with
+       long responses between the two executions
+   * - ECO-6
+     - The plan called release 2.0 signed off while its global-route
+       overflow stays listed, and six of those eight edges lie in the north
+       strip where the new nets route.
+     - minor
+     - The overflow row carries into the ECO's pending list, and the ECO's
+       run record compares the overflow before and after.
+     - ECO run record (Long-walk count ECO), section Overflow
