@@ -83,3 +83,9 @@ eco-layout-cases: $(ECO_DIR)/cones.tcl
 	  echo "eco stage: passed a cone end on the port net"; exit 1; fi
 	@grep -q "is on the port net lkrsp_ready" $(ECO_DIR)/cases/port_net.log || { echo "no port-net message in $(ECO_DIR)/cases/port_net.log"; exit 1; }
 	@echo "eco stage: stops as expected, $$(grep -m1 -o 'eco: .*is on the port net lkrsp_ready' $(ECO_DIR)/cases/port_net.log)"
+
+# the ECO's layout with its new cells marked, for the run record
+.PHONY: eco-picture
+eco-picture:
+	python3 scripts/eco_picture.py $(EXI_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+	  "$(filter-out %tech_1x_201209.lef,$(EXI_LEFS))" $(EXI_WORK)/$(ECO_VARIANT)_cells.png

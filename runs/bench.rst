@@ -92,6 +92,13 @@ response or notice of a transfer accepted before a core reset ever leaves.
        their minimum from time 0, so this covers both together from a random
        state, and no other item; made in run ``release-1``, where every run
        passes on both netlists
+   * - the ready outputs after a core reset
+     - resets, "the ready outputs follow CTRL writes"
+     - six core resets, each followed by two CTRL writes once the table is
+       initialized: ``lkreq_ready`` and ``cmd_ready`` must show the old
+       enable bits at the fifth ``core_clk`` edge after the ``reg_clk`` edge
+       that takes the request and the new ones at the sixth, rising and
+       falling, as the interface document states (section "North ports")
    * - each reset in each cycle of a transfer between the clocks
      - resets, "each reset in each reg_clk cycle" and "in each core_clk
        cycle"
@@ -197,12 +204,12 @@ otherwise idle machine, with the binary that the bench check built.
      - latency_first_node 11 (at most 13), latency_per_node 3 (at most 3), the
        command rates above
    * - hotkey
-     - 44,002
-     - 0.79
+     - 58,815
+     - 0.77
      - hotkey_lookups_per_kcycle 454 (at least 400)
    * - races
-     - 70,058
-     - 0.65
+     - 88,283
+     - 0.88
      - window_misses 0, late_expiries 0
    * - races_timer
      - 134,530
@@ -217,8 +224,8 @@ otherwise idle machine, with the binary that the bench check built.
      - 0.16
      -
    * - resets, seeds 1 and 2
-     - 237,002 and 236,922
-     - 2.29 and 2.29
+     - 237,802 and 239,397
+     - 2.26 and 2.39
      -
    * - mbist
      - 64,828
@@ -229,9 +236,11 @@ otherwise idle machine, with the binary that the bench check built.
      - 0.14 and 0.13
      - late_expiries 3 and 5
 
-The limits run was timed again after its new step. The twelve runs take
-11.1 s together, against 40 s; a second pass while the machine carried other
-work took 16.1 s. The resets runs grew
+The limits run was timed again after its new step, and the hotkey, races and
+resets runs after the cases of run ``mutants-b`` (section Mutants), on a
+machine that carried other work. The twelve runs took 11.1 s together before
+those cases, against 40 s, and 12.5 s in the bench check of run ``mutants-b``,
+which ran them four at a time beside other work. The resets runs grew
 from about 34,000 cycles each to about 237,000, most of it the sweep through
 each ``core_clk`` cycle of a transfer (288 accesses, each with a core reset
 and its sweep). The sign-off bench check passed with the build and the
@@ -250,9 +259,12 @@ a TICK_PERIOD under 16 inside the timer (the register already raises it to
 Mutants
 -------
 
-The benches catch 26 of the 30 mutants drawn over all modules (86.7%, 26
-needed) and all 20 in control logic (14 needed), one proved equivalent. The
-survivors:
+Run ``mutants-b`` (``--only design,bench,coverage,mutants``, RTL of release
+2.0, testbench as committed with this record) passes design, bench, coverage
+(98.9% of lines, 98.3% of branches) and mutants. The benches catch 26 of the
+30 mutants drawn over all modules (86.7%, 26 needed) and all 20 in control
+logic (14 needed); one is proved equivalent and none is replaced. The draw is
+the same as in the runs before, and so are the survivors:
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +277,48 @@ survivors:
    * - read enable of a lookup queue macro held high (queue 2)
      - extra reads of a slot that is not rewritten change no output
    * - bit 6 of the tag of a one-shot unlink held high (lane 1)
-     - the unlink locks another head; a lookup would have to walk the chain
-       in the few cycles of the chain write
+     - the unlink locks another head of the row, so lookups of the consumed
+       key are let in while it rewrites the chain; they still pass the
+       consumed node without matching it, which the interface allows, and
+       only their response cycles and walk depths change (below)
    * - bit 9 of the constant in the engine's due compare inverted (lane 3)
      - it marks nodes 32,256 to 32,767 ticks ahead as due, beyond the largest
        timeout of 8,191
+
+The unlink-tag mutant now meets a directed case in the races run. In each
+lane a one-shot node is consumed at the head of its chain and behind a node
+that does not match, and three more lookups of its key are offered 0 to 23
+cycles after the consuming one, so that lookups reach the chain in every
+cycle of the unlink; each must match the wildcard node below. Under the
+mutant, a temporary probe (not kept in the bench) counted 40 lookups in lane
+1 that were let in during an unlink over the races run, and every response is
+one that the interface allows (section "Matching"): the consumed node never
+matches, and a walk may count it until it is free again. Behind a node that
+does not match, lookups accepted up to 3 cycles after the consuming response
+count the consumed node (depth 3) under the mutant, where the design answers
+them at depth 2 from 4 cycles before the response on, and their responses
+come up to 21 cycles sooner or 2 cycles later. At the head of the chain
+nothing changes. No check can tell these apart while the interface leaves the
+depth free. A promise that a lookup accepted after the consuming response, in
+a lane with no other work, does not count the consumed node would let the
+races run catch the mutant.
+
+The oldest-first pick of lane 0's master port (the pick's test of older
+requesters forced to pass, so that context 0 wins the port even while an
+older context waits for it and both take one read) was caught only by chance
+before. It shows only when two contexts wait for the master bank at once and
+the younger one is the mutated context, which the engine's single-cycle
+master accesses make rare. The hotkey run now ends with a directed case: in
+each lane, eight lookups are offered back to back 0 to 11 cycles after an
+insert into the lane and again after its delete, with keys that have no
+chain among them in four patterns, so that contexts free early and are taken
+again. A temporary probe counted 2 to 9 cycles in each lane for each of the
+four contexts in which it waited behind an older waiting context, against 0
+to 3 in the hotkey run's other steps, where context 1 never did and context 0
+only in lanes 0 and 3. On the mutated design that the mutant check
+simulates, the case alone fails with wrong responses in lane 0. In run
+``mutants-b`` the hotkey run fails on the mutant with four wrong responses in
+this case and three in an earlier step, which it reaches by chance.
 
 The control survivor of the last round, the engine's notice queue taken as
 free when it picks an expiry (lane 2), is answered by a new step of the

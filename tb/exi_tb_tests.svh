@@ -278,20 +278,21 @@
       dispatch_against_engine(lane);
   endtask
 
-  // one to four lookups offered back to back 0 to 15 cycles after an insert
-  // into the lane and after its delete, so that each walk context of the lane
-  // is dispatched while the engine holds the master bank and must wait for it
+  // eight lookups offered back to back 0 to 11 cycles after an insert into the
+  // lane and after its delete, with keys that have no chain among them, so that
+  // contexts free early and are taken again and each walk context of the lane
+  // waits for the master bank behind an older context that waits too
   task automatic dispatch_against_engine(int lane);
-    chain_t near[WALK_CONTEXTS];
+    chain_t near[8];
     int errors_before;
-    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+    for (int i = 0; i < 8; i++) begin
       near[i] = make_chain(key_in_lane(lane));
       send_chain(near[i], 8191);
     end
     wait_commands();
     errors_before = bench_errors;
-    for (int offset = 0; offset < 16; offset++)
-      for (int count = 1; count <= WALK_CONTEXTS; count++) begin
+    for (int offset = 0; offset < 12; offset++)
+      for (int pattern = 0; pattern < 4; pattern++) begin
         command_t c;
         notice_t n;
         c = make_insert(key_in_lane(lane), rng.next128(), 0, 16'h0, 16'h0, 8191, 0);
@@ -299,13 +300,15 @@
           @(negedge core_clk);
           send_command(c);
           repeat (offset) @(negedge core_clk);
-          for (int i = 0; i < count; i++)
-            send_lookup(chain_lookup(near[i], 1 + (offset + i) % 3));
+          for (int i = 0; i < 8; i++)
+            if (pattern[i % 2])
+              send_lookup(chain_lookup(near[i], 1 + (offset + i) % 3));
+            else
+              send_lookup(make_lookup(key_in_lane(lane), rng.next128(), 16'(rng.next32())));
           wait_lookups(1000);
           wait_commands(1000);
           if (bench_errors > errors_before) begin
-            fail($sformatf("lane %0d: lookups %0d cycles after a command, %0d back to back, not answered", lane, offset,
-                           count));
+            fail($sformatf("lane %0d: eight lookups %0d cycles after a command, pattern %0d", lane, offset, pattern));
             return;
           end
           notice_of(c.action, n);
