@@ -317,8 +317,8 @@ four contexts in which it waited behind an older waiting context, against 0
 to 3 in the hotkey run's other steps, where context 1 never did and context 0
 only in lanes 0 and 3. On the mutated design that the mutant check
 simulates, the case alone fails with wrong responses in lane 0. In run
-``mutants-b`` the hotkey run fails on the mutant with four wrong responses in
-this case and three in an earlier step, which it reaches by chance.
+``mutants-b`` the hotkey run fails on the mutant with four errors in this
+case and three in an earlier step, which meets two waiting contexts by chance.
 
 The control survivor of the last round, the engine's notice queue taken as
 free when it picks an expiry (lane 2), is answered by a new step of the
