@@ -29,6 +29,66 @@ exi,setup_slack_ns,0.189976
 exi,synth_cells,62252
 exi,timed_endpoints,110520
 exi,wire_length_um,1.08546e+06
+exi_eco1,bench_bist_cycles,2582
+exi_eco1,bench_commands_dead_lane_per_kcycle,143
+exi_eco1,bench_commands_dead_per_kcycle,166
+exi_eco1,bench_commands_invalid_per_kcycle,250
+exi_eco1,bench_cycles,23866
+exi_eco1,bench_deletes_per_kcycle,43
+exi_eco1,bench_hotkey_lookups_per_kcycle,454
+exi_eco1,bench_inserts_lane_per_kcycle,59
+exi_eco1,bench_inserts_per_kcycle,118
+exi_eco1,bench_inserts_slot_per_kcycle,60
+exi_eco1,bench_late_expiries,0
+exi_eco1,bench_latency_first_node,11
+exi_eco1,bench_latency_per_node,3
+exi_eco1,bench_lookups_per_kcycle,1000
+exi_eco1,bench_peak_reorder,28
+exi_eco1,bench_refreshes_per_kcycle,34
+exi_eco1,bench_window_misses,0
+exi_eco1,cell_area_um2,11457.5
+exi_eco1,core_area_um2,75847.6
+exi_eco1,die_area_um2,75847.6
+exi_eco1,excepted_endpoints,1092
+exi_eco1,exceptions,18
+exi_eco1,hold_slack_ns,0.01414
+exi_eco1,max_delays_ns,11.25
+exi_eco1,period_ns,1.25
+exi_eco1,power_mw,113.593
+exi_eco1,setup_slack_ns,0.158613
+exi_eco1,synth_cells,61965
+exi_eco1,timed_endpoints,110751
+exi_eco1,wire_length_um,1.09242e+06
+exi_eco1_mbist,bench_bist_cycles,2582
+exi_eco1_mbist,bench_commands_dead_lane_per_kcycle,143
+exi_eco1_mbist,bench_commands_dead_per_kcycle,166
+exi_eco1_mbist,bench_commands_invalid_per_kcycle,250
+exi_eco1_mbist,bench_cycles,64828
+exi_eco1_mbist,bench_deletes_per_kcycle,43
+exi_eco1_mbist,bench_hotkey_lookups_per_kcycle,454
+exi_eco1_mbist,bench_inserts_lane_per_kcycle,59
+exi_eco1_mbist,bench_inserts_per_kcycle,118
+exi_eco1_mbist,bench_inserts_slot_per_kcycle,60
+exi_eco1_mbist,bench_late_expiries,0
+exi_eco1_mbist,bench_latency_first_node,11
+exi_eco1_mbist,bench_latency_per_node,3
+exi_eco1_mbist,bench_lookups_per_kcycle,1000
+exi_eco1_mbist,bench_peak_reorder,28
+exi_eco1_mbist,bench_refreshes_per_kcycle,34
+exi_eco1_mbist,bench_window_misses,0
+exi_eco1_mbist,cell_area_um2,11457.5
+exi_eco1_mbist,core_area_um2,75847.6
+exi_eco1_mbist,die_area_um2,75847.6
+exi_eco1_mbist,excepted_endpoints,1092
+exi_eco1_mbist,exceptions,18
+exi_eco1_mbist,hold_slack_ns,0.01414
+exi_eco1_mbist,max_delays_ns,11.25
+exi_eco1_mbist,period_ns,1.25
+exi_eco1_mbist,power_mw,113.486
+exi_eco1_mbist,setup_slack_ns,0.158613
+exi_eco1_mbist,synth_cells,61965
+exi_eco1_mbist,timed_endpoints,110751
+exi_eco1_mbist,wire_length_um,1.09242e+06
 exi_mbist,bench_bist_cycles,2582
 exi_mbist,bench_commands_dead_lane_per_kcycle,143
 exi_mbist,bench_commands_dead_per_kcycle,166
