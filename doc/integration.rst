@@ -10,9 +10,12 @@ feed its VDD and VSS straps on M9.
 Hand-off views
 --------------
 
-``make signoff`` builds the routed design from a clean checkout, signs it off
-and ends with ``make handoff``, which writes every view into
-``build/exi/handoff/``. Every view comes from what sign-off read or wrote: the
+``make signoff`` builds the routed design from a clean checkout, signs it off,
+applies the long-walk ECO of release 2.1 and signs that off, and ends with
+``make handoff`` on the ECO's layout and sign-off run, which writes every view
+into ``build/exi/handoff/``. The views of release 2.1 therefore come from the
+ECO database; the ECO keeps release 2.0's outline, pins, pin order and
+placement, so the LEF abstract and the pin order are release 2.0's. Every view comes from what sign-off read or wrote: the
 GDS and the DEF that its configuration names, and the database, netlist and
 parasitics of its full run. The netlist and the SPEF therefore carry the names
 that sign-off timed. ``make handoff`` fails on a missing or empty view, and
@@ -120,7 +123,9 @@ would otherwise count into every arc. Clock latency is inside the arcs. In
 release 2.0 (run ``release-2``) the arc from ``core_clk`` to ``lkrsp_valid``
 reads 559.8 ps in the slow view and 323.9 ps in the fast one, at the least
 load of 1.44 fF, and every one of the 137 clock-to-output arcs of the fast
-view is at most 0.60 of its slow figure.
+view is at most 0.60 of its slow figure. In release 2.1 (run
+``release-2.1``, views from the ECO database) the same arc reads 568.3 ps slow
+and 328.1 ps fast, with the same 0.60 share.
 
 Every hand-off session reads the libraries that sign-off timed the corner
 with, as its timing script for the functional mode names them: the platform's
@@ -283,7 +288,8 @@ power grid by its own rule of pitch and margins; the map is never typed in.
 
 In release 2.0 (run ``release-2``) the static drop is 0.98% on VDD and 1.11%
 on VSS in functional mode, and 0.98% and 1.10% at full MBIST activity, against
-the block's limit of 2% a rail. These figures are estimates, since the
+the block's limit of 2% a rail. Release 2.1's ECO leaves these figures as
+they are (run ``release-2.1``). These figures are estimates, since the
 macros' currents rest on abstract, typical-only SRAM models.
 
 The drop is computed at the power of sign-off's workload run on the final

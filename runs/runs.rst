@@ -200,3 +200,23 @@ marked.
      - 0
      - 75,848 um2 core, 53.2%, 75,854 cells
      - release_2, hold_classes
+   * - eco-long-walks (long-walk count as an ECO on release 2.0; working build)
+     - ECO stage, GDS, full sign-off PASS of exi_eco1 and its MBIST variant,
+       own checks on the ECO netlist
+     - +159
+     - 0
+     - +14.1 (FF), 2,050 hold buffers
+     - 8 (release 2.0's; the ECO's route adds none)
+     - 0
+     - 75,848 um2 core, 53.3%, 76,107 cells (416 added, 163 removed)
+     - eco_long_walks
+   * - release-2.1 (make signoff, clean checkout: release 2.0 and the ECO)
+     - GDS, full sign-off PASS of exi, exi_mbist, exi_eco1 and
+       exi_eco1_mbist, own checks on both netlists, hand-off from the ECO
+     - +159
+     - 0
+     - +14.1 (FF), 2,050 hold buffers
+     - 8
+     - 0
+     - 75,848 um2 core, 53.3%, 76,107 cells
+     - release_2_1, eco_long_walks

@@ -7,52 +7,58 @@ wildcarded), and the packet parser asks one lookup per core clock whether a
 remote endpoint may use a pinhole. It is built flat in ASAP7 at 800 MHz with
 17 SRAM macros, memory BIST and scan.
 
-![Routed layout of Pimpernel-EXI, release 2.0](runs/release_small.png)
+![Routed layout of Pimpernel-EXI, release 2.1](runs/release_small.png)
 
 ## Targets and results
 
-Every figure below comes from run `release-2` (record `runs/release_2.rst`):
-`make signoff` from a clean checkout of commit 17846c3 with `build/` empty,
-whose RTL is frozen at commit ca29b80, with the full sign-off runs of
-`signoff/exi.toml` and of its MBIST variant and the project's own checks on the
-routed netlist. Release 2.0 (tag `v2.0`) adds documents and run records to
-17846c3.
+Release 2.1 (tag `v2.1`) is release 2.0's routed layout with one functional
+ECO, the long-walk count (register LONG_WALKS at 0x0c). Every figure below
+comes from run `release-2.1` (record `runs/release_2_1.rst`): `make signoff`
+from a clean checkout of commit 01ad2ea with `build/` empty, which builds
+release 2.0 from its frozen RTL and scripts, signs it off, applies the ECO
+(record `runs/eco_long_walks.rst`) and signs that off, with the project's own
+checks on the ECO's routed netlist. Release 2.0's figures are in
+`runs/release_2.rst`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, all three modes, SS 0.63 V 100 C with OCV | met | func +190 ps, mbist +190 ps, shift +726 ps | run release-2, sign-off slack |
-| Hold at SS and FF | met | +17.5 ps (FF), +47.0 ps (SS) | run release-2, sign-off slack |
-| Lookup latency to a decision at the first node | at most 13 cycles | 11 | bench `latency` |
-| Latency per further node | at most 3 cycles | 3 | bench `latency` |
-| Sustained lookups, mean walk of two | at least 990 per 1,000 cycles | 1,000 | bench `workload` |
-| Single-key rate at depth 2 | 400 per 1,000 cycles (specification) | 454 | bench `hotkey` |
-| Command port, back to back | 250 invalid, at least 110 inserts per 1,000 cycles (specification) | 250, 118 | bench `latency,commands` |
-| SLVT share of cells | at most 28% | 4.0% | own check, run release-2 |
-| Starting utilization | 52% | 52.0% at the floorplan, 53.2% routed | run release-2 |
-| Static IR drop per rail, func | at most 2% | 0.98% VDD, 1.11% VSS (estimate) | run release-2, sign-off ir |
-| Static IR drop per rail, full MBIST | at most 2% | 0.98% VDD, 1.10% VSS (estimate) | run release-2, `signoff/exi_mbist.toml` |
-| MBIST March of all 17 macros | at most 12,000 cycles | 2,582, fault in each macro caught; passes on the routed netlist | bench `mbist`, sign-off gatesim |
-| Scan chains | 16, lengths within 5% | 16 of 901 to 902 flops, flushed through every chain on the routed netlist | own checks, run release-2 |
-| Clock skew / insertion, SS | under 60 ps / 390 ps (specification) | 55 ps / 376 ps (sign-off); 46 ps / 399 ps (own check) | run release-2 |
-| Hold buffers | at most 2,000 from the flow and 500 from the ECO (specification) | 1,654 (767 after the tree, 887 at global routing) and 393 | own check, run release-2 |
-| Global-route overflow after repair | none | 8 gcell edges, each by one track, none over a lane's macros (7 in run congestion-6) | run release-2 |
-| Cells at synthesis / placed | about 50,000 estimated | 62,252 / 75,854 | run release-2 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | 98.9% and 98.3% | sign-off coverage |
-| DRC, LVS, routing | clean | clean | run release-2 |
+| Setup, all three modes, SS 0.63 V 100 C with OCV | met | func +158.6 ps, mbist +158.6 ps, shift +727.2 ps | run release-2.1, sign-off slack of `exi_eco1` |
+| Hold at SS and FF | met | +14.1 ps (FF), +47.0 ps (SS) | run release-2.1, sign-off slack of `exi_eco1` |
+| Lookup latency to a decision at the first node | at most 13 cycles | 11 | bench `latency`, run release-2.1 |
+| Latency per further node | at most 3 cycles | 3 | bench `latency`, run release-2.1 |
+| Sustained lookups, mean walk of two | at least 990 per 1,000 cycles | 1,000 | bench `workload`, run release-2.1 |
+| Single-key rate at depth 2 | 400 per 1,000 cycles (specification) | 454 | bench `hotkey`, run release-2.1 |
+| Command port, back to back | 250 invalid, at least 110 inserts per 1,000 cycles (specification) | 250, 118 | bench `latency,commands`, run release-2.1 |
+| SLVT share of cells | at most 28% | 4.0% | own check, run release-2.1 |
+| Starting utilization | 52% | 52.0% at the floorplan, 53.3% after the ECO | own check, run release-2.1 |
+| Static IR drop per rail, func | at most 2% | 0.98% VDD, 1.11% VSS (estimate) | run release-2.1, sign-off ir of `exi_eco1` |
+| Static IR drop per rail, full MBIST | at most 2% | 0.98% VDD, 1.10% VSS (estimate) | run release-2.1, `signoff/exi_eco1_mbist.toml` |
+| MBIST March of all 17 macros | at most 12,000 cycles | 2,582, fault in each macro caught; passes on the routed netlist | bench `mbist`, sign-off gatesim, run release-2.1 |
+| Scan chains | 16, lengths within 5% | 16 of 903 to 904 flops, flushed through every chain on the ECO's routed netlist | own check, run release-2.1 |
+| Clock skew / insertion, SS | under 60 ps / 390 ps (specification) | 55 ps / 376 ps (sign-off); 45 ps / 400 ps (own check) | run release-2.1 |
+| Hold buffers | at most 2,000 from the flow and 500 from the ECOs (specification) | 1,654 and 396 (393 from the hold ECO, 3 from the long-walk ECO) | own check, run release-2.1 |
+| Global-route overflow after repair | none | 8 gcell edges, each by one track, none over a lane's macros: release 2.0's, which the ECO keeps and adds none to | runs release-2.1 and eco-long-walks |
+| ECO: start cells moved / cells added | 0 / at most 784, twice the patch's 392 synthesized cells | 0 / 416 (163 removed, 0 resized) | run release-2.1, sign-off frozen and goals of `exi_eco1` |
+| Cells at synthesis / placed | about 50,000 estimated | 61,965 / 76,107 | run release-2.1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off mutants of `exi_eco1`, run release-2.1 |
+| Coverage | 90% of lines and branches | 98.9% and 98.3% | sign-off coverage of `exi_eco1`, run release-2.1 |
+| DRC, LVS, routing | clean | clean | run release-2.1 |
 
-**Sign-off.** `make signoff` from a clean checkout of release 2.0 gives
-SIGNOFF PASS for `exi` and for its MBIST variant (`signoff/exi_mbist.toml`),
-and the project's own checks pass on the routed netlist: the scan shift
-through all 16 chains, the four-state run after reset, the SLVT share and
-utilization, the clock insertion and skew, and the hold-buffer budget.
-**The design is not signed off on every target:** one figure that the
-specification sets and that no check measures is missed and stands in
-`signoff/pending` with its cause and attempts: the global-route overflow after
-repair (8 gcell edges, each over by one track, with a clean detailed route).
-`signoff run signoff/exi.toml --release` on the same layout also gives
-SIGNOFF PASS. The IR and MBIST figures rest on abstract, typical-only SRAM
-models and are estimates.
+**Sign-off.** `make signoff` from a clean checkout of commit 01ad2ea gives
+SIGNOFF PASS for `exi` and its MBIST variant (release 2.0) and for `exi_eco1`
+and its MBIST variant (release 2.1), and the project's own checks pass on both
+routed netlists: the scan shift through all 16 chains, the four-state run
+after reset, the SLVT share and utilization, the clock insertion and skew, and
+the hold-buffer budget. `signoff run signoff/exi_eco1.toml --release` on the
+same layout also gives SIGNOFF PASS. **The design is not signed off on every
+target:** one figure that the specification sets and that no check measures
+is missed and stands in `signoff/pending` with its cause and attempts: the
+global-route overflow after repair (8 gcell edges of release 2.0, each over
+by one track, with a clean detailed route; the ECO adds none). The IR and
+MBIST figures rest on abstract, typical-only SRAM models and are estimates.
+The count's saturation at all ones is not reached by any bench case
+(`runs/eco_long_walks.rst`), and one mutant of the lane 1 unlink stays alive
+because the interface leaves its effect unobservable (`runs/bench.rst`).
 
 Pimpernel-EXI is one flat level (`exi`), so flat timing across a hierarchy
 does not apply.
@@ -66,6 +72,20 @@ starting utilization of 52%: a scan-netlist cell area of 10,728 um2 and
 (75,846 um2, 1.40:1, long edge north). The north pin order is recorded in
 `doc/pin_order.rst`. Later RTL changes need a reason from a report, a review
 or a failing test.
+
+## ECOs
+
+A change to the released block is made as an ECO on release 2.0's routed
+database, so that `rtl/`, `tb/` and the layout scripts stay as they are and
+`make` still rebuilds release 2.0. The long-walk count (release 2.1) is the
+patches `eco/long_walks/rtl.patch` and `eco/long_walks/tb.patch`, which
+`make eco-source` applies to a copy in `build/eco/long_walks/src`;
+`eco/long_walks/registers` names the registers whose next state the patch
+changes. `make eco-layout` synthesizes the copy, copies the cones of the new
+and changed registers into release 2.0's final database with
+`flow/eco_patch.tcl`, and places, clocks, stitches, repairs and routes them
+there. `signoff/exi_eco1.toml` (with a `[frozen]` table and its own goals) and
+`signoff/exi_eco1_mbist.toml` sign it off.
 
 ## Documents
 
@@ -92,11 +112,12 @@ machine; `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, synthesis and placement, equivalence of the placed netlist, early sign-off of the placed design, the floorplan and scan check and its bad inputs |
+| `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, the lock, design and bench checks of the ECO's patched copy, synthesis and placement, equivalence of the placed netlist, early sign-off of the placed design, the floorplan and scan check and its bad inputs |
 | `make synth` | synthesis to `build/exi/synth/exi_top.v` |
 | `make place` | the layout through global placement |
-| `make signoff` | the whole layout, the hold ECO, every sign-off check of the block and of its MBIST variant, the own checks and the hand-off views (72 minutes on 8 threads, run release-2) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the routed design into `build/exi/handoff/` |
+| `make signoff` | release 2.0's layout, its hold ECO, every sign-off check of the block and of its MBIST variant and the own checks; then the long-walk ECO, every sign-off check of `exi_eco1` and its MBIST variant, the own checks on the ECO netlist and the hand-off views from the ECO database (153 minutes on 8 threads, run release-2.1) |
+| `make eco-source`, `make eco-synth`, `make eco-layout` | the ECO's patched copy, its synthesis, and the ECO stage on release 2.0's final database (`make eco-layout-cases` shows the stage stopping on a cone end joined to a port net) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a signed-off routed design into `build/exi/handoff/` (`make signoff` passes it the ECO's configuration and run) |
 | `make checks` | the own checks: scan shift through every chain, four-state run after reset, SLVT share and utilization, clock insertion and skew, hold buffers by class against their budget |
 | `make model` | the protocol models, outside CI |
 
