@@ -9,6 +9,8 @@ which may be wildcarded by a prefix length or a port mask. The packet parser
 then asks, once per packet, whether a remote endpoint may use the pinhole. The
 block holds 2,048 expectations, answers one lookup per core clock, and is
 built flat in ASAP7 at 800 MHz with 17 SRAM macros, memory BIST and scan.
+Release 3.0, the 1.0 GHz grade, is release 2.1's function laid out again at
+1.0 GHz in the same outline (section Speed grade: 1.0 GHz).
 
 What is seen at the ports and registers is specified in the Pimpernel-EXI
 interface document. The units and the interfaces between them are in the
@@ -44,7 +46,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``core_clk``
-     - 1.25 ns (10 ns in ``shift``)
+     - 1.25 ns, 1.0 ns in the 1.0 GHz grade (10 ns in ``shift``)
      - north ports, lanes, timer, MBIST, configuration registers
    * - ``reg_clk``
      - 10 ns
@@ -66,10 +68,10 @@ are given in the interface document.
      - Clocks
    * - ``func``
      - ``bist_mode`` = 0, ``scan_mode`` = 0, ``scan_en`` = 0
-     - ``core_clk`` 1.25 ns, ``reg_clk`` 10 ns
+     - ``core_clk`` 1.25 ns (1.0 ns in the 1.0 GHz grade), ``reg_clk`` 10 ns
    * - ``mbist``
      - ``bist_mode`` = 1, ``scan_mode`` = 0, ``scan_en`` = 0
-     - ``core_clk`` 1.25 ns, ``reg_clk`` 10 ns
+     - ``core_clk`` 1.25 ns (1.0 ns in the 1.0 GHz grade), ``reg_clk`` 10 ns
    * - ``shift``
      - ``scan_mode`` = 1, ``bist_mode`` = 0, ``scan_en`` timed as a 4 ns input
      - both 10 ns, in phase, timed together
@@ -81,28 +83,37 @@ that follows it.
 Timing budget
 -------------
 
-The core clock period is 1,250 ps. Setup uncertainty is 40 ps and hold
-uncertainty 10 ps. Every cell and net is derated by 5% early and late, and the
-macros, which have only a typical view, by 10%.
+The core clock period is 1,250 ps, and 1,000 ps in the 1.0 GHz grade. Setup
+uncertainty is 40 ps and hold uncertainty 10 ps in both. Every cell and net is
+derated by 5% early and late, and the macros, which have only a typical view,
+by 10%. Port budgets count from the mean clock arrival at the registers, as
+sign-off times them, so clock insertion is not part of them.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Budget
+     - Budget at 800 MHz
+     - Budget in the 1.0 GHz grade
    * - north input, from the port to its register
      - 1,250 - 475 - 40 = 735 ps
+     - 1,000 - 475 - 40 = 485 ps
    * - north output, from its register to the port
      - 1,250 - 500 - 40 = 710 ps
+     - 1,000 - 500 - 40 = 460 ps
    * - macro read, clock to a register beside the macro
      - 218 ps x 1.1 = 240 ps of macro, 955 ps left for wire and logic
+     - 240 ps of macro, 705 ps left
    * - macro input, from a register to the macro pin
      - 50 ps x 1.1 = 55 ps setup, about 1,150 ps left
+     - 55 ps setup, about 900 ps left
    * - macro input hold
      - 50 ps; met by hanging the macro clock pins about 80 ps ahead of their
        launching registers
+     - the same
    * - register port and scan pins
      - 4 ns in and out on a 10 ns clock
+     - the same
 
 Lookup latency
 ~~~~~~~~~~~~~~
@@ -410,16 +421,24 @@ times both clocks as one.
    :header-rows: 1
 
    * - Figure
-     - Target
+     - Target at 800 MHz
+     - Target in the 1.0 GHz grade
    * - mean insertion delay of the ``core_clk`` registers, slow corner
      - 390 ps, within 60 ps (about 300 ps at the typical corner)
+     - the same
    * - register skew, slow corner
      - under 60 ps
+     - under 50 ps
    * - SRAM clock lead over the mean of its launching registers, slow corner
      - 80 ps, within 40 ps
+     - the same, until the grade's placed timing shows otherwise
    * - hold buffers
      - at most 2,000 from the flow and 500 from the hold ECO, about 3% of
        the placed cells
+     - at most 2,500 from the flow and 500 from the hold ECO, about 4% of
+       the placed cells
+
+The grade's targets are derived in section Speed grade: 1.0 GHz.
 
 The insertion delay follows from the clock port on the west edge. The trunk
 takes about 97 ps to the centre, and from there the east lanes and the far
@@ -482,3 +501,213 @@ and the checks of the floorplan, scan chains, SLVT share, utilization and
 clock skew are the project's own scripts; the remaining checks, IR drop under
 MBIST among them (a second sign-off configuration with the mbist run as its
 workload), are made by the sign-off command.
+
+Speed grade: 1.0 GHz
+--------------------
+
+The chip's faster product runs the packet parser, the session manager and this
+block at 1.0 GHz. Release 3.0 (configuration ``exi_1g``) is a new full layout
+of release 2.1's function, the long-walk count included, with ``core_clk`` at
+1.0 GHz in the same slot: the same outline, pin places and pin order, bump map
+and M8/M9 grid. Releases 2.0 and 2.1 stay as they are and can still be built.
+
+Budgets
+~~~~~~~
+
+The core period is 1,000 ps in ``func`` and ``mbist``. ``reg_clk`` and the
+shift clocks stay at 10 ns, and the uncertainty at 40 ps for setup and 10 ps
+for hold. The north input and output delays stay at 475 and 500 ps. They are
+the abutting block's figures, and nothing known of its boundary cells and
+wires makes them faster at 1.0 GHz, so the whole 250 ps of the shorter
+period comes out of this block's side: 485 ps from a north input to its
+register and 460 ps from a register to a north output (section Timing
+budget). The macros keep their energy per access, so their power at one
+access a clock rises with the clock. Every cycle count and the other targets
+stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 800 MHz (releases 2.x)
+     - 1.0 GHz grade
+   * - macro power at one access a clock, 256x256 / 256x128 / timer and
+       queue macros
+     - 4 / 2.5 / 1 mW, 47 mW in all
+     - 5 / 3.125 / 1.25 mW, 58.75 mW in all
+   * - lookup latency
+     - 13 cycles to a decision at the first node, 3 per further node
+     - the same cycle counts
+   * - SLVT share of cells
+     - at most 28%
+     - at most 28%
+   * - static IR drop per rail
+     - at most 2%
+     - at most 2%
+   * - MBIST March of all 17 macros
+     - at most 12,000 core cycles
+     - at most 12,000 core cycles
+   * - scan chains
+     - 16, lengths within 5%
+     - 16, lengths within 5%
+
+Utilization and routing headroom
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline stays 325.890 x 232.740 um (75,848 um2) with 28,722 um2 of
+macros, and the grade's netlist must fit it. Synthesis at 1,000 ps (run
+``grade-synth-1``) gives 62,000 cells with 14,458 registers, and
+10,201 um2 of standard cells as the scan netlist, with each flop counted as
+its scan twin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - 1.0 GHz grade
+   * - cells at synthesis
+     - 61,965
+     - 62,000 (run ``grade-synth-1``)
+   * - standard-cell area of the scan netlist
+     - 10,728 um2 (outline at RTL freeze)
+     - 10,201 um2 (run ``grade-synth-1``)
+   * - starting utilization
+     - (10,728 + 28,722) / 75,848 = 52.0%
+     - (10,201 + 28,722) / 75,848 = 51.3%
+   * - after repair, hold buffers and taps
+     - 53.3% (release 2.1)
+     - 53.1% to 53.5% expected
+
+Release 2.1's 53.3% is the own utilization check on its routed netlist (the
+README, section Targets and results, run ``release-2.1``): 11,458 um2 of
+cells and 228 um2 of tap cells, so the cells grew by 730 um2 after
+synthesis. The grade grows for the same reasons but more, because every path
+with less than 250 ps of slack in release 2.1 fails at 1,000 ps before repair.
+Repair sizes cells up and adds buffers, and the hold flow adds the buffers
+that the faster cells call for (section Clock tree targets below). A change of
+threshold alone adds no area, since the kit gives the RVT, LVT and SLVT
+version of a cell the same footprint. With 1.5 to 2 times release 2.1's
+growth, 1,100 to 1,460 um2, the grade ends at 53.1% to 53.5%, close to
+release 2.1.
+
+The routing therefore has no more headroom than in release 2.x, where the
+global route after repair left 8 gcell edges over by one track at 53.3%, six
+of them in the north strip where the walkers of lanes 1 and 3 meet the
+ingress logic (run record Global-route overflow after repair). The grade adds
+its port-path buffers in that strip, and its own global route is a new
+attempt at the overflow there. The measured utilization and overflow after
+placement and routing are given in the grade's run record.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+The tree and the outline are release 2.x's, so the mean insertion delay stays
+at 390 ps within 60 ps at the slow corner. The register skew target falls to
+50 ps, because sign-off requires the clock of every north port register to
+arrive within 5% of the period of the mean arrival, 50 ps at 1,000 ps. North
+port registers stay on the main tree within that window. No port register gets
+an early or late clock: its paths close by placement at the pins and by the
+sizing of the port buffers and enable trees. Release 2.1 measured 55 ps of
+skew at sign-off and 45 ps by the own check (run ``release-2.1``), so the
+grade's tree must come out about 5 ps tighter than release 2.x's at sign-off.
+
+The SRAM clock lead moves time between the two kinds of macro path. Each
+picosecond of lead gives the read paths out of the macro one more and takes
+one from the paths into it, whose hold it also meets. At 1.0 GHz the worst
+path is expected to be a read: the lane node read into the walker compare
+register, which had +190 ps at 1,250 ps (run ``release-2``, lane 1, node bank
+B, through 14 cells) and so about -60 ps at 1,000 ps before repair. The paths
+into the macros keep about 820 ps, their 900 ps less the lead. The lead stays
+at release 2.x's 80 ps, within 40 ps, until the grade's placed timing shows
+that a longer lead gains the read paths more than it costs the paths into the
+macros.
+
+The hold-buffer budget grows because the LVT and SLVT cells of the repair
+shorten minimum paths as well. Release 2.x measured how much a faster cell
+costs: with SLVT buffers on the input ports the flow inserted 2,222 hold
+buffers (run ``release-1``), a third more than the 1,654 with RVT buffers (run
+``release-2``). The grade's repair puts faster cells on many more paths, so
+the flow's budget is half again release 2.x's count, 1,654 x 1.5 = 2,481,
+taken as 2,500. The hold ECO keeps its 500 (release 2.1 used 396). Together
+that is about 4% of the 79,000 cells expected after placement.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 2.1's sign-off power of the functional workload is 113.6 mW at
+800 MHz (run record Long-walk count ECO), of which the macros draw 94.7 mW
+as in release 2.0. Switching power scales with the clock, by 1.25 at
+1.0 GHz. Leakage depends on the threshold mix, which the repair changes. The
+typical Liberty files of the kit give these leakage powers, at 0.7 V and 25 C
+as the IR analysis reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - RVT
+     - LVT
+     - SLVT
+   * - ``INVx2``
+     - 102 pW
+     - 1,006 pW
+     - 10,207 pW
+   * - ``BUFx2``
+     - 136 pW
+     - 1,342 pW
+     - 13,615 pW
+   * - ``NAND2x1``
+     - 91 pW
+     - 853 pW
+     - 8,539 pW
+   * - ``DFFHQNx1``
+     - 230 pW
+     - 2,223 pW
+     - 22,540 pW
+   * - mean over the cells of run ``grade-synth-1``, flops as ``SDFHx1``
+     - 154 pW
+     - 1,479 pW
+     - 14,987 pW
+
+An LVT cell thus leaks about 10 times as much as its RVT version and an SLVT
+cell about 100 times, yet leakage stays small beside switching. Release 2.1,
+with 3,034 SLVT cells of 76,107 and the rest taken as RVT, leaks about
+0.06 mW. The grade is assumed to end with about 79,000 cells (release 2.1's
+76,107 with the larger hold budget and the repair's buffers), 30% of them LVT
+and 10% SLVT, which gives 0.16 mW. Even at the SLVT limit of 28% with every
+other cell LVT it would be 0.42 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Release 2.1, 800 MHz (measured)
+     - 1.0 GHz grade (estimate)
+   * - macros, Liberty power and one access a clock
+     - 94.7 mW
+     - 118.4 mW
+   * - standard cells, switching
+     - 18.8 mW
+     - 23.6 mW
+   * - standard cells, leakage
+     - 0.06 mW
+     - 0.16 mW
+   * - total, current a rail at 0.7 V
+     - 113.6 mW, 162 mA
+     - 142.1 mW, 203 mA
+   * - static IR drop VDD / VSS, ``func``
+     - 0.98% / 1.11%
+     - 1.23% / 1.39%
+   * - static IR drop VDD / VSS, full MBIST
+     - 0.98% / 1.10%
+     - 1.23% / 1.38%
+
+The cells' switching is taken at release 2.1's, since the grade's cell area is
+expected to end close to it. Every load grows by about the same factor, so the
+current keeps its distribution over the grid, the queue macros' hot spot
+included, and the drop rises in proportion to the current, by
+142.1 / 113.6 = 1.25. The worst rail then drops 9.7 mV of the 14 mV allowed.
+These figures scale release 2.1's measurement, whose macro currents rest on
+abstract, typical-only SRAM models, so they are estimates. The grade's
+sign-off IR check, in ``func`` and with the MBIST workload, measures them.
