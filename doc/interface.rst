@@ -19,7 +19,8 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 800 MHz. Every north port and the MBIST run on it.
+     - Core clock, 800 MHz, and 1.0 GHz in the 1.0 GHz grade (release 3.0).
+       Every north port and the MBIST run on it.
    * - ``reg_clk``
      - in
      - Register-port clock, 100 MHz, asynchronous to ``core_clk``.
@@ -588,3 +589,30 @@ The March is March C- over all 17 macros at once, with solid data
 backgrounds, in at most 12,000 core cycles from the start write to
 ``bist_done``. The host reads BIST_FAIL and then leaves MBIST through a core
 reset with ``bist_mode`` low, which initializes the table again.
+
+1.0 GHz grade
+-------------
+
+Release 3.0 runs ``core_clk`` at 1.0 GHz with release 2.1's function,
+LONG_WALKS included. ``reg_clk`` and the shift clocks stay at 100 MHz. Every
+cycle count in this document is counted in ``core_clk`` cycles unless it names
+``reg_clk``, and holds unchanged in the grade, so every north port behaves as
+in release 2.1, cycle for cycle: the ready rules, the lookup latency and
+rates, the command rates, the LONG_WALKS delay, the core reset minimum of 8
+cycles and the March's limit of 12,000 cycles. Only their length in time is
+20% shorter. The delay from the ``reg_clk`` edge that takes a CTRL write to
+the ready outputs is counted in ``core_clk`` edges too, and stays as stated in
+section North ports.
+
+The register port gives the same outcomes as in release 2.1: every access
+reads or writes the same register with the same effect, under the same rules
+for resets and for a request carried out again. Its timing in ``reg_clk``
+cycles is not promised cycle for cycle, since the two clocks are asynchronous.
+The part of an access that is carried out in the core domain takes the same
+number of ``core_clk`` cycles, which are shorter, so the acknowledge can come
+one ``reg_clk`` cycle sooner than in release 2.1 at the same phase of the two
+clocks. An access still takes about 10 ``reg_clk`` cycles.
+
+TICK_PERIOD counts core cycles, so at its reset value of 800 a tick lasts
+0.8 us in the grade against 1 us at 800 MHz. The integration notes give the
+value that keeps the tick's length in time.
