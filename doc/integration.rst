@@ -5,7 +5,9 @@ Pimpernel-EXI is delivered to the session border controller's top level as a
 flat hard block of 325.890 x 232.740 um in ASAP7. Its wide interfaces abut the
 packet parser and session manager on the north edge, the clocks, resets,
 register port, scan and BIST pins sit on the west edge, and the chip's bumps
-feed its VDD and VSS straps on M9.
+feed its VDD and VSS straps on M9. Release 3.0, the 1.0 GHz grade, is the
+same block laid out again for a core clock of 1.0 GHz in the same outline
+(section 1.0 GHz grade).
 
 Hand-off views
 --------------
@@ -210,8 +212,8 @@ Clocks and resets
    * - Port
      - Rule at the boundary
    * - ``core_clk``
-     - 800 MHz in functional and MBIST modes, 100 MHz from the tester in
-       shift
+     - 800 MHz in functional and MBIST modes (1.0 GHz in the 1.0 GHz grade),
+       100 MHz from the tester in shift
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``core_clk``; in shift it runs in phase with
        ``core_clk`` from the tester
@@ -424,3 +426,35 @@ The SRAM macros are abstract models: their Liberty views are typical only and
 their power is a fixed figure a macro at one access a clock. The IR-drop
 figures, in functional mode and at full MBIST activity, and the MBIST cycle
 count and fault coverage rest on these models and are estimates.
+
+1.0 GHz grade
+-------------
+
+Release 3.0 has release 2.1's function, outline, pin places, pin order, bump
+map and M8/M9 grid, with ``core_clk`` at 1.0 GHz in functional and MBIST
+modes. ``reg_clk`` and the shift clocks stay at 100 MHz. The budgets left to
+the chip stay as in section Timing at the boundary: 475 ps for the north
+inputs, 500 ps for the north outputs and 4 ns for the register port and scan
+pins. Where a pin is bounded by one core period, 1,250 ps at 800 MHz
+(``bist_done``, ``bist_fail``, ``scan_in`` and ``scan_out`` outside shift, and
+``core_rst_n``, in the chip-level constraints above), the grade's bound is
+1,000 ps. The grade's power and IR-drop estimates are in the specification,
+section Speed grade: 1.0 GHz.
+
+Tick length
+~~~~~~~~~~~
+
+TICK_PERIOD counts core cycles, and its reset value is 800, a tick of 1 us at
+800 MHz. At 1.0 GHz the same value gives a tick of 0.8 us, 20% shorter, so
+every timeout in ticks expires 20% sooner. A host that wants release 2.1's
+tick in time scales its value by 1.25: it writes 1,000 (0x3e8) in place of the
+reset value, and 1.25 times any value that it wrote at 800 MHz. The field has
+20 bits, so the longest tick is 1,048,575 cycles, 1.05 ms at 1.0 GHz against
+1.31 ms at 800 MHz.
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's hand-off views are written into a folder of their own, named by
+the grade, so that they never replace release 2.1's in ``build/exi/handoff/``.
+Release 2.1 remains the signed-off hand-off until release 3.0 is signed off.
