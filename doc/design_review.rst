@@ -370,3 +370,110 @@ names the bench case, check or run record that covers each finding.
      - The overflow row carries into the ECO's pending list, and the ECO's
        run record compares the overflow before and after.
      - ECO run record (Long-walk count ECO), section Overflow
+
+Speed grade review
+------------------
+
+The plan of release 3.0, a new full layout of release 2.1's function at
+1.0 GHz in the same slot (configuration ``exi_1g``), was reviewed against the
+requirements, the whole plan and the grade's locked limits beside those of
+releases 2.x. The last column names the sign-off check, own check or run
+record that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-1
+     - The north output path was measured from the ``core_clk`` port
+       (568 ps to ``lkrsp_valid`` at SS) against the 460 ps budget, but the
+       budget counts from the mean clock arrival at the registers, so the
+       path takes 568 - 376 = 192 ps of it. The early clock branch of 150 to 180 ps
+       proposed for the north output registers would take them outside
+       sign-off's window of 50 ps around the mean arrival and the skew
+       target, fail the output hold at FF, and take the same time from the
+       reorder and ready paths into those registers.
+     - serious
+     - No port register gets an early or late clock. North port registers
+       stay on the main tree within the window, and their paths close by
+       placement at the pins and by the sizing of port buffers and enable
+       trees (specification, section Speed grade: 1.0 GHz).
+     - sign-off slack (setup, output_hold) and clocks of ``exi_1g``; to be
+       run in release 3.0's sign-off
+   * - SG-2
+     - The north input and output delays were eased to 380 and 400 ps on the
+       assumption that the abutting block's boundary gets faster at 1.0 GHz.
+       With its output still arriving at 475 ps and this block using 580 ps
+       for its input path, the chip path is 475 + 580 + 40 = 1,095 ps on a
+       1,000 ps period, while both blocks pass their own sign-off.
+     - serious
+     - The delays stay at 475 and 500 ps in the grade's locked limits and its
+       constraints, which leaves 485 ps in and 460 ps out.
+     - sign-off sdc and slack of ``exi_1g``; to be run in release 3.0's
+       sign-off
+   * - SG-3
+     - The grade's own steps (the port buffers locked at their pins, compare
+       register placement, the SRAM lead at 1.0 GHz) written into the
+       floorplan, placement and clock scripts would change files that
+       release 2.0's build reads, so that make would no longer rebuild the
+       routed database on which release 2.1's ECO rests.
+     - serious
+     - Every script, constraint and settings file that release 2.0's build
+       reads stays as at tag v2.1, and the Makefile and CI only gain the
+       grade's targets. The grade has its own settings and constraints, and
+       scripts of its own for the steps that only it has.
+     - a comparison of those files with tag v2.1, and release 2.0's routed
+       DEF rebuilt byte for byte, in the run record Release 3.0; to be run in
+       release 3.0's sign-off
+   * - SG-4
+     - The grade's own checks left out the chain balance and the floorplan
+       rules. A new layout stitches about 14,500 scan flops afresh into 16
+       chains, and chains 46 flops apart (5.1%) miss the target while the
+       scan shift simulation still passes.
+     - serious
+     - Every own check of releases 2.x runs on the grade against its
+       targets, the floorplan and scan check among them.
+     - every own check on the grade's placed and routed design, and the
+       floorplan and scan check in CI on its placed design; to be run in
+       release 3.0's sign-off
+   * - SG-5
+     - * No starting utilization or routing headroom was stated for a new
+         netlist in the fixed outline.
+       * A cycle-for-cycle promise cannot hold at the asynchronous register
+         port, whose acknowledge comes sooner in ``reg_clk`` cycles with the
+         faster core.
+       * Coverage and mutants are measured on the RTL, and release 2.1's
+         figures do not cover the grade's RTL.
+       * TICK_PERIOD counts core cycles, so at its reset value a tick is 20%
+         shorter.
+       * The IR estimate scaled the power with the clock alone and left out
+         the leakage of the faster cells that the repair adds.
+     - minor
+     - * The specification states the starting utilization (51.3%) and the
+         headroom it leaves.
+       * The interface promises the north ports in core cycles and the
+         register port its outcomes only.
+       * Coverage and mutants run on the grade's RTL.
+       * The integration notes tell the host to scale TICK_PERIOD by 1.25
+         (1,000 for the reset value's tick).
+       * The specification estimates the leakage (0.16 mW) and the IR drop
+         with it (1.23% VDD, 1.39% VSS).
+     - * the own utilization check on the grade's placed and routed design
+       * the bench on the grade's copy, with a 1.0 ns core period and
+         ``reg_clk`` at 10 ns
+       * sign-off coverage and mutants of ``exi_1g``
+       * no test: a rule for the host's software (integration notes, section
+         Tick length)
+       * sign-off ir of ``exi_1g`` and of its MBIST variant
+
+       The checks and runs are to be run in release 3.0's sign-off.
+
+A concern that the lock check would not hold the grade's MBIST variant to the
+grade's limits was tried and does not hold: a configuration of another name
+that includes the grade's locked limits passes the lock check, as
+``exi_mbist`` does with those of releases 2.x.
