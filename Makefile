@@ -2,6 +2,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
 .DEFAULT_GOAL := synth
 

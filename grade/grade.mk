@@ -1,0 +1,143 @@
+# release 3.0: the 1.0 GHz grade, a new full layout of release 2.1's function in the same slot;
+# release 2.0's and 2.1's files are only read here, never changed
+GRADE := exi_1g
+GRADE_DIR := build/$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_DESIGN := $(GRADE_SRC)/design.json
+GRADE_PATCHES := $(sort $(wildcard grade/patches/*.patch))
+GRADE_PERIOD_NS := 1.0
+GRADE_CONSTRAINTS := constraints/$(GRADE)
+GRADE_SDC := $(GRADE_CONSTRAINTS)/flow.sdc
+GRADE_CONFIG := signoff/$(GRADE).toml
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/exi_top.v
+GRADE_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+
+.PHONY: grade-source grade-synth grade-bench
+
+# release 2.1's patched copy, then the grade's own patches in name order
+grade-source: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_PATCHES) scripts/grade_design.py
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	python3 scripts/grade_design.py $(GRADE_DESIGN) --source $(ECO_SRC) --target $(GRADE_SRC) \
+	  --period-ns $(GRADE_PERIOD_NS) --flow-config flow/$(GRADE)/config.mk --flow-sdc $(GRADE_CONSTRAINTS)/func.sdc
+
+grade-synth: $(GRADE_SYNTH_NETLIST)
+
+$(GRADE_SYNTH_NETLIST): SYNTHESIS_LOG_DIR = $(GRADE_SYNTH_DIR)
+$(GRADE_SYNTH_NETLIST): $(GRADE_DESIGN) $(wildcard constraints/*.sdc $(GRADE_CONSTRAINTS)/*.sdc) $(SYNTHESIS_SCRIPT) tools/tools.mk
+	@mkdir -p $(GRADE_SYNTH_DIR)
+	$(SYNTHESIS_RUN) $(GRADE_SYNTH_DIR) $(TOP) $(GRADE_SDC) $(GRADE_DESIGN_FILES) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || \
+	  { tail -40 $(GRADE_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[012]|slvt cells" $(GRADE_SYNTH_DIR)/synth.log
+
+grade-bench: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench
+
+# layout: the stock flow with the grade's settings, in its own work folder
+GRADE_FLOW_DIR := $(CURDIR)/flow/$(GRADE)
+GRADE_WORK ?= $(CURDIR)/$(GRADE_DIR)/flow
+GRADE_RESULTS = $(GRADE_WORK)/results/asap7/exi/base
+GRADE_REPORTS = $(GRADE_WORK)/reports/asap7/exi/base
+GRADE_LOGS = $(GRADE_WORK)/logs/asap7/exi/base
+GRADE_THREADS ?= $(EXI_THREADS)
+
+GRADE_ORFS = nice $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(GRADE_FLOW_DIR)/config.mk WORK_HOME=$(GRADE_WORK) \
+  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(GRADE_THREADS) \
+  SYNTH_NETLIST_FILES=$(GRADE_RESULTS)/1_2_yosys.v SDC_FILE=$(GRADE_RESULTS)/1_2_yosys.sdc \
+  -o $(GRADE_RESULTS)/1_2_yosys.v -o $(GRADE_RESULTS)/1_2_yosys.sdc
+
+# the scripts that each stage reads, from the grade's folder; a changed one removes its stage and
+# the later ones, a newer one of the same content leaves them
+GRADE_STAGE_SCRIPTS = \
+  2_1_floorplan:config.mk,../core_size.tcl,../geometry.tcl,../scan_swap.tcl,../pins.tcl \
+  2_2_floorplan_macro:../geometry.tcl,../macro_place.tcl \
+  2_4_floorplan_pdn:../pdn.tcl \
+  3_1_place_gp_skip_io:../scan_stitch.tcl \
+  3_3_place_gp:../port_buffers.tcl,../port_buffers_at_pins.tcl \
+  3_4_place_resized:place_repair.tcl,sram_lead_ideal.tcl \
+  3_5_place_dp:../place_checks.tcl,place_checks.tcl \
+  4_1_cts:config_route.mk,../clock_trunk.tcl,../clock_taps.tcl,../post_cts.tcl
+
+.PHONY: grade-stale
+grade-stale:
+	@mkdir -p $(GRADE_RESULTS) $(GRADE_LOGS) && cd $(GRADE_FLOW_DIR) && for entry in $(GRADE_STAGE_SCRIPTS); do \
+	  stage=$${entry%%:*}; \
+	  scripts=$$(echo $${entry#*:} | tr , ' '); \
+	  database=$(GRADE_RESULTS)/$$stage.odb; \
+	  stamp=$(GRADE_RESULTS)/$$stage.sha256; \
+	  sums=$$(sha256sum $$scripts) || exit 1; \
+	  if [ -f $$database ] && [ -f $$stamp ] && [ "$$sums" != "$$(cat $$stamp)" ]; then \
+	    echo "$$(echo "$$sums" | diff - $$stamp | sed -n 's/^< [0-9a-f]*  //p' | tr '\n' ' ')changed: $$stage is made again"; \
+	    rm -f $$database; \
+	  fi; \
+	  if [ -f $$database ]; then \
+	    for folder in $(GRADE_RESULTS) $(GRADE_LOGS); do \
+	      ls $$folder | LC_ALL=C awk -v stage=$$stage -v folder=$$folder '/^[2-6]_/ && $$0 >= stage {print folder "/" $$0}'; \
+	    done | xargs -r touch -r $$database; \
+	  fi; \
+	  echo "$$sums" > $$stamp; \
+	done
+
+$(GRADE_RESULTS)/1_2_yosys.v: $(GRADE_SYNTH_NETLIST)
+	mkdir -p $(GRADE_RESULTS)
+	rm -f $(GRADE_RESULTS)/[1-6]_*
+	cp $< $@
+
+$(GRADE_RESULTS)/1_2_yosys.sdc: $(wildcard $(GRADE_CONSTRAINTS)/*.sdc)
+	mkdir -p $(GRADE_RESULTS)
+	rm -f $(filter-out %/1_2_yosys.v,$(wildcard $(GRADE_RESULTS)/[1-6]_*))
+	echo "source $(CURDIR)/$(GRADE_SDC)" > $@
+
+GRADE_INPUTS = $(GRADE_RESULTS)/1_2_yosys.v $(GRADE_RESULTS)/1_2_yosys.sdc
+
+grade_def = EXI_ODB=$(GRADE_RESULTS)/$(1).odb EXI_DEF=$(GRADE_RESULTS)/$(1).def \
+  EXI_NETLIST=$(GRADE_RESULTS)/$(1).v $(ROUTER_EXE) -exit -no_init -threads $(GRADE_THREADS) $(EXI_FLOW_DIR)/write_def.tcl \
+  > $(GRADE_WORK)/$(1)_def.log
+grade_picture = QT_QPA_PLATFORM=offscreen EXI_LEFS="$(EXI_LEFS)" EXI_DEF=$(GRADE_RESULTS)/$(1).def EXI_IMAGE=$(GRADE_WORK)/$(1).png \
+  $(EXI_OPENROAD) -exit -no_init $(EXI_FLOW_DIR)/picture.tcl > $(GRADE_WORK)/$(1)_picture.log 2>&1
+grade_check = EXI_LEFS="$(EXI_LEFS)" EXI_CONFIG="$(GRADE_FLOW_DIR)/config.mk $(GRADE_FLOW_DIR)/config_route.mk" EXI_STAGE=$(2) \
+  EXI_OPENROAD=$(EXI_OPENROAD) tclsh $(CURDIR)/scripts/check_floorplan.tcl $(1)
+
+GRADE_PLACED_DEF = $(GRADE_RESULTS)/3_place.def
+GRADE_PLACED_NETLIST = $(GRADE_RESULTS)/3_place.v
+
+.PHONY: grade-floorplan grade-place grade-cts grade-grt grade-route grade-final
+grade-floorplan: $(GRADE_INPUTS) grade-stale
+	$(GRADE_ORFS) floorplan
+
+grade-place: $(GRADE_INPUTS) grade-stale
+	$(GRADE_ORFS) place
+	$(call grade_def,3_place)
+	$(call grade_picture,3_place)
+	$(call grade_check,$(GRADE_PLACED_DEF),placed)
+
+grade-cts: $(GRADE_INPUTS) grade-stale
+	$(GRADE_ORFS) cts
+	@cat $(GRADE_REPORTS)/cts_clocks.txt
+
+grade-grt: $(GRADE_INPUTS) grade-stale
+	$(GRADE_ORFS) $(GRADE_RESULTS)/5_1_grt.odb
+
+grade-route: $(GRADE_INPUTS) grade-stale
+	$(GRADE_ORFS) route
+
+grade-final: $(GRADE_INPUTS) grade-stale
+	$(GRADE_ORFS) finish
+	$(call grade_picture,6_final)
+
+# setup at the slow corner on a stage's database, while closing
+GRADE_STAGE ?= 3_place
+.PHONY: grade-timing
+grade-timing:
+	$(GRADE_ORFS) run RUN_SCRIPT=$(GRADE_FLOW_DIR)/timing_report.tcl RUN_LOG_NAME_STEM=timing_$(GRADE_STAGE) EXI_STAGE=$(GRADE_STAGE) > /dev/null
+	@head -4 $(GRADE_REPORTS)/$(GRADE_STAGE)_timing.txt
+	@awk '/VIOLATED/ {name = $$1; sub(/\$$.*/, "", name); gsub(/\[[0-9]+\]/, "", name); n = split(name, part, "."); \
+	  unit = part[1] (n > 2 ? "." part[2] : ""); slack = $$(NF-1) + 0; count[unit]++; if (!(unit in worst) || slack < worst[unit]) worst[unit] = slack} \
+	  END {for (unit in count) printf "%6d %9.1f  %s\n", count[unit], worst[unit], unit}' \
+	  $(GRADE_REPORTS)/$(GRADE_STAGE)_violators.txt | sort -k2,2n | head -40
