@@ -21,10 +21,10 @@ and ``exi_eco1_mbist`` in ``runs/signoff.csv`` with ``--record``.
 .. image:: release_2_1.png
    :width: 900
 
-Sign-off report
----------------
+Release 2.0's netlist
+---------------------
 
-``make signoff``, clean checkout::
+Sign-off report of ``make signoff``, clean checkout::
 
   signoff run signoff/exi.toml -j 8
   PASS  lock         2 of 2 items passed, 0 s
@@ -53,6 +53,26 @@ Sign-off report
   PASS  goals        8 of 8 items passed, 0 s
   PASS  record       32 of 32 items passed, 0 s
   SIGNOFF PASS exi_mbist: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Own checks on release 2.0's routed netlist::
+
+  PASS scan shift: 16 chains of 901 to 902 flops shift their pattern intact
+  PASS four-state (RTL): 4003 checks over 3000 core cycles, 157 lookups, 157 responses, 58 commands, 58 notices, no unknown control output
+  PASS four-state (6_final.v): 4003 checks over 3000 core cycles, 157 lookups, 157 responses, 58 commands, 58 notices, no unknown control output
+  PASS slvt share: 2998 of 75854 cells SLVT (4.0%), limit 28%
+  PASS utilization: 53.2% (cells 11428, taps 228, macros 28722 um2 over a core of 75848 um2), starting 52%, +1.2 points since
+  PASS clock tree: skew 46 ps, mean insertion 399 ps at SS
+  PASS hold buffers from the flow: 1654, at most 2000
+  PASS hold buffers from the eco: 393, at most 500
+
+Release 2.0's worst paths are those of the run record Release 2.0
+(release_2.rst), section Worst paths: the clean run's excerpt of
+``signoff/exi.toml`` is the same, line for line.
+
+The ECO netlist (exi_eco1)
+--------------------------
+
+Sign-off report of ``make signoff``, clean checkout::
 
   signoff run signoff/exi_eco1.toml -j 8
   PASS  lock         1 of 1 items passed, 0 s
@@ -84,23 +104,11 @@ Sign-off report
   PASS  record       32 of 32 items passed, 0 s
   SIGNOFF PASS exi_eco1_mbist: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Own checks
-----------
+Own checks on the ECO's routed netlist, where the four-state run on RTL is
+that of the patched copy and the corner views are the hand-off views written
+from the ECO database::
 
-On release 2.0's routed netlist::
-
-  PASS scan shift: 16 chains of 901 to 902 flops shift their pattern intact
-  PASS four-state (RTL): 4003 checks over 3000 core cycles, 157 lookups, 157 responses, 58 commands, 58 notices, no unknown control output
-  PASS four-state (6_final.v): 4003 checks over 3000 core cycles, 157 lookups, 157 responses, 58 commands, 58 notices, no unknown control output
-  PASS slvt share: 2998 of 75854 cells SLVT (4.0%), limit 28%
-  PASS utilization: 53.2% (cells 11428, taps 228, macros 28722 um2 over a core of 75848 um2), starting 52%, +1.2 points since
-  PASS clock tree: skew 46 ps, mean insertion 399 ps at SS
-  PASS hold buffers from the flow: 1654, at most 2000
-  PASS hold buffers from the eco: 393, at most 500
   PASS scan shift: 16 chains of 903 to 904 flops shift their pattern intact
-
-On the ECO's routed netlist::
-
   PASS four-state (RTL): 4003 checks over 3000 core cycles, 157 lookups, 157 responses, 58 commands, 58 notices, no unknown control output
   PASS four-state (6_final.v): 4003 checks over 3000 core cycles, 157 lookups, 157 responses, 58 commands, 58 notices, no unknown control output
   PASS slvt share: 3034 of 76107 cells SLVT (4.0%), limit 28%
@@ -112,9 +120,6 @@ On the ECO's routed netlist::
   core_clk to lkrsp_valid: 568.3 ps slow, 328.1 ps fast (least load)
   PASS corner views: every clock-to-output arc is faster in the fast view
 
-Release run
------------
-
 ``signoff run signoff/exi_eco1.toml --release`` in the clean checkout, on its
 layout, with its own output folder::
 
@@ -125,16 +130,14 @@ layout, with its own output folder::
   PASS  record       32 of 32 items passed, 0 s
   SIGNOFF PASS exi_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+The ECO's worst paths, from the clean run's full sign-off of
+``signoff/exi_eco1.toml``:
+
+.. include:: release_2_1_paths.rst
+
+CI
+--
+
 CI (``make ci``) passed 7 of 7 steps on a clean clone of commit 01ad2ea in
 13.5 minutes on 4 threads, with an empty home folder; its new step checks
 the lock, design and bench of the ECO's patched copy.
-
-Worst paths
------------
-
-Release 2.0's worst paths are those of the run record Release 2.0
-(release_2.rst), section Worst paths: the clean run's excerpt of
-``signoff/exi.toml`` is the same, line for line. The ECO's, from the clean
-run's full sign-off of ``signoff/exi_eco1.toml``:
-
-.. include:: release_2_1_paths.rst
