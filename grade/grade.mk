@@ -59,7 +59,7 @@ GRADE_STAGE_SCRIPTS = \
   2_2_floorplan_macro:../geometry.tcl,../macro_place.tcl \
   2_4_floorplan_pdn:../pdn.tcl \
   3_1_place_gp_skip_io:../scan_stitch.tcl \
-  3_3_place_gp:../port_buffers.tcl,../port_buffers_at_pins.tcl \
+  3_3_place_gp:../port_buffers.tcl,../port_buffers_at_pins.tcl,global_place_after.tcl,compare_place.tcl \
   3_4_place_resized:place_repair.tcl,sram_lead_ideal.tcl \
   3_5_place_dp:../place_checks.tcl,place_checks.tcl \
   4_1_cts:config_route.mk,../clock_trunk.tcl,../clock_taps.tcl,../post_cts.tcl
@@ -141,3 +141,55 @@ grade-timing:
 	  unit = part[1] (n > 2 ? "." part[2] : ""); slack = $$(NF-1) + 0; count[unit]++; if (!(unit in worst) || slack < worst[unit]) worst[unit] = slack} \
 	  END {for (unit in count) printf "%6d %9.1f  %s\n", count[unit], worst[unit], unit}' \
 	  $(GRADE_REPORTS)/$(GRADE_STAGE)_violators.txt | sort -k2,2n | head -40
+
+# hold ECO on sign-off's parasitics, as release 2.0's, on the grade's final database
+GRADE_PARASITICS := build/signoff/$(GRADE)-parasitics
+GRADE_ECO_SPEF_DIR ?= $(CURDIR)/$(GRADE_PARASITICS)/parasitics
+.PHONY: grade-eco
+grade-eco:
+	cp $(GRADE_RESULTS)/6_final.odb $(GRADE_RESULTS)/6_final_before_eco.odb
+	$(GRADE_ORFS) run RUN_SCRIPT=$(EXI_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	  EXI_ECO_SPEF_DIR=$(GRADE_ECO_SPEF_DIR) EXI_ECO_SDC=$(CURDIR)/constraints/shift.sdc
+	$(GRADE_ORFS) do-6_report do-gds
+	$(call grade_picture,6_final)
+
+# every own check of releases 2.x on the grade's routed design, against the grade's targets
+GRADE_CHECK_TARGETS := EXI_SKEW_MAX_PS=50 EXI_INSERTION_PS=390 EXI_INSERTION_TOLERANCE_PS=60 \
+  EXI_FLOW_HOLD_BUDGET=2500 EXI_ECO_HOLD_BUDGET=500
+.PHONY: grade-checks
+grade-checks:
+	$(MAKE) checks CHECK_NETLIST=$(GRADE_RESULTS)/6_final.v CHECK_DEF=$(GRADE_RESULTS)/6_final.def \
+	  CLOCK_DATABASE=$(GRADE_RESULTS)/6_final.odb CLOCK_SPEF=$(GRADE_RESULTS)/6_final.spef \
+	  CLOCK_SDC=$(CURDIR)/$(GRADE_CONSTRAINTS)/func.sdc CHAIN_LIST=$(GRADE_REPORTS)/scan_chains.txt \
+	  HOLD_FLOW_DATABASE=$(GRADE_RESULTS)/6_final_before_eco.odb HOLD_FINAL_DATABASE=$(GRADE_RESULTS)/6_final.odb \
+	  CHECKS_WORK=$(CURDIR)/$(GRADE_DIR)/checks EXI_DESIGN=$(GRADE_DESIGN) $(GRADE_CHECK_TARGETS)
+	$(call grade_check,$(GRADE_RESULTS)/6_final.def,placed)
+
+# the grade's layout, sign-off and own checks, and its hand-off views in a folder of their own
+.PHONY: grade-layout grade-signoff grade-handoff
+grade-layout: grade-synth
+	$(MAKE) grade-final
+
+grade-signoff: grade-layout
+	signoff run $(GRADE_CONFIG) --only parasitics -j $(THREADS) --out $(GRADE_PARASITICS)
+	$(MAKE) grade-eco GRADE_ECO_SPEF_DIR=$(CURDIR)/$(GRADE_PARASITICS)/parasitics
+	signoff run $(GRADE_CONFIG) -j $(THREADS)
+	signoff run signoff/$(GRADE)_mbist.toml -j $(THREADS)
+	$(MAKE) grade-checks
+	$(MAKE) worst-paths SIGNOFF_RUN=build/signoff/$(GRADE) OUT=build/signoff/$(GRADE)_worst_paths.rst
+	$(MAKE) grade-handoff
+
+grade-handoff:
+	$(MAKE) -j 3 handoff EXI_THREADS=4 EXI_WORK=$(GRADE_WORK) EXI_HANDOFF=$(CURDIR)/$(GRADE_DIR)/handoff \
+	  EXI_SIGNOFF_CONFIG=$(CURDIR)/$(GRADE_CONFIG) EXI_SIGNOFF_RUN=$(CURDIR)/build/signoff/$(GRADE)
+
+# CI: the grade's lock, design and bench checks, early sign-off and the floorplan and scan check on its placed design
+.PHONY: ci-grade-function ci-grade-early ci-grade-floorplan
+ci-grade-function: grade-source
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS)
+
+ci-grade-early:
+	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED_DEF)
+
+ci-grade-floorplan:
+	$(call grade_check,$(GRADE_PLACED_DEF),placed)
