@@ -8,6 +8,7 @@ GRADE_PATCHES := $(sort $(wildcard grade/patches/*.patch))
 GRADE_PERIOD_NS := 1.0
 GRADE_CONSTRAINTS := constraints/$(GRADE)
 GRADE_SDC := $(GRADE_CONSTRAINTS)/flow.sdc
+GRADE_SYNTHESIS_SDC := $(GRADE_CONSTRAINTS)/synthesis.sdc
 GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
 GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/exi_top.v
@@ -31,7 +32,7 @@ grade-synth: $(GRADE_SYNTH_NETLIST)
 $(GRADE_SYNTH_NETLIST): SYNTHESIS_LOG_DIR = $(GRADE_SYNTH_DIR)
 $(GRADE_SYNTH_NETLIST): $(GRADE_DESIGN) $(wildcard constraints/*.sdc $(GRADE_CONSTRAINTS)/*.sdc) $(SYNTHESIS_SCRIPT) tools/tools.mk
 	@mkdir -p $(GRADE_SYNTH_DIR)
-	$(SYNTHESIS_RUN) $(GRADE_SYNTH_DIR) $(TOP) $(GRADE_SDC) $(GRADE_DESIGN_FILES) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || \
+	$(SYNTHESIS_RUN) $(GRADE_SYNTH_DIR) $(TOP) $(GRADE_SYNTHESIS_SDC) $(GRADE_DESIGN_FILES) > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || \
 	  { tail -40 $(GRADE_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[012]|slvt cells" $(GRADE_SYNTH_DIR)/synth.log
 
@@ -193,3 +194,10 @@ ci-grade-early:
 
 ci-grade-floorplan:
 	$(call grade_check,$(GRADE_PLACED_DEF),placed)
+
+# demand of the horizontal layers from the route guides, with the overflowed gcells ringed
+.PHONY: grade-congestion-map
+grade-congestion-map:
+	python3 scripts/congestion_map.py $(GRADE_RESULTS)/route.guide $(GRADE_RESULTS)/6_final.def \
+	  $(GRADE_REPORTS)/congestion_post_recover_power.rpt "$(filter-out %tech_1x_201209.lef,$(EXI_LEFS))" \
+	  $(GRADE_WORK)/congestion_map.png
