@@ -354,6 +354,119 @@ flight. Two more were answered later:
   with one in eight a key with no chain, and inserts during every second
   burst; every response is checked.
 
+Long-walk count saturation
+--------------------------
+
+LONG_WALKS, the count that release 2.1 adds as an ECO (interface, section
+Long-walk count), stays at all ones until a write clears it or the core is
+reset. No run of the sign-off bench reaches that value, because it takes
+2\ :sup:`32` long responses and no port presets the count. The long-walk
+bench patch now adds the test ``long_walks_saturation`` and a top around the
+bench, ``exi_saturation_tb``, which sets the count register
+(``u_regs.long_walks``) when the bench asks, by a force and release between
+two core edges. The reference model takes the value in place of a clear at
+the edge before, so that long responses from that edge on add to it. The test
+grows one key's chain to eight nodes in each lane, so that every lookup with a
+random remote address compares eight nodes and is a long walk. Every read of
+LONG_WALKS goes through the register port and is held both to the exact value
+and to the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - LONG_WALKS reads
+   * - set to 0xfffffffa, then 3 and 2 more long responses
+     - 0xfffffffa, 0xfffffffd, 0xffffffff
+   * - one more long response, then 300 with a fifth of the response cycles
+       stalled, read while they transfer and after
+     - 0xffffffff at every read
+   * - a write to LONG_WALKS, then 2 long responses
+     - 0, then 2
+   * - set to 0xfffffffe, 4 long responses, then a core reset
+     - 0xffffffff, then 0 after initialization
+
+The sign-off bench does not run the test. Its design check refuses a bench
+that reaches inside the design, and a first version that set the count from
+``exi_tb`` itself failed it::
+
+  fail bench/inside: 1 places where the bench reaches inside the design: /var/cache/exi-build/eco/long_walks/src/tb/exi_tb_long_walks.svh:609 dut.u_regs
+
+The bench also has its limit of twelve runs. The gate-level check runs the
+same bench files and plusargs on both netlists, so the bench cannot tell that
+it runs on a netlist. There the count is 32 scan flops whose state lies
+inside the cell models, under names that the RTL does not have. The test is
+therefore left out on the netlists and runs on RTL only, under
+``exi_saturation_tb``. Under ``exi_tb`` alone it fails at once
+("long_walks_saturation runs only under exi_saturation_tb, which sets the
+count"), so it cannot pass without setting the count.
+
+Run ``saturation-1`` built the patched copy's RTL, the macro models and the
+bench with ``exi_saturation_tb`` as top, in the simulator and in Verilator
+5.046 (``--binary --timing``, with the kit's cell models), and ran
+``+test=long_walks_saturation +period_ns=1.25``. The bad input is a scratch copy of the
+patched RTL whose count wraps: its increment no longer tests for all ones
+(``long_walk && (long_walks != 32'hffff_ffff)`` became ``long_walk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Result
+   * - simulator, seeds 1, 2 and 3
+     - 2,841, 2,814 and 2,749
+     - BENCH PASS, with 9, 8 and 8 reads at all ones during the transfers
+   * - Verilator, seeds 1, 2 and 3
+     - 2,769, 2,838 and 2,773
+     - BENCH PASS, with 8, 9 and 8 reads
+   * - simulator, seed 1, count wrapping
+     - 2,841
+     - BENCH FAIL, 24 errors
+   * - simulator, the sign-off run ``test=hash,long_walks``, count wrapping
+     - 40,361
+     - BENCH PASS
+
+On the wrapping count the test reads all ones after the fifth long response,
+and then::
+
+  BENCH ERROR: LONG_WALKS read 0 in 1271..1311, expected 4294967295..4294967295 (clear in 925..925)
+  BENCH ERROR at cycle 1327: one long response at all ones: LONG_WALKS reads 0, expected 4294967295
+
+The sign-off bench's long-walk run passes on that copy, which is the gap that
+the test closes. No make target or CI step runs the test yet. It was run by
+hand for this record, and stays unchecked on every later change until a
+target runs it.
+
+Mutants of the long-walk copy
+-----------------------------
+
+Run ``mutants-c`` (``signoff run signoff/exi_eco1.toml --only
+lock,design,bench,mutants -j 4``, the patched copy with the saturation test
+in its bench patch) passes lock, design, bench (16 of 16 items) and mutants.
+The benches catch 26 of the 30 mutants drawn over all modules (86.7%, 26
+needed), with one more proved equivalent, and all 20 in control logic (14
+needed), as in the runs before. The mutant check runs the sign-off bench
+alone, so the saturation test takes no part in it. The draw holds one mutant
+of the count, its compare with all ones inverted, which is a control mutant:
+the count then never counts, and the ``hash,long_walks`` run catches it. No
+mutant of the draw makes the count wrap. The survivors are the four of run
+``mutants-b`` (section Mutants), for the reasons given there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place in the patched RTL
+   * - register port fields taken outside the idle state
+     - ``exi_reg_block.sv`` line 158, ``port_state == PORT_IDLE`` stuck at 1
+   * - read enable of a lookup queue macro held high (queue 2)
+     - ``exi_sram_queue.sv`` line 46, ``ram_ce`` stuck at 1
+   * - bit 6 of the tag of a one-shot unlink held high (lane 1)
+     - ``exi_walker.sv`` line 646
+   * - bit 9 of the constant in the engine's due compare inverted (lane 3)
+     - ``exi_engine.sv`` line 112
+
 What failed
 -----------
 

@@ -190,12 +190,35 @@ four-state run after reset passes on the patched RTL and on the ECO netlist.
 Mutants on the patched copy: the inverted saturation compare of the count
 (``long_walks != 32'hffff_ffff``) survived in a first sign-off run of the
 ECO, whose patched copy was made again by hand while it ran, and is caught in
-this run, where the long-walk cases count responses. Saturation itself
-is not reached by any bench case: it needs 2\ :sup:`32` long responses, and
-nothing at the ports can preset the count. The four survivors are those of
-release 2.0's bench (runs/bench.rst), among them the lane 1 unlink tag bit,
-which the interface's matching rule leaves unobservable (runs/bench.rst,
-survivors).
+this run, where the long-walk cases count responses. The four survivors are
+those of release 2.0's bench (runs/bench.rst), among them the lane 1 unlink
+tag bit, which the interface's matching rule leaves unobservable
+(runs/bench.rst, survivors).
+
+Saturation
+----------
+
+The sign-off bench does not reach saturation. It needs 2\ :sup:`32` long
+responses, nothing at the ports can preset the count, and sign-off's design
+check refuses a bench that reaches inside the design. The bench patch adds
+the test ``long_walks_saturation`` under its own top, ``exi_saturation_tb``,
+which sets ``u_regs.long_walks`` a few counts below all ones. In run
+``saturation-1`` the test drives long responses past all ones, reads all ones
+through the register port while 300 more transfer, reads 0 after a write and
+after a core reset, and passes on the patched RTL in the simulator and in
+Verilator. On a scratch copy whose count wraps it fails with 24 errors, while
+the sign-off bench's long-walk run passes on that copy. The test runs on RTL
+only, left out on the netlists, and no make target or CI step runs it yet
+(run record Testbench runs, section Long-walk count saturation).
+
+Run ``mutants-c``, the mutant check of ``exi_eco1`` again with this bench
+patch, catches 26 of 30 mutants over all modules (one more proved
+equivalent) and 20 of 20 in control logic. The four survivors are those
+above: the register port's fields taken outside the idle state, queue 2's read
+enable held high, bit 6 of lane 1's unlink tag and bit 9 of lane 3's due
+compare constant. The saturation test takes no part in it, because the mutant check runs the
+sign-off bench alone (run record Testbench runs, section Mutants of the
+long-walk copy).
 
 Worst paths
 -----------

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 19:20:07.829887831 +0000
-+++ b/design.json	2026-12-23 19:20:07.834022978 +0000
+--- a/design.json	2026-12-24 03:13:37.542620612 +0000
++++ b/design.json	2026-12-24 03:14:56.790947544 +0000
 @@ -67,7 +67,7 @@
        "+test=races",
        "+test=races_timer",
@@ -11,9 +11,9 @@ diff -ruN a/design.json b/design.json
        "+test=resets +seed=2",
        "+test=mbist",
 diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
---- a/tb/exi_ref_pkg.sv	2026-12-23 19:20:07.829437797 +0000
-+++ b/tb/exi_ref_pkg.sv	2026-12-23 19:20:07.834346034 +0000
-@@ -105,6 +105,13 @@
+--- a/tb/exi_ref_pkg.sv	2026-12-24 03:13:37.541858916 +0000
++++ b/tb/exi_ref_pkg.sv	2026-12-24 03:14:56.789380520 +0000
+@@ -105,6 +105,15 @@
      notice_t pending_expiries[$];
      longint pending_expiry_cycles[$];
  
@@ -23,11 +23,13 @@ diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
 +    longint long_clear_from;
 +    longint long_clear_upto;
 +    longint long_last_edge;
++    // the value that the count was set to in place of the last clear
++    longint long_base;
 +
      function new();
        reset();
        errors = 0;
-@@ -141,6 +148,10 @@
+@@ -141,6 +150,11 @@
        pending_consumptions.delete();
        pending_expiries.delete();
        pending_expiry_cycles.delete();
@@ -35,10 +37,11 @@ diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
 +      long_clear_from = -1;
 +      long_clear_upto = -1;
 +      long_last_edge = -1;
++      long_base = 0;
      endfunction
  
      // wheel time
-@@ -306,10 +317,49 @@
+@@ -306,10 +320,57 @@
          end
          R_STATUS: if (data[1]) seed_refused = 0;
          R_SCRATCH: scratch = data;
@@ -52,8 +55,16 @@ diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
 +    function void long_walks_cleared(longint from, longint upto);
 +      long_clear_from = from;
 +      long_clear_upto = upto;
++      long_base = 0;
 +      while (long_edges.size() > 0 && long_edges[0] < from)
 +        void'(long_edges.pop_front());
++    endfunction
++
++    // a value set in the count before edge set_edge + 1 acts as a clear at
++    // set_edge: a long response transferred at set_edge or later adds to it
++    function void long_walks_set(longint set_edge, bit [31:0] value);
++      long_walks_cleared(set_edge, set_edge);
++      long_base = longint'(value);
 +    endfunction
 +
 +    // a long response enters the count one edge after its transfer, a read
@@ -61,7 +72,7 @@ diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
 +    // clear discards what enters at its own edge
 +    function longint long_walks_value(longint clear_edge, longint read_edge);
 +      longint n;
-+      n = 0;
++      n = long_base;
 +      foreach (long_edges[i])
 +        if (long_edges[i] >= clear_edge && long_edges[i] <= read_edge - 2)
 +          n++;
@@ -88,7 +99,7 @@ diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
      function bit seed_write_allowed(longint from, longint upto);
        if (ctrl[1:0] != 0)
          return 0;
-@@ -379,6 +429,10 @@
+@@ -379,6 +440,10 @@
                             live_count_high(from, upto)));
          end
          R_BIST_CTRL, R_BIST_FAIL, R_BIST_CYCLES: exact = 0;
@@ -99,7 +110,7 @@ diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
          default: expect_value = 0;
        endcase
        if (exact && data != expect_value)
-@@ -822,6 +876,10 @@
+@@ -822,6 +887,10 @@
        record = lookups_open.pop_front();
        record.answered = cycle;
        record.response = r;
@@ -110,9 +121,26 @@ diff -ruN a/tb/exi_ref_pkg.sv b/tb/exi_ref_pkg.sv
        if (r.consumed && r.hit)
          void'(consumption_seen(record, 1));
        lookups_waiting.push_back(record);
+diff -ruN a/tb/exi_saturation_tb.sv b/tb/exi_saturation_tb.sv
+--- a/tb/exi_saturation_tb.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/exi_saturation_tb.sv	2026-12-24 03:29:31.568818190 +0000
+@@ -0,0 +1,13 @@
++module exi_saturation_tb;
++
++  exi_tb bench ();
++
++  initial bench.walk_setter = 1;
++
++  // force and release leave the value in the count until its next core edge
++  always @(bench.walk_set_request) begin
++    force bench.dut.u_regs.long_walks = bench.walk_set_value;
++    release bench.dut.u_regs.long_walks;
++  end
++
++endmodule
 diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
---- a/tb/exi_tb.sv	2026-12-23 19:20:07.829654674 +0000
-+++ b/tb/exi_tb.sv	2026-12-23 19:20:07.834704757 +0000
+--- a/tb/exi_tb.sv	2026-12-24 03:13:37.542019787 +0000
++++ b/tb/exi_tb.sv	2026-12-24 03:14:03.817661604 +0000
 @@ -796,6 +796,7 @@
    // ------------------------------------------------------------------
  
@@ -121,18 +149,19 @@ diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
  
    task automatic run_test(string name);
      case (name)
-@@ -810,6 +811,7 @@
+@@ -810,6 +811,8 @@
        "mbist": test_mbist();
        "random": test_random();
        "commands": test_commands();
 +      "long_walks": test_long_walks();
++      "long_walks_saturation": test_long_walks_saturation();
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
 diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 --- a/tb/exi_tb_long_walks.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/exi_tb_long_walks.svh	2026-12-23 19:20:07.963119996 +0000
-@@ -0,0 +1,596 @@
++++ b/tb/exi_tb_long_walks.svh	2026-12-24 03:29:31.553334615 +0000
+@@ -0,0 +1,676 @@
 +  // ------------------------------------------------------------------
 +  // long-walk count
 +  // ------------------------------------------------------------------
@@ -729,9 +758,89 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +    walk_restart();
 +    walk_expect("lookups after leaving MBIST", 5);
 +  endtask
++
++  // ------------------------------------------------------------------
++  // saturation
++  // ------------------------------------------------------------------
++
++  localparam bit [31:0] WALK_ALL_ONES = 32'hffff_ffff;
++
++  // no port can preset the count and 2^32 long responses are out of reach,
++  // so a top around this bench (exi_saturation_tb) sets the count register
++  // on request. The sign-off bench may not reach inside the design, and its
++  // runs leave this test out
++  bit walk_setter;
++  bit [31:0] walk_set_value;
++  event walk_set_request;
++
++  task automatic walk_set(bit [31:0] value);
++    @(negedge core_clk);
++    walk_set_value = value;
++    -> walk_set_request;
++    model.long_walks_set(cyc - 1, value);
++  endtask
++
++  task automatic walk_long(int count);
++    for (int i = 0; i < count; i++)
++      send_lookup(walk_lookup());
++    settle();
++  endtask
++
++  task automatic test_long_walks_saturation();
++    int reads;
++    if (!walk_setter) begin
++      fail("long_walks_saturation runs only under exi_saturation_tb, which sets the count");
++      return;
++    end
++    power_on();
++    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
++    walk_full_bucket = -1;
++    walk_keys_install(8);
++
++    // up to all ones
++    walk_set(WALK_ALL_ONES - 5);
++    walk_expect("set 5 below all ones", WALK_ALL_ONES - 5);
++    walk_long(3);
++    walk_expect("3 long responses after the setting", WALK_ALL_ONES - 2);
++    walk_long(2);
++    walk_expect("5 long responses after the setting", WALK_ALL_ONES);
++
++    // past all ones, read while long responses transfer
++    walk_long(1);
++    walk_expect("one long response at all ones", WALK_ALL_ONES);
++    response_stall_percent = 20;
++    for (int i = 0; i < 300; i++)
++      lookup_queue.push_back(walk_lookup());
++    reads = 0;
++    while (lookup_queue.size() > 0) begin
++      walk_expect($sformatf("read %0d during 300 long responses at all ones", reads), WALK_ALL_ONES);
++      reads++;
++    end
++    wait_lookups();
++    response_stall_percent = 0;
++    settle();
++    $display("%0d reads of LONG_WALKS during the long responses at all ones", reads);
++    if (reads < 2)
++      fail($sformatf("%0d reads during the long responses at all ones", reads));
++    walk_expect("300 long responses at all ones", WALK_ALL_ONES);
++
++    // a write clears it, and counting starts again
++    walk_clear();
++    walk_expect("cleared at all ones", 0);
++    walk_long(2);
++    walk_expect("2 long responses after the clear", 2);
++
++    // a core reset clears it too
++    walk_set(WALK_ALL_ONES - 1);
++    walk_long(4);
++    walk_expect("4 long responses from 1 below all ones", WALK_ALL_ONES);
++    core_reset();
++    wait_initialized();
++    walk_expect("core reset at all ones", 0);
++  endtask
 diff -ruN a/tb/exi_tb_pkg.sv b/tb/exi_tb_pkg.sv
---- a/tb/exi_tb_pkg.sv	2026-12-23 19:20:07.829718684 +0000
-+++ b/tb/exi_tb_pkg.sv	2026-12-23 19:20:07.835369244 +0000
+--- a/tb/exi_tb_pkg.sv	2026-12-24 03:13:37.542152305 +0000
++++ b/tb/exi_tb_pkg.sv	2026-12-24 03:13:37.549167753 +0000
 @@ -15,6 +15,7 @@
    localparam int REG_RESET_MIN = 4;
    localparam int BIST_MACROS = 17;
