@@ -45,11 +45,12 @@ equivalence: $(SYNTHESIS_NETLIST)
 	$(EQUIV_RUN)
 
 # the whole build and sign-off run: layout, extraction for the hold ECO, the ECO,
-# then every check, IR at full MBIST activity, and the project's own checks
+# then every check, IR at full MBIST activity, and the project's own checks; the 1.0 GHz grade's
+# layout runs beside release 2.0's, and its sign-off follows release 2.1's
 ECO_PARASITICS := build/signoff/eco-parasitics
 
-signoff: synth
-	$(MAKE) final
+signoff: synth grade-synth
+	$(MAKE) -j 2 final grade-layout
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS)
 	$(MAKE) eco EXI_ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
@@ -58,6 +59,7 @@ signoff: synth
 	  CLOCK_DATABASE=$(EXI_RESULTS)/6_final.odb CLOCK_SPEF=$(EXI_RESULTS)/6_final.spef
 	$(MAKE) worst-paths SIGNOFF_RUN=build/signoff/exi OUT=build/signoff/exi_worst_paths.rst
 	$(MAKE) eco-signoff
+	$(MAKE) grade-signoff
 
 # the long-walk count as an ECO on that database, its sign-off and own checks, and the hand-off
 # views of release 2.1 from it
@@ -73,7 +75,7 @@ eco-signoff:
 	$(MAKE) -j 3 handoff EXI_THREADS=4 EXI_SIGNOFF_CONFIG=$(CURDIR)/$(ECO_CONFIG) EXI_SIGNOFF_RUN=$(CURDIR)/build/signoff/exi_eco1
 
 # CI, step by step; every step runs, and any failure fails the whole
-CI_STEPS := function eco place equivalence early floorplan floorplan-cases
+CI_STEPS := function eco grade-function place equivalence early floorplan floorplan-cases grade-early grade-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -91,12 +93,16 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS)
 
-# the ECO's patched copy: its lock, design and bench checks
+# the ECO's patched copy: its lock, design and bench checks, and the count's saturation on RTL
 ci-eco: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS)
+	$(MAKE) eco-saturation
 
-ci-place: synth
-	$(MAKE) place
+# release 2.0's placement and the grade's side by side
+ci-place: synth grade-synth
+	$(MAKE) -j 2 place grade-place EXI_THREADS=$(CI_PLACE_THREADS) GRADE_THREADS=$(CI_PLACE_THREADS)
+
+CI_PLACE_THREADS ?= $(THREADS)
 
 ci-equivalence:
 	$(MAKE) equivalence

@@ -188,6 +188,7 @@ grade-handoff:
 .PHONY: ci-grade-function ci-grade-early ci-grade-floorplan
 ci-grade-function: grade-source
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS)
+	$(MAKE) grade-saturation
 
 ci-grade-early:
 	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED_DEF)
@@ -201,3 +202,8 @@ grade-congestion-map:
 	python3 scripts/congestion_map.py $(GRADE_RESULTS)/route.guide $(GRADE_RESULTS)/6_final.def \
 	  $(GRADE_REPORTS)/congestion_post_recover_power.rpt "$(filter-out %tech_1x_201209.lef,$(EXI_LEFS))" \
 	  $(GRADE_WORK)/congestion_map.png
+
+# the long-walk count's saturation on the grade's RTL, at its core period
+.PHONY: grade-saturation
+grade-saturation: $(GRADE_DESIGN)
+	@$(call saturation_run,$(GRADE_SRC),$(GRADE_DESIGN_FILES),$(GRADE_PERIOD_NS),$(GRADE_DIR)/saturation)
