@@ -169,6 +169,7 @@ grade-checks:
 # the grade's layout, sign-off and own checks, and its hand-off views in a folder of their own
 .PHONY: grade-layout grade-signoff grade-handoff
 grade-layout: grade-synth
+	$(MAKE) grade-place
 	$(MAKE) grade-final
 
 grade-signoff: grade-layout

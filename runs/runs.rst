@@ -220,3 +220,39 @@ marked.
      - 0
      - 75,848 um2 core, 53.3%, 76,107 cells
      - release_2_1, eco_long_walks
+   * - grade-synth-1, grade-synth-2 (1.0 GHz grade; the second bounds the long-walk loop)
+     - synthesis
+     - +3 est.
+     - 0 est.
+     -
+     -
+     -
+     - 62,000 and 62,044 cells, 10,207 um2 as scan netlist
+     - grade_closure
+   * - grade-place-1 to grade-place-3 (1.0 GHz grade; setup repair at placement, scan_en budget)
+     - placement
+     - -188.7, -50.4, +63.1 est.
+     - -148.0, -27.1, 0 ns est.
+     -
+     -
+     -
+     - 52.6%
+     - grade_closure
+   * - compare-60 (kept), bands-50 (dropped), grade-route-1
+     - global route
+     - +71.1, +61.3, +51.6 est.
+     - 0 est.
+     - +28.4, +25.1, +26.8 est. (macro inputs)
+     - 13, 12, 11
+     -
+     -
+     - grade_closure
+   * - grade-final-1, grade-final-2 (1.0 GHz grade, before the hold ECO)
+     - GDS
+     - +65.1, +69.8 est.
+     - 0 est.
+     - +3.9, +7.9 est.
+     - 13, 21
+     - 0
+     -
+     - grade_closure
