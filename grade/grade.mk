@@ -154,7 +154,8 @@ grade-eco:
 	$(GRADE_ORFS) do-6_report do-gds
 	$(call grade_picture,6_final)
 
-# every own check of releases 2.x on the grade's routed design, against the grade's targets
+# every own check of releases 2.x on the grade's routed design, against the grade's targets; the floorplan
+# and scan check reads the placed design, in grade-place
 GRADE_CHECK_TARGETS := EXI_SKEW_MAX_PS=50 EXI_INSERTION_PS=390 EXI_INSERTION_TOLERANCE_PS=60 \
   EXI_FLOW_HOLD_BUDGET=2500 EXI_ECO_HOLD_BUDGET=500
 .PHONY: grade-checks
@@ -164,7 +165,6 @@ grade-checks:
 	  CLOCK_SDC=$(CURDIR)/$(GRADE_CONSTRAINTS)/func.sdc CHAIN_LIST=$(GRADE_REPORTS)/scan_chains.txt \
 	  HOLD_FLOW_DATABASE=$(GRADE_RESULTS)/6_final_before_eco.odb HOLD_FINAL_DATABASE=$(GRADE_RESULTS)/6_final.odb \
 	  CHECKS_WORK=$(CURDIR)/$(GRADE_DIR)/checks EXI_DESIGN=$(GRADE_DESIGN) $(GRADE_CHECK_TARGETS)
-	$(call grade_check,$(GRADE_RESULTS)/6_final.def,placed)
 
 # the grade's layout, sign-off and own checks, and its hand-off views in a folder of their own
 .PHONY: grade-layout grade-signoff grade-handoff
