@@ -44,13 +44,23 @@ bench:
 equivalence: $(SYNTHESIS_NETLIST)
 	$(EQUIV_RUN)
 
+# $(call side_by_side,GOAL AND VARIABLES,GOAL AND VARIABLES): two makes at once, each with its own log; they
+# share no job server, because the stock flow's makefile can't run its own stages in parallel
+side_by_side = mkdir -p build/logs && \
+  { $(MAKE) $(1) > build/logs/$(firstword $(1)).log 2>&1 & first=$$!; \
+    $(MAKE) $(2) > build/logs/$(firstword $(2)).log 2>&1 & second=$$!; \
+    wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+    cat build/logs/$(firstword $(1)).log build/logs/$(firstword $(2)).log; \
+    echo "$(firstword $(1)): exit $$first_status, $(firstword $(2)): exit $$second_status"; \
+    test $$first_status -eq 0 && test $$second_status -eq 0; }
+
 # the whole build and sign-off run: layout, extraction for the hold ECO, the ECO,
 # then every check, IR at full MBIST activity, and the project's own checks; the 1.0 GHz grade's
 # layout runs beside release 2.0's, and its sign-off follows release 2.1's
 ECO_PARASITICS := build/signoff/eco-parasitics
 
 signoff: synth grade-synth
-	$(MAKE) -j 2 final grade-layout
+	@$(call side_by_side,final,grade-layout)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS)
 	$(MAKE) eco EXI_ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
@@ -100,7 +110,7 @@ ci-eco: eco-source
 
 # release 2.0's placement and the grade's side by side
 ci-place: synth grade-synth
-	$(MAKE) -j 2 place grade-place EXI_THREADS=$(CI_PLACE_THREADS) GRADE_THREADS=$(CI_PLACE_THREADS)
+	@$(call side_by_side,place EXI_THREADS=$(CI_PLACE_THREADS),grade-place GRADE_THREADS=$(CI_PLACE_THREADS))
 
 CI_PLACE_THREADS ?= $(THREADS)
 
