@@ -29,6 +29,66 @@ exi,setup_slack_ns,0.189976
 exi,synth_cells,62252
 exi,timed_endpoints,110520
 exi,wire_length_um,1.08546e+06
+exi_1g,bench_bist_cycles,2582
+exi_1g,bench_commands_dead_lane_per_kcycle,143
+exi_1g,bench_commands_dead_per_kcycle,166
+exi_1g,bench_commands_invalid_per_kcycle,250
+exi_1g,bench_cycles,23804
+exi_1g,bench_deletes_per_kcycle,43
+exi_1g,bench_hotkey_lookups_per_kcycle,454
+exi_1g,bench_inserts_lane_per_kcycle,59
+exi_1g,bench_inserts_per_kcycle,118
+exi_1g,bench_inserts_slot_per_kcycle,60
+exi_1g,bench_late_expiries,0
+exi_1g,bench_latency_first_node,11
+exi_1g,bench_latency_per_node,3
+exi_1g,bench_lookups_per_kcycle,1000
+exi_1g,bench_peak_reorder,30
+exi_1g,bench_refreshes_per_kcycle,34
+exi_1g,bench_window_misses,0
+exi_1g,cell_area_um2,11400.9
+exi_1g,core_area_um2,75847.6
+exi_1g,die_area_um2,75847.6
+exi_1g,excepted_endpoints,1092
+exi_1g,exceptions,23
+exi_1g,hold_slack_ns,0.017848
+exi_1g,max_delays_ns,12.25
+exi_1g,period_ns,1
+exi_1g,power_mw,141.705
+exi_1g,setup_slack_ns,0.07142
+exi_1g,synth_cells,62027
+exi_1g,timed_endpoints,110751
+exi_1g,wire_length_um,1.05967e+06
+exi_1g_mbist,bench_bist_cycles,2582
+exi_1g_mbist,bench_commands_dead_lane_per_kcycle,143
+exi_1g_mbist,bench_commands_dead_per_kcycle,166
+exi_1g_mbist,bench_commands_invalid_per_kcycle,250
+exi_1g_mbist,bench_cycles,67907
+exi_1g_mbist,bench_deletes_per_kcycle,43
+exi_1g_mbist,bench_hotkey_lookups_per_kcycle,454
+exi_1g_mbist,bench_inserts_lane_per_kcycle,59
+exi_1g_mbist,bench_inserts_per_kcycle,118
+exi_1g_mbist,bench_inserts_slot_per_kcycle,60
+exi_1g_mbist,bench_late_expiries,0
+exi_1g_mbist,bench_latency_first_node,11
+exi_1g_mbist,bench_latency_per_node,3
+exi_1g_mbist,bench_lookups_per_kcycle,1000
+exi_1g_mbist,bench_peak_reorder,30
+exi_1g_mbist,bench_refreshes_per_kcycle,34
+exi_1g_mbist,bench_window_misses,0
+exi_1g_mbist,cell_area_um2,11400.9
+exi_1g_mbist,core_area_um2,75847.6
+exi_1g_mbist,die_area_um2,75847.6
+exi_1g_mbist,excepted_endpoints,1092
+exi_1g_mbist,exceptions,23
+exi_1g_mbist,hold_slack_ns,0.017848
+exi_1g_mbist,max_delays_ns,12.25
+exi_1g_mbist,period_ns,1
+exi_1g_mbist,power_mw,141.351
+exi_1g_mbist,setup_slack_ns,0.07142
+exi_1g_mbist,synth_cells,62027
+exi_1g_mbist,timed_endpoints,110751
+exi_1g_mbist,wire_length_um,1.05967e+06
 exi_eco1,bench_bist_cycles,2582
 exi_eco1,bench_commands_dead_lane_per_kcycle,143
 exi_eco1,bench_commands_dead_per_kcycle,166
