@@ -208,3 +208,25 @@ grade-congestion-map:
 .PHONY: grade-saturation
 grade-saturation: $(GRADE_DESIGN)
 	@$(call saturation_run,$(GRADE_SRC),$(GRADE_DESIGN_FILES),$(GRADE_PERIOD_NS),$(GRADE_DIR)/saturation)
+
+# the hand-off views of the grade come from release 2.x's hand-off rules, with the grade's mode constraints:
+# these explicit rules stand before the pattern rules that read constraints/MODE.sdc
+GRADE_HANDOFF_WORK = $(GRADE_WORK)/handoff
+GRADE_MODE_SDC_func := $(CURDIR)/$(GRADE_CONSTRAINTS)/func.sdc
+GRADE_MODE_SDC_mbist := $(CURDIR)/$(GRADE_CONSTRAINTS)/mbist.sdc
+GRADE_MODE_SDC_shift := $(CURDIR)/constraints/shift.sdc
+
+define grade_handoff_mode
+$(GRADE_HANDOFF_WORK)/budgets_$(1).tcl: $$(EXI_HANDOFF_WORK)/signoff_run $(GRADE_MODE_SDC_$(1)) \
+  $(wildcard $(CURDIR)/$(GRADE_CONSTRAINTS)/*.sdc) $$(EXI_FLOW_DIR)/handoff.tcl $$(EXI_HANDOFF_LIBRARIES)
+	rm -f $$@
+	$$(EXI_HANDOFF_SESSION) RUN_LOG_NAME_STEM=8_handoff_budgets_$(1) EXI_VIEW=budgets EXI_SDC=$(GRADE_MODE_SDC_$(1)) \
+	  EXI_LIBS_SLOW="$$(call exi_lib_files,slow)" EXI_LIBS_FAST="$$(call exi_lib_files,fast)" \
+	  EXI_SPEF_SLOW=$$(call exi_signoff_spef,slow) EXI_SPEF_FAST=$$(call exi_signoff_spef,fast) EXI_OUT=$$@ > /dev/null || \
+	  { tail -5 $$(call exi_handoff_log,budgets_$(1)); exit 1; }
+
+$(CURDIR)/$(GRADE_DIR)/handoff/exi_top_$(1).sdc: $(GRADE_HANDOFF_WORK)/budgets_$(1).tcl $(CURDIR)/scripts/handoff_sdc.tcl
+	mkdir -p $$(@D)
+	tclsh $(CURDIR)/scripts/handoff_sdc.tcl $(GRADE_MODE_SDC_$(1)) $$< $$@
+endef
+$(foreach mode,func mbist shift,$(eval $(call grade_handoff_mode,$(mode))))
