@@ -403,8 +403,10 @@ record that covers each finding.
        stay on the main tree within the window, and their paths close by
        placement at the pins and by the sizing of port buffers and enable
        trees (specification, section Speed grade: 1.0 GHz).
-     - sign-off slack (setup, output_hold) and clocks of ``exi_1g``; to be
-       run in release 3.0's sign-off
+     - sign-off slack (setup, output_hold) and clocks of ``exi_1g``: all 54
+       slack items pass, and the 561 north port registers lie within 10 ps of
+       the mean arrival (run ``grade-signoff-1``); release 3.0's sign-off is
+       still to run
    * - SG-2
      - The north input and output delays were eased to 380 and 400 ps on the
        assumption that the abutting block's boundary gets faster at 1.0 GHz.
@@ -414,8 +416,9 @@ record that covers each finding.
      - serious
      - The delays stay at 475 and 500 ps in the grade's locked limits and its
        constraints, which leaves 485 ps in and 460 ps out.
-     - sign-off sdc and slack of ``exi_1g``; to be run in release 3.0's
-       sign-off
+     - sign-off sdc and slack of ``exi_1g``, which pass with the worst setup
+       path a north input at +71.4 ps (run ``grade-signoff-1``); release
+       3.0's sign-off is still to run
    * - SG-3
      - The grade's own steps (the port buffers locked at their pins, compare
        register placement, the SRAM lead at 1.0 GHz) written into the
@@ -438,9 +441,10 @@ record that covers each finding.
      - serious
      - Every own check of releases 2.x runs on the grade against its
        targets, the floorplan and scan check among them.
-     - every own check on the grade's placed and routed design, and the
-       floorplan and scan check in CI on its placed design; to be run in
-       release 3.0's sign-off
+     - every own check on the grade's placed and routed design, which pass
+       with 16 chains of 903 to 904 flops (run ``grade-signoff-1``), and the
+       floorplan and scan check in CI on its placed design; release 3.0's
+       sign-off is still to run
    * - SG-5
      - * No starting utilization or routing headroom was stated for a new
          netlist in the fixed outline.
@@ -465,13 +469,19 @@ record that covers each finding.
          with it (1.23% VDD, 1.39% VSS).
      - * the own utilization check on the grade's placed and routed design
        * the bench on the grade's copy, with a 1.0 ns core period and
-         ``reg_clk`` at 10 ns
-       * sign-off coverage and mutants of ``exi_1g``
+         ``reg_clk`` at 10 ns: ten of its twelve runs pass, and two fail on
+         the bench's idle-wheel check and are listed open (record Closure of
+         the 1.0 GHz grade)
+       * sign-off coverage and mutants of ``exi_1g``, which cannot run while
+         two bench runs fail on the locked bench's idle-wheel check (listed
+         open; the grade's RTL is release 2.1's copy file for file, whose
+         figures are those of ``exi_eco1``)
        * no test: a rule for the host's software (integration notes, section
          Tick length)
-       * sign-off ir of ``exi_1g`` and of its MBIST variant
+       * sign-off ir of ``exi_1g`` and of its MBIST variant: 1.22% / 1.33%
+         and 1.21% / 1.33% (run ``grade-signoff-1``)
 
-       The checks and runs are to be run in release 3.0's sign-off.
+       Release 3.0's sign-off is still to run.
 
 A concern that the lock check would not hold the grade's MBIST variant to the
 grade's limits was tried and does not hold: a configuration of another name
