@@ -455,6 +455,10 @@ reset value, and 1.25 times any value that it wrote at 800 MHz. The field has
 Hand-off views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's hand-off views are written into a folder of their own, named by
-the grade, so that they never replace release 2.1's in ``build/exi/handoff/``.
+The grade's hand-off views are written by ``make grade-handoff`` into
+``build/exi_1g/handoff/``, so that they never replace release 2.1's in
+``build/exi/handoff/``. They are the same set as release 2.1's, and the
+constraint files of ``func`` and ``mbist`` are the grade's, at 1,000 ps. On
+the working build (run ``grade-signoff-1``) the slow view puts ``core_clk`` to
+``lkrsp_valid`` at 581.8 ps and the fast view at 340.2 ps, at the least load.
 Release 2.1 remains the signed-off hand-off until release 3.0 is signed off.
