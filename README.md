@@ -4,12 +4,54 @@ Pimpernel-EXI is the media-pinhole expectation index of a session border
 controller. The host installs up to 2,048 expectations (keyed by the local
 address index, port and protocol, with a remote address and port that may be
 wildcarded), and the packet parser asks one lookup per core clock whether a
-remote endpoint may use a pinhole. It is built flat in ASAP7 at 800 MHz with
-17 SRAM macros, memory BIST and scan.
+remote endpoint may use a pinhole. It is built flat in ASAP7 with 17 SRAM
+macros, memory BIST and scan, at 800 MHz (releases 2.x) and, as the 1.0 GHz
+grade, at 1.0 GHz in the same slot (release 3.0).
 
 ![Routed layout of Pimpernel-EXI, release 2.1](runs/release_small.png)
 
 ## Targets and results
+
+### Release 3.0, the 1.0 GHz grade (not signed off)
+
+The grade is a new full layout of release 2.1's function with `core_clk` at
+1.0 GHz in release 2.x's outline, macro places, pins, pin order, bump map and
+M8/M9 grid (configurations `exi_1g` and `exi_1g_mbist`). Its RTL is release
+2.1's patched copy, file for file. **It is not signed off:** the locked
+testbench fails two of its twelve runs on the grade (`races_timer` and
+`random`, on the bench's idle-wheel check, whose tolerance does not hold at a
+clock ratio of 10 and after a backlog that the interface allows; record
+`runs/grade_closure.rst`), so the bench, the gate-level runs, coverage and
+mutants stand open in `signoff/pending`, and sign-off of `exi_1g` can end in
+SIGNOFF OPEN at best. The figures below come from run `grade-signoff-1`
+(record `runs/grade_signoff_1.rst`), the working build's sign-off of the
+layout that the scripts and settings of commit 818426a build, unchanged
+since; release 3.0's `make signoff` from a clean checkout has not yet been
+recorded. Release 2.1 stays the signed-off hand-off.
+
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| Setup, all three modes, SS with OCV | met | func +71.4 ps, mbist +71.4 ps, shift +749.0 ps | sign-off slack of `exi_1g`, run grade-signoff-1 |
+| Hold at SS and FF | met | +17.8 ps (FF), +47.2 ps (SS) | sign-off slack of `exi_1g`, run grade-signoff-1 |
+| North port registers from the mean clock arrival, SS | within 50 ps | 10.2 ps | sign-off clocks of `exi_1g`, run grade-signoff-1 |
+| Lookup latency to a decision at the first node | at most 13 cycles | 11 | bench `latency`, run grade-signoff-1 |
+| Latency per further node | at most 3 cycles | 3 | bench `latency`, run grade-signoff-1 |
+| Sustained lookups, mean walk of two | at least 990 per 1,000 cycles | 1,000 | bench `workload`, run grade-signoff-1 |
+| Testbench runs on the grade's copy | all 12 pass | 10; `races_timer` and `random` fail on the idle-wheel check (listed open) | sign-off bench of `exi_1g`, run grade-signoff-1 |
+| SLVT share of cells | at most 28% | 5.4% | own check, run grade-signoff-1 |
+| Utilization | 51.3% at the start (specification) | 52.6% placed, 53.2% routed | own checks, run grade-signoff-1 |
+| Static IR drop per rail, func / full MBIST | at most 2% | 1.22% VDD, 1.33% VSS / 1.21%, 1.33% (estimate) | sign-off ir of `exi_1g` and `exi_1g_mbist`, run grade-signoff-1 |
+| Power, functional workload | about 142 mW (specification's estimate) | 141.7 mW | sign-off power, run grade-signoff-1 |
+| MBIST March of all 17 macros | at most 12,000 cycles | 2,582, passes on the routed netlist | bench `mbist`, sign-off gatesim, run grade-signoff-1 |
+| Scan chains | 16, lengths within 5% | 16 of 903 to 904 flops, flushed through every chain on the routed netlist | own checks, run grade-signoff-1 |
+| Clock skew / insertion, SS | under 50 ps / 390 ps within 60 ps (specification) | 39 ps / 409 ps (own check); 51 ps of path skew (sign-off) | run grade-signoff-1 |
+| Hold buffers | at most 2,500 from the flow and 500 from the hold ECO (specification) | 1,957 and 384 | own check, run grade-signoff-1 |
+| Global-route overflow after repair | none | 21 gcell edges, each by one track, detailed route clean | run grade-final-2 |
+| Cells at synthesis / placed | | 62,044 / 74,695 | runs grade-synth-2, grade-signoff-1 |
+| Mutants caught, coverage | run on the grade's RTL | not measured: both need every bench run to pass; the RTL equals release 2.1's, with 26 of 30 and 20 of 20 mutants and 98.9% / 98.3% coverage | runs grade-signoff-1, mutants-c |
+| DRC, LVS, routing | clean | clean | run grade-signoff-1 |
+
+### Release 2.1 (signed off)
 
 Release 2.1 (tag `v2.1`) is release 2.0's routed layout with one functional
 ECO, the long-walk count (register LONG_WALKS at 0x0c). Every figure below
@@ -56,9 +98,12 @@ is missed and stands in `signoff/pending` with its cause and attempts: the
 global-route overflow after repair (8 gcell edges of release 2.0, each over
 by one track, with a clean detailed route; the ECO adds none). The IR and
 MBIST figures rest on abstract, typical-only SRAM models and are estimates.
-The count's saturation at all ones is not reached by any bench case
-(`runs/eco_long_walks.rst`), and one mutant of the lane 1 unlink stays alive
-because the interface leaves its effect unobservable (`runs/bench.rst`).
+The count's saturation at all ones is tested on RTL only, by
+`make eco-saturation` under a top of its own that sets the count, since the
+sign-off bench may not reach inside the design (run saturation-1,
+`runs/bench.rst`); no netlist run reaches it. One mutant of the lane 1 unlink
+stays alive because the interface leaves its effect unobservable
+(`runs/bench.rst`).
 
 Pimpernel-EXI is one flat level (`exi`), so flat timing across a hierarchy
 does not apply.
@@ -112,10 +157,14 @@ machine; `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, the lock, design and bench checks of the ECO's patched copy, synthesis and placement, equivalence of the placed netlist, early sign-off of the placed design, the floorplan and scan check and its bad inputs |
+| `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, the lock, design and bench checks of the ECO's patched copy and of the grade's copy with the saturation test on each, synthesis and placement of release 2.0 and of the grade side by side, equivalence of release 2.0's placed netlist, early sign-off and the floorplan and scan check of both placed designs, and the floorplan check's bad inputs |
 | `make synth` | synthesis to `build/exi/synth/exi_top.v` |
 | `make place` | the layout through global placement |
-| `make signoff` | release 2.0's layout, its hold ECO, every sign-off check of the block and of its MBIST variant and the own checks; then the long-walk ECO, every sign-off check of `exi_eco1` and its MBIST variant, the own checks on the ECO netlist and the hand-off views from the ECO database (153 minutes on 8 threads, run release-2.1) |
+| `make signoff` | release 2.0's layout beside the grade's, release 2.0's hold ECO, every sign-off check of the block and of its MBIST variant and the own checks; then the long-walk ECO, every sign-off check of `exi_eco1` and its MBIST variant, the own checks on the ECO netlist and the hand-off views from the ECO database; then the grade's hold ECO, sign-off of `exi_1g` and `exi_1g_mbist`, its own checks and hand-off views (release 2.x alone took 153 minutes on 8 threads, run release-2.1) |
+| `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-final` | the grade's copy (release 2.1's with a 1.0 ns core period), its synthesis, placement with its floorplan and scan check, and the layout to GDS (`grade/grade.mk`, settings in `flow/exi_1g/`, constraints in `constraints/exi_1g/`) |
+| `make grade-eco`, `make grade-checks`, `make grade-handoff` | the grade's hold ECO on sign-off's parasitics, its own checks against its targets, and its hand-off views into `build/exi_1g/handoff/` |
+| `make grade-timing`, `make grade-congestion-map` | setup at the slow corner of any stage with the violations by unit, and the routing demand map with the overflowed gcells |
+| `make eco-saturation`, `make grade-saturation` | the long-walk count's saturation test on the ECO's and the grade's RTL |
 | `make eco-source`, `make eco-synth`, `make eco-layout` | the ECO's patched copy, its synthesis, and the ECO stage on release 2.0's final database (`make eco-layout-cases` shows the stage stopping on a cone end joined to a port net) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a signed-off routed design into `build/exi/handoff/` (`make signoff` passes it the ECO's configuration and run) |
 | `make checks` | the own checks: scan shift through every chain, four-state run after reset, SLVT share and utilization, clock insertion and skew, hold buffers by class against their budget |
