@@ -256,3 +256,12 @@ marked.
      - 0
      -
      - grade_closure
+   * - grade-signoff-1 (1.0 GHz grade, working build: hold ECO, sign-off of exi_1g and exi_1g_mbist, own checks, hand-off)
+     - GDS, full sign-off (bench, gate-level runs, coverage and mutants open), own checks, hand-off
+     - +71.4
+     - 0
+     - +17.8 (FF), 2,341 hold buffers
+     - 21
+     - 0
+     - 75,848 um2 core, 53.2%, 74,695 cells
+     - grade_signoff_1
