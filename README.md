@@ -21,10 +21,10 @@ M8/M9 grid (configurations `exi_1g` and `exi_1g_mbist`). Its RTL is release
 testbench fails two of its twelve runs on the grade (`races_timer` and
 `random`, on the bench's idle-wheel check, whose tolerance does not hold at a
 clock ratio of 10 and after a backlog that the interface allows; record
-`runs/grade_closure.rst`), so the bench, the gate-level runs, coverage and
+Closure of the 1.0 GHz grade), so the bench, the gate-level runs, coverage and
 mutants stand open in `signoff/pending`, and sign-off of `exi_1g` can end in
 SIGNOFF OPEN at best. The figures below come from run `grade-signoff-1`
-(record `runs/grade_signoff_1.rst`), the working build's sign-off of the
+(record Sign-off of the 1.0 GHz grade on the working build), the working build's sign-off of the
 layout that the scripts and settings of commit 818426a build, unchanged
 since; release 3.0's `make signoff` from a clean checkout has not yet been
 recorded. Release 2.1 stays the signed-off hand-off.
