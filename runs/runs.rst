@@ -265,3 +265,14 @@ marked.
      - 0
      - 75,848 um2 core, 53.2%, 74,695 cells
      - grade_signoff_1
+   * - release-3.0 (make signoff, clean checkout: releases 2.0, 2.1 and the 1.0 GHz grade)
+     - GDS, full sign-off PASS of exi, exi_mbist, exi_eco1 and exi_eco1_mbist,
+       OPEN of exi_1g and exi_1g_mbist (bench, gate-level runs, coverage,
+       mutants), own checks on three netlists, hand-off of 2.1 and the grade
+     - +71.4
+     - 0
+     - +17.8 (FF), 2,341 hold buffers
+     - 21
+     - 0
+     - 75,848 um2 core, 53.2%, 74,695 cells
+     - release_3, grade_signoff_1

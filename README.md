@@ -23,11 +23,14 @@ testbench fails two of its twelve runs on the grade (`races_timer` and
 clock ratio of 10 and after a backlog that the interface allows; record
 Closure of the 1.0 GHz grade), so the bench, the gate-level runs, coverage and
 mutants stand open in `signoff/pending`, and sign-off of `exi_1g` can end in
-SIGNOFF OPEN at best. The figures below come from run `grade-signoff-1`
-(record Sign-off of the 1.0 GHz grade on the working build), the working build's sign-off of the
-layout that the scripts and settings of commit 818426a build, unchanged
-since; release 3.0's `make signoff` from a clean checkout has not yet been
-recorded. Release 2.1 stays the signed-off hand-off.
+SIGNOFF OPEN at best. Run `release-3.0` (record Release 3.0), `make signoff`
+from a clean checkout of commit 52675ed, gives SIGNOFF OPEN for `exi_1g` and
+`exi_1g_mbist` on those items alone, and SIGNOFF PASS again for releases 2.0
+and 2.1, whose routed DEFs are byte for byte those of tag v2.1. Its routed
+DEF of the grade is byte for byte the one of run `grade-signoff-1` (record
+Sign-off of the 1.0 GHz grade on the working build), so the figures below,
+taken from that run, are the release's. Release 2.1 stays the signed-off
+hand-off.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
