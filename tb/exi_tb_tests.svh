@@ -915,6 +915,7 @@
     reg_write_value(R_TICK_PERIOD, 5);
     reg_read_check(R_TICK_PERIOD);
     configure({rng.next32(), rng.next32()}, 5, 3'b111);
+    wait_wheel_drained();
     wheel_progress(30);
 
     // the longest timeout, 31 wheel turns at the shortest tick
@@ -969,7 +970,12 @@
     settle_timer();
     reg_read_check(R_LIVE_COUNT);
 
-    // a new period takes effect on the running wheel
+    tick_backlog();
+
+    // a new period takes effect on the running wheel; the model's bound after
+    // a period write lies up to an access's ticks above the wheel, so the
+    // backlog drains before it
+    wait_wheel_drained();
     reg_write_value(R_TICK_PERIOD, 100);
     wheel_progress(10);
   endtask
@@ -1854,23 +1860,178 @@
     // everything expires, then the idle wheel keeps its period
     wait_table_empty(40000);
     settle_timer();
+    wait_wheel_drained();
     wheel_progress(20);
     reg_read_check(R_LIVE_COUNT);
     reg_read_check(R_STATUS);
   endtask
 
+  // the wheel time and the core cycles at which the register task raised the
+  // request and saw the acknowledge; the block samples the time at one core
+  // edge between the two, after both stages of the request's synchronizer
+  // and before both of the acknowledge's
+  task automatic wheel_read(output bit [15:0] time_read, output longint requested, output longint acknowledged);
+    bit [31:0] data;
+    fork
+      reg_read_value(R_WHEEL_TIME, data);
+      begin
+        int waited;
+        waited = 0;
+        requested = cyc;
+        @(posedge reg_clk);
+        while (reg_req !== 1'b1 && waited < 3000) begin
+          requested = cyc;
+          @(posedge reg_clk);
+          waited++;
+        end
+        while (reg_ack !== 1'b1 && waited < 6000) begin
+          @(posedge reg_clk);
+          waited++;
+        end
+        acknowledged = cyc;
+      end
+    join
+    time_read = data[15:0];
+  endtask
+
+  // an idle wheel steps at least the ticks that surely lie between the two
+  // samples, less one, and at most the ticks of the widest window, plus one
+  task automatic check_wheel_steps(string what, bit [15:0] first, longint first_requested, longint first_acknowledged,
+                                   bit [15:0] last, longint last_requested, longint last_acknowledged, int period);
+    longint stepped;
+    longint low;
+    longint high;
+    stepped = longint'(16'(last - first));
+    low = (last_requested - first_acknowledged) / period - 1;
+    high = (last_acknowledged - first_requested + period - 1) / period + 1;
+    $display("%s: wheel time %0d to %0d, %0d ticks of %0d cycles, %0d to %0d allowed, reads in %0d..%0d and %0d..%0d",
+             what, first, last, stepped, period, low, high, first_requested, first_acknowledged, last_requested,
+             last_acknowledged);
+    if (stepped < low || stepped > high)
+      fail($sformatf("%s: wheel went from %0d to %0d, %0d ticks of %0d cycles where %0d to %0d lie between the reads",
+                     what, first, last, stepped, period, low, high));
+  endtask
+
   // the wheel advances when nothing else runs
   task automatic wheel_progress(int ticks);
-    bit [31:0] first;
-    bit [31:0] last;
+    bit [15:0] first;
+    bit [15:0] last;
+    longint first_requested;
+    longint first_acknowledged;
+    longint last_requested;
+    longint last_acknowledged;
     int period;
     period = model.effective_period();
-    reg_read_value(R_WHEEL_TIME, first);
+    wheel_read(first, first_requested, first_acknowledged);
     wait_cycles(ticks * period);
-    reg_read_value(R_WHEEL_TIME, last);
-    $display("wheel time %0d to %0d over %0d ticks of %0d cycles", first, last, ticks, period);
-    if (last - first < ticks - 2 || last - first > ticks + 4)
-      fail($sformatf("idle wheel went from %0d to %0d in %0d periods of %0d cycles", first, last, ticks, period));
+    wheel_read(last, last_requested, last_acknowledged);
+    check_wheel_steps($sformatf("idle wheel over %0d periods", ticks), first, first_requested, first_acknowledged, last,
+                      last_requested, last_acknowledged, period);
+  endtask
+
+  // backed-up ticks drain until the wheel time is within one tick of the
+  // model's bound at the read's request. Each of them needs one sweep, and a
+  // sweep ends within 512 cycles, the shortest period at which the interface
+  // promises the one-tick expiry window, so the wait allows 512 cycles a tick.
+  task automatic wait_wheel_drained();
+    bit [15:0] now;
+    longint requested;
+    longint acknowledged;
+    longint behind;
+    longint start;
+    longint limit;
+    start = cyc;
+    wheel_read(now, requested, acknowledged);
+    behind = model.wheel_high(requested) - 1 - longint'(now);
+    limit = ((behind > 0 ? behind : 0) + 1) * 512;
+    while (behind > 0 && cyc < start + limit) begin
+      wheel_read(now, requested, acknowledged);
+      behind = model.wheel_high(requested) - 1 - longint'(now);
+    end
+    $display("wheel drained: time %0d against a bound of %0d, %0d cycles of at most %0d", now,
+             model.wheel_high(requested), cyc - start, limit);
+    if (behind > 0)
+      fail($sformatf("wheel time %0d still %0d ticks behind its bound %0d after %0d cycles", now, behind,
+                     model.wheel_high(requested), cyc - start));
+  endtask
+
+  // ticks back up at the shortest period while nodes fall due behind a
+  // stalled notice port; once they have drained, every node has expired once
+  // and the wheel has stepped every tick
+  task automatic tick_backlog();
+    bit [15:0] actions[$];
+    notice_t nodes[$];
+    bit [15:0] first;
+    bit [15:0] during;
+    bit [15:0] last;
+    longint first_requested;
+    longint first_acknowledged;
+    longint requested;
+    longint acknowledged;
+    longint last_requested;
+    longint last_acknowledged;
+    longint behind;
+    longint start;
+    int period;
+    int missing;
+    period = model.effective_period();
+    if (period != TICK_PERIOD_MIN)
+      fail($sformatf("tick backlog at a period of %0d cycles", period));
+    wait_wheel_drained();
+    wheel_read(first, first_requested, first_acknowledged);
+
+    // two or three nodes due in each of some 40 slots
+    for (int i = 0; i < 48; i++) begin
+      command_t c;
+      c = make_insert(key_in_lane(i % LANES), rng.next128(), 0, 16'h0, 16'h0, 40 + i / 2, rng.below(2));
+      actions.push_back(c.action);
+      send_command(c);
+    end
+    wait_commands();
+    foreach (actions[i]) begin
+      notice_t n;
+      notice_of(actions[i], n);
+      nodes.push_back(n);
+    end
+
+    // the notice port held, then stalled
+    notice_stall_percent = 100;
+    wait_cycles(100 * period);
+    notice_stall_percent = 80;
+    wait_cycles(40 * period);
+    wheel_read(during, requested, acknowledged);
+    behind = model.wheel_high(requested) - 1 - longint'(during);
+    $display("tick backlog: wheel time %0d, %0d ticks behind the bound", during, behind);
+    if (behind < 20)
+      fail($sformatf("tick backlog: wheel time %0d only %0d ticks behind its bound", during, behind));
+    notice_stall_percent = 0;
+    wait_wheel_drained();
+
+    // one expired notice for each node
+    start = cyc;
+    do begin
+      wait_cycles(period);
+      missing = 0;
+      foreach (nodes[i])
+        if (expired_time(nodes[i].handle, nodes[i].action, command_accept_cycle[int'(actions[i])]) < 0)
+          missing++;
+    end while (missing > 0 && cyc < start + nodes.size() * 512);
+    foreach (nodes[i]) begin
+      int seen;
+      seen = 0;
+      foreach (expired_log[j])
+        if (expired_log[j].handle == nodes[i].handle && expired_log[j].action == nodes[i].action &&
+            expired_log_cycles[j] > command_accept_cycle[int'(actions[i])])
+          seen++;
+      if (seen != 1)
+        fail($sformatf("tick backlog: node %0d due in the backlog expired %0d times", nodes[i].handle, seen));
+    end
+    settle_timer();
+
+    // none is lost
+    wheel_read(last, last_requested, last_acknowledged);
+    check_wheel_steps("wheel over the backlog", first, first_requested, first_acknowledged, last, last_requested,
+                      last_acknowledged, period);
   endtask
 
   task automatic wait_table_empty(int limit);
