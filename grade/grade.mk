@@ -60,7 +60,7 @@ GRADE_STAGE_SCRIPTS = \
   2_2_floorplan_macro:../geometry.tcl,../macro_place.tcl \
   2_4_floorplan_pdn:../pdn.tcl \
   3_1_place_gp_skip_io:../scan_stitch.tcl \
-  3_3_place_gp:../port_buffers.tcl,../port_buffers_at_pins.tcl,global_place_after.tcl,compare_place.tcl \
+  3_3_place_gp:global_place_before.tcl,crossing_keepout.tcl,../port_buffers.tcl,../port_buffers_at_pins.tcl,global_place_after.tcl,compare_place.tcl \
   3_4_place_resized:place_repair.tcl,sram_lead_ideal.tcl \
   3_5_place_dp:../place_checks.tcl,place_checks.tcl \
   4_1_cts:config_route.mk,../clock_trunk.tcl,../clock_taps.tcl,../post_cts.tcl

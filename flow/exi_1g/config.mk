@@ -51,7 +51,7 @@ export PRE_FINAL_REPORT_TCL = $(EXI_FLOW_DIR)/final_layer_rc.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EXI_FLOW_DIR)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(EXI_GRADE_FLOW_DIR)/global_place_before.tcl
 export POST_GLOBAL_PLACE_TCL = $(EXI_GRADE_FLOW_DIR)/global_place_after.tcl
 export EXI_COMPARE_LIMIT_UM ?= 60
 export DONT_BUFFER_PORTS = 1
