@@ -276,3 +276,30 @@ marked.
      - 0
      - 75,848 um2 core, 53.2%, 74,695 cells
      - release_3, grade_signoff_1
+   * - grade-final-3 (1.0 GHz grade of tag v3.0 rebuilt in the working build, before the hold ECO)
+     - GDS
+     - +69.8 est.
+     - 0 est.
+     - +7.9 est.
+     - 21
+     - 0
+     - 52.6% placed
+     - grade_keepout
+   * - keepout-1 (soft keep-out at the central column's north end, kept)
+     - GDS
+     - +87.4 est. (+76.9 at global route)
+     - 0 est.
+     - +14.2 est.
+     - 18
+     - 0
+     - 52.6% placed
+     - grade_keepout
+   * - grade-leakage-1 (leakage by group of grade-final-3's routed netlist at TT)
+     - report
+     -
+     -
+     -
+     -
+     -
+     - 2.28 mW leakage, 2.19 mW of it in the macros
+     - grade_leakage
