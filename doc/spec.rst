@@ -603,22 +603,57 @@ global route ends with 13 or 21 gcell edges over by one track, depending on
 the netlist (runs ``grade-final-1`` and ``grade-final-2``, record Closure of
 the 1.0 GHz grade), with a clean detailed route.
 
+Those edges lie in the 14 um gap between the upper tier and the queue banks,
+across the central column, where the nets from the queue banks to the east
+lanes cross and placement had put gates of the ingress and of lane 1's walker.
+Global placement therefore keeps cells out of the gap's lower half at the
+column, by a soft blockage that leaves the rows' taps in place. The column's
+north end then routes clear, and the count falls to 18 edges, most of them
+now in lane 1's channel where the moved cells went (run ``keepout-1``, record
+Keep-out at the column's north end).
+
 Clock tree targets
 ~~~~~~~~~~~~~~~~~~
 
 The tree and the outline are release 2.x's, so the mean insertion delay stays
 at 390 ps within 60 ps at the slow corner. The register skew target falls to
-50 ps, because sign-off requires the clock of every north port register to
-arrive within 5% of the period of the mean arrival, 50 ps at 1,000 ps. North
-port registers stay on the main tree within that window. No port register gets
-an early or late clock: its paths close by placement at the pins and by the
-sizing of the port buffers and enable trees. Release 2.1 measured 55 ps of
-skew at sign-off and 45 ps by the own check (run ``release-2.1``). The
-target is the own check's register skew, the spread of the ``core_clk``
-registers' insertion delay at the slow corner. The grade measures 39 ps
-there, and sign-off puts the north port registers within 10 ps of the mean
-(run ``grade-signoff-1``). Sign-off's own clock skew figure, the worst skew
-of a timed path with the macros included, is 51 ps.
+50 ps, 5% of the period, the same share that sign-off allows the north port
+registers around their mean arrival. No port register gets an early or late
+clock: its paths close by placement at the pins and by the sizing of the port
+buffers and enable trees.
+
+Three skew figures are in use, and the 50 ps target bounds only the first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What it spans
+     - Bound
+     - Release 2.1 (``release-2.1``)
+     - Grade (``grade-signoff-1``)
+   * - register skew (the project's clock tree check)
+     - insertion delay of every ``core_clk`` register at the slow corner,
+       largest less smallest
+     - 50 ps
+     - 45 ps
+     - 39 ps
+   * - port register skew (sign-off)
+     - clock arrival of each north port register against their mean
+     - 5% of the period (50 ps)
+     - passed, against 62.5 ps
+     - 10.2 ps
+   * - clock skew (sign-off)
+     - the largest skew between launch and capture clock over the timed
+       paths, as the timer reports it
+     - none
+     - 55 ps
+     - 51.3 ps
+
+Sign-off's clock skew is a figure of its record, not a limit. It exceeds the
+register skew because the timer takes it over timed paths with their clock
+pessimism removed and the derates applied, and not from the spread of the
+registers' insertion delays alone.
 
 The SRAM clock lead moves time between the two kinds of macro path. Each
 picosecond of lead gives the read paths out of the macro one more and takes
@@ -685,12 +720,21 @@ as the IR analysis reads them:
      - 14,987 pW
 
 An LVT cell thus leaks about 10 times as much as its RVT version and an SLVT
-cell about 100 times, yet leakage stays small beside switching. Release 2.1,
-with 3,034 SLVT cells of 76,107 and the rest taken as RVT, leaks about
-0.06 mW. The grade is assumed to end with about 79,000 cells (release 2.1's
-76,107 with the larger hold budget and the repair's buffers), 30% of them LVT
-and 10% SLVT, which gives 0.16 mW. Even at the SLVT limit of 28% with every
-other cell LVT it would be 0.42 mW.
+cell about 100 times, yet the cells' leakage stays small beside switching.
+Release 2.1, with 3,034 SLVT cells of 76,107 and the rest taken as RVT, leaks
+about 0.06 mW in its standard cells. The grade is assumed to end with about
+79,000 cells (release 2.1's 76,107 with the larger hold budget and the
+repair's buffers), 30% of them LVT and 10% SLVT, which gives 0.16 mW. Even at
+the SLVT limit of 28% with every other cell LVT it would be 0.42 mW.
+
+The macros leak more than all the cells together. The abstract Liberty model
+of each of the 17 macros gives a leakage of 128.9 uW whatever its size, so the
+macros leak 2.19 mW at every clock rate. This part is already inside the
+macros' row below, which takes the Liberty power of the macros as a whole,
+so the block's leakage is 2.19 + 0.16 = 2.35 mW. The macros' row scales
+release 2.1's measurement by the clock ratio and so also scales their leakage,
+which does not depend on the clock. That overstates the row by
+0.25 x 2.19 = 0.55 mW, which is left in as margin.
 
 .. list-table::
    :header-rows: 1
@@ -707,6 +751,9 @@ other cell LVT it would be 0.42 mW.
    * - standard cells, leakage
      - 0.06 mW
      - 0.16 mW
+   * - of the above, macro leakage (inside the macros' row)
+     - 2.19 mW
+     - 2.19 mW
    * - total, current a rail at 0.7 V
      - 113.6 mW, 162 mA
      - 142.1 mW, 203 mA
@@ -728,6 +775,7 @@ sign-off IR check, in ``func`` and with the MBIST workload, measures them.
 
 Sign-off measured 141.7 mW with the functional workload and 141.4 mW with
 MBIST, and 1.22% / 1.33% and 1.21% / 1.33% of IR drop (run
-``grade-signoff-1``). Its leakage is 2.3 mW against the 0.16 mW estimated,
-because the estimate took each cell's leakage with no state condition; the
-difference is under 2% of the total.
+``grade-signoff-1``). Its leakage of 2.3 mW matches the 2.35 mW above. Of
+the routed grade's 2.28 mW of leakage at the typical corner, the macros draw
+2.19 mW and the standard cells 0.09 mW (run ``grade-leakage-1``), so the
+cells leak about half of the 0.16 mW estimated for them.
