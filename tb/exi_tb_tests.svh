@@ -920,6 +920,7 @@
 
     // the longest timeout, 31 wheel turns at the shortest tick
     insert_now(make_insert(rng.next32(), rng.next128(), 64, 16'h0, 16'h0, 8191, 0), long_one);
+    tick_backlog();
 
     // two lanes link into one slot, timeout 1 at each phase of the tick
     for (int l = 0; l < LANES; l++)
@@ -969,8 +970,6 @@
     reg_read_check(R_WHEEL_TIME);
     settle_timer();
     reg_read_check(R_LIVE_COUNT);
-
-    tick_backlog();
 
     // a new period takes effect on the running wheel; the model's bound after
     // a period write lies up to an access's ticks above the wheel, so the
