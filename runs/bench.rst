@@ -467,6 +467,250 @@ mutant of the draw makes the count wrap. The survivors are the four of run
    * - bit 9 of the constant in the engine's due compare inverted (lane 3)
      - ``exi_engine.sv`` line 112
 
+Idle-wheel check
+----------------
+
+The idle-wheel check of races_timer and random read WHEEL_TIME, waited a
+number of periods and read it again, and allowed 2 ticks under and 4 over the
+periods waited. The reads themselves lie between the two samples, and the
+register round trip around the wait (about 8 ``reg_clk`` cycles) is 64 core
+cycles at 800 MHz and 80 at 1.0 GHz, 4 and 5 ticks of 16 cycles. Release 2.1
+read 34 over 30 periods at 800 MHz, at the limit, and the 1.0 GHz grade read
+35. Random timed the wheel just after the table emptied, while ticks that had
+backed up behind its notice stalls were still being swept, which the
+interface allows (section "Timeouts and expiry"). At 1.0 GHz it draws a
+TICK_PERIOD of 17 and read 413 to 508 over 20 periods. Release 2.1 passed
+only because of its clock ratio and its draw.
+
+The bench now records, for each WHEEL_TIME read, the core cycle of the
+``reg_clk`` edge after which it raises ``reg_req`` (the request) and of the
+edge at which it sees ``reg_ack`` high (the acknowledge), the same cycles that
+the reference model is given. The block takes the request at the next
+``reg_clk`` edge, passes it through two ``core_clk`` synchronizer flops and
+samples the wheel time when it carries the read out, and its acknowledge
+passes two ``reg_clk`` flops before the bench sees it. Both crossings
+therefore lie inside the window, and the sample is one core edge in it. A read
+window is 40 or 41 cycles at 800 MHz and 50 or 51 at 1.0 GHz.
+
+Ticks of an idle wheel come exactly one period ``P`` apart, so an interval of
+``L`` cycles holds ``floor(L / P)`` or ``ceil(L / P)`` of them. With reads in
+``[r1, a1]`` and ``[r2, a2]`` the samples are at least ``r2 - a1`` and at most
+``a2 - r1`` cycles apart, and the wheel must step from
+``floor((r2 - a1) / P) - 1`` to ``ceil((a2 - r1) / P) + 1`` ticks. The tick at
+each end covers the cycle count at a ``reg_clk`` edge, which may or may not
+include a core edge at the same instant. There is no other margin. After a
+TICK_PERIOD write the first tick at the new period comes at most one new
+period after the write, and the ticks after it are again ``P`` apart, so the
+same bounds hold for the read pair that follows the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Clock
+     - Reads (core cycles)
+     - Allowed
+     - Read
+     - Before
+   * - races_timer, 30 periods of 16
+     - 800 MHz
+     - 855..895, 1,399..1,440
+     - 30 to 38
+     - 34
+     - 28 to 34
+   * - races_timer, 30 periods of 16
+     - 1.0 GHz
+     - 998..1,048, 1,559..1,609
+     - 30 to 40
+     - 35
+     - 28 to 34
+   * - races_timer, 10 periods of 100
+     - 800 MHz
+     - 132,799..132,839, 133,865..133,905
+     - 9 to 13
+     - 11
+     - 8 to 14
+   * - races_timer, 10 periods of 100
+     - 1.0 GHz
+     - 132,843..132,893, 133,924..133,974
+     - 9 to 13
+     - 11
+     - 8 to 14
+   * - random seed 1, 20 periods of 37
+     - 800 MHz
+     - 8,968..9,008, 9,777..9,817
+     - 19 to 24
+     - 22
+     - 18 to 24
+   * - random seed 2, 20 periods of 29
+     - 800 MHz
+     - 8,753..8,793, 9,402..9,442
+     - 20 to 25
+     - 23
+     - 18 to 24
+   * - random seed 1, 20 periods of 17
+     - 1.0 GHz
+     - 9,227..9,277, 9,647..9,697
+     - 20 to 29
+     - 25
+     - 18 to 24
+   * - random seed 2, 20 periods of 24
+     - 1.0 GHz
+     - 8,838..8,888, 9,399..9,449
+     - 20 to 27
+     - 23
+     - 18 to 24
+
+The gap from the first acknowledge to the second request is the wait plus 24
+to 29 cycles at 800 MHz and plus 30 or 31 at 1.0 GHz. For ``N`` periods of 16
+cycles the range is therefore ``N`` to ``N + 8`` ticks at 800 MHz and ``N`` to
+``N + 10`` at 1.0 GHz, against ``N - 2`` to ``N + 4`` before.
+
+Backlog
+~~~~~~~
+
+Before each check the bench reads the wheel until it is within one tick of
+the reference model's upper bound at the read's request, ``wheel_high(r) -
+1``. The model counts that bound from the request of the CTRL write that
+enabled the timer, one tick high. The write is carried out and the read
+sampled at the same delay after their requests, so a wheel without a backlog
+reads exactly ``wheel_high(r) - 1``. Every drained read of the runs below did,
+and so did those of races_timer with seeds 1 to 16 and random with seeds 1 to
+12 in the simulator at both clock rates. The wait allows 512 cycles for each
+tick behind at its first read, plus 512. Each backed-up tick needs one sweep,
+and the interface promises the one-tick expiry window from a period of 512
+cycles with the notice port ready and up to 16 nodes due in one tick, which
+holds only if such a sweep ends within 512 cycles. An idle sweep has no node
+due. The limit is loose, since a design whose idle sweeps took that long would
+never drain at ticks of 16 cycles. A backlog drained in 216 to 361 cycles in the
+runs below. After a TICK_PERIOD write the model restarts its bound from the bound
+at the write's acknowledge, up to an access's ticks above the wheel, so
+races_timer waits before it writes the period of 100, not after.
+
+races_timer runs the backlog case right after the insert of the longest
+timeout, at a period of 16 cycles (its TICK_PERIOD of 5 reads back as 16, as
+does any value up to 16). From a drained wheel it inserts 48 nodes, lanes in
+turn, with timeouts of 40 to 63 ticks (two of each), about half of them one-shot
+nodes. It then holds the notice port for 100 periods and stalls it in
+80% of the cycles for 40 more, while the nodes fall due and their sweeps wait
+for room in the notice queues. The wheel must then be at least 20 ticks
+behind the model's bound. Once the port is ready and the ticks have drained,
+every node must have exactly one expired notice, and the wheel must have
+stepped every tick since the read before the inserts, within the bounds
+above. The model already fails a second expired notice for a node (no live
+expectation with that handle and action), but it fails a missing one only
+where the one-tick window holds or at the end of the run, so the case counts
+the notices itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Behind the bound
+     - Drained in (limit)
+     - Ticks stepped
+     - Allowed
+   * - 800 MHz
+     - 59
+     - 216 cycles (20,480)
+     - 204
+     - 199 to 207
+   * - 1.0 GHz
+     - 57
+     - 361 cycles (16,896)
+     - 215
+     - 211 to 220
+
+Random at 1.0 GHz was 70 ticks behind at the first read of its wait, which
+drained in 354 cycles. The bounds alone do not see a single lost tick, since
+their range is 9 or 10 ticks wide, but the drain wait does, because a wheel
+that has lost one stays a tick below ``wheel_high(r) - 1``.
+
+Runs
+~~~~
+
+Runs ``bench-wheel-5``, ``bench-wheel-6`` and ``bench-wheel-7``
+(``--only lock,design,bench``) ran the bench as committed on release 2.0's
+RTL, on the long-walk ECO's patched copy and on the grade's copy. Lock,
+design and all twelve runs pass on all three. On the grade the sign-off
+reports only that the pending rows of races_timer and random have nothing
+under them. ``make eco-saturation`` and ``make grade-saturation`` pass. Runs
+``bench-wheel-1`` to ``bench-wheel-3`` gave the same results with the backlog
+case at the end of races_timer, where a design that loses ticks used up the
+run's watchdog before the case.
+
+races_timer now takes 133,993 cycles at 800 MHz and 134,084 at
+1.0 GHz.
+
+Run ``bench-1g-mut-2`` (``signoff run signoff/exi_1g.toml --only
+lock,design,bench,coverage,mutants -j 4``) gives the grade its first coverage
+and mutant figures, which waited for every bench run to pass. Coverage is
+98.9% of lines (1,533 of 1,550) and 98.3% of branches (535 of 544), with the
+same places left as in release 2.0 (section Coverage). The benches catch 27 of
+the 30 mutants drawn over all modules (90%, 26 needed), with one more proved
+equivalent, and all 20 in control logic. The survivors are three of the four
+of run ``mutants-c``: the register port fields taken outside the idle state,
+the read enable of lookup queue 2 held high and bit 9 of the constant in lane
+3's due compare. The races run, which this change leaves as it was, catches
+the fourth, bit 6 of the tag of a one-shot unlink in lane 1, on the grade's
+cycles. Why was not examined. No mutant that the bench caught before
+survives. Run ``bench-1g-mut``, with the backlog case at the end of
+races_timer, gave the same verdict for every mutant and the same coverage.
+
+Each bad input is a scratch copy of the repository. Only the RTL or the test
+file named below was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Copy
+     - Result
+   * - ``bench-wheel-4``
+     - release 3.0's test file, on the ECO's copy at 800 MHz, random's draw of
+       TICK_PERIOD forced to 17 after it is made
+     - random fails, the other eleven pass
+   * - ``bench-wheel-10``
+     - the same draw with the new check
+     - all twelve pass
+   * - ``bench-wheel-8``
+     - release 2.0's timer ticking every second period (its period register
+       loaded with twice the period, less one)
+     - races_timer, races and both random runs fail
+   * - ``bench-wheel-9``
+     - release 2.0's pending-tick count incremented only from 0, so that it
+       holds at most one tick
+     - races_timer and both random runs fail
+
+With the forced draw the old check read the drain as a fast wheel::
+
+  BENCH ERROR at cycle 9096: idle wheel went from 431 to 497 in 20 periods of 17 cycles
+
+With ticks every second period, races_timer fails in the wait and then in the
+check::
+
+  BENCH ERROR at cycle 2353: wheel time 49 still 50 ticks behind its bound 100 after 1586 cycles
+  BENCH ERROR at cycle 2970: idle wheel over 30 periods: wheel went from 51 to 68, 17 ticks of 16 cycles where 30 to 38 lie between the reads
+
+races fails too, on expired notices whose wheel times lie below the windows
+that its part at 512 cycles derives from the tick edges that it finds, and
+both random runs fail on other checks and reach their watchdog before the
+idle-wheel check. With the pending count held to one tick, races_timer fails in the
+backlog case, first in its drain wait and then in the check of the ticks
+stepped, and both random runs fail in their drain waits::
+
+  BENCH ERROR at cycle 44003: wheel time 2626 still 76 ticks behind its bound 2703 after 39439 cycles
+  BENCH ERROR at cycle 44155: wheel over the backlog: wheel went from 56 to 2635, 2579 ticks of 16 cycles where 2651 to 2659 lie between the reads
+
+Every node of the case still expired once on that copy. Its sweeps are not
+lost, only its ticks.
+
+In the seed sweep in the simulator, random failed on checks outside the wheel
+at some seeds and at both clock rates, with LIVE_COUNT one above the model's
+bound or a delete of a consumed node answered stale. It did so with the check
+as it was too (seed 1 on the ECO's copy at 800 MHz). The sign-off's
+simulation of seeds 1 and 2 passes. This was not examined further.
+
 What failed
 -----------
 
