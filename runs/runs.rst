@@ -303,3 +303,12 @@ marked.
      -
      - 2.28 mW leakage, 2.19 mW of it in the macros
      - grade_leakage
+   * - grade-signoff-2 (1.0 GHz grade with the keep-out and the new idle-wheel check, working build: hold ECO, full sign-off of exi_1g)
+     - GDS, full sign-off: every check passes, the four stale pending rows fail (removed after the run)
+     - +107.0
+     - 0
+     - +18.0 (FF)
+     - 18
+     - 0
+     - 75,848 um2 core, 53.2%, 74,379 cells
+     - grade_signoff_2

@@ -32,6 +32,21 @@ Sign-off of the 1.0 GHz grade on the working build), so the figures below,
 taken from that run, are the release's. Release 2.1 stays the signed-off
 hand-off.
 
+Since release 3.0, on main and not yet built by a release run: the bench's
+idle-wheel check is bounded by the two register reads' own windows and waits
+for a tick backlog to drain, and `races_timer` has a backlog case (record
+Testbench runs); the grade's placement keeps cells out of the gap between the
+upper tier and the queue banks at the central column, which lowers the
+overflow from 21 to 18 edges (run `keepout-1`, record Keep-out at the
+column's north end). With both, the working build's sign-off of `exi_1g`
+(run `grade-signoff-2`, record Sign-off of the grade with the new idle-wheel
+check) passes all twelve bench runs on RTL and netlists, coverage (98.9% /
+98.3%) and mutants (27 of 30, 20 of 20), with setup +107.0 ps and hold
++18.0 ps; it ended in SIGNOFF FAIL only on the four pending rows that then
+had nothing failing under them, and which were removed. Release 3.1, the clean
+`make signoff` that would sign off the grade, has not been run, so the grade
+is not signed off.
+
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Setup, all three modes, SS with OCV | met | func +71.4 ps, mbist +71.4 ps, shift +749.0 ps | sign-off slack of `exi_1g`, run grade-signoff-1 |
@@ -47,9 +62,9 @@ hand-off.
 | Power, functional workload | about 142 mW (specification's estimate) | 141.7 mW | sign-off power, run grade-signoff-1 |
 | MBIST March of all 17 macros | at most 12,000 cycles | 2,582, passes on the routed netlist | bench `mbist`, sign-off gatesim, run grade-signoff-1 |
 | Scan chains | 16, lengths within 5% | 16 of 903 to 904 flops, flushed through every chain on the routed netlist | own checks, run grade-signoff-1 |
-| Clock skew / insertion, SS | under 50 ps / 390 ps within 60 ps (specification) | 39 ps / 409 ps (own check); 51 ps of path skew (sign-off) | run grade-signoff-1 |
+| Clock skew / insertion, SS | under 50 ps / 390 ps within 60 ps (specification) | 39 ps / 409 ps (own check, the skew that the target bounds); sign-off's clock skew of the timed paths, which no target bounds, 51.3 ps | run grade-signoff-1 |
 | Hold buffers | at most 2,500 from the flow and 500 from the hold ECO (specification) | 1,957 and 384 | own check, run grade-signoff-1 |
-| Global-route overflow after repair | none | 21 gcell edges, each by one track, detailed route clean | run grade-final-2 |
+| Global-route overflow after repair | none | 21 gcell edges, each by one track, detailed route clean (18 with the keep-out since release 3.0, run keepout-1; listed open with three attempts) | run grade-final-2 |
 | Cells at synthesis / placed | | 62,044 / 74,695 | runs grade-synth-2, grade-signoff-1 |
 | Mutants caught, coverage | run on the grade's RTL | not measured: both need every bench run to pass; the RTL equals release 2.1's, with 26 of 30 and 20 of 20 mutants and 98.9% / 98.3% coverage | runs grade-signoff-1, mutants-c |
 | DRC, LVS, routing | clean | clean | run grade-signoff-1 |
