@@ -93,3 +93,21 @@ The three surviving mutants are the reg_block port state at line 158, queue
 2's ``ram_ce`` and bit 9 of the engine's due-compare constant, all three
 survivors of run mutants-c. Mutants-c's fourth survivor, bit 6 of the
 walker's unlink tag, is now caught by the races run.
+
+Own checks
+----------
+
+``make grade-checks`` on the routed netlist of this run, after the hold ECO,
+against the grade's targets::
+
+  PASS scan shift: 16 chains of 903 to 904 flops shift their pattern intact
+  PASS four-state (RTL): 4003 checks over 3000 core cycles, 157 lookups, 157 responses, 58 commands, 58 notices, no unknown control output
+  PASS four-state (6_final.v): 4003 checks over 3000 core cycles, 157 lookups, 157 responses, 58 commands, 58 notices, no unknown control output
+  PASS slvt share: 3544 of 74379 cells SLVT (4.8%), limit 28%
+  PASS utilization: 53.2% (cells 11400, taps 228, macros 28722 um2 over a core of 75848 um2), starting 52%, +1.2 points since
+  PASS clock tree: skew 39 ps, mean insertion 368 ps at SS
+  PASS hold buffers from the flow: 1573, at most 2500
+  PASS hold buffers from the eco: 261, at most 500
+
+The floorplan and scan check passes on the placed design (run keepout-1).
+The hand-off views were not made in this run.
