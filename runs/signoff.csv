@@ -46,19 +46,19 @@ exi_1g,bench_lookups_per_kcycle,1000
 exi_1g,bench_peak_reorder,30
 exi_1g,bench_refreshes_per_kcycle,34
 exi_1g,bench_window_misses,0
-exi_1g,cell_area_um2,11400.9
+exi_1g,cell_area_um2,11400.4
 exi_1g,core_area_um2,75847.6
 exi_1g,die_area_um2,75847.6
 exi_1g,excepted_endpoints,1092
 exi_1g,exceptions,23
-exi_1g,hold_slack_ns,0.017848
+exi_1g,hold_slack_ns,0.018016
 exi_1g,max_delays_ns,12.25
 exi_1g,period_ns,1
-exi_1g,power_mw,141.705
-exi_1g,setup_slack_ns,0.07142
+exi_1g,power_mw,140.97
+exi_1g,setup_slack_ns,0.106962
 exi_1g,synth_cells,62027
 exi_1g,timed_endpoints,110751
-exi_1g,wire_length_um,1.05967e+06
+exi_1g,wire_length_um,1.06805e+06
 exi_1g_mbist,bench_bist_cycles,2582
 exi_1g_mbist,bench_commands_dead_lane_per_kcycle,143
 exi_1g_mbist,bench_commands_dead_per_kcycle,166
