@@ -5,7 +5,9 @@ Run grade-signoff-2 signed off the grade's working build at commit 462bcd5's
 sources with the keep-out at the column's north end (run ``keepout-1``, record
 Keep-out at the column's north end): the grade's layout to GDS, sign-off's
 parasitics, the hold ECO on them (``make grade-eco``), then
-``signoff run signoff/exi_1g.toml --record`` on 8 threads (38 minutes). It is
+``signoff run signoff/exi_1g.toml --record`` on 8 threads (38 minutes), and
+after the pending rows were removed ``signoff run signoff/exi_1g_mbist.toml
+--record`` on the same layout (38 minutes). It is
 a working-build run, not release 3.1: that needs ``make signoff`` from a clean
 checkout, which has not run.
 
@@ -31,9 +33,12 @@ The rows were removed after the run (commit "The grade's bench, gate-level,
 coverage and mutant rows leave the pending list"). Every other check passed:
 lock, design, size, structure, placement, grid, equivalence, LVS,
 crossings, RTL, parasitics, electrical, slack, corners, power, macros,
-routing, IR, exceptions, clocks, constrained, sdc, DRC and goals. No run of
-``exi_1g`` since the removal has been made, so the grade has no SIGNOFF PASS
-yet.
+routing, IR, exceptions, clocks, constrained, sdc, DRC and goals. The MBIST configuration, run after the removal on the same layout, gives::
+
+  SIGNOFF PASS exi_1g_mbist: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``exi_1g`` itself has not been run since the removal, and neither
+configuration has been signed off from a clean checkout.
 
 Figures
 -------

@@ -76,19 +76,19 @@ exi_1g_mbist,bench_lookups_per_kcycle,1000
 exi_1g_mbist,bench_peak_reorder,30
 exi_1g_mbist,bench_refreshes_per_kcycle,34
 exi_1g_mbist,bench_window_misses,0
-exi_1g_mbist,cell_area_um2,11400.9
+exi_1g_mbist,cell_area_um2,11400.4
 exi_1g_mbist,core_area_um2,75847.6
 exi_1g_mbist,die_area_um2,75847.6
 exi_1g_mbist,excepted_endpoints,1092
 exi_1g_mbist,exceptions,23
-exi_1g_mbist,hold_slack_ns,0.017848
+exi_1g_mbist,hold_slack_ns,0.018016
 exi_1g_mbist,max_delays_ns,12.25
 exi_1g_mbist,period_ns,1
-exi_1g_mbist,power_mw,141.351
-exi_1g_mbist,setup_slack_ns,0.07142
+exi_1g_mbist,power_mw,140.65
+exi_1g_mbist,setup_slack_ns,0.106962
 exi_1g_mbist,synth_cells,62027
 exi_1g_mbist,timed_endpoints,110751
-exi_1g_mbist,wire_length_um,1.05967e+06
+exi_1g_mbist,wire_length_um,1.06805e+06
 exi_eco1,bench_bist_cycles,2582
 exi_eco1,bench_commands_dead_lane_per_kcycle,143
 exi_eco1,bench_commands_dead_per_kcycle,166

@@ -43,7 +43,8 @@ column's north end). With both, the working build's sign-off of `exi_1g`
 check) passes all twelve bench runs on RTL and netlists, coverage (98.9% /
 98.3%) and mutants (27 of 30, 20 of 20), with setup +107.0 ps and hold
 +18.0 ps; it ended in SIGNOFF FAIL only on the four pending rows that then
-had nothing failing under them, and which were removed. Release 3.1, the clean
+had nothing failing under them, and which were removed; `exi_1g_mbist` on the
+same layout then gave SIGNOFF PASS. Release 3.1, the clean
 `make signoff` that would sign off the grade, has not been run, so the grade
 is not signed off.
 
