@@ -309,7 +309,12 @@ set, and the node leaves the table without a notice. A node that another
 lookup is consuming counts as no match, and the walk goes on to the next node.
 A consumed node stays linked until its lane's engine has unlinked it, so a
 later walk may still compare it, and count it in the walk depth, without
-matching it. A deleted or expired node is unlinked before its notice leaves.
+matching it. The unlink waits for the lane's other jobs and the timer, so it
+can follow the consuming response by tens of cycles. It can also come long
+before that response when the response port is stalled, and the node can
+then be freed and taken by another insert before the response leaves; the
+response carries the consumed node's action ID, which tells it from the node
+that took its handle. A deleted or expired node is unlinked before its notice leaves.
 When the last node of a key leaves its chain, the key's way in the master row
 is freed.
 
@@ -405,8 +410,10 @@ and its response. The cases in which requests meet on one key, node or slot:
        lookup does not match. A refresh that is first moves the due tick and
        the node does not expire at the old one.
    * - Delete and consumption of one node
-     - The first one wins. A delete after the consumption is answered
-       consumed; a lookup after the delete does not match.
+     - The first one wins. A delete or refresh after the consumption is
+       answered consumed, or stale once the node has been taken by another
+       insert, whose notice then leaves first. A lookup after the delete does
+       not match.
    * - Two lanes link nodes into one wheel slot
      - Both are linked, in either order, and both expire at their own tick.
    * - A node becomes due while its link into the wheel is in flight
@@ -484,7 +491,8 @@ raises ``reg_ack`` with ``reg_rdata`` valid (reads). The host then drops
      - LIVE_COUNT
      - RO
      - 0
-     - live expectations, bits 11:0
+     - live expectations, bits 11:0; a consumed node counts until its
+       lane's engine has unlinked it
    * - 0x08
      - BIST_CTRL
      - RW
