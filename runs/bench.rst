@@ -709,7 +709,63 @@ In the seed sweep in the simulator, random failed on checks outside the wheel
 at some seeds and at both clock rates, with LIVE_COUNT one above the model's
 bound or a delete of a consumed node answered stale. It did so with the check
 as it was too (seed 1 on the ECO's copy at 800 MHz). The sign-off's
-simulation of seeds 1 and 2 passes. This was not examined further.
+simulation of seeds 1 and 2 passes. The section Random seeds gives the cause.
+
+Random seeds
+------------
+
+Run ``random-seeds-1`` ran random at seeds 1 to 40 at both clock rates on
+release 2.0's RTL, in the simulator and in Verilator, outside the sign-off
+command, on scratch copies. As committed, 54 of the 80 runs pass in the
+simulator and 48 of 80 in Verilator, with four messages: LIVE_COUNT one above
+the model's bound, a delete or refresh of a consumed node answered stale, an
+insert given the handle of a one-shot node that the model holds live, and a
+lookup that consumes a node that the model holds expired.
+
+The cause is the reference model, not the design. The model takes a one-shot
+node's consumption as happening when its consuming response leaves the
+lookup response port. In the design the walker claims the node at the match,
+the lane's engine unlinks it later as a job of its own, and only then does the
+node leave LIVE_COUNT; the timer then frees it and an insert may take it. None
+of these steps waits for the response, which ``lkrsp_ready`` and the in-order
+merge can hold back. This is the scheme of the architecture's section on the
+chain walker (the claim clears once the engine's unlink is in the macro), and
+each lookup still sees the table at one instant between its acceptance and
+its response. Two traces from the simulator, at 800 MHz:
+
+- Seed 1: lane 1's consuming response for handle 513 leaves at cycle 3202,
+  while the lane's engine runs a delete from 3201 to 3221 and then waits for
+  the timer's port until 3256. The register read of LIVE_COUNT, requested at
+  3240, samples 8 at 3251. The unlink runs at 3263, 61 cycles after the
+  response, and the count falls to 7 at 3265. The model's bound was 7.
+- Seed 2: the walker claims handle 768 (generation 1) at cycle 839, the engine
+  unlinks it at 848 and the timer frees it at 881. An insert accepted at 970
+  takes the node as generation 2. The consuming response, held by
+  ``lkrsp_ready`` in 125 of the cycles from 839 to 994, leaves at 994, the
+  cycle in which the bench's delete of generation 1 is accepted. The delete is
+  answered stale at 1018, after the insert's notice for generation 2 at 997.
+
+The interface specification did not say when a consumed node leaves
+LIVE_COUNT, and it said both that a delete after the consumption is answered
+consumed and that a stale handle is answered stale. Its sections on matching,
+concurrent requests and the registers now state what the design does.
+
+A copy of the model that lets a consumed node count until it may be free,
+does not count a one-shot node as surely present while a lookup of its key is
+unanswered, and accepts a stale answer once a newer node took the handle,
+passes all 80 runs in both simulators, and the other ten runs at 800 MHz in
+both. The model is part of the specification's locked bench, so that copy is
+not committed. The fix stays open until the specification's bench takes it.
+Coverage and mutants were not run with that copy.
+
+The two simulators draw different stimulus from one seed. The bench's own
+generator takes only the seed, but in the core reset task the line after
+``core_rst_n <= #(DRIVE_DELAY) 1'b1`` runs one core edge later in Verilator
+than in the simulator (cycle 10 against 9), so the first register access
+starts one ``reg_clk`` edge later and every draw after it differs (seed 1 at
+800 MHz draws a TICK_PERIOD of 37 in Verilator and 23 in the simulator). That
+the sign-off's seeds 1 and 2 pass is therefore a property of those seeds, not
+evidence that the failures are the simulator's.
 
 What failed
 -----------
