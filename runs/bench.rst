@@ -212,9 +212,9 @@ otherwise idle machine, with the binary that the bench check built.
      - 0.88
      - window_misses 0, late_expiries 0
    * - races_timer
-     - 134,530
+     - 133,993
      - 1.28
-     - late_expiries 7
+     - late_expiries 19
    * - limits
      - 104,293
      - 1.67
@@ -232,9 +232,14 @@ otherwise idle machine, with the binary that the bench check built.
      - 0.65
      - bist_cycles 2,582 (at most 12,000)
    * - random, seeds 1 and 2
-     - 9,977 and 9,602
+     - 10,049 and 9,674
      - 0.14 and 0.13
      - late_expiries 3 and 5
+
+The cycles and figures of races_timer and random are those of run
+``release-3.1`` (sign-off of ``signoff/exi.toml``), with the idle-wheel check,
+its drain waits and the backlog case; their seconds are from before that
+change and were not timed again. The other runs' figures are unchanged.
 
 The limits run was timed again after its new step, and the hotkey, races and
 resets runs after the cases of run ``mutants-b`` (section Mutants), on a
