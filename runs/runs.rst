@@ -312,3 +312,12 @@ marked.
      - 0
      - 75,848 um2 core, 53.2%, 74,379 cells
      - grade_signoff_2
+   * - random-seeds-1 (random at seeds 1 to 40 and both clock rates on release 2.0's RTL, in both simulators, outside sign-off)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - 54 and 48 of 80 pass; 80 and 80 with a model copy that follows the design
+     - bench
