@@ -321,3 +321,14 @@ marked.
      -
      - 54 and 48 of 80 pass; 80 and 80 with a model copy that follows the design
      - bench
+   * - release-3.1 (make signoff, clean checkout of c2952e7: releases 2.0, 2.1 and the 1.0 GHz grade; then --release of exi_1g)
+     - GDS, full sign-off PASS of exi, exi_mbist, exi_eco1, exi_eco1_mbist,
+       exi_1g and exi_1g_mbist, release run PASS of exi_1g, own checks on
+       three netlists, hand-off of 2.1 and the grade
+     - +107.0
+     - 0
+     - +18.0 (FF), 1,834 hold buffers
+     - 18
+     - 0
+     - 75,848 um2 core, 53.2%, 74,379 cells
+     - release_3_1, grade_signoff_2
