@@ -430,7 +430,7 @@ count and fault coverage rest on these models and are estimates.
 1.0 GHz grade
 -------------
 
-Release 3.0 has release 2.1's function, outline, pin places, pin order, bump
+The grade (releases 3.0 and 3.1) has release 2.1's function, outline, pin places, pin order, bump
 map and M8/M9 grid, with ``core_clk`` at 1.0 GHz in functional and MBIST
 modes. ``reg_clk`` and the shift clocks stay at 100 MHz. The budgets left to
 the chip stay as in section Timing at the boundary: 475 ps for the north
@@ -458,7 +458,10 @@ Hand-off views of the grade
 The grade's hand-off views are written by ``make grade-handoff`` into
 ``build/exi_1g/handoff/``, so that they never replace release 2.1's in
 ``build/exi/handoff/``. They are the same set as release 2.1's, and the
-constraint files of ``func`` and ``mbist`` are the grade's, at 1,000 ps. On
-the working build (run ``grade-signoff-1``) the slow view puts ``core_clk`` to
-``lkrsp_valid`` at 581.8 ps and the fast view at 340.2 ps, at the least load.
-Release 2.1 remains the signed-off hand-off until release 3.0 is signed off.
+constraint files of ``func`` and ``mbist`` are the grade's, at 1,000 ps.
+``build/exi_1g/handoff/`` is release 3.1's hand-off: ``make signoff`` writes
+it from the grade's routed design and its sign-off run, which gives SIGNOFF
+PASS (run ``release-3.1``). In that run the slow view puts ``core_clk`` to
+``lkrsp_valid`` at 553.9 ps and the fast view at 322.5 ps, at the least load.
+Release 2.1's views in ``build/exi/handoff/`` stay the hand-off of the
+800 MHz block.

@@ -6,69 +6,79 @@ address index, port and protocol, with a remote address and port that may be
 wildcarded), and the packet parser asks one lookup per core clock whether a
 remote endpoint may use a pinhole. It is built flat in ASAP7 with 17 SRAM
 macros, memory BIST and scan, at 800 MHz (releases 2.x) and, as the 1.0 GHz
-grade, at 1.0 GHz in the same slot (release 3.0).
+grade, at 1.0 GHz in the same slot (release 3.1).
 
 ![Routed layout of Pimpernel-EXI, release 2.1](runs/release_small.png)
 
 ## Targets and results
 
-### Release 3.0, the 1.0 GHz grade (not signed off)
+### Release 3.1, the 1.0 GHz grade (signed off)
 
-The grade is a new full layout of release 2.1's function with `core_clk` at
-1.0 GHz in release 2.x's outline, macro places, pins, pin order, bump map and
-M8/M9 grid (configurations `exi_1g` and `exi_1g_mbist`). Its RTL is release
-2.1's patched copy, file for file. **It is not signed off:** the locked
-testbench fails two of its twelve runs on the grade (`races_timer` and
-`random`, on the bench's idle-wheel check, whose tolerance does not hold at a
-clock ratio of 10 and after a backlog that the interface allows; record
-Closure of the 1.0 GHz grade), so the bench, the gate-level runs, coverage and
-mutants stand open in `signoff/pending`, and sign-off of `exi_1g` can end in
-SIGNOFF OPEN at best. Run `release-3.0` (record Release 3.0), `make signoff`
-from a clean checkout of commit 52675ed, gives SIGNOFF OPEN for `exi_1g` and
-`exi_1g_mbist` on those items alone, and SIGNOFF PASS again for releases 2.0
-and 2.1, whose routed DEFs are byte for byte those of tag v2.1. Its routed
-DEF of the grade is byte for byte the one of run `grade-signoff-1` (record
-Sign-off of the 1.0 GHz grade on the working build), so the figures below,
-taken from that run, are the release's. Release 2.1 stays the signed-off
-hand-off.
-
-Since release 3.0, on main and not yet built by a release run: the bench's
-idle-wheel check is bounded by the two register reads' own windows and waits
-for a tick backlog to drain, and `races_timer` has a backlog case (record
-Testbench runs); the grade's placement keeps cells out of the gap between the
-upper tier and the queue banks at the central column, which lowers the
-overflow from 21 to 18 edges (run `keepout-1`, record Keep-out at the
-column's north end). With both, the working build's sign-off of `exi_1g`
-(run `grade-signoff-2`, record Sign-off of the grade with the new idle-wheel
-check) passes all twelve bench runs on RTL and netlists, coverage (98.9% /
-98.3%) and mutants (27 of 30, 20 of 20), with setup +107.0 ps and hold
-+18.0 ps; it ended in SIGNOFF FAIL only on the four pending rows that then
-had nothing failing under them, and which were removed; `exi_1g_mbist` on the
-same layout then gave SIGNOFF PASS. Release 3.1, the clean
-`make signoff` that would sign off the grade, has not been run, so the grade
-is not signed off.
+Release 3.1 (tag `v3.1`) signs off the grade: a full layout of release 2.1's
+function with `core_clk` at 1.0 GHz in release 2.x's outline, macro places,
+pins, pin order, bump map and M8/M9 grid (configurations `exi_1g` and
+`exi_1g_mbist`), whose RTL is release 2.1's patched copy, file for file. The
+figures below come from run `release-3.1` (record Release 3.1), the
+overflow's from run keepout-1 on the same placement:
+`make signoff` from a clean checkout of commit c2952e7 with `build/` empty,
+which gives SIGNOFF PASS for `exi`, `exi_mbist`, `exi_eco1`,
+`exi_eco1_mbist`, `exi_1g` and `exi_1g_mbist`, each with its lock check, and
+`signoff run signoff/exi_1g.toml --release` on the same layout, which also
+gives SIGNOFF PASS. Release 2.0's and 2.1's routed DEFs are byte for byte
+those of tag v2.1. Since release 3.0 the bench's idle-wheel check is bounded by
+the register reads' own windows and waits for a tick backlog to drain, with a
+backlog case in `races_timer` (record Testbench runs, section Idle-wheel
+check), and the grade's placement keeps cells out of the gap between the
+upper tier and the queue banks at the central column (record
+Keep-out at the column's north end). The grade's hand-off views are in
+`build/exi_1g/handoff/`.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Setup, all three modes, SS with OCV | met | func +71.4 ps, mbist +71.4 ps, shift +749.0 ps | sign-off slack of `exi_1g`, run grade-signoff-1 |
-| Hold at SS and FF | met | +17.8 ps (FF), +47.2 ps (SS) | sign-off slack of `exi_1g`, run grade-signoff-1 |
-| North port registers from the mean clock arrival, SS | within 50 ps | 10.2 ps | sign-off clocks of `exi_1g`, run grade-signoff-1 |
-| Lookup latency to a decision at the first node | at most 13 cycles | 11 | bench `latency`, run grade-signoff-1 |
-| Latency per further node | at most 3 cycles | 3 | bench `latency`, run grade-signoff-1 |
-| Sustained lookups, mean walk of two | at least 990 per 1,000 cycles | 1,000 | bench `workload`, run grade-signoff-1 |
-| Testbench runs on the grade's copy | all 12 pass | 10; `races_timer` and `random` fail on the idle-wheel check (listed open) | sign-off bench of `exi_1g`, run grade-signoff-1 |
-| SLVT share of cells | at most 28% | 5.4% | own check, run grade-signoff-1 |
-| Utilization | 51.3% at the start (specification) | 52.6% placed, 53.2% routed | own checks, run grade-signoff-1 |
-| Static IR drop per rail, func / full MBIST | at most 2% | 1.22% VDD, 1.33% VSS / 1.21%, 1.33% (estimate) | sign-off ir of `exi_1g` and `exi_1g_mbist`, run grade-signoff-1 |
-| Power, functional workload | about 142 mW (specification's estimate) | 141.7 mW | sign-off power, run grade-signoff-1 |
-| MBIST March of all 17 macros | at most 12,000 cycles | 2,582, passes on the routed netlist | bench `mbist`, sign-off gatesim, run grade-signoff-1 |
-| Scan chains | 16, lengths within 5% | 16 of 903 to 904 flops, flushed through every chain on the routed netlist | own checks, run grade-signoff-1 |
-| Clock skew / insertion, SS | under 50 ps / 390 ps within 60 ps (specification) | 39 ps / 409 ps (own check, the skew that the target bounds); sign-off's clock skew of the timed paths, which no target bounds, 51.3 ps | run grade-signoff-1 |
-| Hold buffers | at most 2,500 from the flow and 500 from the hold ECO (specification) | 1,957 and 384 | own check, run grade-signoff-1 |
-| Global-route overflow after repair | none | 21 gcell edges, each by one track, detailed route clean (18 with the keep-out since release 3.0, run keepout-1; listed open with three attempts) | run grade-final-2 |
-| Cells at synthesis / placed | | 62,044 / 74,695 | runs grade-synth-2, grade-signoff-1 |
-| Mutants caught, coverage | run on the grade's RTL | not measured: both need every bench run to pass; the RTL equals release 2.1's, with 26 of 30 and 20 of 20 mutants and 98.9% / 98.3% coverage | runs grade-signoff-1, mutants-c |
-| DRC, LVS, routing | clean | clean | run grade-signoff-1 |
+| Setup, all three modes, SS with OCV | met | func +107.0 ps, mbist +107.0 ps, shift +782.2 ps | sign-off slack of `exi_1g`, run release-3.1 |
+| Hold at SS and FF | met | +18.0 ps (FF), +48.2 ps (SS) | sign-off slack of `exi_1g`, run release-3.1 |
+| North port registers from the mean clock arrival, SS | within 50 ps | 14.4 ps | sign-off clocks of `exi_1g`, run release-3.1 |
+| Lookup latency to a decision at the first node | at most 13 cycles | 11 | bench `latency`, run release-3.1 |
+| Latency per further node | at most 3 cycles | 3 | bench `latency`, run release-3.1 |
+| Sustained lookups, mean walk of two | at least 990 per 1,000 cycles | 1,000 | bench `workload`, run release-3.1 |
+| Testbench runs on the grade's copy | all 12 pass | 12, on RTL and on the synthesized and routed netlists | sign-off bench and gatesim of `exi_1g`, run release-3.1 |
+| SLVT share of cells | at most 28% | 4.8% | own check, run release-3.1 |
+| Utilization | 51.3% at the start (specification) | 53.2% routed | own check, run release-3.1 |
+| Static IR drop per rail, func | at most 2% | 1.34% VDD, 1.40% VSS (estimate) | sign-off ir of `exi_1g`, run release-3.1 |
+| Power, functional workload | about 142 mW (specification's estimate) | 141.0 mW, 2.29 mW of it leakage | sign-off power of `exi_1g`, run release-3.1 |
+| MBIST March of all 17 macros | at most 12,000 cycles | 2,582, passes on the routed netlist | bench `mbist`, sign-off gatesim, run release-3.1 |
+| Scan chains | 16, lengths within 5% | 16 of 903 to 904 flops, flushed through every chain on the routed netlist | own check, run release-3.1 |
+| Clock skew / insertion, SS | under 50 ps / 390 ps within 60 ps (specification) | 39 ps / 368 ps (own check, the skew that the target bounds); sign-off's clock skew of the timed paths, which no target bounds, 47.6 ps | run release-3.1 |
+| Hold buffers | at most 2,500 from the flow and 500 from the hold ECO (specification) | 1,573 and 261 | own check, run release-3.1 |
+| Global-route overflow after repair | none | 18 gcell edges, each by one track, detailed route clean (listed open with three attempts) | run keepout-1 |
+| Cells at synthesis / placed | | 62,027 / 74,379 | run release-3.1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (one more equivalent), 20 of 20 | sign-off mutants of `exi_1g`, run release-3.1 |
+| Coverage | 90% of lines and branches | 98.9% and 98.3% | sign-off coverage of `exi_1g`, run release-3.1 |
+| DRC, LVS, routing | clean | clean | run release-3.1 |
+
+**What stays open.** The global-route overflow after repair, which the
+specification sets and no check measures, stands in `signoff/pending` for
+both layouts: 18 gcell edges of the grade and 8 of releases 2.x, each over by
+one track, with a clean detailed route. The IR and MBIST figures rest on
+abstract, typical-only SRAM models and are estimates. The random run fails at
+seeds other than the sign-off's in both simulators, because the locked
+reference model takes a one-shot consumption as happening at its response
+while the design unlinks the node later, as the interface specification now
+states (run random-seeds-1, record Testbench runs, section Random seeds); the
+model's fix waits for the specification's bench. Three mutants survive on the
+grade, with their reasons in the record Testbench runs,
+section Mutants.
+
+### Release 3.0, the 1.0 GHz grade laid out (not signed off)
+
+Release 3.0 (tag `v3.0`, run `release-3.0`, record Release 3.0,
+`make signoff` from a clean checkout of commit 52675ed) laid the grade out
+with setup +71.4 ps at SS and hold +17.8 ps at FF, and gave SIGNOFF OPEN for
+`exi_1g` and `exi_1g_mbist`: the bench's idle-wheel check, whose tolerance did
+not hold at a clock ratio of 10 and after a tick backlog, failed `races_timer`
+and `random` on the grade, so the bench, gate-level runs, coverage and mutants
+stood open. Its figures are in the record Sign-off of the 1.0 GHz grade on the
+working build (run grade-signoff-1).
 
 ### Release 2.1 (signed off)
 
