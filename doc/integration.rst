@@ -237,6 +237,24 @@ it. Each hand-off constraint file gives that arrival in its first lines. In
 release 1.0 it is 351.4 ps at the slow corner and 223.2 ps at the fast corner
 for ``core_clk``, and 345.9 ps and 210.4 ps for ``reg_clk``.
 
+Consumed nodes and handle reuse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packet parser and the session manager must not take a handle alone as the
+name of an expectation. The interface specification (sections Matching and
+Consumption timing) lets a one-shot node that a lookup consumed be unlinked,
+freed and taken by a new insert before the consuming response leaves the
+lookup response port, when ``lkrsp_ready`` holds that response back. The
+session manager can then see the new insert's notice, with the same handle,
+before the packet parser sees the consuming response of the old node. The
+consuming response carries the action ID of the node that it consumed, and
+the insert notice carries the action ID of the new node, so the action ID
+(with the generation that the insert notice returns) tells the two nodes
+apart. A delete or refresh that the session manager sends for the old node
+after the handle was taken is answered stale, not consumed; one sent before
+is answered consumed. A block that keeps per-expectation state keyed by the
+handle should key it by handle and action ID, or by handle and generation.
+
 Timing at the boundary
 ~~~~~~~~~~~~~~~~~~~~~~
 

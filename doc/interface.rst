@@ -309,17 +309,136 @@ set, and the node leaves the table without a notice. A node that another
 lookup is consuming counts as no match, and the walk goes on to the next node.
 A consumed node stays linked until its lane's engine has unlinked it, so a
 later walk may still compare it, and count it in the walk depth, without
-matching it. The unlink waits for the lane's other jobs and the timer, so it
-can follow the consuming response by tens of cycles. It can also come long
-before that response when the response port is stalled, and the node can
-then be freed and taken by another insert before the response leaves; the
-response carries the consumed node's action ID, which tells it from the node
-that took its handle. A deleted or expired node is unlinked before its notice leaves.
+matching it. The engine unlinks it as a job of its own, which waits for the
+lane's job in progress, the unlinks of other consuming lookups of the lane and
+room in the lane's queue of wheel edits; the section Consumption timing gives
+the bounds in cycles. The unlink does not wait for the consuming response:
+when the response port is stalled, the node can be unlinked, freed and taken
+by another insert before that response leaves. The response carries the
+consumed node's action ID, which tells it from the node that took its handle.
+A deleted or expired node is unlinked before its notice leaves.
 When the last node of a key leaves its chain, the key's way in the master row
 is freed.
 
 A node handle is ``{lane, bank, row}``: bits 10:9 the lane, bit 8 the node
 bank and bits 7:0 the row in that bank.
+
+Consumption timing
+~~~~~~~~~~~~~~~~~~
+
+The match is the cycle in which the consuming walk decides on the node; it
+lies between the lookup's acceptance and its response. From the match on, no
+other lookup matches the node, a delete or refresh of it is answered consumed
+(or stale once an insert has taken its handle, whose notice then leaves
+first), and it does not expire. Three later steps have bounds, in ``core_clk``
+cycles after the match, the same at 800 MHz and at 1.0 GHz:
+
+- **count**: the node counts in LIVE_COUNT until its lane's engine marks it
+  dead, at most ``T_count`` cycles after the match (a register read takes its
+  value at one instant between its request and its acknowledge);
+- **compare**: a walk may compare the node, and count it in the walk depth,
+  only before the engine's unlink holds the key's lock, so never later than
+  ``T_count`` cycles after the match;
+- **handle**: the node keeps its handle until the timer has taken it out of
+  its wheel slot and freed it, at most ``T_free`` cycles after the match; an
+  insert in its lane may be given the handle from then on.
+
+The bounds follow from the engines' arbitration and the timer's queues. Each
+lane's engine carries out one job at a time and, once an unlink is waiting,
+starts no command or expiry until every waiting unlink of the lane has been
+carried out; it starts the waiting unlinks lowest walk context first, each
+once its queue of four wheel edits has room. The one sequencer serves the
+lanes' queues in turn, one edit a turn, and alternates edits with the steps of
+a sweep while both wait. Between its jobs and while a job waits for its key's
+lock, an engine carries out the sequencer's micro-jobs first. With ``D`` the
+longest chain in the table while the node is consumed (at least 1; a chain
+counts its consumed nodes until they are unlinked), and ``F`` the number of
+nodes of the same lane consumed after this match and before its unlink beyond
+the first three, in cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Bound
+     - What it is
+   * - ``w``
+     - ``5 + 3 D``
+     - the longest stretch in which an engine takes no micro-job: the read,
+       check and chain walk of a job, 3 cycles for each node ahead of its
+       target
+   * - ``m``
+     - ``w + 6``
+     - one micro-job, from the sequencer's request to its next step: the
+       wait, at most 5 cycles to carry it out and 1 to see its reply
+   * - ``E``
+     - ``5 m + 8``
+     - one wheel edit; a move, the longest, is five micro-jobs and 8 cycles of
+       the sequencer's own steps
+   * - ``S``
+     - ``m + 2``
+     - one step of a sweep
+   * - ``P``
+     - ``4 E + 4 S``
+     - the longest time from one service of a lane's queue to the next: the
+       edit in progress, the other three lanes' edits and a sweep step after
+       each
+   * - ``L``
+     - ``7 + 6 D``
+     - the wait for a key's lock: the walks of that key that had started
+       before the engine asked for it finish (new walks of the key wait), each
+       reading a node at least every 6 cycles while four walks share the
+       lane's two node banks
+   * - ``J``
+     - ``26 + 3 D + L``
+     - the longest job, a delete or an expiry of a node at depth ``D``: 13
+       cycles, 3 for each node ahead of it, its lock wait, the free-list refill
+       and two micro-jobs
+   * - ``U``
+     - ``15 + 3 D + L``
+     - an unlink of a consumed node at depth ``D``: 7 cycles, 3 for each node
+       ahead of it, its lock wait and a micro-job
+   * - ``T_count``
+     - ``4 + J + 3 U + 4 P + 11 + L + F (U + P)``
+     - 4 to post the unlink behind the lane's other posts, the job in
+       progress, up to three unlinks of lower walk contexts, a turn of the
+       sequencer before the lane's queue has room for each of them and for
+       this one, and 11 cycles and the lock wait to the mark; each further
+       consumption adds its unlink and a turn
+   * - ``T_free``
+     - ``T_count + 3 D + 12 + 4 P + E``
+     - the unlink's chain walk and its push, then its wheel edit behind at
+       most three edits of its lane, one a turn, which frees the node at its
+       end
+
+For a table whose longest chain is 1 node (``D = 1``) and ``F = 0`` the bounds
+are ``T_count`` = 1,667 and ``T_free`` = 3,264 cycles; each further node of the
+longest chain adds 330 and 636 cycles, and each further consumption ``U + P``
+(407 cycles at ``D = 1``). These are worst cases in which every micro-job
+waits for the longest stretch and every queue is full. The bench's runs see
+far less: run ``consume-probe-1`` found at most 206 cycles to the count's
+mark, 207 to the chain's unlink and 510 to the free, over the twelve runs and
+``random`` at seeds 1 to 40, at 800 MHz.
+
+``F`` has no bound of its own below the lane's supply of one-shot nodes. A
+lookup that consumes in a lower walk context while this unlink waits goes
+first, and its context can take a new lookup that consumes again, so a stream
+of lookups of one lane, each consuming a one-shot node, holds the unlink back
+for as long as the lane has one-shot nodes to consume (at most 511 others).
+Since the engine starts no command or expiry meanwhile, the stream holds the
+lane's commands and expiries back as long: an expired notice can then leave
+after the window of the section Timeouts and expiry, and the command path,
+which holds one command at a time, holds the commands of the other lanes
+behind a command of that lane. Run ``consume-probe-1``'s directed cases held
+an unlink back for 38,337 cycles (493 consumptions in lower contexts, other
+lanes busy) and 13,006 (483, other lanes quiet). Commands and expiries alone
+cannot hold an unlink back: the engine starts none while an unlink waits, and
+the sequencer takes the lanes in turn and gives edits and sweep steps
+alternate turns.
+
+When nothing is in flight in the block (no lookup or command accepted and not
+answered, no node due, and ``T_count`` passed since the last match), LIVE_COUNT
+is exactly the number of live nodes.
 
 Hash
 ~~~~
@@ -346,8 +465,9 @@ four keys, each with a chain of any length. An insert of a fifth key into a
 row is refused with row full, and an insert into a lane with no free node with
 lane full. With keys spread uniformly the first row overflows at about 770
 distinct keys, and about 77 of 2,048 single-expectation keys are refused.
-A node removed by delete, consumption or expiry is free again within a few
-hundred cycles, once it has left its wheel slot; an insert into a lane whose
+A node removed by delete or expiry is free again within a few hundred cycles,
+once it has left its wheel slot, and a consumed node within ``T_free`` cycles
+of its match (section Consumption timing); an insert into a lane whose
 only remaining nodes are still leaving their slots is answered lane full. A
 delete or refresh of a node that is no longer live is answered at once, stale
 or consumed, whatever the lock state of its key.
@@ -379,8 +499,12 @@ that stays live expires once, with an expired notice. A tick starts a sweep of
 its wheel slot only when TICK_PERIOD cycles have passed since the previous
 tick and the previous sweep has ended; a tick that comes earlier is counted
 and started later, so none is lost. With TICK_PERIOD at least 512 cycles, the
-notice port ready, and at most 16 nodes due in one tick, the expired notice
-leaves before the wheel time passes ``t + n + 1``. With a shorter period, or
+notice port ready, at most 16 nodes due in one tick, and no lookup consuming
+a node of the node's lane from its due tick to its notice, the expired notice
+leaves before the wheel time passes ``t + n + 1``. A lane's engine starts no
+expiry while an unlink waits, so consumptions in the lane delay the notice,
+each by up to ``U + P`` cycles and a stream of them without a bound of its
+own (section Consumption timing). With a shorter period, or
 when sweeps, timer edits and expiry jobs take longer than a tick, ticks back
 up and the notice can carry a later wheel time.
 
@@ -492,7 +616,8 @@ raises ``reg_ack`` with ``reg_rdata`` valid (reads). The host then drops
      - RO
      - 0
      - live expectations, bits 11:0; a consumed node counts until its
-       lane's engine has unlinked it
+       lane's engine marks it dead, at most ``T_count`` cycles after its match
+       (section Consumption timing)
    * - 0x08
      - BIST_CTRL
      - RW
