@@ -43,6 +43,12 @@ ROUTER_EXE := $(shell command -v laypnr)
 SIMULATE = poppy sim --threads $(THREADS) --seed 1 --timescale 1ns/1ps
 SIMULATE_GATES = poppy sim --threads $(THREADS) --seed 1 --timescale 1ns/1ps -nospecify
 
+# one thread a run, for many runs side by side; the lines of a run's log that the simulator writes
+# itself, and those of an error, a failed assertion or a fatal stop
+SIMULATE_SERIAL = poppy sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps
+SIMULATE_OWN_LINES := ^(poppy: |[^ ]+:[0-9]+: (warning|note): |       Time: )
+SIMULATE_ERROR_LINES := ^(ERROR|FATAL):
+
 # equivalence of the placed netlist with the RTL
 EQUIV_CMD := eqcheck
 EQUIV_REF_CMD := gatesyn ref
