@@ -86,6 +86,54 @@ module exi_tb;
   // so no edge samples an input that changes at it
   localparam realtime DRIVE_DELAY = 0.2;
 
+  // the bench sets each input's next level and a process of its own drives
+  // the port. Verilator stops an initial process for the delay of a delayed
+  // nonblocking assignment, so a task that drove a port itself went on after
+  // the edge's updates and read every count one higher. Each drive is a
+  // blocking assignment after the delay, because the simulator has a known
+  // fault in level-sensitive blocks that store by <=, and no edge of the
+  // port's own clock falls inside the delay.
+  logic core_rst_n_next = 1'b0;
+  logic reg_rst_n_next = 1'b0;
+  logic bist_mode_next = 1'b0;
+  logic lkreq_valid_next = 1'b0;
+  logic [LKREQ_W-1:0] lkreq_data_next = '0;
+  logic lkrsp_ready_next = 1'b0;
+  logic cmd_valid_next = 1'b0;
+  logic [CMD_W-1:0] cmd_data_next = '0;
+  logic ntf_ready_next = 1'b0;
+  logic reg_req_next = 1'b0;
+  logic reg_write_next = 1'b0;
+  logic [7:0] reg_addr_next = '0;
+  logic [31:0] reg_wdata_next = '0;
+
+  always @(core_rst_n_next)
+    core_rst_n = #(DRIVE_DELAY) core_rst_n_next;
+  always @(reg_rst_n_next)
+    reg_rst_n = #(DRIVE_DELAY) reg_rst_n_next;
+  always @(bist_mode_next)
+    bist_mode = #(DRIVE_DELAY) bist_mode_next;
+  always @(lkreq_valid_next)
+    lkreq_valid = #(DRIVE_DELAY) lkreq_valid_next;
+  always @(lkreq_data_next)
+    lkreq_data = #(DRIVE_DELAY) lkreq_data_next;
+  always @(lkrsp_ready_next)
+    lkrsp_ready = #(DRIVE_DELAY) lkrsp_ready_next;
+  always @(cmd_valid_next)
+    cmd_valid = #(DRIVE_DELAY) cmd_valid_next;
+  always @(cmd_data_next)
+    cmd_data = #(DRIVE_DELAY) cmd_data_next;
+  always @(ntf_ready_next)
+    ntf_ready = #(DRIVE_DELAY) ntf_ready_next;
+  always @(reg_req_next)
+    reg_req = #(DRIVE_DELAY) reg_req_next;
+  always @(reg_write_next)
+    reg_write = #(DRIVE_DELAY) reg_write_next;
+  always @(reg_addr_next)
+    reg_addr = #(DRIVE_DELAY) reg_addr_next;
+  always @(reg_wdata_next)
+    reg_wdata = #(DRIVE_DELAY) reg_wdata_next;
+
   // core cycle count: every process that samples at a rising edge sees the
   // edge's own number
   longint cyc = 0;
@@ -112,21 +160,44 @@ module exi_tb;
     watchdog_cycles = 200000;
   end
 
-  // clocks: reg_clk drifts against core_clk, from a phase that the seed picks
+  // clocks: reg_clk drifts against core_clk, from a phase that the seed
+  // picks. One process makes both edges, in picoseconds, and samples the north
+  // ports before it raises core_clk. A task that either clock resumes then
+  // sees that edge's sample, which two simulators otherwise order differently.
   initial begin
+    longint now;
+    longint core_half;
+    longint reg_half;
+    longint core_next;
+    longint reg_next;
     #(0.1);
+    now = 100;
+    core_half = longint'(core_period * 500.0);
+    reg_half = longint'(reg_period * 500.0);
+    core_next = now + core_half;
+    reg_next = 200 + longint'(reg_phase * 1000.0) + reg_half;
     forever begin
-      #(core_period / 2.0) core_clk = ~core_clk;
+      longint next;
+      next = core_next < reg_next ? core_next : reg_next;
+      #((next - now) * 1ps);
+      now = next;
+      if (now == core_next) begin
+        if (!core_clk)
+          sample_north_ports();
+        core_clk = ~core_clk;
+        core_next += core_half;
+      end
+      if (now == reg_next) begin
+        reg_clk = ~reg_clk;
+        reg_next += reg_half;
+      end
     end
   end
 
-  initial begin
-    #(0.2);
-    #(reg_phase);
-    forever begin
-      #(reg_period / 2.0) reg_clk = ~reg_clk;
-    end
-  end
+  // the run's first draws, to compare the stimulus of two simulators
+  bit tick_period_shown;
+  bit first_lookup_shown;
+  bit first_command_shown;
 
   function automatic void fail(string message);
     bench_errors++;
@@ -137,6 +208,12 @@ module exi_tb;
   task automatic finish_bench();
     int total;
     total = bench_errors + model.errors;
+    if (!tick_period_shown)
+      $display("DRAW tick_period none");
+    if (!first_lookup_shown)
+      $display("DRAW first_lookup none");
+    if (!first_command_shown)
+      $display("DRAW first_command none");
     $display("FIGURE cycles %0d", cyc);
     $display("checked %0d lookups and %0d notices (%0d expired), %0d errors", model.checked_lookups,
              model.checked_notices, model.expired_notices, total);
@@ -207,7 +284,8 @@ module exi_tb;
     return int'(lookups_accepted - lookups_answered);
   endfunction
 
-  always @(posedge core_clk) begin
+  // the north ports at a rising core_clk edge, before the block sees it
+  task automatic sample_north_ports();
     bit ignoring;
     ignoring = core_resetting || cyc <= ignore_until;
 
@@ -293,6 +371,10 @@ module exi_tb;
 
     // lookup requests
     if (!ignoring && lkreq_valid && lkreq_ready === 1'b1) begin
+      if (!first_lookup_shown)
+        $display("DRAW first_lookup cycle %0d key %08h raddr %032h rport %04h context %0d", cyc, lookup_current.key,
+                 lookup_current.raddr, lookup_current.rport, lookup_current.context_id);
+      first_lookup_shown = 1;
       model.lookup_accepted(lookup_current, cyc);
       lookup_accept_cycles.push_back(cyc);
       lookups_accepted++;
@@ -307,11 +389,20 @@ module exi_tb;
       lookup_current = lookup_queue.pop_front();
       lookup_held = 1;
     end
-    lkreq_valid <= #(DRIVE_DELAY) lookup_held;
-    lkreq_data <= #(DRIVE_DELAY) lookup_held ? pack_lookup(lookup_current) : '0;
+    lkreq_valid_next = lookup_held;
+    lkreq_data_next = lookup_held ? pack_lookup(lookup_current) : '0;
 
     // commands
     if (!ignoring && cmd_valid && cmd_ready === 1'b1) begin
+      if (!first_command_shown) begin
+        $write("DRAW first_command cycle %0d opcode %0d oneshot %0d timeout %0d action %04h key %08h", cyc,
+               command_current.opcode, command_current.oneshot, command_current.timeout, command_current.action,
+               command_current.key);
+        $display(" raddr %032h prefix %0d rport %04h pmask %04h handle %0d generation %0d", command_current.raddr,
+                 command_current.prefix, command_current.rport, command_current.pmask, command_current.handle,
+                 command_current.generation);
+      end
+      first_command_shown = 1;
       model.command_accepted(command_current, cyc);
       command_accept_cycle[int'(command_current.action)] = cyc;
       commands_accepted++;
@@ -324,15 +415,15 @@ module exi_tb;
       command_current = command_queue.pop_front();
       command_held = 1;
     end
-    cmd_valid <= #(DRIVE_DELAY) command_held;
-    cmd_data <= #(DRIVE_DELAY) command_held ? pack_command(command_current) : '0;
+    cmd_valid_next = command_held;
+    cmd_data_next = command_held ? pack_command(command_current) : '0;
 
     // output readiness
     if (ntf_ready !== 1'b1)
       model.notice_stall_last = cyc;
-    lkrsp_ready <= #(DRIVE_DELAY) !response_hold && rng.below(100) >= response_stall_percent;
-    ntf_ready <= #(DRIVE_DELAY) !notice_hold && rng.below(100) >= notice_stall_percent;
-  end
+    lkrsp_ready_next = !response_hold && rng.below(100) >= response_stall_percent;
+    ntf_ready_next = !notice_hold && rng.below(100) >= notice_stall_percent;
+  endtask
 
   // ------------------------------------------------------------------
   // register port
@@ -374,14 +465,18 @@ module exi_tb;
     longint acknowledged;
     int waited;
     @(posedge reg_clk);
-    reg_addr <= #(DRIVE_DELAY) address;
-    reg_write <= #(DRIVE_DELAY) write;
-    reg_wdata <= #(DRIVE_DELAY) write ? data : 32'(rng.next32());
+    reg_addr_next = address;
+    reg_write_next = write;
+    reg_wdata_next = write ? data : 32'(rng.next32());
     @(posedge reg_clk);
-    reg_req <= #(DRIVE_DELAY) 1'b1;
+    reg_req_next = 1'b1;
     requested = cyc;
     if (write)
       model.register_write_started(address, data);
+    if (write && address == R_TICK_PERIOD && !tick_period_shown) begin
+      $display("DRAW tick_period %0d", data);
+      tick_period_shown = 1;
+    end
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -391,7 +486,7 @@ module exi_tb;
       fail($sformatf("no reg_ack for the access to %02h", address));
     read_data = reg_rdata;
     acknowledged = cyc;
-    reg_req <= #(DRIVE_DELAY) 1'b0;
+    reg_req_next = 1'b0;
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -466,9 +561,9 @@ module exi_tb;
     bist_done_seen = 0;
     lookup_queue.delete();
     command_queue.delete();
-    core_rst_n <= #(DRIVE_DELAY) 1'b0;
+    core_rst_n_next = 1'b0;
     if (bist >= 0)
-      bist_mode <= #(DRIVE_DELAY) bist[0];
+      bist_mode_next = bist[0];
     // two synchronizer flops, then the registered outputs
     ignore_until = cyc + 4;
     quiet_from = cyc + 4;
@@ -476,7 +571,7 @@ module exi_tb;
     do
       @(posedge core_clk);
     while (core_low_edges + 1 < length);
-    core_rst_n <= #(DRIVE_DELAY) 1'b1;
+    core_rst_n_next = 1'b1;
     quiet_until = cyc + INIT_CYCLES;
     model.reset();
     lookup_accept_cycles.delete();
@@ -491,14 +586,14 @@ module exi_tb;
 
   task automatic reg_reset(int length = REG_RESET_MIN);
     @(posedge reg_clk);
-    reg_rst_n <= #(DRIVE_DELAY) 1'b0;
+    reg_rst_n_next = 1'b0;
     reg_resetting = 1;
     reg_quiet_from = reg_edges + 4;
     reg_quiet_until = NEVER;
     do
       @(posedge reg_clk);
     while (reg_low_edges + 1 < length);
-    reg_rst_n <= #(DRIVE_DELAY) 1'b1;
+    reg_rst_n_next = 1'b1;
     reg_quiet_until = reg_edges + 1;
     reg_resetting = 0;
   endtask
@@ -506,9 +601,14 @@ module exi_tb;
   // both resets, then wait for the initialization sweep; at_minimum gives
   // each its minimum length counted from time 0
   task automatic power_on(bit at_minimum = 0);
+    int core_length;
+    int reg_length;
+    // drawn in order, before the branches start
+    core_length = at_minimum ? CORE_RESET_MIN : CORE_RESET_MIN + rng.below(8);
+    reg_length = at_minimum ? REG_RESET_MIN : REG_RESET_MIN + rng.below(3);
     fork
-      core_reset(at_minimum ? CORE_RESET_MIN : CORE_RESET_MIN + rng.below(8));
-      reg_reset(at_minimum ? REG_RESET_MIN : REG_RESET_MIN + rng.below(3));
+      core_reset(core_length);
+      reg_reset(reg_length);
     join
     wait_initialized();
   endtask
@@ -760,7 +860,10 @@ module exi_tb;
 
   // oldest first, so position 3 is inserted first
   task automatic send_chain(chain_t ch, int timeout, bit oneshot_first = 0);
-    send_command(make_insert(ch.key, rng.next128(), 0, 16'(rng.next32()), 16'h0, timeout, 0));
+    bit [127:0] address;
+    // one draw a statement, since simulators evaluate a call's arguments in different orders
+    address = rng.next128();
+    send_command(make_insert(ch.key, address, 0, 16'(rng.next32()), 16'h0, timeout, 0));
     send_command(make_insert(ch.key, ch.address2, ch.prefix2, ch.port2, 16'hffff, timeout, 0));
     send_command(make_insert(ch.key, ch.address1, ch.prefix1, ch.port1, ch.mask1, timeout, oneshot_first));
   endtask

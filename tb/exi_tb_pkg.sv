@@ -267,8 +267,14 @@ package exi_tb_pkg;
       return lo + below(hi - lo + 1);
     endfunction
 
+    // one draw a statement: simulators differ in the order in which they
+    // evaluate the operands of a wide concatenation
     function bit [127:0] next128();
-      return {next64(), next64()};
+      bit [63:0] high;
+      bit [63:0] low;
+      high = next64();
+      low = next64();
+      return {high, low};
     endfunction
   endclass
 

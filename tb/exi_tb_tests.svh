@@ -1302,11 +1302,11 @@
     value = rng.next32();
     reg_write_value(R_SCRATCH, old_value);
     @(posedge reg_clk);
-    reg_addr <= #(DRIVE_DELAY) R_SCRATCH;
-    reg_write <= #(DRIVE_DELAY) write;
-    reg_wdata <= #(DRIVE_DELAY) write ? value : rng.next32();
+    reg_addr_next = R_SCRATCH;
+    reg_write_next = write;
+    reg_wdata_next = write ? value : rng.next32();
     @(posedge reg_clk);
-    reg_req <= #(DRIVE_DELAY) 1'b1;
+    reg_req_next = 1'b1;
     acknowledged = 0;
     fork
       begin
@@ -1319,7 +1319,7 @@
             got = reg_rdata;
           end
         end
-        reg_req <= #(DRIVE_DELAY) 1'b0;
+        reg_req_next = 1'b0;
         waited = 0;
         while (reg_ack !== 1'b0 && waited < 4000) begin
           @(posedge reg_clk);
@@ -1376,9 +1376,9 @@
     value = rng.next32();
     reg_write_value(R_SCRATCH, old_value);
     @(posedge reg_clk);
-    reg_addr <= #(DRIVE_DELAY) R_SCRATCH;
-    reg_write <= #(DRIVE_DELAY) write;
-    reg_wdata <= #(DRIVE_DELAY) write ? value : rng.next32();
+    reg_addr_next = R_SCRATCH;
+    reg_write_next = write;
+    reg_wdata_next = write ? value : rng.next32();
     if (which == 0) begin
       core_reset();
       @(posedge reg_clk);
@@ -1387,7 +1387,7 @@
       reg_reset();
     end
     repeat (offset) @(posedge reg_clk);
-    reg_req <= #(DRIVE_DELAY) 1'b1;
+    reg_req_next = 1'b1;
     requested = cyc;
     waited = 0;
     do begin
@@ -1399,7 +1399,7 @@
       fail($sformatf("no reg_ack for an access %0d reg_clk cycles after reset %0d", offset, which));
     if (which == 0 && cyc <= quiet_until)
       fail($sformatf("access %0d reg_clk cycles after a core reset acknowledged during initialization", offset));
-    reg_req <= #(DRIVE_DELAY) 1'b0;
+    reg_req_next = 1'b0;
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -1821,11 +1821,18 @@
         model.live_nodes(live);
         if (choice < 55 || live.size() == 0) begin
           chain_t ch;
+          int form;
+          bit [127:0] address;
+          int timeout;
           ch = chains[rng.below(chains.size())];
-          case (rng.below(3))
-            0: send_command(make_insert(ch.key, ch.address1, ch.prefix1, ch.port1, ch.mask1, 1 + rng.below(30), rng.below(2)));
-            1: send_command(make_insert(ch.key, ch.address2, ch.prefix2, ch.port2, 16'hffff, 1 + rng.below(30), rng.below(2)));
-            default: send_command(make_insert(ch.key, rng.next128(), 0, 16'h0, 16'h0, 1 + rng.below(30), rng.below(2)));
+          form = rng.below(3);
+          if (form == 2)
+            address = rng.next128();
+          timeout = 1 + rng.below(30);
+          case (form)
+            0: send_command(make_insert(ch.key, ch.address1, ch.prefix1, ch.port1, ch.mask1, timeout, rng.below(2)));
+            1: send_command(make_insert(ch.key, ch.address2, ch.prefix2, ch.port2, 16'hffff, timeout, rng.below(2)));
+            default: send_command(make_insert(ch.key, address, 0, 16'h0, 16'h0, timeout, rng.below(2)));
           endcase
         end
         else if (choice < 75) begin
@@ -1844,7 +1851,11 @@
           send_command(make_change(OP_DELETE, m.handle, m.generation ^ 8'(1 + rng.below(255)), m.action, 1));
         end
         else begin
-          send_command(make_change(OP_INVALID, rng.below(2048), 8'(rng.next32()), new_action(), rng.below(8192)));
+          int handle;
+          bit [7:0] generation;
+          handle = rng.below(2048);
+          generation = 8'(rng.next32());
+          send_command(make_change(OP_INVALID, handle, generation, new_action(), rng.below(8192)));
         end
       end
       if (step % 1500 == 700)

@@ -141,7 +141,7 @@ diff -ruN a/tb/exi_saturation_tb.sv b/tb/exi_saturation_tb.sv
 diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
 --- a/tb/exi_tb.sv	2026-12-24 03:13:37.542019787 +0000
 +++ b/tb/exi_tb.sv	2026-12-24 03:14:03.817661604 +0000
-@@ -796,6 +796,7 @@
+@@ -899,6 +899,7 @@
    // ------------------------------------------------------------------
  
    `include "exi_tb_tests.svh"
@@ -149,7 +149,7 @@ diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
  
    task automatic run_test(string name);
      case (name)
-@@ -810,6 +811,8 @@
+@@ -913,6 +914,8 @@
        "mbist": test_mbist();
        "random": test_random();
        "commands": test_commands();
@@ -223,12 +223,12 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +    walk_anchor_known = 0;
 +    @(posedge reg_clk);
 +    first = $realtime;
-+    reg_addr <= #(DRIVE_DELAY) address;
-+    reg_write <= #(DRIVE_DELAY) write;
-+    reg_wdata <= #(DRIVE_DELAY) write ? data : 32'(rng.next32());
++    reg_addr_next = address;
++    reg_write_next = write;
++    reg_wdata_next = write ? data : 32'(rng.next32());
 +    @(posedge reg_clk);
 +    second = $realtime;
-+    reg_req <= #(DRIVE_DELAY) 1'b1;
++    reg_req_next = 1'b1;
 +    requested = cyc;
 +    walk_anchor = core_edge_after(second + (second - first));
 +    walk_anchor_known = 1;
@@ -245,7 +245,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +      fail($sformatf("no reg_ack for the access to %02h", address));
 +    read_data = reg_rdata;
 +    acknowledged = cyc;
-+    reg_req <= #(DRIVE_DELAY) 1'b0;
++    reg_req_next = 1'b0;
 +    waited = 0;
 +    do begin
 +      @(posedge reg_clk);
@@ -552,11 +552,11 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +    if (data == 0)
 +      fail("LONG_WALKS reads 0 before the clear held across a register reset");
 +    @(posedge reg_clk);
-+    reg_addr <= #(DRIVE_DELAY) R_LONG_WALKS;
-+    reg_write <= #(DRIVE_DELAY) 1'b1;
-+    reg_wdata <= #(DRIVE_DELAY) rng.next32();
++    reg_addr_next = R_LONG_WALKS;
++    reg_write_next = 1'b1;
++    reg_wdata_next = rng.next32();
 +    @(posedge reg_clk);
-+    reg_req <= #(DRIVE_DELAY) 1'b1;
++    reg_req_next = 1'b1;
 +    waited = 0;
 +    do begin
 +      @(posedge reg_clk);
@@ -584,7 +584,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +      fail("no reg_ack for the clear carried out again after the register reset");
 +    data = reg_rdata;
 +    acknowledged = cyc;
-+    reg_req <= #(DRIVE_DELAY) 1'b0;
++    reg_req_next = 1'b0;
 +    waited = 0;
 +    do begin
 +      @(posedge reg_clk);
@@ -617,9 +617,9 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +    if (count_before == 0)
 +      fail($sformatf("%s: the count is 0 before the reset", what));
 +    @(posedge reg_clk);
-+    reg_addr <= #(DRIVE_DELAY) R_LONG_WALKS;
-+    reg_write <= #(DRIVE_DELAY) write;
-+    reg_wdata <= #(DRIVE_DELAY) rng.next32();
++    reg_addr_next = R_LONG_WALKS;
++    reg_write_next = write;
++    reg_wdata_next = rng.next32();
 +    if (which == 0) begin
 +      core_reset();
 +      @(posedge reg_clk);
@@ -628,7 +628,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +      reg_reset();
 +    end
 +    repeat (offset) @(posedge reg_clk);
-+    reg_req <= #(DRIVE_DELAY) 1'b1;
++    reg_req_next = 1'b1;
 +    requested = cyc;
 +    waited = 0;
 +    do begin
@@ -639,7 +639,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +      fail($sformatf("%s: no reg_ack", what));
 +    got = reg_rdata;
 +    acknowledged = cyc;
-+    reg_req <= #(DRIVE_DELAY) 1'b0;
++    reg_req_next = 1'b0;
 +    waited = 0;
 +    do begin
 +      @(posedge reg_clk);
