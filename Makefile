@@ -3,6 +3,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 include eco/eco.mk
 include grade/grade.mk
+include scripts/seeds.mk
 
 .DEFAULT_GOAL := synth
 

@@ -1,0 +1,17 @@
+# the random test at many seeds, at both clock rates, in the simulator and in Verilator, on release 2.0's
+# RTL, release 2.1's patched copy and the grade's copy; outside CI, which runs a few seeds of it
+SEEDS ?= 1-40
+RTLS ?= release-2.0 release-2.1 grade
+SEED_PERIODS ?= 1.25 $(GRADE_PERIOD_NS)
+SEED_TIMEOUT ?= 300
+JOBS ?= 6
+SEEDS_OUT ?= build/random-seeds
+
+.PHONY: random-seeds
+random-seeds: $(ECO_DESIGN) $(GRADE_DESIGN)
+	python3 scripts/random_seeds.py --out $(SEEDS_OUT) --jobs $(JOBS) --seeds "$(SEEDS)" --rtls "$(RTLS)" \
+	  --periods "$(SEED_PERIODS)" --timeout $(SEED_TIMEOUT) \
+	  --rtl release-2.0=design.json --rtl release-2.1=$(ECO_DESIGN) --rtl grade=$(GRADE_DESIGN) \
+	  --cell-models "$(SATURATION_CELL_MODELS)" --macro-models "$(SATURATION_MODELS)" \
+	  --simulate "$(SIMULATE_SERIAL)" --simulator-own-lines '$(SIMULATE_OWN_LINES)' \
+	  --simulator-error-lines '$(SIMULATE_ERROR_LINES)'
