@@ -4,6 +4,7 @@ include tools/tools.mk
 include eco/eco.mk
 include grade/grade.mk
 include scripts/seeds.mk
+include scripts/traces.mk
 
 .DEFAULT_GOAL := synth
 

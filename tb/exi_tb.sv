@@ -79,6 +79,12 @@ module exi_tb;
   exi_ref_model model;
   int bench_errors;
   bit verbose_resets;
+  // +trace_draws prints the stimulus as the edges of its own clock sample it,
+  // to compare two simulators: resets and BIST mode, accepted lookups and
+  // commands, and register requests
+  bit trace_draws;
+  bit [1:0] traced_core_inputs = 2'b00;
+  bit traced_reg_reset = 1'b0;
   longint watchdog_cycles;
   longint watchdog_start = 0;
 
@@ -156,6 +162,7 @@ module exi_tb;
     reg_phase = 0.317 + real'(rng.below(9000)) / 1000.0;
     model = new();
     model.verbose = $test$plusargs("verbose");
+    trace_draws = $test$plusargs("trace_draws");
     bench_errors = 0;
     watchdog_cycles = 200000;
   end
@@ -214,6 +221,8 @@ module exi_tb;
       $display("DRAW first_lookup none");
     if (!first_command_shown)
       $display("DRAW first_command none");
+    if (trace_draws)
+      $display("TRACE %0d end rng %016h", cyc, rng.state);
     $display("FIGURE cycles %0d", cyc);
     $display("checked %0d lookups and %0d notices (%0d expired), %0d errors", model.checked_lookups,
              model.checked_notices, model.expired_notices, total);
@@ -280,6 +289,14 @@ module exi_tb;
   bit previous_notice_ready;
   logic [NTF_W-1:0] previous_notice_data;
 
+  function automatic string command_fields(command_t c);
+    string head;
+    head = $sformatf("opcode %0d oneshot %0d timeout %0d action %04h key %08h", c.opcode, c.oneshot, c.timeout,
+                     c.action, c.key);
+    return {head, $sformatf(" raddr %032h prefix %0d rport %04h pmask %04h handle %0d generation %0d", c.raddr,
+                            c.prefix, c.rport, c.pmask, c.handle, c.generation)};
+  endfunction
+
   function automatic int outstanding();
     return int'(lookups_accepted - lookups_answered);
   endfunction
@@ -288,6 +305,10 @@ module exi_tb;
   task automatic sample_north_ports();
     bit ignoring;
     ignoring = core_resetting || cyc <= ignore_until;
+    if (trace_draws && {core_rst_n, bist_mode} !== traced_core_inputs) begin
+      $display("TRACE %0d core_rst_n %b bist_mode %b", cyc, core_rst_n, bist_mode);
+      traced_core_inputs = {core_rst_n, bist_mode};
+    end
 
     // outputs fixed by the specification in every cycle
     if (initialized && $isunknown({lkreq_ready, cmd_ready, lkrsp_valid, ntf_valid, bist_done, bist_fail}))
@@ -375,6 +396,9 @@ module exi_tb;
         $display("DRAW first_lookup cycle %0d key %08h raddr %032h rport %04h context %0d", cyc, lookup_current.key,
                  lookup_current.raddr, lookup_current.rport, lookup_current.context_id);
       first_lookup_shown = 1;
+      if (trace_draws)
+        $display("TRACE %0d lookup key %08h raddr %032h rport %04h context %0d", cyc, lookup_current.key,
+                 lookup_current.raddr, lookup_current.rport, lookup_current.context_id);
       model.lookup_accepted(lookup_current, cyc);
       lookup_accept_cycles.push_back(cyc);
       lookups_accepted++;
@@ -394,15 +418,11 @@ module exi_tb;
 
     // commands
     if (!ignoring && cmd_valid && cmd_ready === 1'b1) begin
-      if (!first_command_shown) begin
-        $write("DRAW first_command cycle %0d opcode %0d oneshot %0d timeout %0d action %04h key %08h", cyc,
-               command_current.opcode, command_current.oneshot, command_current.timeout, command_current.action,
-               command_current.key);
-        $display(" raddr %032h prefix %0d rport %04h pmask %04h handle %0d generation %0d", command_current.raddr,
-                 command_current.prefix, command_current.rport, command_current.pmask, command_current.handle,
-                 command_current.generation);
-      end
+      if (!first_command_shown)
+        $display("DRAW first_command cycle %0d %s", cyc, command_fields(command_current));
       first_command_shown = 1;
+      if (trace_draws)
+        $display("TRACE %0d command %s", cyc, command_fields(command_current));
       model.command_accepted(command_current, cyc);
       command_accept_cycle[int'(command_current.action)] = cyc;
       commands_accepted++;
@@ -453,6 +473,12 @@ module exi_tb;
       if (reg_ack === 1'b1 && previous_ack && previous_req && reg_rdata !== previous_rdata)
         fail("reg_rdata changed while acknowledged");
     end
+    if (trace_draws && reg_rst_n !== traced_reg_reset) begin
+      $display("TRACE %0d reg_rst_n %b", cyc, reg_rst_n);
+      traced_reg_reset = reg_rst_n;
+    end
+    if (trace_draws && reg_req && !previous_req)
+      $display("TRACE %0d register write %b address %02h wdata %08h", cyc, reg_write, reg_addr, reg_wdata);
     previous_ack = reg_ack === 1'b1;
     previous_req = reg_req;
     previous_rdata = reg_rdata;

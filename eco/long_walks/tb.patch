@@ -141,7 +141,7 @@ diff -ruN a/tb/exi_saturation_tb.sv b/tb/exi_saturation_tb.sv
 diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
 --- a/tb/exi_tb.sv	2026-12-24 03:13:37.542019787 +0000
 +++ b/tb/exi_tb.sv	2026-12-24 03:14:03.817661604 +0000
-@@ -899,6 +899,7 @@
+@@ -925,6 +925,7 @@
    // ------------------------------------------------------------------
  
    `include "exi_tb_tests.svh"
@@ -149,7 +149,7 @@ diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
  
    task automatic run_test(string name);
      case (name)
-@@ -913,6 +914,8 @@
+@@ -939,6 +940,8 @@
        "mbist": test_mbist();
        "random": test_random();
        "commands": test_commands();
