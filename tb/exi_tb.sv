@@ -713,6 +713,79 @@ module exi_tb;
     return q;
   endfunction
 
+  // draws for a call's arguments are made one a statement, in the order of
+  // the arguments, since simulators evaluate arguments in different orders
+  function automatic bit [63:0] random_seed();
+    bit [31:0] high;
+    bit [31:0] low;
+    high = rng.next32();
+    low = rng.next32();
+    return {high, low};
+  endfunction
+
+  // a lookup of the key from a random remote address and port
+  function automatic lookup_t random_lookup(bit [31:0] key);
+    bit [127:0] address;
+    bit [15:0] port;
+    address = rng.next128();
+    port = 16'(rng.next32());
+    return make_lookup(key, address, port);
+  endfunction
+
+  // an insert of the key with random remote fields
+  function automatic command_t random_insert(bit [31:0] key, int timeout);
+    bit [127:0] address;
+    int prefix;
+    bit [15:0] port;
+    bit [15:0] mask;
+    bit oneshot;
+    address = rng.next128();
+    prefix = rng.range(0, 128);
+    port = 16'(rng.next32());
+    mask = 16'(rng.next32());
+    oneshot = rng.below(2);
+    return make_insert(key, address, prefix, port, mask, timeout, oneshot);
+  endfunction
+
+  // an insert of the key at a random remote address, with port and mask 0
+  function automatic command_t random_address_insert(bit [31:0] key, int prefix, int timeout, bit oneshot);
+    bit [127:0] address;
+    address = rng.next128();
+    return make_insert(key, address, prefix, 16'h0, 16'h0, timeout, oneshot);
+  endfunction
+
+  function automatic command_t random_invalid();
+    int handle;
+    bit [7:0] generation;
+    int timeout;
+    handle = rng.below(2048);
+    generation = 8'(rng.next32());
+    timeout = rng.below(8192);
+    return make_change(OP_INVALID, handle, generation, new_action(), timeout);
+  endfunction
+
+  // a delete of a random node of the lane, with a random generation
+  function automatic command_t random_delete(int lane);
+    int handle;
+    bit [7:0] generation;
+    handle = lane * LANE_NODES + rng.below(LANE_NODES);
+    generation = 8'(rng.next32());
+    return make_change(OP_DELETE, handle, generation, new_action(), 1);
+  endfunction
+
+  // Fisher-Yates, from the bench's generator: a queue's shuffle() draws from
+  // the simulator's own
+  function automatic void shuffle_nodes(ref exi_node nodes[$]);
+    for (int i = nodes.size() - 1; i > 0; i--) begin
+      int j;
+      exi_node swapped;
+      j = rng.below(i + 1);
+      swapped = nodes[i];
+      nodes[i] = nodes[j];
+      nodes[j] = swapped;
+    end
+  endfunction
+
   task automatic send_command(command_t c);
     command_queue.push_back(c);
   endtask
@@ -918,6 +991,12 @@ module exi_tb;
       p = 16'(rng.next32());
     end
     return make_lookup(ch.key, a, p);
+  endfunction
+
+  function automatic lookup_t chain_lookup_any_depth(chain_t ch);
+    int position;
+    position = rng.range(1, 3);
+    return chain_lookup(ch, position);
   endfunction
 
   // ------------------------------------------------------------------

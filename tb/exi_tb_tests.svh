@@ -37,13 +37,13 @@
     watchdog_cycles = 80000;
     window = 10000;
     power_on();
-    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
+    configure(random_seed(), TICK_PERIOD_RESET, 3'b111);
     install_chains(256, 8191, chains);
     wait_cycles(50);
 
     // steady window after a warm-up of 500 lookups
     for (int i = 0; i < window + 2000; i++)
-      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+      lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
     first = lookups_accepted;
     while (lookups_accepted < first + 500)
       @(posedge core_clk);
@@ -82,7 +82,7 @@
     int l;
     watchdog_cycles = 40000;
     power_on();
-    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
+    configure(random_seed(), TICK_PERIOD_RESET, 3'b111);
     for (int lane = 0; lane < LANES; lane++) begin
       chains.push_back(make_chain(key_in_lane(lane)));
       send_chain(chains[lane], 8191);
@@ -111,7 +111,7 @@
     end
 
     // misses: no chain, and a chain with no match
-    single_lookup(make_lookup(rng.next32(), rng.next128(), 16'(rng.next32())), l);
+    single_lookup(random_lookup(rng.next32()), l);
     $display("latency of a miss without chain %0d", l);
 
     // in each lane every context decides a hit and then a lookup with no chain
@@ -119,7 +119,7 @@
       for (int i = 0; i < WALK_CONTEXTS; i++)
         send_lookup(chain_lookup(chains[lane], 1 + i % 3));
       for (int i = 0; i < WALK_CONTEXTS; i++)
-        send_lookup(make_lookup(key_in_lane(lane), rng.next128(), 16'(rng.next32())));
+        send_lookup(random_lookup(key_in_lane(lane)));
       wait_lookups();
     end
     $display("FIGURE latency_first_node %0d", first_node);
@@ -145,7 +145,7 @@
     watchdog_cycles = 90000;
     window = 2000;
     power_on();
-    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
+    configure(random_seed(), TICK_PERIOD_RESET, 3'b111);
     install_chains(1, 8191, chains);
     wait_cycles(50);
     for (int depth = 1; depth <= 3; depth++) begin
@@ -183,15 +183,14 @@
       for (int step = 0; step < 1200; step++) begin
         @(negedge core_clk);
         if (lookup_queue.size() < 4)
-          lookup_queue.push_back(chain_lookup(hot[rng.below(2)], rng.range(1, 3)));
+          lookup_queue.push_back(chain_lookup_any_depth(hot[rng.below(2)]));
         if (command_queue.size() == 0 && rng.below(100) < 20) begin
           chain_t ch;
           ch = hot[rng.below(2)];
           model.live_handles(ch.key, handles, generations);
           case (rng.below(4))
-            0: send_command(make_insert(ch.key, rng.next128(), rng.range(0, 128), 16'(rng.next32()), 16'(rng.next32()),
-                                        8191, rng.below(2)));
-            1: send_command(make_insert(key_in_lane(lane), rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+            0: send_command(random_insert(ch.key, 8191));
+            1: send_command(random_address_insert(key_in_lane(lane), 0, 8191, 0));
             2: if (handles.size() > 3) begin
                  int pick;
                  pick = rng.below(handles.size() - 3);
@@ -225,7 +224,7 @@
       for (int step = 0; step < 1000; step++) begin
         @(negedge core_clk);
         if (lookup_queue.size() < 4)
-          lookup_queue.push_back(chain_lookup(busy[rng.below(4)], rng.range(1, 3)));
+          lookup_queue.push_back(chain_lookup_any_depth(busy[rng.below(4)]));
         for (int i = start; i < insert_log.size(); i++)
           if (insert_log[i].status == ST_OK)
             others.push_back(insert_log[i]);
@@ -237,7 +236,7 @@
             send_command(make_change(OP_DELETE, n.handle, n.info[7:0], n.action, 1));
           end
           else begin
-            send_command(make_insert(key_in_lane(lane), rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+            send_command(random_address_insert(key_in_lane(lane), 0, 8191, 0));
           end
         end
       end
@@ -259,13 +258,13 @@
         length = rng.range(4, 24);
         for (int i = 0; i < length; i++) begin
           if (rng.below(8) == 0)
-            lookup_queue.push_back(make_lookup(key_in_lane(lane), rng.next128(), 16'(rng.next32())));
+            lookup_queue.push_back(random_lookup(key_in_lane(lane)));
           else
-            lookup_queue.push_back(chain_lookup(many[rng.below(16)], rng.range(1, 3)));
+            lookup_queue.push_back(chain_lookup_any_depth(many[rng.below(16)]));
         end
         if (burst % 2 == 1)
           for (int i = 0; i < 3; i++)
-            send_command(make_insert(key_in_lane(lane), rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+            send_command(random_address_insert(key_in_lane(lane), 0, 8191, 0));
         while (lookup_queue.size() > 0)
           @(negedge core_clk);
         wait_cycles(rng.below(12));
@@ -295,7 +294,7 @@
       for (int pattern = 0; pattern < 4; pattern++) begin
         command_t c;
         notice_t n;
-        c = make_insert(key_in_lane(lane), rng.next128(), 0, 16'h0, 16'h0, 8191, 0);
+        c = random_address_insert(key_in_lane(lane), 0, 8191, 0);
         for (int step = 0; step < 2; step++) begin
           @(negedge core_clk);
           send_command(c);
@@ -304,7 +303,7 @@
             if (pattern[i % 2])
               send_lookup(chain_lookup(near[i], 1 + (offset + i) % 3));
             else
-              send_lookup(make_lookup(key_in_lane(lane), rng.next128(), 16'(rng.next32())));
+              send_lookup(random_lookup(key_in_lane(lane)));
           wait_lookups(1000);
           wait_commands(1000);
           if (bench_errors > errors_before) begin
@@ -457,7 +456,7 @@
       tick_edge = next_edge(60);
       wait_until(tick_edge + offset - 2);
       @(negedge core_clk);
-      c = make_insert(keys[a], rng.next128(), rng.range(0, 128), 16'(rng.next32()), 16'(rng.next32()), 1, rng.below(2));
+      c = random_insert(keys[a], 1);
       send_command(c);
       actions.push_back(c.action);
       @(negedge core_clk);
@@ -747,19 +746,19 @@
     chain_t chains[$];
     watchdog_cycles = 150000;
     power_on();
-    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+    configure(random_seed(), 16, 3'b111);
 
     // a one-shot match against an insert and a delete on its head
     for (int offset = -4; offset <= 4; offset++) begin
       for (int kind = 0; kind < 2; kind++) begin
+        lookup_t q;
         oneshot_key(key, address, shot, 8191);
         notice_hold = offset[0];
+        q = make_lookup(key, address, 16'h0);
         if (kind == 0)
-          race(make_lookup(key, address, 16'h0),
-               make_insert(key, address, 128, 16'h0, 16'h0, 8191, rng.below(2)), offset);
+          race(q, make_insert(key, address, 128, 16'h0, 16'h0, 8191, rng.below(2)), offset);
         else
-          race(make_lookup(key, address, 16'h0),
-               make_change(OP_DELETE, shot.handle, shot.info[7:0], shot.action, 1), offset);
+          race(q, make_change(OP_DELETE, shot.handle, shot.info[7:0], shot.action, 1), offset);
         wait_cycles(60);
         notice_hold = 0;
         settle();
@@ -815,8 +814,7 @@
     // links on each cycle around a tick, in every lane
     for (int i = 0; i < 48; i++) begin
       @(negedge core_clk);
-      send_command(make_insert(key_in_lane(i % LANES), rng.next128(), rng.range(0, 128), 16'(rng.next32()),
-                               16'(rng.next32()), 1 + (i / 4) % 3, rng.below(2)));
+      send_command(random_insert(key_in_lane(i % LANES), 1 + (i / 4) % 3));
     end
     wait_commands();
     wait_cycles(16 * 6);
@@ -829,7 +827,7 @@
     // seed write against traffic is refused
     install_chains(8, 8191, chains);
     for (int i = 0; i < 400; i++)
-      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+      lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
     wait_cycles(20);
     reg_write_value(R_SEED_LO, rng.next32());
     reg_write_value(R_SEED_HI, rng.next32());
@@ -840,7 +838,7 @@
     reg_read_check(R_STATUS);
     settle();
     for (int i = 0; i < 100; i++)
-      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+      lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
     settle();
   endtask
 
@@ -914,12 +912,12 @@
     power_on();
     reg_write_value(R_TICK_PERIOD, 5);
     reg_read_check(R_TICK_PERIOD);
-    configure({rng.next32(), rng.next32()}, 5, 3'b111);
+    configure(random_seed(), 5, 3'b111);
     wait_wheel_drained();
     wheel_progress(30);
 
     // the longest timeout, 31 wheel turns at the shortest tick
-    insert_now(make_insert(rng.next32(), rng.next128(), 64, 16'h0, 16'h0, 8191, 0), long_one);
+    insert_now(random_address_insert(rng.next32(), 64, 8191, 0), long_one);
     tick_backlog();
 
     // two lanes link into one slot, timeout 1 at each phase of the tick
@@ -994,8 +992,7 @@
       insert_now(make_insert(key, rng.next128(), 0, 16'h0, 16'h0, 12, 0), n);
     notice_hold = 1;
     for (int i = 0; i < 8; i++)
-      send_command(make_change(OP_DELETE, lane * LANE_NODES + rng.below(LANE_NODES), 8'(rng.next32()), new_action(),
-                               1));
+      send_command(random_delete(lane));
     wait_cycles(16 * 24);
     notice_hold = 0;
     settle_timer();
@@ -1013,7 +1010,7 @@
     chain_t chains[$];
     watchdog_cycles = 120000;
     power_on();
-    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+    configure(random_seed(), 16, 3'b111);
 
     // fill a lane right after reset, then one more is refused
     lane = rng.below(LANES);
@@ -1070,13 +1067,13 @@
     // invalid commands
     begin
       command_t c;
-      c = make_insert(rng.next32(), rng.next128(), 0, 16'h0, 16'h0, 0, 0);
+      c = random_address_insert(rng.next32(), 0, 0, 0);
       send_command(c);
-      c = make_insert(rng.next32(), rng.next128(), 129, 16'h0, 16'h0, 10, 0);
+      c = random_address_insert(rng.next32(), 129, 10, 0);
       send_command(c);
-      c = make_insert(rng.next32(), rng.next128(), 255, 16'h0, 16'h0, 10, 1);
+      c = random_address_insert(rng.next32(), 255, 10, 1);
       send_command(c);
-      c = make_change(OP_INVALID, rng.below(2048), 8'(rng.next32()), new_action(), rng.below(8192));
+      c = random_invalid();
       send_command(c);
       c = make_change(OP_REFRESH, row_nodes[0].handle, row_nodes[0].info[7:0], row_nodes[0].action, 0);
       send_command(c);
@@ -1159,8 +1156,8 @@
     end
 
     // timeouts 1 and 8,191
-    insert_now(make_insert(rng.next32(), rng.next128(), 0, 16'h0, 16'h0, 1, 0), n);
-    insert_now(make_insert(rng.next32(), rng.next128(), 0, 16'h0, 16'h0, 8191, 1), n);
+    insert_now(random_address_insert(rng.next32(), 0, 1, 0), n);
+    insert_now(random_address_insert(rng.next32(), 0, 8191, 1), n);
     send_command(make_change(OP_REFRESH, n.handle, n.info[7:0], n.action, 8191));
     wait_cycles(16 * 4);
     settle_timer();
@@ -1169,7 +1166,7 @@
     install_chains(16, 8191, chains);
     response_hold = 1;
     for (int i = 0; i < 120; i++)
-      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+      lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
     wait_cycles(300);
     if (outstanding() != MAX_OUTSTANDING)
       fail($sformatf("%0d lookups outstanding with responses held, %0d expected", outstanding(), MAX_OUTSTANDING));
@@ -1177,21 +1174,32 @@
     response_hold = 0;
     settle();
     notice_hold = 1;
-    for (int i = 0; i < 60; i++)
-      send_command(make_insert(chains[i % 16].key, rng.next128(), 96, 16'h0, 16'h0, 1 + rng.below(3), rng.below(2)));
+    for (int i = 0; i < 60; i++) begin
+      bit [127:0] address;
+      int timeout;
+      address = rng.next128();
+      timeout = 1 + rng.below(3);
+      send_command(make_insert(chains[i % 16].key, address, 96, 16'h0, 16'h0, timeout, rng.below(2)));
+    end
     for (int i = 0; i < 100; i++)
-      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+      lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
     wait_cycles(400);
     reg_read_check(R_STATUS);
     notice_hold = 0;
     settle();
     response_stall_percent = 50;
     notice_stall_percent = 60;
-    for (int i = 0; i < 40; i++)
-      send_command(make_insert(chains[i % 16].key, rng.next128(), rng.range(0, 128), 16'h0, 16'h0,
-                               1 + rng.below(5), rng.below(2)));
+    for (int i = 0; i < 40; i++) begin
+      bit [127:0] address;
+      int prefix;
+      int timeout;
+      address = rng.next128();
+      prefix = rng.range(0, 128);
+      timeout = 1 + rng.below(5);
+      send_command(make_insert(chains[i % 16].key, address, prefix, 16'h0, 16'h0, timeout, rng.below(2)));
+    end
     for (int i = 0; i < 600; i++)
-      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+      lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
     wait_commands();
     wait_lookups();
     wait_cycles(16 * 8);
@@ -1223,7 +1231,7 @@
         core_reset();
         wait_initialized();
       end
-      seed = {rng.next32(), rng.next32()};
+      seed = random_seed();
       configure(seed, TICK_PERIOD_RESET, 3'b111);
       reg_read_check(R_SEED_LO);
       reg_read_check(R_SEED_HI);
@@ -1257,7 +1265,7 @@
       if (full > 0 || most > ROW_WAYS)
         fail($sformatf("structured keys crowd one row under seed %016h: %0d in one row", seed, most));
       foreach (keys[i])
-        send_lookup(make_lookup(keys[i], rng.next128(), 16'(rng.next32())));
+        send_lookup(random_lookup(keys[i]));
       settle();
 
       // five keys that the hash puts in one row: the fifth is refused
@@ -1270,7 +1278,7 @@
       for (int i = 0; i < 5; i++)
         insert_now(make_insert(keys[i], rng.next128(), 0, 16'h0, 16'h0, 8191, 0), n);
       for (int i = 0; i < 6; i++)
-        send_lookup(make_lookup(keys[i], rng.next128(), 16'(rng.next32())));
+        send_lookup(random_lookup(keys[i]));
       settle();
     end
   endtask
@@ -1282,10 +1290,9 @@
   // start a lookup, a command and a register access together
   task automatic traffic_burst(ref chain_t chains[$], input int lookups, input int commands);
     for (int i = 0; i < lookups; i++)
-      lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+      lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
     for (int i = 0; i < commands; i++)
-      send_command(make_insert(chains[rng.below(chains.size())].key, rng.next128(), rng.range(0, 128),
-                               16'(rng.next32()), 16'(rng.next32()), 8191, rng.below(2)));
+      send_command(random_insert(chains[rng.below(chains.size())].key, 8191));
   endtask
 
   // a read or a write of SCRATCH with a reset starting k edges after the one
@@ -1431,25 +1438,36 @@
     int skew;
     int length;
     bit [31:0] identity;
+    bit [63:0] seed;
+    int tick;
     for (int round = 0; round < count; round++) begin
       if (round == 0 || !model.ctrl[1]) begin
-        configure({rng.next32(), rng.next32()}, 16 + rng.below(48), 3'b111);
+        seed = random_seed();
+        tick = 16 + rng.below(48);
+        configure(seed, tick, 3'b111);
         install_chains(4 + rng.below(8), 8191, chains);
       end
-      response_stall_percent = rng.below(3) == 0 ? rng.below(60) : 0;
-      notice_stall_percent = rng.below(3) == 0 ? rng.below(60) : 0;
+      response_stall_percent = 0;
+      if (rng.below(3) == 0)
+        response_stall_percent = rng.below(60);
+      notice_stall_percent = 0;
+      if (rng.below(3) == 0)
+        notice_stall_percent = rng.below(60);
       length = rng.below(600);
       for (int step = 0; step < length; step++) begin
         @(posedge core_clk);
         if (lookup_queue.size() < 4 && rng.below(100) < 70)
-          lookup_queue.push_back(chain_lookup(chains[rng.below(chains.size())], rng.range(1, 3)));
+          lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
         if (command_queue.size() < 2 && rng.below(100) < 10) begin
           chain_t ch;
           model.live_nodes(live);
           ch = chains[rng.below(chains.size())];
           case (rng.below(4))
-            0: send_command(make_insert(ch.key, ch.address1, ch.prefix1, ch.port1, ch.mask1, 1 + rng.below(20),
-                                        rng.below(2)));
+            0: begin
+                 int timeout;
+                 timeout = 1 + rng.below(20);
+                 send_command(make_insert(ch.key, ch.address1, ch.prefix1, ch.port1, ch.mask1, timeout, rng.below(2)));
+               end
             1: if (live.size() > 0) begin
                  exi_node m;
                  m = live[rng.below(live.size())];
@@ -1460,8 +1478,7 @@
                  m = live[rng.below(live.size())];
                  send_command(make_change(OP_REFRESH, m.handle, m.generation, m.action, 1 + rng.below(20)));
                end
-            default: send_command(make_insert(ch.key, rng.next128(), rng.range(0, 128), 16'(rng.next32()),
-                                              16'(rng.next32()), 8191, rng.below(2)));
+            default: send_command(random_insert(ch.key, 8191));
           endcase
         end
       end
@@ -1576,7 +1593,7 @@
       fail($sformatf("BIST_CTRL reads %08h after a start written in functional mode", data));
     wait_cycles(100);
     reg_read_check(R_STATUS);
-    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+    configure(random_seed(), 16, 3'b111);
     install_chains(16, 8191, chains);
 
     // register reset alone in mid-traffic: the table and the ports go on
@@ -1759,7 +1776,7 @@
     int most;
     watchdog_cycles = 100000;
     power_on();
-    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+    configure(random_seed(), 16, 3'b111);
     install_chains(6, 8191, chains);
     traffic_burst(chains, 200, 10);
     wait_cycles(40);
@@ -1778,7 +1795,7 @@
     core_reset(CORE_RESET_MIN, 0);
     traffic_burst(chains, 20, 0);
     wait_initialized();
-    configure({rng.next32(), rng.next32()}, 16, 3'b111);
+    configure(random_seed(), 16, 3'b111);
     settle();
     install_chains(16, 8191, chains);
     traffic_burst(chains, 400, 20);
@@ -1798,7 +1815,7 @@
     watchdog_cycles = 60000;
     power_on();
     tick = 16 + rng.below(24);
-    configure({rng.next32(), rng.next32()}, tick, 3'b111);
+    configure(random_seed(), tick, 3'b111);
     for (int i = 0; i < 24; i++)
       chains.push_back(make_chain(key_in_lane(i % LANES)));
     if (model.verbose)
@@ -1807,8 +1824,12 @@
     for (int step = 0; step < 6000; step++) begin
       @(negedge core_clk);
       if (step % 500 == 0) begin
-        response_stall_percent = rng.below(3) == 0 ? rng.below(80) : 0;
-        notice_stall_percent = rng.below(3) == 0 ? rng.below(80) : 0;
+        response_stall_percent = 0;
+        if (rng.below(3) == 0)
+          response_stall_percent = rng.below(80);
+        notice_stall_percent = 0;
+        if (rng.below(3) == 0)
+          notice_stall_percent = rng.below(80);
       end
       if (lookup_queue.size() < 4 && rng.below(100) < 80) begin
         chain_t ch;
@@ -1993,7 +2014,11 @@
     // two or three nodes due in each of some 40 slots
     for (int i = 0; i < 48; i++) begin
       command_t c;
-      c = make_insert(key_in_lane(i % LANES), rng.next128(), 0, 16'h0, 16'h0, 40 + i / 2, rng.below(2));
+      bit [31:0] key;
+      bit [127:0] address;
+      key = key_in_lane(i % LANES);
+      address = rng.next128();
+      c = make_insert(key, address, 0, 16'h0, 16'h0, 40 + i / 2, rng.below(2));
       actions.push_back(c.action);
       send_command(c);
     end
@@ -2099,43 +2124,57 @@
     exi_node live[$];
     watchdog_cycles = 40000;
     power_on();
-    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
+    configure(random_seed(), TICK_PERIOD_RESET, 3'b111);
 
     // answered by the command path, or at the read-ahead of a dead node
     for (int i = 0; i < 64; i++)
-      batch.push_back(make_change(OP_INVALID, rng.below(2048), 8'(rng.next32()), new_action(), rng.below(8192)));
+      batch.push_back(random_invalid());
     check_command_rate("commands_invalid_per_kcycle", "invalid commands", batch, 250, 250);
     batch.delete();
     for (int i = 0; i < 64; i++)
-      batch.push_back(make_change(OP_DELETE, (i % LANES) * LANE_NODES + rng.below(LANE_NODES), 8'(rng.next32()),
-                                  new_action(), 1));
+      batch.push_back(random_delete(i % LANES));
     check_command_rate("commands_dead_per_kcycle", "deletes of free nodes, lanes in turn", batch, 166, 167);
     batch.delete();
     for (int i = 0; i < 64; i++)
-      batch.push_back(make_change(OP_DELETE, 2 * LANE_NODES + rng.below(LANE_NODES), 8'(rng.next32()), new_action(), 1));
+      batch.push_back(random_delete(2));
     check_command_rate("commands_dead_lane_per_kcycle", "deletes of free nodes in one lane", batch, 142, 143);
 
     // carried out, each with a wheel edit
     batch.delete();
-    for (int i = 0; i < 128; i++)
-      batch.push_back(make_insert(key_in_lane(i % LANES), rng.next128(), 0, 16'(rng.next32()), 16'h0, 7000 + i, 0));
+    for (int i = 0; i < 128; i++) begin
+      bit [31:0] key;
+      bit [127:0] address;
+      key = key_in_lane(i % LANES);
+      address = rng.next128();
+      batch.push_back(make_insert(key, address, 0, 16'(rng.next32()), 16'h0, 7000 + i, 0));
+    end
     check_command_rate("inserts_per_kcycle", "inserts, lanes in turn, slots in turn", batch, 110);
     batch.delete();
-    for (int i = 0; i < 128; i++)
-      batch.push_back(make_insert(key_in_lane(i % LANES), rng.next128(), 0, 16'(rng.next32()), 16'h0, 8191, 0));
+    for (int i = 0; i < 128; i++) begin
+      bit [31:0] key;
+      bit [127:0] address;
+      key = key_in_lane(i % LANES);
+      address = rng.next128();
+      batch.push_back(make_insert(key, address, 0, 16'(rng.next32()), 16'h0, 8191, 0));
+    end
     check_command_rate("inserts_slot_per_kcycle", "inserts, lanes in turn, one slot", batch, 55);
     batch.delete();
-    for (int i = 0; i < 128; i++)
-      batch.push_back(make_insert(key_in_lane(1), rng.next128(), 0, 16'(rng.next32()), 16'h0, 6000 + i, 0));
+    for (int i = 0; i < 128; i++) begin
+      bit [31:0] key;
+      bit [127:0] address;
+      key = key_in_lane(1);
+      address = rng.next128();
+      batch.push_back(make_insert(key, address, 0, 16'(rng.next32()), 16'h0, 6000 + i, 0));
+    end
     check_command_rate("inserts_lane_per_kcycle", "inserts in one lane, slots in turn", batch, 55);
     model.live_nodes(live);
-    live.shuffle();
+    shuffle_nodes(live);
     batch.delete();
     for (int i = 0; i < 128; i++)
       batch.push_back(make_change(OP_REFRESH, live[i].handle, live[i].generation, live[i].action, 8000));
     check_command_rate("refreshes_per_kcycle", "refreshes", batch, 30);
     model.live_nodes(live);
-    live.shuffle();
+    shuffle_nodes(live);
     batch.delete();
     for (int i = 0; i < 128; i++)
       batch.push_back(make_change(OP_DELETE, live[i].handle, live[i].generation, live[i].action, 1));

@@ -141,7 +141,7 @@ diff -ruN a/tb/exi_saturation_tb.sv b/tb/exi_saturation_tb.sv
 diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
 --- a/tb/exi_tb.sv	2026-12-24 03:13:37.542019787 +0000
 +++ b/tb/exi_tb.sv	2026-12-24 03:14:03.817661604 +0000
-@@ -925,6 +925,7 @@
+@@ -1004,6 +1004,7 @@
    // ------------------------------------------------------------------
  
    `include "exi_tb_tests.svh"
@@ -149,7 +149,7 @@ diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
  
    task automatic run_test(string name);
      case (name)
-@@ -939,6 +940,8 @@
+@@ -1018,6 +1019,8 @@
        "mbist": test_mbist();
        "random": test_random();
        "commands": test_commands();
@@ -161,7 +161,7 @@ diff -ruN a/tb/exi_tb.sv b/tb/exi_tb.sv
 diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 --- a/tb/exi_tb_long_walks.svh	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/exi_tb_long_walks.svh	2026-12-24 03:29:31.553334615 +0000
-@@ -0,0 +1,676 @@
+@@ -0,0 +1,686 @@
 +  // ------------------------------------------------------------------
 +  // long-walk count
 +  // ------------------------------------------------------------------
@@ -368,8 +368,11 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +        walk_keys[lane] = key_in_lane(lane);
 +      while (hash_bucket(walk_keys[lane], model.seed) == walk_full_bucket);
 +    for (int i = 0; i < nodes; i++)
-+      for (int lane = 0; lane < LANES; lane++)
-+        send_command(make_insert(walk_keys[lane], rng.next128(), 128, 16'(rng.next32()), 16'hffff, 8191, 0));
++      for (int lane = 0; lane < LANES; lane++) begin
++        bit [127:0] address;
++        address = rng.next128();
++        send_command(make_insert(walk_keys[lane], address, 128, 16'(rng.next32()), 16'hffff, 8191, 0));
++      end
 +    wait_commands();
 +    for (int lane = 0; lane < LANES; lane++) begin
 +      model.live_handles(walk_keys[lane], handles, generations);
@@ -379,7 +382,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +  endtask
 +
 +  function automatic lookup_t walk_lookup();
-+    return make_lookup(walk_keys[rng.below(LANES)], rng.next128(), 16'(rng.next32()));
++    return random_lookup(walk_keys[rng.below(LANES)]);
 +  endfunction
 +
 +  // responses are held; one of them transfers at core edge transfer_edge
@@ -440,7 +443,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +        oldest_address = newest_address;
 +        oldest_port = newest_port;
 +      end
-+      send_lookup(make_lookup(key, rng.next128(), 16'(rng.next32())));
++      send_lookup(random_lookup(key));
 +      send_lookup(make_lookup(key, oldest_address, oldest_port));
 +      send_lookup(make_lookup(key, newest_address, newest_port));
 +      settle();
@@ -476,7 +479,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +    if (refused != 96)
 +      fail($sformatf("100 keys of one row: %0d refused row full, 96 expected", refused));
 +    foreach (keys[i])
-+      send_lookup(make_lookup(keys[i], rng.next128(), 16'(rng.next32())));
++      send_lookup(random_lookup(keys[i]));
 +    settle();
 +    walk_expect("100 keys of one row", 0);
 +  endtask
@@ -665,7 +668,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +  task automatic walk_restart();
 +    if (model.ctrl[0] == 0) begin
 +      walk_full_bucket = -1;
-+      configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
++      configure(random_seed(), TICK_PERIOD_RESET, 3'b111);
 +      walk_keys_install(8);
 +    end
 +    for (int i = 0; i < 5; i++)
@@ -679,7 +682,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +    watchdog_cycles = 150000;
 +    power_on();
 +    walk_expect("after power-on", 0);
-+    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
++    configure(random_seed(), TICK_PERIOD_RESET, 3'b111);
 +    walk_chain_growth();
 +    walk_row_flood();
 +    walk_keys_install(8);
@@ -699,7 +702,14 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +    // register reset alone in mid-traffic, with a read in flight
 +    response_stall_percent = 30;
 +    for (int i = 0; i < 400; i++)
-+      lookup_queue.push_back(i % 3 == 0 ? make_lookup(rng.next32(), rng.next128(), 16'h0) : walk_lookup());
++      if (i % 3 == 0) begin
++        bit [31:0] key;
++        key = rng.next32();
++        lookup_queue.push_back(make_lookup(key, rng.next128(), 16'h0));
++      end
++      else begin
++        lookup_queue.push_back(walk_lookup());
++      end
 +    wait_cycles(100 + rng.below(100));
 +    fork
 +      reg_access(0, R_LONG_WALKS, 0, data);
@@ -793,7 +803,7 @@ diff -ruN a/tb/exi_tb_long_walks.svh b/tb/exi_tb_long_walks.svh
 +      return;
 +    end
 +    power_on();
-+    configure({rng.next32(), rng.next32()}, TICK_PERIOD_RESET, 3'b111);
++    configure(random_seed(), TICK_PERIOD_RESET, 3'b111);
 +    walk_full_bucket = -1;
 +    walk_keys_install(8);
 +
