@@ -772,6 +772,103 @@ starts one ``reg_clk`` edge later and every draw after it differs (seed 1 at
 the sign-off's seeds 1 and 2 pass is therefore a property of those seeds, not
 evidence that the failures are the simulator's.
 
+Stimulus in two simulators
+--------------------------
+
+With ``+trace_draws`` the bench prints the stimulus as the edges of its own
+clock sample it: ``core_rst_n`` and ``bist_mode``, every accepted lookup and
+command with all its fields, ``reg_rst_n`` and every register request, each
+with its core cycle, and the generator's state at the end of the run.
+``make bench-traces`` runs the twelve bench runs of release 2.0's RTL and of
+release 2.1's patched copy at 1.25 ns with it, in the simulator and in
+Verilator, and compares the two traces line by line.
+
+Run ``bench-traces-1``, on the bench as committed (86749a8), found 4 of the
+24 runs equal, the random runs, whose draws an earlier change had already
+ordered. In the others the first difference is the first accepted lookup or
+command built by a call that takes two or more draws as arguments. Verilator
+evaluates a call's arguments from right to left and the simulator from left
+to right, so the two give the same values to different fields, and every
+later draw differs too. The commands test also shuffled the live nodes with
+the queue's ``shuffle()``, which draws from each simulator's own generator.
+The table gives the first differing line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 2.0, bench-traces-1
+     - Release 2.1, bench-traces-1
+     - Both, bench-traces-2
+   * - workload
+     - lookup at cycle 13,086
+     - lookup at cycle 13,086
+     - identical
+   * - latency,commands
+     - lookup at cycle 1,361
+     - lookup at cycle 1,361
+     - identical
+   * - hotkey
+     - lookup at cycle 8,218
+     - lookup at cycle 8,218
+     - identical
+   * - races
+     - command at cycle 658
+     - command at cycle 658
+     - identical
+   * - races_timer
+     - command at cycle 1,457
+     - command at cycle 1,457
+     - identical
+   * - limits
+     - command at cycle 33,197
+     - command at cycle 33,197
+     - identical
+   * - hash (2.1: hash,long_walks)
+     - lookup at cycle 2,766
+     - lookup at cycle 2,766
+     - identical
+   * - resets
+     - lookup at cycle 2,579
+     - lookup at cycle 2,579
+     - identical
+   * - resets, seed 2
+     - lookup at cycle 2,628
+     - lookup at cycle 2,628
+     - identical
+   * - mbist
+     - lookup at cycle 821
+     - lookup at cycle 821
+     - identical
+   * - random
+     - identical
+     - identical
+     - identical
+   * - random, seed 2
+     - identical
+     - identical
+     - identical
+
+Each such call now takes its draws from locals, or from a function that makes
+them one a statement in the order of the arguments (``random_seed``,
+``random_lookup``, ``random_insert``, ``random_address_insert``,
+``random_invalid``, ``random_delete`` and ``chain_lookup_any_depth``). There
+are 63 such statements in the tests and 8 in the long-walk ECO's tests, among
+them the 64-bit seed concatenations, which drew in the same order in both
+simulators, and four conditional expressions with a draw in the condition and
+in one branch. The shuffles are Fisher-Yates from the bench's generator.
+
+In run ``bench-traces-2`` all 24 runs give identical traces. The simulator's
+traces are the ones of run ``bench-traces-1`` in 23 of the 24 runs. In
+latency,commands they change from the refresh batch on, where the shuffle
+draws from the bench's generator; the refresh and delete rates are 35 and 43
+commands per 1,000 cycles (30 and 38 required), against 35 and 41 before. The
+verdicts are as before in both simulators: random fails at seeds 1 and 2 with
+the same messages in each (LIVE_COUNT above the model's bound, a delete of a
+consumed node answered stale), for the cause given in the section Random
+seeds. The sign-off bench check gives 12.0 s of Verilator simulation for the
+twelve runs of release 2.0 and 14.0 s for the ECO's copy.
+
 What failed
 -----------
 

@@ -332,3 +332,21 @@ marked.
      - 0
      - 75,848 um2 core, 53.2%, 74,379 cells
      - release_3_1, grade_signoff_2
+   * - bench-traces-1 (the twelve bench runs of release 2.0 and of release 2.1's copy at 1.25 ns with +trace_draws, in both simulators, outside sign-off)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - stimulus identical in 4 of 24 runs
+     - bench
+   * - bench-traces-2 (the same, with the draws for a call's arguments ordered and the shuffles from the bench's generator)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - stimulus identical in 24 of 24 runs
+     - bench
