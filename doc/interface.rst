@@ -353,7 +353,8 @@ a sweep while both wait. Between its jobs and while a job waits for its key's
 lock, an engine carries out the sequencer's micro-jobs first. With ``D`` the
 longest chain in the table while the node is consumed (at least 1; a chain
 counts its consumed nodes until they are unlinked), and ``F`` the number of
-nodes of the same lane consumed after this match and before its unlink beyond
+other consumed nodes of the same lane whose unlinks go before this one (those
+waiting at the match and those consumed later in lower walk contexts) beyond
 the first three, in cycles:
 
 .. list-table::
