@@ -5,6 +5,7 @@ include eco/eco.mk
 include grade/grade.mk
 include scripts/seeds.mk
 include scripts/traces.mk
+include tests/consume_probe/probe.mk
 
 .DEFAULT_GOAL := synth
 
