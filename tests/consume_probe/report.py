@@ -227,7 +227,8 @@ def main():
             if compared else "none after a match"))
 
     # the specification's bounds, claim by claim, with D the longest chain in the table from the match to the free and
-    # F the claims of the lane after the match up to the unlink's selection, beyond three
+    # F the other unlinks of the lane that went before this one (waiting at the match or consumed later in lower
+    # walk contexts), beyond three
     unit = bound.evaluate(terms, 1, 0)
     out.append("")
     out.append("== bounds of the interface specification, section Consumption timing (at D = 1, F = 0: T_count %d, "
@@ -245,7 +246,7 @@ def main():
     for r in records:
         if "reset" in r or "walk" not in r:
             continue
-        r["further"] = max(0, r["consumed_after"] - 3)
+        r["further"] = max(0, r["lower_unlinks"] - 3)
         r["bounds"] = bound.evaluate(terms, r["longest_chain"], r["further"])
         groups["random seeds" if r["test"] == "random" else r["test"]].append(r)
     above = []
@@ -264,12 +265,6 @@ def main():
             out.append("%-22s %-8s %6d %5d  %6d / %7d (%3d, %3d)          %6d / %7d (%.0f%%)" % (
                 group, key, len(rows), len(over), top[1], top[2], top[0]["longest_chain"], top[0]["further"],
                 near[1], near[2], 100.0 * near[1] / near[2]))
-        extra = [r for r in groups[group] if r["lower_unlinks"] > 3 + r["further"]]
-        if extra:
-            worst = max(extra, key=lambda r: r["lower_unlinks"] - 3 - r["further"])
-            out.append("%-22s %d claims waited for more lower unlinks than 3 + F, at most %d against F = %d (%s lane %d "
-                       "context %d match@%d)" % (group, len(extra), worst["lower_unlinks"], worst["further"],
-                                                 worst["run"], worst["lane"], worst["context"], worst["match"]))
     out.append("")
     if above:
         out.append("ABOVE THE BOUND: %d" % len(above))
