@@ -17,8 +17,10 @@ Drive timing
 ------------
 
 Every input of the block, in both clock domains, changes 200 ps after the
-rising edge of its own clock: the bench assigns each one with a nonblocking
-assignment delayed by that amount. Before, the register-domain inputs and the
+rising edge of its own clock. The bench's tasks set each input's next level,
+and a process of its own for each input drives the port 200 ps after the
+level changes (an intra-assignment delay), so that no task waits for a drive
+(section Stimulus in two simulators gives why). Before, the register-domain inputs and the
 north inputs changed at the edge itself, so which edge saw a new value rested
 on the simulator's order of events, most of all on a netlist whose clock
 reaches its flops through buffers. Every run passed again after the change.
