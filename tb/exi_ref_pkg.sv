@@ -2,7 +2,11 @@ package exi_ref_pkg;
 
   import exi_tb_pkg::*;
 
-  typedef enum int {TERM_NONE, TERM_DELETED, TERM_CONSUMED, TERM_EXPIRED} term_t;
+  // TERM_ENDED: its handle went to a newer node while both an expiry and a
+  // consumption could have ended it, and the event that tells which is to come
+  typedef enum int {TERM_NONE, TERM_DELETED, TERM_CONSUMED, TERM_EXPIRED, TERM_ENDED} term_t;
+
+  typedef enum int {BOUND_COUNT, BOUND_UNLINK, BOUND_FREE} bound_t;
 
   // one expectation, from its insert command to its end
   class exi_node;
@@ -30,14 +34,25 @@ package exi_ref_pkg;
     longint window_from;
     bit refused;
 
+    // a consumed node: latest match, and how long it may still be linked and
+    // hold its handle; die_hi ends its count and its compares
+    longint claim_hi = NEVER;
+    longint unlink_hi = NEVER;
+    longint free_hi = NEVER;
+    longint retaken = NEVER;
+    int further;
+
     function bit fits(lookup_t q);
       return fields_match(raddr, prefix, rport, pmask, q.raddr, q.rport);
     endfunction
 
     function string text();
-      return $sformatf("node #%0d handle %0d generation %0d key %08h action %04h oneshot %0d term %s born %0d..%0d died %0d..%0d due %0d..%0d",
+      string claim;
+      claim = claim_hi == NEVER ? "" : $sformatf(" matched by %0d unlinked by %0d free by %0d with F %0d", claim_hi,
+                                                 unlink_hi, free_hi, further);
+      return $sformatf("node #%0d handle %0d generation %0d key %08h action %04h oneshot %0d term %s born %0d..%0d died %0d..%0d due %0d..%0d%s",
                        serial, handle, generation, key, action, oneshot, term.name(), born_lo, born_hi,
-                       die_lo, die_hi, due_lo, due_hi);
+                       die_lo, die_hi, due_lo, due_hi, claim);
     endfunction
   endclass
 
@@ -87,8 +102,15 @@ package exi_ref_pkg;
     exi_node chains[bit [31:0]][$];
     exi_node history[int][$];
     exi_node lane_nodes[LANES][$];
+    exi_node lane_consumed[LANES][$];
     int first_generation;
     int free_slack = 600;
+    int longest_chain;
+    int most_further;
+
+    // set by the bench before a LIVE_COUNT read at a quiet point
+    bit expect_quiet;
+    string quiet_where;
 
     // the one-tick expiry window is promised only from this period on, with
     // the notice port ready and few nodes due in one tick
@@ -132,9 +154,14 @@ package exi_ref_pkg;
       seen_time.delete();
       chains.delete();
       history.delete();
-      for (int l = 0; l < LANES; l++)
+      for (int l = 0; l < LANES; l++) begin
         lane_nodes[l].delete();
+        lane_consumed[l].delete();
+      end
       first_generation = -1;
+      longest_chain = 0;
+      most_further = 0;
+      expect_quiet = 0;
       commands.delete();
       lookups_open.delete();
       lookups_waiting.delete();
@@ -201,10 +228,150 @@ package exi_ref_pkg;
 
     // bounds of one node's life, for lookups
 
+    // count and handle bounds in core cycles after the match, as the interface
+    // specification gives them in its section Consumption timing; a walk
+    // compares the node only within the count bound, and the unlink's chain
+    // walk ends 3 D + 12 cycles after it. D is the longest chain seen possibly
+    // present since reset, and further (F) the other consumed nodes of the
+    // lane whose unlinks go before this one, beyond the first three.
+    function longint consumption_bound(bound_t which, int further);
+      longint d;
+      longint stretch;
+      longint micro_job;
+      longint edit;
+      longint sweep_step;
+      longint turn;
+      longint lock_wait;
+      longint longest_job;
+      longint unlink_job;
+      longint count;
+      d = longest_chain < 1 ? 1 : longest_chain;
+      stretch = 5 + 3 * d;
+      micro_job = stretch + 6;
+      edit = 5 * micro_job + 8;
+      sweep_step = micro_job + 2;
+      turn = 4 * edit + 4 * sweep_step;
+      lock_wait = 7 + 6 * d;
+      longest_job = 26 + 3 * d + lock_wait;
+      unlink_job = 15 + 3 * d + lock_wait;
+      count = 4 + longest_job + 3 * unlink_job + 4 * turn + 11 + lock_wait + further * (unlink_job + turn);
+      case (which)
+        BOUND_COUNT: return count;
+        BOUND_UNLINK: return count + 3 * d + 12;
+        default: return count + 3 * d + 12 + 4 * turn + edit;
+      endcase
+    endfunction
+
+    // other consumed nodes of the lane whose unlinks may go before this one's:
+    // those that may still wait at its match, and those that may match after
+    // it and by the cycle last
+    function int unlinks_before(exi_node m, longint last);
+      int n;
+      n = 0;
+      foreach (lane_consumed[m.lane][i]) begin
+        exi_node o;
+        o = lane_consumed[m.lane][i];
+        if (o != m && o.die_hi >= m.die_lo && o.die_lo <= last)
+          n++;
+      end
+      return n;
+    endfunction
+
+    // the bounds of a consumed node, from its latest match and the bounds of
+    // the others; a newer node that took its handle ends them all
+    function void consumption_ends(exi_node m);
+      int further;
+      int ahead;
+      further = 0;
+      forever begin
+        ahead = unlinks_before(m, m.claim_hi + consumption_bound(BOUND_COUNT, further));
+        if (ahead - 3 <= further)
+          break;
+        further = ahead - 3;
+      end
+      set_consumption_ends(m, further);
+    endfunction
+
+    function void set_consumption_ends(exi_node m, int further);
+      m.further = further;
+      if (further > most_further)
+        most_further = further;
+      m.die_hi = m.claim_hi + consumption_bound(BOUND_COUNT, further);
+      m.unlink_hi = m.claim_hi + consumption_bound(BOUND_UNLINK, further);
+      m.free_hi = m.claim_hi + consumption_bound(BOUND_FREE, further);
+      if (m.die_hi > m.retaken)
+        m.die_hi = m.retaken;
+      if (m.unlink_hi > m.retaken)
+        m.unlink_hi = m.retaken;
+      if (m.free_hi > m.retaken)
+        m.free_hi = m.retaken;
+    endfunction
+
+    // F of each node depends on the bounds of the others: the lane's nodes
+    // that may still hold their handles start from F = 0 and grow together to
+    // the least bounds that agree with each other
+    function void consumptions_changed(int lane, longint from);
+      exi_node waiting[$];
+      bit changed;
+      foreach (lane_consumed[lane][i])
+        if (lane_consumed[lane][i].free_hi >= from)
+          waiting.push_back(lane_consumed[lane][i]);
+      foreach (waiting[i])
+        set_consumption_ends(waiting[i], 0);
+      do begin
+        changed = 0;
+        foreach (waiting[i]) begin
+          int previous;
+          previous = waiting[i].further;
+          consumption_ends(waiting[i]);
+          if (waiting[i].further != previous)
+            changed = 1;
+        end
+      end while (changed);
+    endfunction
+
+    // a consumption matched in claim_lo..claim_hi
+    function void consumed_between(exi_node m, longint claim_lo, longint claim_hi, string what);
+      if (m.term != TERM_CONSUMED) begin
+        m.term = TERM_CONSUMED;
+        m.die_lo = claim_lo;
+        m.claim_hi = claim_hi;
+        lane_consumed[m.lane].push_back(m);
+      end
+      else begin
+        if (claim_lo > m.die_lo)
+          m.die_lo = claim_lo;
+        if (claim_hi < m.claim_hi)
+          m.claim_hi = claim_hi;
+      end
+      if (m.retaken < m.die_lo)
+        fail($sformatf("%s: handle given to a newer node at %0d, before the consuming lookup was accepted at %0d: %s",
+                       what, m.retaken, m.die_lo, m.text()));
+      m.free_hi = NEVER;
+      consumptions_changed(m.lane, m.die_lo);
+    endfunction
+
+    // the earliest acceptance of an unanswered lookup that may consume a
+    // one-shot node, or NEVER
+    function longint open_claim(exi_node m);
+      longint first;
+      first = NEVER;
+      if (!m.oneshot)
+        return NEVER;
+      foreach (lookups_open[i])
+        if (lookups_open[i].request.key == m.key && m.fits(lookups_open[i].request) && lookups_open[i].accepted < first)
+          first = lookups_open[i].accepted;
+      return first;
+    endfunction
+
     function longint life_end_low(exi_node m);
+      longint claim;
+      longint due;
       if (m.term != TERM_NONE)
         return m.die_lo;
-      return wheel_reach(m.due_lo);
+      due = wheel_reach(m.due_lo);
+      claim = open_claim(m);
+      return claim < due ? claim : due;
     endfunction
 
     function longint life_end_high(exi_node m);
@@ -221,13 +388,59 @@ package exi_ref_pkg;
       return !m.refused && m.born_hi < from && life_end_low(m) > upto;
     endfunction
 
+    // a removed node may be walked over and hold its handle for a while
+    function longint walk_end_high(exi_node m);
+      case (m.term)
+        TERM_NONE: return NEVER;
+        TERM_CONSUMED: return m.die_hi;
+        TERM_ENDED: return m.retaken;
+        default: return m.die_hi + free_slack;
+      endcase
+    endfunction
+
+    function longint free_end_high(exi_node m);
+      case (m.term)
+        TERM_NONE: return NEVER;
+        TERM_CONSUMED: return m.free_hi;
+        TERM_ENDED: return m.retaken;
+        default: return m.die_hi + free_slack;
+      endcase
+    endfunction
+
+    // still in its chain, and its key in the master row
+    function bit possibly_linked(exi_node m, longint from, longint upto);
+      longint last;
+      last = m.term == TERM_CONSUMED ? m.unlink_hi : life_end_high(m);
+      return !m.refused && m.born_lo <= upto && last >= from;
+    endfunction
+
+    function bit possibly_walked(exi_node m, longint from, longint upto);
+      return !m.refused && m.born_lo <= upto && walk_end_high(m) >= from;
+    endfunction
+
     // allocation counts, with a removed node held upto it is free again
     function bit possibly_allocated(exi_node m, longint from, longint upto);
-      longint freed;
-      freed = life_end_high(m);
-      if (freed != NEVER)
-        freed += free_slack;
-      return !m.refused && m.born_lo <= upto && freed >= from;
+      return !m.refused && m.born_lo <= upto && free_end_high(m) >= from;
+    endfunction
+
+    // nodes of a key that may be linked at this cycle, for the bounds
+    function void chain_seen(bit [31:0] key, longint cycle);
+      int n;
+      n = 0;
+      for (int i = 0; i < chains[key].size(); i++) begin
+        exi_node m;
+        m = chains[key][i];
+        if (m.refused)
+          continue;
+        if (m.term == TERM_NONE || (m.term == TERM_CONSUMED && m.unlink_hi >= cycle) ||
+            (m.term == TERM_ENDED && m.retaken >= cycle) || m.die_hi >= cycle)
+          n++;
+      end
+      if (n > longest_chain) begin
+        longest_chain = n;
+        for (int l = 0; l < LANES; l++)
+          consumptions_changed(l, cycle);
+      end
     endfunction
 
     function int live_count_low(longint from, longint upto);
@@ -248,6 +461,41 @@ package exi_ref_pkg;
           if (possibly_present(lane_nodes[l][i], from, upto))
             n++;
       return n;
+    endfunction
+
+    // first cycle from which no ended node may still count
+    function longint count_settled();
+      longint last;
+      last = 0;
+      for (int l = 0; l < LANES; l++)
+        foreach (lane_nodes[l][i])
+          if (!lane_nodes[l][i].refused && lane_nodes[l][i].term != TERM_NONE && lane_nodes[l][i].die_hi >= last)
+            last = lane_nodes[l][i].die_hi + 1;
+      return last;
+    endfunction
+
+    // a quiet point: nothing in flight, no node due, and every ended node
+    // past its count, so LIVE_COUNT is exact
+    function bit quiet_between(longint from, longint upto, output string why);
+      why = "";
+      if (commands.size() != 0 || lookups_open.size() != 0)
+        why = $sformatf("%0d commands and %0d lookups in flight", commands.size(), lookups_open.size());
+      for (int l = 0; l < LANES && why == ""; l++)
+        foreach (lane_nodes[l][i]) begin
+          exi_node m;
+          m = lane_nodes[l][i];
+          if (m.refused)
+            continue;
+          if (m.await_event)
+            why = $sformatf("an event is still to come for %s", m.text());
+          else if (m.term == TERM_NONE && wheel_reach(m.due_lo) <= upto)
+            why = $sformatf("%s may expire", m.text());
+          else if (m.term != TERM_NONE && m.die_hi >= from)
+            why = $sformatf("%s may still count", m.text());
+          if (why != "")
+            break;
+        end
+      return why == "";
     endfunction
 
     function bit table_surely_empty(longint from, longint upto);
@@ -373,10 +621,20 @@ package exi_ref_pkg;
             wheel_seen(upto, data[15:0]);
         end
         R_LIVE_COUNT: begin
+          string why;
           exact = 0;
           if (data[31:12] != 0 || data < live_count_low(from, upto) || data > live_count_high(from, upto))
-            fail($sformatf("LIVE_COUNT %0d outside %0d..%0d", data, live_count_low(from, upto),
-                           live_count_high(from, upto)));
+            fail($sformatf("LIVE_COUNT %0d outside %0d..%0d in %0d..%0d", data, live_count_low(from, upto),
+                           live_count_high(from, upto), from, upto));
+          if (expect_quiet) begin
+            if (!quiet_between(from, upto, why))
+              fail($sformatf("LIVE_COUNT read in %0d..%0d at the quiet point %s, which is not quiet: %s", from, upto,
+                             quiet_where, why));
+            else if (data != live_count_low(from, upto) || data != live_count_high(from, upto))
+              fail($sformatf("LIVE_COUNT %0d at the quiet point %s, exactly %0d expected", data, quiet_where,
+                             live_count_low(from, upto)));
+            expect_quiet = 0;
+          end
         end
         R_BIST_CTRL, R_BIST_FAIL, R_BIST_CYCLES: exact = 0;
         default: expect_value = 0;
@@ -419,6 +677,7 @@ package exi_ref_pkg;
         node.window_from = cycle;
         chains[c.key].push_back(node);
         lane_nodes[node.lane].push_back(node);
+        chain_seen(c.key, cycle);
         record.node = node;
         record.lane = node.lane;
       end
@@ -558,13 +817,13 @@ package exi_ref_pkg;
         if (m.key == node.key) begin
           if (surely_present(m, from, cycle))
             own_key_low = 1;
-          if (possibly_present(m, from, cycle))
+          if (possibly_linked(m, from, cycle))
             own_key_high = 1;
           continue;
         end
         if (surely_present(m, from, cycle))
           keys_seen_low[m.key] = 1;
-        if (possibly_present(m, from, cycle))
+        if (possibly_linked(m, from, cycle))
           keys_seen_high[m.key] = 1;
       end
       keys_low = keys_seen_low.num();
@@ -610,11 +869,28 @@ package exi_ref_pkg;
         else if (generation != previous.generation + 8'd1)
           fail($sformatf("%s: handle reused with generation %0d, one above %0d expected", what, generation,
                          previous.generation));
+        // the older node has ended, by expiry or by a lookup still unanswered
         for (int i = 0; i < history[handle].size(); i++) begin
           exi_node m;
+          bit expired;
+          longint claim;
           m = history[handle][i];
           if (m.term == TERM_NONE) begin
-            if (wheel_reach(m.due_lo) <= cycle) begin
+            expired = wheel_reach(m.due_lo) <= cycle;
+            claim = open_claim(m);
+            if (expired && claim <= cycle) begin
+              m.term = TERM_ENDED;
+              m.await_event = 1;
+              m.die_lo = claim < wheel_reach(m.due_lo) ? claim : wheel_reach(m.due_lo);
+              m.die_hi = cycle;
+              m.retaken = cycle;
+            end
+            else if (claim <= cycle) begin
+              m.await_event = 1;
+              m.retaken = cycle;
+              consumed_between(m, claim, cycle, what);
+            end
+            else if (expired) begin
               m.term = TERM_EXPIRED;
               m.await_event = 1;
               m.die_lo = wheel_reach(m.due_lo);
@@ -623,6 +899,10 @@ package exi_ref_pkg;
             else begin
               fail($sformatf("%s: handle given while %s is live", what, m.text()));
             end
+          end
+          else if (m.term == TERM_CONSUMED && m.retaken == NEVER) begin
+            m.retaken = cycle;
+            consumed_between(m, m.die_lo, m.claim_hi, what);
           end
         end
       end
@@ -665,7 +945,7 @@ package exi_ref_pkg;
             m.die_hi = cycle;
           end
           else begin
-            if (window_holds(m) && wheel_low(record.accepted) > m.due_hi + 1)
+            if (wheel_low(record.accepted) > m.due_hi + 1 && window_holds(m, cycle))
               fail($sformatf("%s: refresh ok long after the node was due: %s", what, m.text()));
             m.due_lo = wheel_low(record.accepted) + c.timeout;
             m.due_hi = longint'(n.info) + c.timeout;
@@ -676,20 +956,30 @@ package exi_ref_pkg;
           if (!same || !m.oneshot) begin
             fail($sformatf("%s: consumed for a node that is not a matching one-shot node", what));
           end
-          else if (m.term == TERM_NONE) begin
-            m.term = TERM_CONSUMED;
-            m.await_event = 1;
-            m.die_lo = m.born_lo;
-            m.die_hi = cycle;
+          else if (m.term == TERM_NONE || m.term == TERM_ENDED) begin
+            // the consuming lookup is still unanswered
+            longint claim;
+            claim = open_claim(m);
+            if (claim > cycle) begin
+              fail($sformatf("%s: consumed with no lookup in flight that may consume %s", what, m.text()));
+            end
+            else begin
+              m.await_event = 1;
+              consumed_between(m, claim, cycle, what);
+            end
           end
-          else if (m.term != TERM_CONSUMED) begin
+          else if (m.term == TERM_CONSUMED) begin
+            consumed_between(m, m.die_lo, cycle, what);
+          end
+          else begin
             fail($sformatf("%s: consumed for an expectation that ended otherwise: %s", what, m.text()));
           end
         end
         ST_STALE: begin
           if (same) begin
-            if (m.term == TERM_CONSUMED)
-              fail($sformatf("%s: stale for a consumed node, expected consumed: %s", what, m.text()));
+            if (m.term == TERM_CONSUMED && m.retaken == NEVER)
+              fail($sformatf("%s: stale for a consumed node whose handle no newer node holds, expected consumed: %s",
+                             what, m.text()));
             else if (m.term == TERM_NONE) begin
               if (wheel_reach(m.due_lo) <= cycle) begin
                 m.term = TERM_EXPIRED;
@@ -724,7 +1014,8 @@ package exi_ref_pkg;
         for (int i = 0; i < history[n.handle].size(); i++) begin
           exi_node x;
           x = history[n.handle][i];
-          if (x.action == n.action && (x.term == TERM_NONE || (x.term == TERM_EXPIRED && x.await_event))) begin
+          if (x.action == n.action &&
+              (x.term == TERM_NONE || ((x.term == TERM_EXPIRED || x.term == TERM_ENDED) && x.await_event))) begin
             m = x;
             break;
           end
@@ -741,7 +1032,7 @@ package exi_ref_pkg;
       end
       if (longint'(n.info) < m.due_lo)
         fail($sformatf("%s: expired before its due tick %0d: %s", what, m.due_lo, m.text()));
-      else if (longint'(n.info) > m.due_hi + 1 && window_holds(m))
+      else if (longint'(n.info) > m.due_hi + 1 && window_holds(m, cycle))
         fail($sformatf("%s: wheel time outside the due window %0d..%0d of %s", what, m.due_lo, m.due_hi + 1, m.text()));
       if (longint'(n.info) > m.due_hi + 1)
         late_expiries++;
@@ -751,21 +1042,42 @@ package exi_ref_pkg;
         m.die_hi = cycle;
       end
       else begin
+        m.term = TERM_EXPIRED;
         m.await_event = 0;
+        m.die_lo = wheel_reach(m.due_lo);
         if (cycle < m.die_hi)
           m.die_hi = cycle;
       end
       return 1;
     endfunction
 
+    // a lookup may consume a node of the lane between from and upto
+    function bit lane_consumption(int lane, longint from, longint upto);
+      foreach (lane_consumed[lane][i])
+        if (lane_consumed[lane][i].claim_hi >= from && lane_consumed[lane][i].die_lo <= upto)
+          return 1;
+      foreach (lane_nodes[lane][i])
+        if (lane_nodes[lane][i].term == TERM_ENDED && lane_nodes[lane][i].retaken >= from &&
+            lane_nodes[lane][i].die_lo <= upto)
+          return 1;
+      if (lookups_open.size() > 0)
+        foreach (lane_nodes[lane][i])
+          if (lane_nodes[lane][i].term == TERM_NONE && open_claim(lane_nodes[lane][i]) <= upto)
+            return 1;
+      return 0;
+    endfunction
+
     // the strict window applies to a node whose life since its last insert
-    // or refresh saw only long periods and a ready notice port, and whose due
-    // ticks it shares with at most 16 nodes
-    function bit window_holds(exi_node m);
+    // or refresh saw only long periods and a ready notice port, no consumption
+    // in its lane from its due tick to upto, and whose due ticks it shares
+    // with at most 16 nodes
+    function bit window_holds(exi_node m, longint upto);
       int due;
       if (long_period_since == NEVER || long_period_since > m.window_from)
         return 0;
       if (notice_stall_last >= m.window_from)
+        return 0;
+      if (lane_consumption(m.lane, wheel_reach(m.due_lo), upto))
         return 0;
       due = 0;
       for (int l = 0; l < LANES; l++)
@@ -837,8 +1149,9 @@ package exi_ref_pkg;
         for (int i = 0; i < history[h].size(); i++) begin
           exi_node x;
           x = history[h][i];
-          if (x.key == record.request.key && x.oneshot && x.born_lo <= record.answered &&
-              (x.term == TERM_NONE || (x.term == TERM_CONSUMED && x.await_event))) begin
+          if (x.key == record.request.key && x.oneshot && x.action == record.response.action &&
+              x.born_lo <= record.answered &&
+              (x.term == TERM_NONE || ((x.term == TERM_CONSUMED || x.term == TERM_ENDED) && x.await_event))) begin
             m = x;
             break;
           end
@@ -853,10 +1166,18 @@ package exi_ref_pkg;
                          lookup_text(record.request), record.accepted, response_text(record.response), record.answered));
         return 0;
       end
-      m.term = TERM_CONSUMED;
       m.await_event = 0;
-      m.die_lo = record.accepted;
-      m.die_hi = record.answered;
+      if (m.term == TERM_CONSUMED && record.accepted > m.claim_hi) begin
+        fail($sformatf("lookup %s (accepted %0d) answered %s at %0d: consumed a node that was answered consumed before: %s",
+                       lookup_text(record.request), record.accepted, response_text(record.response), record.answered,
+                       m.text()));
+        return 1;
+      end
+      if (m.term == TERM_ENDED)
+        m.term = TERM_NONE;
+      consumed_between(m, record.accepted, record.answered,
+                       $sformatf("lookup %s (accepted %0d) answered %s at %0d", lookup_text(record.request),
+                                 record.accepted, response_text(record.response), record.answered));
       return 1;
     endfunction
 
@@ -932,9 +1253,9 @@ package exi_ref_pkg;
           bit sure;
           m = chains[q.key][i];
 
-          // a removed node may still be walked over until it is free again,
-          // so it may count in the depth, but it never matches
-          if (!possibly_allocated(m, from, upto))
+          // a removed node may still be walked over for a while, so it may
+          // count in the depth, but it never matches
+          if (!possibly_walked(m, from, upto))
             continue;
           sure = surely_present(m, from, upto);
 
@@ -997,10 +1318,10 @@ package exi_ref_pkg;
           exi_node m;
           m = lane_nodes[l][i];
           if (m.await_event)
-            fail($sformatf("no %s event seen for %s", m.term == TERM_CONSUMED ? "consuming lookup" : "expired notice",
-                           m.text()));
+            fail($sformatf("no %s seen for %s", m.term == TERM_CONSUMED ? "consuming lookup" :
+                           m.term == TERM_ENDED ? "expired notice or consuming lookup" : "expired notice", m.text()));
           m.await_event = 0;
-          if (m.term == TERM_NONE && timer_on && wheel_low(cycle) > m.due_hi + 2 && window_holds(m))
+          if (m.term == TERM_NONE && timer_on && wheel_low(cycle) > m.due_hi + 2 && window_holds(m, cycle))
             fail($sformatf("no expired notice by wheel time %0d for %s", wheel_low(cycle), m.text()));
         end
     endfunction

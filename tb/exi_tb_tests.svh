@@ -57,9 +57,21 @@
     if (rate < 990)
       fail($sformatf("%0d lookups per 1,000 cycles over the steady window, at least 990 promised", rate));
     lookup_queue.delete();
-    settle();
-    reg_read_check(R_LIVE_COUNT);
+    quiet_count_check("after the workload");
     reg_read_check(R_STATUS);
+  endtask
+
+  // nothing in flight, no node due, and every ended node past the bound of
+  // its count, so LIVE_COUNT must equal the model's count exactly
+  task automatic quiet_count_check(string where);
+    bit [31:0] count;
+    settle();
+    wait_until(model.count_settled());
+    model.expect_quiet = 1;
+    model.quiet_where = where;
+    reg_read_value(R_LIVE_COUNT, count);
+    $display("quiet point %s at cycle %0d: LIVE_COUNT %0d, longest chain %0d, count bound %0d cycles at F = 0, F up to %0d",
+             where, cyc, count, model.longest_chain, model.consumption_bound(BOUND_COUNT, 0), model.most_further);
   endtask
 
   // ------------------------------------------------------------------
@@ -206,7 +218,7 @@
           endcase
         end
       end
-      settle();
+      quiet_count_check($sformatf("after the two hot keys of lane %0d", lane));
     end
 
     // each lane: lookups in every cycle on four keys while the engine works
@@ -803,7 +815,7 @@
     // a consumed node: a later delete and refresh are answered consumed
     oneshot_key(key, address, shot, 8191);
     send_lookup(make_lookup(key, address, 16'h0));
-    settle();
+    quiet_count_check("after a consumption");
     send_command(make_change(OP_DELETE, shot.handle, shot.info[7:0], shot.action, 1));
     send_command(make_change(OP_REFRESH, shot.handle, shot.info[7:0], shot.action, 3));
     settle();
@@ -839,7 +851,7 @@
     settle();
     for (int i = 0; i < 100; i++)
       lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
-    settle();
+    quiet_count_check("at the end of races");
   endtask
 
   // expire a node, churn its lane until its handle comes back with the same
@@ -1019,8 +1031,7 @@
     start = insert_log.size();
     for (int i = 0; i < LANE_NODES + 4; i++)
       send_command(make_insert(lane_keys[i % 64], rng.next128(), 128, 16'(i), 16'hffff, 8191, 0));
-    wait_commands();
-    reg_read_check(R_LIVE_COUNT);
+    quiet_count_check("with a full lane");
     for (int i = start; i < insert_log.size(); i++)
       if (insert_log[i].status == ST_OK)
         lane_log.push_back(insert_log[i]);
@@ -1799,8 +1810,7 @@
     settle();
     install_chains(16, 8191, chains);
     traffic_burst(chains, 400, 20);
-    settle();
-    reg_read_check(R_LIVE_COUNT);
+    quiet_count_check("after leaving MBIST");
     reg_read_check(R_STATUS);
   endtask
 
@@ -1895,6 +1905,25 @@
     wheel_progress(20);
     reg_read_check(R_LIVE_COUNT);
     reg_read_check(R_STATUS);
+
+    // one-shot nodes consumed on the idle table, some by two lookups at once,
+    // and the count as soon as the bound after the last match has passed
+    begin
+      chain_t picked[$];
+      for (int i = 0; i < 6; i++) begin
+        chain_t ch;
+        ch = chains[rng.below(chains.size())];
+        picked.push_back(ch);
+        send_command(make_insert(ch.key, ch.address1, ch.prefix1, ch.port1, ch.mask1, 8191, 1));
+      end
+      send_command(make_insert(picked[0].key, rng.next128(), 0, 16'h0, 16'h0, 8191, 0));
+      wait_commands();
+      @(negedge core_clk);
+      foreach (picked[i])
+        for (int j = 0; j <= i % 2; j++)
+          send_lookup(chain_lookup(picked[i], 1));
+      quiet_count_check("after the last consumptions of random");
+    end
   endtask
 
   // the wheel time and the core cycles at which the register task raised the
