@@ -437,9 +437,15 @@ cannot hold an unlink back: the engine starts none while an unlink waits, and
 the sequencer takes the lanes in turn and gives edits and sweep steps
 alternate turns.
 
+When the consumed node was the last of its key, the key's way in the master
+row is freed at the end of the unlink's chain walk, at most ``T_count + 3 D +
+12`` cycles after the match; an insert of a new key into that row may be
+answered row full until then.
+
 When nothing is in flight in the block (no lookup or command accepted and not
-answered, no node due, and ``T_count`` passed since the last match), LIVE_COUNT
-is exactly the number of live nodes.
+answered, no live node whose due tick the wheel may have reached, and
+``T_count`` passed since the last match), LIVE_COUNT is exactly the number of
+live nodes.
 
 Hash
 ~~~~
