@@ -88,7 +88,7 @@ eco-signoff:
 	$(MAKE) -j 3 handoff EXI_THREADS=4 EXI_SIGNOFF_CONFIG=$(CURDIR)/$(ECO_CONFIG) EXI_SIGNOFF_RUN=$(CURDIR)/build/signoff/exi_eco1
 
 # CI, step by step; every step runs, and any failure fails the whole
-CI_STEPS := function eco grade-function place equivalence early floorplan floorplan-cases grade-early grade-floorplan
+CI_STEPS := function eco grade-function random place equivalence early floorplan floorplan-cases grade-early grade-floorplan
 
 ci:
 	@passed=0; failed=0; \

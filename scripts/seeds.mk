@@ -15,3 +15,10 @@ random-seeds: $(ECO_DESIGN) $(GRADE_DESIGN)
 	  --cell-models "$(SATURATION_CELL_MODELS)" --macro-models "$(SATURATION_MODELS)" \
 	  --simulate "$(SIMULATE_SERIAL)" --simulator-own-lines '$(SIMULATE_OWN_LINES)' \
 	  --simulator-error-lines '$(SIMULATE_ERROR_LINES)'
+
+# CI: four seeds beyond sign-off's, on the three copies that CI simulates
+CI_SEEDS := 101-104
+
+.PHONY: ci-random
+ci-random:
+	$(MAKE) random-seeds SEEDS="$(CI_SEEDS)" SEEDS_OUT=build/random-seeds/ci JOBS=$(THREADS)

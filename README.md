@@ -186,7 +186,7 @@ machine; `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, the lock, design and bench checks of the ECO's patched copy and of the grade's copy with the saturation test on each, synthesis and placement of release 2.0 and of the grade side by side, equivalence of release 2.0's placed netlist, early sign-off and the floorplan and scan check of both placed designs, and the floorplan check's bad inputs |
+| `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, the lock, design and bench checks of the ECO's patched copy and of the grade's copy with the saturation test on each, random at seeds 101 to 104 at both clock rates on the three copies in the simulator and in Verilator, synthesis and placement of release 2.0 and of the grade side by side, equivalence of release 2.0's placed netlist, early sign-off and the floorplan and scan check of both placed designs, and the floorplan check's bad inputs |
 | `make synth` | synthesis to `build/exi/synth/exi_top.v` |
 | `make place` | the layout through global placement |
 | `make signoff` | release 2.0's layout beside the grade's, release 2.0's hold ECO, every sign-off check of the block and of its MBIST variant and the own checks; then the long-walk ECO, every sign-off check of `exi_eco1` and its MBIST variant, the own checks on the ECO netlist and the hand-off views from the ECO database; then the grade's hold ECO, sign-off of `exi_1g` and `exi_1g_mbist`, its own checks and hand-off views (release 2.x alone took 153 minutes on 8 threads, run release-2.1; with the grade, 266 minutes, the last 85 of them beside the grade's release run, run release-3.1) |
