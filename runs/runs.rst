@@ -350,3 +350,21 @@ marked.
      -
      - stimulus identical in 24 of 24 runs
      - bench
+   * - consume-probe-1 (make consume-probe: the bench with a probe of claims, unlinks and frees, the twelve runs, random at seeds 1 to 40 and seven directed hold-back cases, 800 MHz, outside sign-off)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - at most 206 / 207 / 510 cycles from a match to the count's mark, the chain's unlink and the free; an unlink held back 38,337 cycles by consumptions in lower walk contexts
+     - bench
+   * - random-seeds-2 (make random-seeds at commit efc6e95: random at seeds 1 to 40, both clocks, both simulators, releases 2.0 and 2.1 and the grade, with the new reference model)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - 480 of 480 pass; the same stimulus in both simulators at 240 of 240 seeds
+     - bench
