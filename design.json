@@ -71,22 +71,8 @@
       "+test=resets",
       "+test=resets +seed=2",
       "+test=mbist",
-      "+test=random",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=random +seed=5",
-      "+test=random +seed=6",
-      "+test=random +seed=7",
-      "+test=random +seed=8",
-      "+test=random +seed=9",
-      "+test=random +seed=10",
-      "+test=random +seed=11",
-      "+test=random +seed=12",
-      "+test=random +seed=13",
-      "+test=random +seed=14",
-      "+test=random +seed=15",
-      "+test=random +seed=16"
+      "+test=random +seeds=16",
+      "+test=random +seed=17 +seeds=16"
     ]
   },
   "spec": "doc/spec.rst",

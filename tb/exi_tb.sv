@@ -71,6 +71,9 @@ module exi_tb;
   // run settings
   string test_name;
   int seed_arg;
+  // +seeds=K runs the named tests K times, at seeds seed_arg to seed_arg + K - 1,
+  // each from its own power-on and generator; the clock phase is the first seed's
+  int seed_count;
   real core_period;
   real reg_period;
   real reg_phase;
@@ -147,6 +150,14 @@ module exi_tb;
   always @(posedge core_clk)
     cyc <= cyc + 1;
 
+  // the bench's generator from a seed and the run's test names
+  task automatic seed_generator(int seed);
+    name_mix = 64'(seed) * 64'h2545_f491_4f6c_dd1d;
+    for (int i = 0; i < test_name.len(); i++)
+      name_mix = (name_mix ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
+    rng = new(name_mix);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -155,10 +166,11 @@ module exi_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.25;
     reg_period = 10.013;
-    name_mix = 64'(seed_arg) * 64'h2545_f491_4f6c_dd1d;
-    for (int i = 0; i < test_name.len(); i++)
-      name_mix = (name_mix ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
-    rng = new(name_mix);
+    if (!$value$plusargs("seeds=%d", seed_count))
+      seed_count = 1;
+    if (seed_count < 1)
+      seed_count = 1;
+    seed_generator(seed_arg);
     reg_phase = 0.317 + real'(rng.below(9000)) / 1000.0;
     model = new();
     model.verbose = $test$plusargs("verbose");
@@ -1030,14 +1042,25 @@ module exi_tb;
     #(1.0);
     $display("test %s seed %0d core period %0.3f ns reg period %0.3f ns reg phase %0.3f ns", test_name, seed_arg,
              core_period, reg_period, reg_phase);
-    // a run may name several tests, each from its own power-on
-    start = 0;
-    for (int i = 0; i <= test_name.len(); i++)
-      if (i == test_name.len() || test_name[i] == ",") begin
-        watchdog_start = cyc;
-        run_test(test_name.substr(start, i - 1));
-        start = i + 1;
+    // a run may name several tests, each from its own power-on, and several
+    // seeds; a later seed seeds the generator as a run of its own would and
+    // makes its clock phase draw, but the clocks keep the first seed's phase,
+    // so its stimulus is not that of a run of its own
+    for (int n = 0; n < seed_count; n++) begin
+      if (n > 0) begin
+        int phase_draw;
+        seed_generator(seed_arg + n);
+        phase_draw = rng.below(9000);
+        $display("seed %0d of this run from cycle %0d", seed_arg + n, cyc);
       end
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          watchdog_start = cyc;
+          run_test(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+    end
     final_expiries();
     finish_bench();
   end
