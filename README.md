@@ -12,6 +12,56 @@ grade, at 1.0 GHz in the same slot (release 3.1).
 
 ## Targets and results
 
+### Release 3.2 in preparation: the bench and the specification (not yet signed off)
+
+Release 3.2 changes the bench and the interface specification only: no RTL,
+constraint, layout script or setting changes, so its layouts are release 3.1's.
+Its `make signoff` run from a clean checkout, and tag `v3.2`, are not made
+yet; until then release 3.1's figures below are the signed-off ones. What has
+landed for it (record Testbench runs, sections Reference model and
+consumption timing, Stimulus in two simulators and Random seeds):
+
+- The interface specification's section Consumption timing gives, in core
+  cycles at both clock rates, how long after its match a consumed one-shot
+  node may count in LIVE_COUNT, be compared and keep its handle (1,667 and
+  3,264 cycles with chains of one node), derived from the engines'
+  arbitration and the timer's queues. The integration notes tell the
+  abutting blocks that a consuming response can leave after its handle was
+  taken by a new insert, and that the action ID tells the two apart.
+- The reference model follows it: a consumption happens at the match, not at
+  the response, and LIVE_COUNT is checked exactly at quiet points in six of
+  the runs. Four scratch designs (a consumed node never unlinked, a claimed
+  node matched twice, a delete after a consumption answered ok, an unlink
+  held back past the bound) each fail the bench.
+- One seed gives the same stimulus in the simulator and in Verilator (runs
+  bench-traces-2 and random-seeds-2), after the bench's drive, reset and draw
+  races were fixed at their causes.
+- `make random-seeds` runs random at seeds 1 to 40, both clocks, both
+  simulators, on release 2.0's RTL, release 2.1's copy and the grade's copy:
+  480 of 480 pass (run random-seeds-2), against 25 and 29 of 40 a clock with
+  the old model. The sign-off runs random at seeds 1 to 32 (two runs of 16),
+  CI at seeds 101 to 104.
+
+| RTL | Simulator | 800 MHz | 1.0 GHz |
+| --- | --- | --- | --- |
+| release 2.0 | the simulator | 40 of 40 | 40 of 40 |
+| release 2.0 | Verilator | 40 of 40 | 40 of 40 |
+| release 2.1's copy | the simulator | 40 of 40 | 40 of 40 |
+| release 2.1's copy | Verilator | 40 of 40 | 40 of 40 |
+| the grade's copy | the simulator | 40 of 40 | 40 of 40 |
+| the grade's copy | Verilator | 40 of 40 | 40 of 40 |
+
+**What stays open for release 3.2.** The clean `make signoff` of all six
+configurations with the release run of `exi_1g`, the record
+`runs/release_3_2.rst` and tag `v3.2`. A finding of the design, listed in
+`signoff/pending` (row consume_stream) and stated in the specification: a
+stream of lookups that consume one-shot nodes in lower walk contexts of one
+lane holds a waiting unlink back, and with it the lane's commands and
+expiries, as long as the lane has one-shot nodes (38,337 cycles in run
+consume-probe-1). The model's upper bounds are loose under streams of
+consumptions, so outside the quiet points the bench catches only a late
+unlink held back by thousands of cycles.
+
 ### Release 3.1, the 1.0 GHz grade (signed off)
 
 Release 3.1 (tag `v3.1`) signs off the grade: a full layout of release 2.1's
@@ -198,6 +248,9 @@ machine; `make model` also needs Debian's `rumur`.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a signed-off routed design into `build/exi/handoff/` (`make signoff` passes it the ECO's configuration and run) |
 | `make checks` | the own checks: scan shift through every chain, four-state run after reset, SLVT share and utilization, clock insertion and skew, hold buffers by class against their budget |
 | `make model` | the protocol models, outside CI |
+| `make random-seeds` | random at seeds 1 to 40 (SEEDS), at 1.25 and 1.0 ns, in the simulator and in Verilator, on release 2.0's RTL, release 2.1's copy and the grade's copy (RTLS), 480 runs in about two minutes at 8 jobs; fails on any failed run or on draws that differ between the two simulators, outside CI (CI runs seeds 101 to 104) |
+| `make bench-traces` | the stimulus of every bench run of release 2.0 and 2.1 in both simulators, compared line by line, outside CI |
+| `make consume-probe` | the bench with a probe of each consumption's claim, unlink and free, the twelve runs, random at seeds 1 to 40 and seven directed hold-back cases, against the interface specification's bounds, outside CI (about 10 minutes) |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
 makes it.
