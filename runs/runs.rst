@@ -368,3 +368,12 @@ marked.
      -
      - 480 of 480 pass; the same stimulus in both simulators at 240 of 240 seeds
      - bench
+   * - mutants-model-1 (lock, design, bench, coverage and mutants of exi, exi_eco1 and exi_1g at commit bd4407f: the new reference model, random at seeds 1 to 32)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - coverage 98.9% / 98.3% in all three; mutants 27, 27 and 26 of 30, 20 of 20 in control
+     - bench
