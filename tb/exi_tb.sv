@@ -293,6 +293,11 @@ module exi_tb;
   notice_t expired_log[$];
   longint expired_log_cycles[$];
   notice_t insert_log[$];
+  // responses with the cycles of their acceptance and transfer, kept while a test asks for them
+  bit keep_responses;
+  response_t kept_responses[$];
+  longint kept_accepted[$];
+  longint kept_answered[$];
 
   bit previous_response_valid;
   bit previous_response_ready;
@@ -373,10 +378,17 @@ module exi_tb;
       response_visible = cyc;
     if (!ignoring && lkrsp_valid === 1'b1 && lkrsp_ready) begin
       response_t r;
+      longint accepted;
       r = unpack_response(lkrsp_data);
       model.response_seen(r, cyc);
-      if (lookup_accept_cycles.size() > 0)
-        latencies.push_back(int'(response_visible - lookup_accept_cycles.pop_front() - 1));
+      accepted = lookup_accept_cycles.size() > 0 ? lookup_accept_cycles.pop_front() : -1;
+      if (accepted >= 0)
+        latencies.push_back(int'(response_visible - accepted - 1));
+      if (keep_responses) begin
+        kept_responses.push_back(r);
+        kept_accepted.push_back(accepted);
+        kept_answered.push_back(cyc);
+      end
       lookups_answered++;
       response_visible = -1;
     end

@@ -749,6 +749,156 @@
       end
   endtask
 
+  // keys of the lane whose tags hold every bit at 0 in one key and at 1 in
+  // another, each the best of 16 draws
+  task automatic tag_spread_keys(int lane, ref bit [31:0] keys[$]);
+    bit [21:0] zeros;
+    bit [21:0] ones;
+    keys.delete();
+    zeros = '0;
+    ones = '0;
+    while ((zeros & ones) != '1) begin
+      bit [31:0] best;
+      int best_gain;
+      best_gain = -1;
+      for (int i = 0; i < 16; i++) begin
+        bit [31:0] k;
+        bit [21:0] t;
+        int gain;
+        k = key_in_lane(lane);
+        t = hash_tag(k, model.seed);
+        gain = $countones(~t & ~zeros) + $countones(t & ~ones);
+        if (gain > best_gain) begin
+          best = k;
+          best_gain = gain;
+        end
+      end
+      keys.push_back(best);
+      zeros |= ~hash_tag(best, model.seed);
+      ones |= hash_tag(best, model.seed);
+    end
+  endtask
+
+  // a one-shot node consumed in an idle block, at the head of its chain or
+  // behind a node that does not match. Lookups of its key, offered back to
+  // back from 8 to 15 cycles after the consuming one or as soon as its
+  // response has left, must not count the consumed node in their depth once
+  // they are accepted after that response
+  int quiet_judged[LANES][int];
+
+  task automatic depth_after_consumption();
+    bit [31:0] keys[$];
+    int judged;
+    int counted;
+    longint latest;
+    judged = 0;
+    counted = 0;
+    latest = NEVER;
+    for (int lane = 0; lane < LANES; lane++) begin
+      tag_spread_keys(lane, keys);
+      foreach (keys[j])
+        for (int trial = 0; trial < 3; trial++) begin
+          bit [31:0] key;
+          bit [127:0] address;
+          bit [127:0] other;
+          bit [127:0] anywhere;
+          bit [31:0] status;
+          bit behind;
+          bit after_response;
+          int reads;
+          int expected;
+          int lookups;
+          notice_t base;
+          notice_t shot;
+          notice_t front;
+          longint answered;
+          key = keys[j];
+          behind = trial > 0;
+          after_response = trial == 2;
+          expected = behind ? 2 : 1;
+          lookups = after_response ? 4 : 8;
+          address = rng.next128();
+          other = other_top_byte(rng.next128(), address[127:120], address[127:120]);
+          anywhere = rng.next128();
+          insert_now(make_insert(key, anywhere, 0, 16'h0, 16'h0, 8191, 0), base);
+          insert_now(make_insert(key, address, 128, 16'h0, 16'h0, 8191, 1), shot);
+          if (behind)
+            insert_now(make_insert(key, other, 128, 16'h0, 16'h0, 8191, 0), front);
+
+          // idle: no lookup, command, job or wheel edit in flight, and no node of the lane due
+          reads = 0;
+          do begin
+            reg_read_value(R_STATUS, status);
+            reads++;
+          end while (!status[2] && reads < 20);
+          if (!status[2])
+            fail("STATUS.idle not set after the inserts of a consumption case");
+          foreach (model.lane_nodes[lane][i])
+            if (model.lane_nodes[lane][i].term == TERM_NONE && !model.lane_nodes[lane][i].refused &&
+                model.wheel_reach(model.lane_nodes[lane][i].due_lo) <= cyc + 400)
+              fail($sformatf("consumption case in lane %0d: %s may fall due", lane, model.lane_nodes[lane][i].text()));
+
+          kept_responses.delete();
+          kept_accepted.delete();
+          kept_answered.delete();
+          keep_responses = 1;
+          @(negedge core_clk);
+          send_lookup(make_lookup(key, address, 16'h0));
+          if (after_response) begin
+            while (kept_responses.size() == 0)
+              @(posedge core_clk);
+          end
+          else begin
+            repeat (8 + (j * 3 + trial) % 8) @(negedge core_clk);
+          end
+          for (int i = 0; i < lookups; i++)
+            send_lookup(make_lookup(key, address, 16'(rng.next32())));
+          wait_lookups();
+          keep_responses = 0;
+          if (kept_responses.size() != lookups + 1 || !kept_responses[0].consumed) begin
+            fail($sformatf("consumption case in lane %0d: %0d responses, the first %s", lane, kept_responses.size(),
+                           kept_responses.size() > 0 ? response_text(kept_responses[0]) : "missing"));
+          end
+          else begin
+            answered = kept_answered[0];
+            for (int i = 1; i <= lookups; i++) begin
+              response_t r;
+              longint offset;
+              r = kept_responses[i];
+              offset = kept_accepted[i] - answered;
+              if (offset <= 0) begin
+                if (r.depth > expected) begin
+                  counted++;
+                  if (latest == NEVER || offset > latest)
+                    latest = offset;
+                end
+                continue;
+              end
+              judged++;
+              quiet_judged[lane][int'(offset)]++;
+              if (!r.hit || r.handle != base.handle || r.depth != expected)
+                fail($sformatf("lookup of key %08h (tag %06h) in lane %0d accepted at %0d, %0d cycles after the consuming response, answered %s: hit on handle %0d at depth %0d expected",
+                               key, hash_tag(key, model.seed), lane, kept_accepted[i], offset, response_text(r),
+                               base.handle, expected));
+            end
+          end
+          send_command(make_change(OP_DELETE, base.handle, base.info[7:0], base.action, 1));
+          if (behind)
+            send_command(make_change(OP_DELETE, front.handle, front.info[7:0], front.action, 1));
+          settle();
+        end
+    end
+    $display("depth after a consumption: %0d lookups accepted after the consuming response, %0d before it that counted the node, the latest %0d cycles from the response",
+             judged, counted, latest);
+    for (int lane = 0; lane < LANES; lane++) begin
+      string line;
+      line = "";
+      foreach (quiet_judged[lane][offset])
+        line = {line, $sformatf(" %0d:%0d", offset, quiet_judged[lane][offset])};
+      $display("depth after a consumption, lane %0d, lookups by cycles after the response:%s", lane, line);
+    end
+  endtask
+
   task automatic test_races();
     bit [31:0] key;
     bit [127:0] address;
@@ -834,6 +984,7 @@
 
     // ticks of 512 cycles
     long_ticks();
+    depth_after_consumption();
     reg_write_value(R_TICK_PERIOD, 16);
 
     // seed write against traffic is refused
