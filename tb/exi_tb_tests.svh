@@ -899,6 +899,113 @@
     end
   endtask
 
+  // a stream of lookups in one lane, each consuming a one-shot node of its
+  // own key, holds the lane's unlinks back, and with them a command to the
+  // lane, an expiry of the lane and the consumed nodes' count in LIVE_COUNT
+  int hold_nodes = 160;
+
+  task automatic hold_back_stream();
+    bit [31:0] keys[$];
+    bit [127:0] addresses[$];
+    bit [15:0] actions[$];
+    bit [31:0] key;
+    bit [127:0] address;
+    bit [31:0] wheel_after;
+    bit [31:0] count_during;
+    bit [31:0] count_after;
+    notice_t due;
+    notice_t answer;
+    command_t offered;
+    longint stream_start;
+    longint stream_end;
+    longint expired;
+    longint waited;
+    longint answered_before;
+    longint consumed_request;
+    longint consumed_acknowledge;
+    int live_before;
+    exi_node live[$];
+    int lane;
+    lane = rng.below(LANES);
+
+    // the backlog of ticks at 16 cycles drains first
+    reg_write_value(R_TICK_PERIOD, long_period);
+    wait_cycles(2000);
+    while (actions.size() < hold_nodes) begin
+      command_t c;
+      key = key_in_lane(lane);
+      address = rng.next128();
+      c = make_insert(key, address, 128, 16'h0, 16'h0, 8191, 1);
+      keys.push_back(key);
+      addresses.push_back(address);
+      actions.push_back(c.action);
+      send_command(c);
+      if (actions.size() % 32 == 0)
+        wait_commands();
+    end
+    wait_commands();
+    for (int i = actions.size() - 1; i >= 0; i--)
+      if (notice_by_action[int'(actions[i])].status != ST_OK) begin
+        keys.delete(i);
+        addresses.delete(i);
+        actions.delete(i);
+      end
+
+    // a node of the lane due two ticks after its insert, whose window ends a
+    // tick later than the wheel time read after its notice
+    key = key_in_lane(lane);
+    address = rng.next128();
+    insert_now(make_insert(key, address, 128, 16'h0, 16'hffff, 2, 0), due);
+    reg_read_value(R_WHEEL_TIME, wheel_after);
+
+    // the stream, and an insert into the lane offered 40 cycles into it
+    model.live_nodes(live);
+    live_before = live.size();
+    @(negedge core_clk);
+    stream_start = cyc;
+    answered_before = lookups_answered;
+    foreach (keys[i])
+      send_lookup(make_lookup(keys[i], addresses[i], 16'h0));
+    wait_cycles(40);
+    key = key_in_lane(lane);
+    address = rng.next128();
+    offered = make_insert(key, address, 128, 16'h0, 16'hffff, 8191, 0);
+    send_command(offered);
+    while (!command_accept_cycle.exists(int'(offered.action)))
+      @(posedge core_clk);
+
+    // LIVE_COUNT halfway through the stream, against the consuming responses
+    // that had left by the read's request and by its acknowledge
+    while (lookups_answered - answered_before < keys.size() / 2)
+      @(posedge core_clk);
+    consumed_request = lookups_answered - answered_before;
+    reg_read_value(R_LIVE_COUNT, count_during);
+    consumed_acknowledge = lookups_answered - answered_before;
+    notice_of(offered.action, answer);
+    wait_lookups();
+    stream_end = cyc;
+
+    waited = 0;
+    do begin
+      wait_cycles(50);
+      waited += 50;
+      expired = expired_time(due.handle, due.action, command_accept_cycle[int'(due.action)]);
+    end while (expired < 0 && waited < 20 * long_period);
+    if (expired < 0)
+      fail($sformatf("node %0d due at wheel time %0d in lane %0d never expired", due.handle, wheel_after + 2, lane));
+    reg_read_value(R_LIVE_COUNT, count_after);
+    $display("hold-back in lane %0d: %0d one-shot nodes consumed back to back in %0d cycles; LIVE_COUNT %0d halfway, with %0d to %0d consuming responses out of %0d live nodes before the stream",
+             lane, keys.size(), stream_end - stream_start, count_during, consumed_request, consumed_acknowledge,
+             live_before);
+    $display("FIGURE hold_stream_cycles %0d", stream_end - stream_start);
+    $display("FIGURE hold_command_cycles %0d", notice_cycle_by_action[int'(offered.action)] -
+             command_accept_cycle[int'(offered.action)]);
+    $display("FIGURE hold_expiry_ticks_late %0d", expired < 0 ? -1 : expired - (wheel_after + 2 + 1));
+    $display("FIGURE hold_live_count_during %0d", count_during);
+    $display("FIGURE hold_live_count_after %0d", count_after);
+    settle();
+  endtask
+
   task automatic test_races();
     bit [31:0] key;
     bit [127:0] address;
@@ -1003,6 +1110,7 @@
     for (int i = 0; i < 100; i++)
       lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
     quiet_count_check("at the end of races");
+    hold_back_stream();
   endtask
 
   // expire a node, churn its lane until its handle comes back with the same
