@@ -377,3 +377,12 @@ marked.
      -
      - coverage 98.9% / 98.3% in all three; mutants 27, 27 and 26 of 30, 20 of 20 in control
      - bench
+   * - mutants-model-2 (the same at commit 2b2bf2a: the races run's idle-block depth case and consuming stream)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - coverage 98.9% / 98.3% in all three; mutants 27 of 30 in each, 20 of 20 in control; the lane 1 unlink-tag mutant caught
+     - bench

@@ -41,6 +41,10 @@ consumption timing, Stimulus in two simulators and Random seeds):
   480 of 480 pass (run random-seeds-2), against 25 and 29 of 40 a clock with
   the old model. The sign-off runs random at seeds 1 to 32 (two runs of 16),
   CI at seeds 101 to 104.
+- Coverage and mutants with the new model (run mutants-model-2): 98.9% of
+  lines and 98.3% of branches, 27 of 30 mutants and 20 of 20 in control in
+  `exi`, `exi_eco1` and `exi_1g`; a directed case in the races run now
+  catches the lane 1 unlink-tag mutant in all three.
 
 | RTL | Simulator | 800 MHz | 1.0 GHz |
 | --- | --- | --- | --- |
