@@ -386,3 +386,12 @@ marked.
      -
      - coverage 98.9% / 98.3% in all three; mutants 27 of 30 in each, 20 of 20 in control; the lane 1 unlink-tag mutant caught
      - bench
+   * - random-seeds-3 (make random-seeds on the bench with the races run's directed cases)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - 480 of 480 pass; the same stimulus in both simulators at 240 of 240 seeds
+     - bench
