@@ -437,11 +437,13 @@ cannot hold an unlink back: the engine starts none while an unlink waits, and
 the sequencer takes the lanes in turn and gives edits and sweep steps
 alternate turns.
 
-In an idle block (STATUS.idle set: no lookup, command, job or wheel edit in
-flight) with no node of the lane due, a lone consuming lookup's unlink starts
-at once and holds the key's lock before the consuming response leaves, so a
-lookup of the same key accepted after that response never compares the
-consumed node and does not count it in its depth.
+A lookup of the key that is accepted after the consuming response has left
+does not compare the consumed node, and so does not count it in its walk
+depth, when the lane has nothing else to do: a read of STATUS requested after
+every earlier response and notice has returned idle set, and from that read
+until the consuming response has left, no command is accepted, no other lookup
+consumes a node of the lane, and the wheel reaches the due tick of no node of
+the lane.
 
 When the consumed node was the last of its key, the key's way in the master
 row is freed at the end of the unlink's chain walk, at most ``T_count + 3 D +
