@@ -395,3 +395,12 @@ marked.
      -
      - 480 of 480 pass; the same stimulus in both simulators at 240 of 240 seeds
      - bench
+   * - bench-traces-5 (make bench-traces on the bench as committed with the races run's directed cases and random at seeds 1 to 32 in two runs, 1.25 ns)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - stimulus identical in 24 of 24 runs
+     - bench
