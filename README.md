@@ -119,7 +119,7 @@ seeds other than the sign-off's in both simulators, because the locked
 reference model takes a one-shot consumption as happening at its response
 while the design unlinks the node later, as the interface specification now
 states (run random-seeds-1, record Testbench runs, section Random seeds); the
-model's fix waits for the specification's bench. Three mutants survive on the
+model's fix waited for the specification's bench and has landed since (section Release 3.2 in preparation). Three mutants survive on the
 grade, with their reasons in the record Testbench runs,
 section Mutants.
 
