@@ -3,8 +3,13 @@ exi,bench_bist_cycles,2582
 exi,bench_commands_dead_lane_per_kcycle,143
 exi,bench_commands_dead_per_kcycle,166
 exi,bench_commands_invalid_per_kcycle,250
-exi,bench_cycles,23866
+exi,bench_cycles,23834
 exi,bench_deletes_per_kcycle,43
+exi,bench_hold_command_cycles,4434
+exi,bench_hold_expiry_ticks_late,6
+exi,bench_hold_live_count_after,181
+exi,bench_hold_live_count_during,264
+exi,bench_hold_stream_cycles,4475
 exi,bench_hotkey_lookups_per_kcycle,454
 exi,bench_inserts_lane_per_kcycle,59
 exi,bench_inserts_per_kcycle,118
@@ -12,9 +17,9 @@ exi,bench_inserts_slot_per_kcycle,60
 exi,bench_late_expiries,0
 exi,bench_latency_first_node,11
 exi,bench_latency_per_node,3
-exi,bench_lookups_per_kcycle,1000
-exi,bench_peak_reorder,28
-exi,bench_refreshes_per_kcycle,34
+exi,bench_lookups_per_kcycle,999
+exi,bench_peak_reorder,32
+exi,bench_refreshes_per_kcycle,35
 exi,bench_window_misses,0
 exi,cell_area_um2,11427.7
 exi,core_area_um2,75847.6
@@ -35,6 +40,11 @@ exi_1g,bench_commands_dead_per_kcycle,166
 exi_1g,bench_commands_invalid_per_kcycle,250
 exi_1g,bench_cycles,23804
 exi_1g,bench_deletes_per_kcycle,43
+exi_1g,bench_hold_command_cycles,4389
+exi_1g,bench_hold_expiry_ticks_late,6
+exi_1g,bench_hold_live_count_after,183
+exi_1g,bench_hold_live_count_during,266
+exi_1g,bench_hold_stream_cycles,4430
 exi_1g,bench_hotkey_lookups_per_kcycle,454
 exi_1g,bench_inserts_lane_per_kcycle,59
 exi_1g,bench_inserts_per_kcycle,118
@@ -42,8 +52,8 @@ exi_1g,bench_inserts_slot_per_kcycle,60
 exi_1g,bench_late_expiries,0
 exi_1g,bench_latency_first_node,11
 exi_1g,bench_latency_per_node,3
-exi_1g,bench_lookups_per_kcycle,1000
-exi_1g,bench_peak_reorder,30
+exi_1g,bench_lookups_per_kcycle,999
+exi_1g,bench_peak_reorder,32
 exi_1g,bench_refreshes_per_kcycle,34
 exi_1g,bench_window_misses,0
 exi_1g,cell_area_um2,11400.4
@@ -63,8 +73,13 @@ exi_1g_mbist,bench_bist_cycles,2582
 exi_1g_mbist,bench_commands_dead_lane_per_kcycle,143
 exi_1g_mbist,bench_commands_dead_per_kcycle,166
 exi_1g_mbist,bench_commands_invalid_per_kcycle,250
-exi_1g_mbist,bench_cycles,67907
+exi_1g_mbist,bench_cycles,67877
 exi_1g_mbist,bench_deletes_per_kcycle,43
+exi_1g_mbist,bench_hold_command_cycles,4389
+exi_1g_mbist,bench_hold_expiry_ticks_late,6
+exi_1g_mbist,bench_hold_live_count_after,183
+exi_1g_mbist,bench_hold_live_count_during,266
+exi_1g_mbist,bench_hold_stream_cycles,4430
 exi_1g_mbist,bench_hotkey_lookups_per_kcycle,454
 exi_1g_mbist,bench_inserts_lane_per_kcycle,59
 exi_1g_mbist,bench_inserts_per_kcycle,118
@@ -72,8 +87,8 @@ exi_1g_mbist,bench_inserts_slot_per_kcycle,60
 exi_1g_mbist,bench_late_expiries,0
 exi_1g_mbist,bench_latency_first_node,11
 exi_1g_mbist,bench_latency_per_node,3
-exi_1g_mbist,bench_lookups_per_kcycle,1000
-exi_1g_mbist,bench_peak_reorder,30
+exi_1g_mbist,bench_lookups_per_kcycle,999
+exi_1g_mbist,bench_peak_reorder,32
 exi_1g_mbist,bench_refreshes_per_kcycle,34
 exi_1g_mbist,bench_window_misses,0
 exi_1g_mbist,cell_area_um2,11400.4
@@ -93,8 +108,13 @@ exi_eco1,bench_bist_cycles,2582
 exi_eco1,bench_commands_dead_lane_per_kcycle,143
 exi_eco1,bench_commands_dead_per_kcycle,166
 exi_eco1,bench_commands_invalid_per_kcycle,250
-exi_eco1,bench_cycles,23866
+exi_eco1,bench_cycles,23834
 exi_eco1,bench_deletes_per_kcycle,43
+exi_eco1,bench_hold_command_cycles,4434
+exi_eco1,bench_hold_expiry_ticks_late,6
+exi_eco1,bench_hold_live_count_after,181
+exi_eco1,bench_hold_live_count_during,264
+exi_eco1,bench_hold_stream_cycles,4475
 exi_eco1,bench_hotkey_lookups_per_kcycle,454
 exi_eco1,bench_inserts_lane_per_kcycle,59
 exi_eco1,bench_inserts_per_kcycle,118
@@ -102,9 +122,9 @@ exi_eco1,bench_inserts_slot_per_kcycle,60
 exi_eco1,bench_late_expiries,0
 exi_eco1,bench_latency_first_node,11
 exi_eco1,bench_latency_per_node,3
-exi_eco1,bench_lookups_per_kcycle,1000
-exi_eco1,bench_peak_reorder,28
-exi_eco1,bench_refreshes_per_kcycle,34
+exi_eco1,bench_lookups_per_kcycle,999
+exi_eco1,bench_peak_reorder,32
+exi_eco1,bench_refreshes_per_kcycle,35
 exi_eco1,bench_window_misses,0
 exi_eco1,cell_area_um2,11457.5
 exi_eco1,core_area_um2,75847.6
@@ -123,8 +143,13 @@ exi_eco1_mbist,bench_bist_cycles,2582
 exi_eco1_mbist,bench_commands_dead_lane_per_kcycle,143
 exi_eco1_mbist,bench_commands_dead_per_kcycle,166
 exi_eco1_mbist,bench_commands_invalid_per_kcycle,250
-exi_eco1_mbist,bench_cycles,64828
+exi_eco1_mbist,bench_cycles,65004
 exi_eco1_mbist,bench_deletes_per_kcycle,43
+exi_eco1_mbist,bench_hold_command_cycles,4434
+exi_eco1_mbist,bench_hold_expiry_ticks_late,6
+exi_eco1_mbist,bench_hold_live_count_after,181
+exi_eco1_mbist,bench_hold_live_count_during,264
+exi_eco1_mbist,bench_hold_stream_cycles,4475
 exi_eco1_mbist,bench_hotkey_lookups_per_kcycle,454
 exi_eco1_mbist,bench_inserts_lane_per_kcycle,59
 exi_eco1_mbist,bench_inserts_per_kcycle,118
@@ -132,9 +157,9 @@ exi_eco1_mbist,bench_inserts_slot_per_kcycle,60
 exi_eco1_mbist,bench_late_expiries,0
 exi_eco1_mbist,bench_latency_first_node,11
 exi_eco1_mbist,bench_latency_per_node,3
-exi_eco1_mbist,bench_lookups_per_kcycle,1000
-exi_eco1_mbist,bench_peak_reorder,28
-exi_eco1_mbist,bench_refreshes_per_kcycle,34
+exi_eco1_mbist,bench_lookups_per_kcycle,999
+exi_eco1_mbist,bench_peak_reorder,32
+exi_eco1_mbist,bench_refreshes_per_kcycle,35
 exi_eco1_mbist,bench_window_misses,0
 exi_eco1_mbist,cell_area_um2,11457.5
 exi_eco1_mbist,core_area_um2,75847.6
@@ -153,8 +178,13 @@ exi_mbist,bench_bist_cycles,2582
 exi_mbist,bench_commands_dead_lane_per_kcycle,143
 exi_mbist,bench_commands_dead_per_kcycle,166
 exi_mbist,bench_commands_invalid_per_kcycle,250
-exi_mbist,bench_cycles,64828
+exi_mbist,bench_cycles,65004
 exi_mbist,bench_deletes_per_kcycle,43
+exi_mbist,bench_hold_command_cycles,4434
+exi_mbist,bench_hold_expiry_ticks_late,6
+exi_mbist,bench_hold_live_count_after,181
+exi_mbist,bench_hold_live_count_during,264
+exi_mbist,bench_hold_stream_cycles,4475
 exi_mbist,bench_hotkey_lookups_per_kcycle,454
 exi_mbist,bench_inserts_lane_per_kcycle,59
 exi_mbist,bench_inserts_per_kcycle,118
@@ -162,9 +192,9 @@ exi_mbist,bench_inserts_slot_per_kcycle,60
 exi_mbist,bench_late_expiries,0
 exi_mbist,bench_latency_first_node,11
 exi_mbist,bench_latency_per_node,3
-exi_mbist,bench_lookups_per_kcycle,1000
-exi_mbist,bench_peak_reorder,28
-exi_mbist,bench_refreshes_per_kcycle,34
+exi_mbist,bench_lookups_per_kcycle,999
+exi_mbist,bench_peak_reorder,32
+exi_mbist,bench_refreshes_per_kcycle,35
 exi_mbist,bench_window_misses,0
 exi_mbist,cell_area_um2,11427.7
 exi_mbist,core_area_um2,75847.6
