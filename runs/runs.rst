@@ -404,3 +404,32 @@ marked.
      -
      - stimulus identical in 24 of 24 runs
      - bench
+   * - random-seeds-4 (make random-seeds JOBS=4 in a clean checkout of 54a68ca, the bench of release 3.2)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - 480 of 480 pass; the same stimulus in both simulators at 240 of 240 seeds
+     - release_3_2
+   * - release-3.2-1 (make signoff, clean checkout of 54a68ca; stopped after the sign-off of exi)
+     - GDS of releases 2.0 and the grade, hold ECO and full sign-off of exi: FAIL in record only
+     - +190.0
+     - 0
+     - +17.5 (FF)
+     - 8
+     - 0
+     - the sign-off record held release 3.1's bench figures (peak reorder 28 for 32, refreshes 34 for 35, five new figures)
+     - release_3_2
+   * - release-3.2 (make signoff, clean checkout of 4474946: releases 2.0, 2.1 and the 1.0 GHz grade; --release of exi_1g in a second clean checkout on the same layout)
+     - GDS, full sign-off PASS of exi, exi_mbist, exi_eco1, exi_eco1_mbist,
+       exi_1g and exi_1g_mbist, release run PASS of exi_1g, own checks on
+       three netlists, hand-off of 2.1 and the grade
+     - +107.0
+     - 0
+     - +18.0 (FF), 1,834 hold buffers
+     - 18
+     - 0
+     - 75,848 um2 core, 53.2%, 74,379 cells; DEFs byte for byte those of v3.1
+     - release_3_2

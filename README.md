@@ -12,14 +12,22 @@ grade, at 1.0 GHz in the same slot (release 3.1).
 
 ## Targets and results
 
-### Release 3.2 in preparation: the bench and the specification (not yet signed off)
+### Release 3.2, the bench and the specification (signed off)
 
-Release 3.2 changes the bench and the interface specification only: no RTL,
-constraint, layout script or setting changes, so its layouts are release 3.1's.
-Its `make signoff` run from a clean checkout, and tag `v3.2`, are not made
-yet; until then release 3.1's figures below are the signed-off ones. What has
-landed for it (record Testbench runs, sections Reference model and
-consumption timing, Stimulus in two simulators and Random seeds):
+Release 3.2 (tag `v3.2`) changes the bench and the interface specification
+only: no RTL, constraint, layout script or setting changes, and its three
+routed DEFs are byte for byte those of release 3.1. Its figures come from run
+`release-3.2` (record Release 3.2): `make signoff` from a clean checkout of
+commit 4474946 with `build/` empty gives SIGNOFF PASS for `exi`,
+`exi_mbist`, `exi_eco1`, `exi_eco1_mbist`, `exi_1g` and `exi_1g_mbist`, each
+with its lock check, and `signoff run signoff/exi_1g.toml --release` on the
+same layout (built again in a second clean checkout of the commit, its DEF
+and netlist byte for byte the same) gives SIGNOFF PASS with the release flag,
+in 227 minutes in all. The layout figures of
+releases 2.0, 2.1 and 3.1 below stand unchanged. What changed (record
+Testbench runs, sections Stimulus in two simulators, Reference model and
+consumption timing, Random seeds, Depth after a consumption and Hold-back by
+consuming lookups):
 
 - The interface specification's section Consumption timing gives, in core
   cycles at both clock rates, how long after its match a consumed one-shot
@@ -33,18 +41,21 @@ consumption timing, Stimulus in two simulators and Random seeds):
   the runs. Four scratch designs (a consumed node never unlinked, a claimed
   node matched twice, a delete after a consumption answered ok, an unlink
   held back past the bound) each fail the bench.
-- One seed gives the same stimulus in the simulator and in Verilator (runs
-  bench-traces-2 and random-seeds-2), after the bench's drive, reset and draw
-  races were fixed at their causes.
-- `make random-seeds` runs random at seeds 1 to 40, both clocks, both
-  simulators, on release 2.0's RTL, release 2.1's copy and the grade's copy:
-  480 of 480 pass (run random-seeds-2), against 25 and 29 of 40 a clock with
-  the old model. The sign-off runs random at seeds 1 to 32 (two runs of 16),
-  CI at seeds 101 to 104.
-- Coverage and mutants with the new model (run mutants-model-2): 98.9% of
-  lines and 98.3% of branches, 27 of 30 mutants and 20 of 20 in control in
-  `exi`, `exi_eco1` and `exi_1g`; a directed case in the races run now
-  catches the lane 1 unlink-tag mutant in all three.
+- One seed gives the same stimulus in the simulator and in Verilator, after
+  the bench's drive, reset and draw races were fixed at their causes (24 of
+  24 bench runs of releases 2.0 and 2.1, run bench-traces-5).
+- The sign-off runs random at seeds 1 to 32 (two runs of 16) in every
+  configuration, CI at seeds 101 to 104. The races run ends with an idle-lane
+  depth case, which catches the lane 1 unlink-tag mutant, and a stream of
+  160 consuming lookups that shows finding consume_stream at the ports.
+- The bench's figures moved with its new stimulus, and `runs/signoff.csv`
+  was renewed by the sign-off's `--record` (commit 4474946): lookups 999 per
+  1,000 cycles (1,000 before), peak reorder 32, and the consuming stream
+  holds an insert 4,434 cycles at 800 MHz and 4,389 at 1.0 GHz.
+
+`make random-seeds` (run random-seeds-4, on the release's bench) runs random
+at seeds 1 to 40, at both clocks, in both simulators, on the three copies of
+the RTL; the two simulators drew the same stimulus at 240 of 240 seeds:
 
 | RTL | Simulator | 800 MHz | 1.0 GHz |
 | --- | --- | --- | --- |
@@ -55,16 +66,27 @@ consumption timing, Stimulus in two simulators and Random seeds):
 | the grade's copy | the simulator | 40 of 40 | 40 of 40 |
 | the grade's copy | Verilator | 40 of 40 | 40 of 40 |
 
-**What stays open for release 3.2.** The clean `make signoff` of all six
-configurations with the release run of `exi_1g`, the record
-`runs/release_3_2.rst` and tag `v3.2`. A finding of the design, listed in
-`signoff/pending` (row consume_stream) and stated in the specification: a
-stream of lookups that consume one-shot nodes in lower walk contexts of one
-lane holds a waiting unlink back, and with it the lane's commands and
-expiries, as long as the lane has one-shot nodes (38,337 cycles in run
-consume-probe-1). The model's upper bounds are loose under streams of
-consumptions, so outside the quiet points the bench catches only a late
-unlink held back by thousands of cycles.
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| Testbench runs, every configuration | all 12 pass | 12, on RTL and on the synthesized and routed netlists, random at seeds 1 to 32 | sign-off bench and gatesim, run release-3.2 |
+| Sustained lookups, mean walk of two | at least 990 per 1,000 cycles | 999 | bench `workload`, run release-3.2 |
+| Lookup latency to a decision at the first node / per further node | at most 13 / 3 cycles | 11 / 3 | bench `latency`, run release-3.2 |
+| Mutants caught, `exi`, `exi_eco1` and `exi_1g` | 26 of 30, 14 of 20 in control | 27 of 30 (one more equivalent), 20 of 20 in each | sign-off mutants, run release-3.2 |
+| Coverage, `exi`, `exi_eco1` and `exi_1g` | 90% of lines and branches | 98.9% of lines and 98.3% of branches in each | sign-off coverage, run release-3.2 |
+
+**What stays open.** A finding of the design, listed in `signoff/pending`
+(row consume_stream) and stated in the specification: a stream of lookups
+that consume one-shot nodes in lower walk contexts of one lane holds a
+waiting unlink back, and with it the lane's commands and expiries, as long as
+the lane has one-shot nodes (38,337 cycles in run consume-probe-1); the RTL is
+left as it is. The model's upper bounds are loose under streams of
+consumptions, so outside the quiet points the bench catches only an unlink
+held back by thousands of cycles, and the model lets deleted and expired nodes
+count in a walk's depth for 600 cycles after their notice, wider than the
+specification. Three mutants survive in each configuration (register port
+state, queue 2's read enable, bit 9 of lane 3's due compare; record Testbench
+runs, section Mutants). The global-route overflow rows and the estimates of
+release 3.1 stand as below.
 
 ### Release 3.1, the 1.0 GHz grade (signed off)
 
@@ -119,7 +141,7 @@ seeds other than the sign-off's in both simulators, because the locked
 reference model takes a one-shot consumption as happening at its response
 while the design unlinks the node later, as the interface specification now
 states (run random-seeds-1, record Testbench runs, section Random seeds); the
-model's fix waited for the specification's bench and has landed since (section Release 3.2 in preparation). Three mutants survive on the
+model's fix waited for the specification's bench and landed in release 3.2. Three mutants survive on the
 grade, with their reasons in the record Testbench runs,
 section Mutants.
 
@@ -243,7 +265,7 @@ machine; `make model` also needs Debian's `rumur`.
 | `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, the lock, design and bench checks of the ECO's patched copy and of the grade's copy with the saturation test on each, random at seeds 101 to 104 at both clock rates on the three copies in the simulator and in Verilator, synthesis and placement of release 2.0 and of the grade side by side, equivalence of release 2.0's placed netlist, early sign-off and the floorplan and scan check of both placed designs, and the floorplan check's bad inputs |
 | `make synth` | synthesis to `build/exi/synth/exi_top.v` |
 | `make place` | the layout through global placement |
-| `make signoff` | release 2.0's layout beside the grade's, release 2.0's hold ECO, every sign-off check of the block and of its MBIST variant and the own checks; then the long-walk ECO, every sign-off check of `exi_eco1` and its MBIST variant, the own checks on the ECO netlist and the hand-off views from the ECO database; then the grade's hold ECO, sign-off of `exi_1g` and `exi_1g_mbist`, its own checks and hand-off views (release 2.x alone took 153 minutes on 8 threads, run release-2.1; with the grade, 266 minutes, the last 85 of them beside the grade's release run, run release-3.1) |
+| `make signoff` | release 2.0's layout beside the grade's, release 2.0's hold ECO, every sign-off check of the block and of its MBIST variant and the own checks; then the long-walk ECO, every sign-off check of `exi_eco1` and its MBIST variant, the own checks on the ECO netlist and the hand-off views from the ECO database; then the grade's hold ECO, sign-off of `exi_1g` and `exi_1g_mbist`, its own checks and hand-off views (release 2.x alone took 153 minutes on 8 threads, run release-2.1; with the grade, 266 minutes, the last 85 of them beside the grade's release run, run release-3.1; 227 minutes in run release-3.2, with the release run in a second checkout) |
 | `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-final` | the grade's copy (release 2.1's with a 1.0 ns core period), its synthesis, placement with its floorplan and scan check, and the layout to GDS (`grade/grade.mk`, settings in `flow/exi_1g/`, constraints in `constraints/exi_1g/`) |
 | `make grade-eco`, `make grade-checks`, `make grade-handoff` | the grade's hold ECO on sign-off's parasitics, its own checks against its targets, and its hand-off views into `build/exi_1g/handoff/` |
 | `make grade-timing`, `make grade-congestion-map` | setup at the slow corner of any stage with the violations by unit, and the routing demand map with the overflowed gcells |
