@@ -327,5 +327,8 @@ Open
 - Global-route overflow stays listed in ``signoff/pending``: 8 gcell edges in
   releases 2.x and 18 in the grade, each by one track with a clean detailed
   route.
-- Later commits up to the tag change only records and the README, which no
-  build step reads.
+- Later commits up to the tag change only records, the README and
+  ``scripts/gds_hash.py`` (the record's GDS comparison), which no build, CI or
+  sign-off step reads. CI (``.ci/run`` with an empty HOME on 8 threads) passed
+  on a clean clone of 4474946: 11 steps passed, none failed, 17.9 minutes,
+  beside the release run.
