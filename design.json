@@ -67,7 +67,7 @@
       "+test=races",
       "+test=races_timer",
       "+test=limits",
-      "+test=hash",
+      "+test=hash,long_walks",
       "+test=resets",
       "+test=resets +seed=2",
       "+test=mbist",

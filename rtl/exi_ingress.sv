@@ -19,6 +19,7 @@ module exi_ingress
   input  logic                    init_done,
   input  logic                    bist_mode,
   output logic                    idle,
+  output logic                    long_walk,
 
   output logic [LANES-1:0]        disp_valid,
   output dispatch_t [LANES-1:0]   disp,
@@ -490,6 +491,15 @@ module exi_ingress
       end else if (lkrsp_ready) begin
         lkrsp_valid <= 1'b0;
       end
+    end
+  end
+
+  // long-walk pulse, taken from the response that transfers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      long_walk <= 1'b0;
+    end else begin
+      long_walk <= lkrsp_valid & lkrsp_ready & (lkrsp_data[2:0] == 3'd7);
     end
   end
 

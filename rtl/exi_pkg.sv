@@ -246,6 +246,7 @@ package exi_pkg;
   parameter logic [7:0] REG_BIST_FAIL   = 8'h09;
   parameter logic [7:0] REG_BIST_CYCLES = 8'h0a;
   parameter logic [7:0] REG_SCRATCH     = 8'h0b;
+  parameter logic [7:0] REG_LONG_WALKS  = 8'h0c;
 
   parameter logic [31:0] EXI_ID = 32'h4558_4901;
   parameter logic [19:0] TICK_PERIOD_RESET = 20'd800;

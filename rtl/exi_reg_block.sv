@@ -24,6 +24,7 @@ module exi_reg_block
   input  logic                   bist_fail,
   input  logic [MACROS-1:0]      bist_fail_vector,
   input  logic [31:0]            bist_cycles,
+  input  logic                   long_walk,
 
   output logic                   lookup_enable,
   output logic                   command_enable,
@@ -61,6 +62,7 @@ module exi_reg_block
   logic        table_empty;
   logic        idle_seen;
   logic [15:0] wheel_time_seen;
+  logic [31:0] long_walks;
 
   logic        write_access;
   logic        seed_allowed;
@@ -257,6 +259,17 @@ module exi_reg_block
     end
   end
 
+  // long-walk count, a clear wins over a count in the same cycle
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      long_walks <= '0;
+    end else if (write_access && (hold_addr == REG_LONG_WALKS)) begin
+      long_walks <= '0;
+    end else if (long_walk && (long_walks != 32'hffff_ffff)) begin
+      long_walks <= long_walks + 32'd1;
+    end
+  end
+
   assign lookup_enable = control[0];
   assign command_enable = control[1];
   assign timer_enable = control[2];
@@ -278,6 +291,7 @@ module exi_reg_block
       REG_BIST_FAIL: read_value = {{(32 - MACROS){1'b0}}, bist_fail_vector};
       REG_BIST_CYCLES: read_value = bist_cycles;
       REG_SCRATCH: read_value = scratch;
+      REG_LONG_WALKS: read_value = long_walks;
       default: read_value = '0;
     endcase
   end

@@ -71,6 +71,7 @@ module exi_top
   logic [LANES-1:0]             queue_fail;
   logic [LANES-1:0][2:0]        lane_fail;
   logic                         timer_fail;
+  logic                         long_walk;
 
   logic [LANES-1:0]             disp_valid;
   dispatch_t [LANES-1:0]        disp;
@@ -123,6 +124,7 @@ module exi_top
     .bist_fail(bist_fail),
     .bist_fail_vector(bist_fail_vector),
     .bist_cycles(bist_cycles),
+    .long_walk(long_walk),
     .lookup_enable(lookup_enable),
     .command_enable(command_enable),
     .timer_enable(timer_enable),
@@ -150,6 +152,7 @@ module exi_top
     .init_done(init_done),
     .bist_mode(bist_mode),
     .idle(ingress_idle),
+    .long_walk(long_walk),
     .disp_valid(disp_valid),
     .disp(disp),
     .ctx_free(ctx_free),

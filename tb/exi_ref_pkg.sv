@@ -127,6 +127,15 @@ package exi_ref_pkg;
     notice_t pending_expiries[$];
     longint pending_expiry_cycles[$];
 
+    // long-walk count: edges at which long responses transferred since the
+    // earliest edge at which the last clear may have been carried out
+    longint long_edges[$];
+    longint long_clear_from;
+    longint long_clear_upto;
+    longint long_last_edge;
+    // the value that the count was set to in place of the last clear
+    longint long_base;
+
     function new();
       reset();
       errors = 0;
@@ -168,6 +177,11 @@ package exi_ref_pkg;
       pending_consumptions.delete();
       pending_expiries.delete();
       pending_expiry_cycles.delete();
+      long_edges.delete();
+      long_clear_from = -1;
+      long_clear_upto = -1;
+      long_last_edge = -1;
+      long_base = 0;
     endfunction
 
     // wheel time
@@ -554,8 +568,55 @@ package exi_ref_pkg;
         end
         R_STATUS: if (data[1]) seed_refused = 0;
         R_SCRATCH: scratch = data;
+        R_LONG_WALKS: long_walks_cleared(from, upto);
         default: ;
       endcase
+    endfunction
+
+    // long-walk count
+
+    function void long_walks_cleared(longint from, longint upto);
+      long_clear_from = from;
+      long_clear_upto = upto;
+      long_base = 0;
+      while (long_edges.size() > 0 && long_edges[0] < from)
+        void'(long_edges.pop_front());
+    endfunction
+
+    // a value set in the count before edge set_edge + 1 acts as a clear at
+    // set_edge: a long response transferred at set_edge or later adds to it
+    function void long_walks_set(longint set_edge, bit [31:0] value);
+      long_walks_cleared(set_edge, set_edge);
+      long_base = longint'(value);
+    endfunction
+
+    // a long response enters the count one edge after its transfer, a read
+    // carried out at an edge returns the count from before that edge, and a
+    // clear discards what enters at its own edge
+    function longint long_walks_value(longint clear_edge, longint read_edge);
+      longint n;
+      n = long_base;
+      foreach (long_edges[i])
+        if (long_edges[i] >= clear_edge && long_edges[i] <= read_edge - 2)
+          n++;
+      if (n > 64'h0000_0000_ffff_ffff)
+        n = 64'h0000_0000_ffff_ffff;
+      return n;
+    endfunction
+
+    // the values that a read carried out between from and upto may return
+    function void long_walks_range(longint from, longint upto, output longint low, output longint high);
+      low = long_walks_value(long_clear_upto, from);
+      high = long_walks_value(long_clear_from, upto);
+    endfunction
+
+    function void check_long_walks(bit [31:0] data, longint from, longint upto);
+      longint low;
+      longint high;
+      long_walks_range(from, upto, low, high);
+      if (longint'(data) < low || longint'(data) > high)
+        fail($sformatf("LONG_WALKS read %0d in %0d..%0d, expected %0d..%0d (clear in %0d..%0d)", data, from, upto, low,
+                       high, long_clear_from, long_clear_upto));
     endfunction
 
     function bit seed_write_allowed(longint from, longint upto);
@@ -637,6 +698,10 @@ package exi_ref_pkg;
           end
         end
         R_BIST_CTRL, R_BIST_FAIL, R_BIST_CYCLES: exact = 0;
+        R_LONG_WALKS: begin
+          exact = 0;
+          check_long_walks(data, from, upto);
+        end
         default: expect_value = 0;
       endcase
       if (exact && data != expect_value)
@@ -1134,6 +1199,10 @@ package exi_ref_pkg;
       record = lookups_open.pop_front();
       record.answered = cycle;
       record.response = r;
+      if (r.depth == LONG_WALK_DEPTH) begin
+        long_edges.push_back(cycle);
+        long_last_edge = cycle;
+      end
       if (r.consumed && r.hit)
         void'(consumption_seen(record, 1));
       lookups_waiting.push_back(record);

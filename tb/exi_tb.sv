@@ -1028,6 +1028,7 @@ module exi_tb;
   // ------------------------------------------------------------------
 
   `include "exi_tb_tests.svh"
+  `include "exi_tb_long_walks.svh"
 
   task automatic run_test(string name);
     case (name)
@@ -1042,6 +1043,8 @@ module exi_tb;
       "mbist": test_mbist();
       "random": test_random();
       "commands": test_commands();
+      "long_walks": test_long_walks();
+      "long_walks_saturation": test_long_walks_saturation();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -15,6 +15,7 @@ package exi_tb_pkg;
   localparam int REG_RESET_MIN = 4;
   localparam int BIST_MACROS = 17;
   localparam int BIST_CYCLES_MAX = 12000;
+  localparam int LONG_WALK_DEPTH = 7;
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
@@ -44,6 +45,7 @@ package exi_tb_pkg;
   localparam bit [7:0] R_BIST_FAIL = 8'h09;
   localparam bit [7:0] R_BIST_CYCLES = 8'h0a;
   localparam bit [7:0] R_SCRATCH = 8'h0b;
+  localparam bit [7:0] R_LONG_WALKS = 8'h0c;
   localparam bit [31:0] ID_VALUE = 32'h4558_4901;
   localparam int TICK_PERIOD_RESET = 800;
   localparam int TICK_PERIOD_MIN = 16;
