@@ -163,8 +163,8 @@ script that covers the case.
        never on a synchronizer's first stage.
      - floorplan and scan check script (chain ends); scan shift simulation
    * - DR-15
-     - With four ways a row, the first row overflows at about 770 distinct
-       keys, and about 77 of 2,048 keys are refused.
+     - With four ways a row, the first row overflows at about 700 distinct
+       keys, and about 82 of 2,048 keys are refused.
      - minor
      - No change to the table. The specification states the capacity in
        keys and defines the row-full and lane-full statuses.

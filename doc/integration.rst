@@ -106,8 +106,8 @@ Abstract
 The abstract gives the outline, every signal pin on M4 (west edge) or M5
 (north edge) where the DEF places it, an obstruction over the whole block on
 M1 to M8, and the supply pins ``VDD`` (USE POWER) and ``VSS`` (USE GROUND) as
-the M9 straps of the routed design: 1.6 um wide, each rail's straps at an 8 um
-pitch and the two rails 4 um apart. The routed design's own supply pins are
+the M9 straps of the routed design: 1.8 um wide, each rail's straps at a 6 um
+pitch and the two rails 3 um apart. The routed design's own supply pins are
 the ends of the M8 straps at the die edge, where nothing can connect, and the
 abstract writer copies those, so the hand-off replaces them by the M9 straps.
 M9 leaves the obstruction, since it holds nothing else. M8 stays obstructed:

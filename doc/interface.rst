@@ -130,8 +130,8 @@ insert, delete and refresh that is carried out queues one wheel edit (a link,
 an unlink or a move), and one sequencer carries out the edits of all lanes,
 each as one to five micro-jobs in the engines. A long run of such commands is
 accepted at the rate of the engine and the sequencer, not of the command path.
-The rates below hold with the notice port ready, no lookups and a TICK_PERIOD
-of 800, for 64 commands (first three rows) or 128 commands offered back to back
+The rates below hold with the notice port ready, no lookups, a TICK_PERIOD
+of 800 and every key holding one node, for 64 commands (first three rows) or 128 commands offered back to back
 to an idle block.
 
 .. list-table::
@@ -252,8 +252,8 @@ Notice fields
    * - 45:43
      - status (table below)
    * - 42:32
-     - node handle (insert: the new node; delete, refresh: the handle given;
-       expired: the node)
+     - node handle (insert: the new node, 0 when refused; delete, refresh: the
+       handle given; expired: the node)
    * - 31:16
      - action ID (from the command, or the expired node's)
    * - 15:0
@@ -281,7 +281,8 @@ Notice fields
        action ID differs
    * - 4
      - consumed
-     - delete or refresh of a one-shot node that a lookup has already consumed
+     - delete or refresh, with its generation and action ID, of a one-shot
+       node that a lookup has already consumed
    * - 5
      - invalid
      - opcode 3, a timeout of 0 on insert or refresh, or a prefix length over 128
@@ -478,11 +479,16 @@ Capacity
 The table holds 2,048 expectations: 512 nodes in each lane. A master row holds
 four keys, each with a chain of any length. An insert of a fifth key into a
 row is refused with row full, and an insert into a lane with no free node with
-lane full. With keys spread uniformly the first row overflows at about 770
-distinct keys, and about 77 of 2,048 single-expectation keys are refused.
-A node removed by delete or expiry is free again within a few hundred cycles,
-once it has left its wheel slot, and a consumed node within ``T_free`` cycles
-of its match (section Consumption timing); an insert into a lane whose
+lane full. With keys spread uniformly (a random lane and row for each key,
+over 300 key sets) the first row-full refusal comes at about 700 distinct keys,
+and about 82 of 2,048 single-expectation keys are refused, about 77 row full
+and 5 lane full. A node removed by delete or expiry is free again once it has
+left its wheel slot: its wheel edit was queued before its notice and waits
+behind at most three edits of its lane, one a turn, so it is free at most
+``4 P + E`` cycles after its notice (1,582 cycles when the longest chain is one
+node, and 303 more for each further node; terms of section Consumption
+timing). A consumed node is free within ``T_free`` cycles of its match, and an
+insert into a lane whose
 only remaining nodes are still leaving their slots is answered lane full. A
 delete or refresh of a node that is no longer live is answered at once, stale
 or consumed, whatever the lock state of its key.
@@ -514,9 +520,10 @@ that stays live expires once, with an expired notice. A tick starts a sweep of
 its wheel slot only when TICK_PERIOD cycles have passed since the previous
 tick and the previous sweep has ended; a tick that comes earlier is counted
 and started later, so none is lost. With TICK_PERIOD at least 512 cycles, the
-notice port ready, at most 16 nodes due in one tick, and no lookup consuming
-a node of the node's lane from its due tick to its notice, the expired notice
-leaves before the wheel time passes ``t + n + 1``. A lane's engine starts no
+notice port ready, at most 16 nodes due in one tick, and, from its due tick
+to its notice, no tick waiting for an earlier sweep and no lookup consuming a
+node of the node's lane, the expired notice leaves before the wheel time
+passes ``t + n + 1``. A lane's engine starts no
 expiry while an unlink waits, so consumptions in the lane delay the notice,
 each by up to ``U + P`` cycles and a stream of them without a bound of its
 own (section Consumption timing). With a shorter period, or
@@ -615,7 +622,7 @@ raises ``reg_ack`` with ``reg_rdata`` valid (reads). The host then drops
      - WHEEL_TIME
      - RO
      - 0
-     - current tick, bits 15:0
+     - current tick, bits 15:0; counts a tick when its sweep starts
    * - 0x05
      - SEED_LO
      - RW
@@ -648,7 +655,8 @@ raises ``reg_ack`` with ``reg_rdata`` valid (reads). The host then drops
      - BIST_CYCLES
      - RO
      - 0
-     - core cycles taken by the last March
+     - core cycles from the start write, counted while the March runs and
+       held once it ends
    * - 0x0b
      - SCRATCH
      - RW
