@@ -487,3 +487,67 @@ A concern that the lock check would not hold the grade's MBIST variant to the
 grade's limits was tried and does not hold: a configuration of another name
 that includes the grade's locked limits passes the lock check, as
 ``exi_mbist`` does with those of releases 2.x.
+
+Reorder window review
+---------------------
+
+The change of the ingress that separates the 32 queue slots from 64 reorder
+places, and the engine's return of a node borrowed by an insert refused row
+full, were reviewed against the requirements and the plan before the layout
+runs. The reviewer worked the cases through a cycle model of the lanes and the
+window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Entry
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RW-1
+     - A consumed one-shot node N is freed and heads the free list. An insert
+       for a full row takes N, and the free-list refill then learns the next
+       node M, or a timer free pushes a node F. If the refusal restored the
+       action ID and consumed mark held for the current head, N would take
+       M's or F's identity, and a late delete of N would be answered stale.
+     - serious
+     - The insert copies N's action ID and consumed mark into registers of
+       its own when it takes N, and the refusal writes them back. N keeps
+       its generation, since the payload carries the old one and only an
+       insert that is carried out advances it.
+     - the races run's refused-insert case (delete and refresh of the
+       consumed node after a refusal are answered consumed, and the next
+       insert gets the handle with the next generation)
+   * - RW-2
+     - With a mean walk of two drawn from one-node walks and one long walk,
+       64 places hold the rate for long walks of up to about 9 to 13 nodes:
+       a cycle model gives 998 lookups per 1,000 cycles for seven walks of
+       one node to one of nine, 987 for eleven to one of thirteen, 946 for
+       fifteen to one of seventeen.
+     - minor
+     - An in-order window holds a long walk's response for about
+       12 + 3 (k - 1) cycles at one lookup a cycle, so no finite window
+       covers every mix with a mean of two. The interface specification
+       promises the rate for walks of at most nine nodes, and the workload
+       runs the bounding mix (seven to one of nine) and geometric walks up
+       to nine nodes.
+     - the workload run
+   * - RW-3
+     - The new cells, about 6,500 at synthesis, all go into the north strip,
+       whose global route already overflowed by one track on 8 gcell edges.
+     - minor
+     - A full new layout in the fixed outline, judged at placement and
+       global route. The 800 MHz layout takes the grade's soft keep-out at
+       the central column's north end; the overflow that remains is listed
+       with its figure.
+     - the own utilization check; the overflow rows of the pending list
+   * - RW-4
+     - Slot numbers no longer follow the request order, so a choice by slot
+       number would let a younger lookup pass an older one of its lane.
+     - minor
+     - No change: the pending and lock-wait lists are linked in arrival
+       order, and nothing in the lanes or the lock partitions compares slot
+       numbers.
+     - the races and random runs (lock-wait lists under contention)

@@ -93,8 +93,10 @@ data until the transfer. Every data and valid output comes from a register.
 
 ``lkreq_ready`` and ``cmd_ready`` are low during core reset and
 initialization, while ``bist_mode`` is high, and while the matching enable bit
-of CTRL is clear. ``lkreq_ready`` is also low while 32 lookups are
-outstanding (accepted and not yet answered). ``cmd_ready`` is also low while
+of CTRL is clear. ``lkreq_ready`` is also low while 64 lookups are
+outstanding (accepted and not yet answered), and while 32 accepted lookups
+wait for their walk's decision; it is never low for these reasons while fewer
+than 32 are outstanding. ``cmd_ready`` is also low while
 the command cannot be queued to its lane.
 
 After a core reset both readies stay low until a CTRL write sets their enable

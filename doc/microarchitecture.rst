@@ -23,7 +23,7 @@ Module tree
      - ``exi_ingress``
      - request register, ``exi_hash``, ``u_queue0`` .. ``u_queue3``
        (``exi_sram_queue``), per-lane pending and lock-wait lists, credits,
-       dispatch, 32-entry reorder buffer, response register
+       dispatch, queue slot pool, 64-entry reorder buffer, response register
    * - ``u_cmd``
      - ``exi_cmd_path``
      - command register, ``exi_hash``, steering to the engines, notice merge and
@@ -77,7 +77,8 @@ Lookup path
 
 Ingress (cycles 0 to 3)
    The request register takes ``lkreq_data`` at the accepting edge (cycle 0)
-   with the slot number (the reorder tail). ``exi_hash`` takes cycles 1 and 2.
+   with a queue slot, the lowest free one of 32, and a reorder place, the
+   reorder tail of 64. ``exi_hash`` takes cycles 1 and 2.
    In cycle 3 the slot word ``{tag, row, remote address, remote port}`` (174
    bits, padded) is written into the queue, and the request is either
    dispatched to its lane at once (bypass: the lane has a credit and nothing
@@ -117,9 +118,9 @@ Dispatch interface (ingress to lane, one per lane)
 
 Pending and lock-wait lists hold slot numbers. A lookup taken from either is
 read from the queue (one read a cycle, round robin over the lanes) and sent
-with ``disp`` two cycles later. The reorder buffer releases results in slot
+with ``disp`` two cycles later. The reorder buffer releases results in request
 order into the response register. ``lkreq_ready`` is registered and is low
-when the next accept could find its slot still in use.
+when the next accept could find no free queue slot or no free reorder place.
 
 Lane control (cycle 4)
    The lane registers ``disp`` (transport to the central column), asks the
@@ -177,7 +178,8 @@ It takes one job at a time into its holding register, and only when the job's
 notice entry and timer request entry are free (the engine is the only producer
 of both queues and holds one job at a time, so checking "not full" at
 selection reserves the entry). An insert also takes its free node from the
-free list head before asking for the lock; with no free node it answers lane
+free list head before asking for the lock, and writes its payload into that
+node while it waits; with no free node it answers lane
 full at once, with no lock. Jobs are picked in this order: one-shot unlinks
 posted by contexts, expiry proposals, commands. In the holding register the
 job reads what it needs to name its lock (for delete, refresh and expiry: the
@@ -190,7 +192,10 @@ ports.
 
 Jobs
    - insert: existing key in the row: new node at the chain head; new key:
-     first free way; no way: row full, node returned to the free list.
+     first free way; no way: row full, node returned to the free list head
+     with the action ID and consumed mark that it had when the insert took it
+     (the engine keeps both beside the free list head), so a consumed node
+     keeps its identity until an insert takes its handle.
      Generation = old generation + 1. Notice insert with the generation.
      Timer request link (node, due tick).
    - delete: checks, then unlink from the chain (walk from the head for the
@@ -817,16 +822,26 @@ appended to the lane's lock-wait list. On ``lock_retry`` every entry then in
 the list, including one blocked in the same cycle, is released and goes ahead
 of the pending list; slots blocked later wait for the next ``lock_retry``.
 
-Results pass ``RESULT_STAGES`` registers (cycles 9 and 10) and are written
-into the reorder buffer by slot, one write port a lane. The response register
-loads in cycle 11 from the buffer's head entry, or straight from a result for
-the head slot that arrives in that cycle, so ``lkrsp_valid`` is seen in cycle
-12. A lookup counts as outstanding from its accepting edge until its response
-has been taken, and ``lkreq_ready`` is registered so that it is high whenever
-fewer than 32 will be outstanding after the current edge.
+A lookup holds its queue slot from its accepting edge until its decision
+reaches the first result register (cycle 9 after a walk at the first node), so
+a lookup that waits for a context or a lock keeps its queue word, and a long
+walk holds no slot of the lookups behind it. A table of 32 reorder places,
+written in cycle 1, gives each slot's place. Results pass ``RESULT_STAGES``
+registers (cycles 9 and 10); the place is read from the table between the two,
+and the slot goes back to the pool. Results are written into the reorder buffer
+by place, one write port a lane. The response register loads in cycle 11 from
+the buffer's head entry, or straight from a result for the head place that
+arrives in that cycle, so ``lkrsp_valid`` is seen in cycle 12. A lookup counts
+as outstanding from its accepting edge until its response has been taken, and
+``lkreq_ready`` is registered so that it is high whenever fewer than 64 will
+be outstanding and a queue slot will be free after the current edge.
 
-Each reorder entry (32 bits, without the source context) is loaded through its
-own ``exi_clock_gate``. Source contexts are kept in plain flops by slot.
+The window of 64 places covers the longest stretch from an acceptance to its
+response at one lookup a cycle: a nine-node walk is answered about 37 cycles
+after its acceptance, plus its wait for a context, while the 32 queue slots
+are held only until each decision. Each reorder entry (32 bits, without the
+source context) is loaded through its own ``exi_clock_gate``. Source contexts
+are kept in plain flops by place.
 
 The queue word is ``{10'b0, tag, row, remote_address, remote_port}``, 184
 bits, with bits ``46q+45:46q`` in ``u_queue<q>``.
