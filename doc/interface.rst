@@ -498,8 +498,11 @@ or consumed, whatever the lock state of its key.
 Lookup rate and latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The block accepts one lookup per cycle. With keys spread over the lanes and a
-mean walk of two nodes it sustains at least 990 lookups per 1,000 cycles.
+The block accepts one lookup per cycle. With keys spread over the lanes, a
+mean walk of two nodes and no walk longer than nine nodes it sustains at least
+990 lookups per 1,000 cycles. Responses leave in request order, and a walk of
+``k`` nodes holds the 64-place reorder window for about ``12 + 3 (k - 1)``
+cycles, so mixes with longer walks sustain less.
 Lookups of one key share one lane. A single key whose match is at depth ``d``
 is served at ``WALK_CONTEXTS`` lookups per ``7 + 3 (d - 1)`` cycles: at least
 400 lookups per 1,000 cycles at depth 2 with four contexts.
