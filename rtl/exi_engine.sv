@@ -153,9 +153,15 @@ module exi_engine
   logic                      free_head_valid;
   node_index_t               free_head;
   logic [7:0]                free_head_generation;
+  logic [15:0]               free_head_action;
+  logic                      free_head_consumed;
   logic                      free_second_valid;
   node_index_t               free_second;
   logic                      free_second_known;
+
+  // a borrowed node's identity, put back when its insert is refused
+  logic [15:0]               borrowed_action;
+  logic                      borrowed_consumed;
 
   // micro-job
   micro_job_t                micro;
@@ -406,6 +412,10 @@ module exi_engine
       free_head_valid <= 1'b0;
       free_head <= '0;
       free_head_generation <= '0;
+      free_head_action <= '0;
+      free_head_consumed <= 1'b0;
+      borrowed_action <= '0;
+      borrowed_consumed <= 1'b0;
       free_second_valid <= 1'b0;
       free_second <= '0;
       free_second_known <= 1'b0;
@@ -464,6 +474,8 @@ module exi_engine
             free_head_valid <= 1'b1;
             free_head <= '{bank: 1'b0, row: 8'd0};
             free_head_generation <= '0;
+            free_head_action <= '0;
+            free_head_consumed <= 1'b0;
             free_second_valid <= 1'b1;
             free_second <= '{bank: 1'b1, row: 8'd0};
             free_second_known <= 1'b1;
@@ -529,6 +541,8 @@ module exi_engine
                 kind <= JOB_INSERT;
                 if (free_head_valid) begin
                   target <= free_head;
+                  borrowed_action <= free_head_action;
+                  borrowed_consumed <= free_head_consumed;
                   free_head_valid <= free_second_valid;
                   free_head <= free_second;
                   free_second_known <= !free_second_valid;
@@ -618,6 +632,8 @@ module exi_engine
             free_head_valid <= 1'b1;
             free_head <= micro.node;
             free_head_generation <= node_buffer.generation;
+            free_head_action <= node_buffer.action;
+            free_head_consumed <= node_buffer.spare;
             free_second_valid <= free_head_valid;
             free_second <= free_head;
             free_second_known <= 1'b1;
@@ -635,6 +651,8 @@ module exi_engine
 
         ENG_REFILL_CAPTURE: begin
           free_head_generation <= node_read.generation;
+          free_head_action <= node_read.action;
+          free_head_consumed <= node_read.spare;
           free_second_valid <= node_read.chain_next_valid;
           free_second <= node_read.chain_next;
           free_second_known <= 1'b1;
@@ -737,6 +755,8 @@ module exi_engine
                 live <= live + 10'd1;
               end else begin
                 node_buffer.state <= NODE_FREE;
+                node_buffer.action <= borrowed_action;
+                node_buffer.spare <= borrowed_consumed;
                 node_buffer.chain_next_valid <= free_head_valid;
                 node_buffer.chain_next <= free_head;
                 bank_b_next_valid <= free_head_valid;
@@ -744,6 +764,8 @@ module exi_engine
                 free_head_valid <= 1'b1;
                 free_head <= target;
                 free_head_generation <= node_buffer.generation;
+                free_head_action <= borrowed_action;
+                free_head_consumed <= borrowed_consumed;
                 free_second_valid <= free_head_valid;
                 free_second <= free_head;
                 free_second_known <= 1'b1;

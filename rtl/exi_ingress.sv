@@ -37,6 +37,8 @@ module exi_ingress
   localparam int CREDIT_W = $clog2(WALK_CONTEXTS + 2);
   localparam int QUEUE_WORD_W = 4 * 46;
   localparam int SLOT_WORD_W = 22 + 8 + 128 + 16;
+  localparam int ORDER_W = $clog2(REORDER_DEPTH);
+  localparam int COUNT_W = ORDER_W + 1;
 
   typedef struct packed {
     logic        hit;
@@ -51,6 +53,7 @@ module exi_ingress
   logic                request_valid;
   lkreq_t              request;
   logic [4:0]          request_slot;
+  logic [ORDER_W-1:0]  request_order;
   logic                stage1_valid;
   logic [4:0]          stage1_slot;
   logic [127:0]        stage1_remote_addr;
@@ -71,6 +74,15 @@ module exi_ingress
   logic [4:0]              read1_slot;
   dispatch_t               queue_dispatch;
   dispatch_t               bypass_dispatch;
+
+  // queue slot pool and the reorder place of each slot
+  logic [SLOTS-1:0]        slot_free;
+  logic [5:0]              free_count;
+  logic [4:0]              alloc_slot;
+  logic [ORDER_W-1:0]      slot_order [SLOTS];
+  logic [SLOTS-1:0]        slot_freed;
+  logic [2:0]              freed_count;
+  logic [6:0]              free_after;
 
   // lists and credits
   logic [4:0]              next_slot [SLOTS];
@@ -111,21 +123,23 @@ module exi_ingress
   // reorder buffer
   logic [LANES-1:0]        answer_valid [RESULT_STAGES];
   result_t [LANES-1:0]     answer [RESULT_STAGES];
+  logic [LANES-1:0][ORDER_W-1:0] answer_order [1:RESULT_STAGES-1];
   logic [LANES-1:0]        arrived_valid;
   result_t [LANES-1:0]     arrived;
-  logic [4:0]              tail;
-  logic [4:0]              head;
-  logic [5:0]              used;
-  logic [SLOTS-1:0]        done;
-  answer_t                 entry [SLOTS];
-  logic [1:0]              source [SLOTS];
-  logic [SLOTS-1:0]        entry_write;
-  answer_t [SLOTS-1:0]     entry_data;
+  logic [LANES-1:0][ORDER_W-1:0] arrived_order;
+  logic [ORDER_W-1:0]      tail;
+  logic [ORDER_W-1:0]      head;
+  logic [ORDER_W:0]        used;
+  logic [REORDER_DEPTH-1:0] done;
+  answer_t                 entry [REORDER_DEPTH];
+  logic [1:0]              source [REORDER_DEPTH];
+  logic [REORDER_DEPTH-1:0] entry_write;
+  answer_t [REORDER_DEPTH-1:0] entry_data;
   logic [LANES-1:0]        arrived_at_head;
   logic                    head_ready;
   answer_t                 head_answer;
   logic                    release_head;
-  logic [5:0]              used_kept;
+  logic [ORDER_W:0]        used_kept;
   logic                    ready_if_accept;
   logic                    ready_if_not;
   logic                    lookups_allowed;
@@ -143,7 +157,8 @@ module exi_ingress
 
   always_ff @(posedge clk) begin
     request <= lkreq_t'(lkreq_data);
-    request_slot <= tail;
+    request_slot <= alloc_slot;
+    request_order <= tail;
   end
 
   // hash, cycles 1 and 2
@@ -173,10 +188,45 @@ module exi_ingress
     stage2_remote_port <= stage1_remote_port;
   end
 
-  // source context of each slot
+  // source context of each reorder place, and the place of each queue slot
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      source[request_slot] <= request.source;
+      source[request_order] <= request.source;
+      slot_order[request_slot] <= request_order;
+    end
+  end
+
+  // queue slots: the lowest free one is taken at acceptance, and a slot is free
+  // again once its walk's decision is back, ahead of the in-order response
+  always_comb begin
+    alloc_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (slot_free[s]) begin
+        alloc_slot = 5'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    slot_freed = '0;
+    freed_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (answer_valid[0][l]) begin
+        slot_freed[answer[0][l].slot] = 1'b1;
+        freed_count = freed_count + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_free <= '1;
+      free_count <= 6'(SLOTS);
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_free[s] <= (slot_free[s] & ~(accept & (alloc_slot == 5'(s)))) | slot_freed[s];
+      end
+      free_count <= free_count + {3'd0, freed_count} - {5'd0, accept};
     end
   end
 
@@ -409,6 +459,7 @@ module exi_ingress
     answer[0] <= result;
   end
 
+  // the reorder place of a result is looked up in the second transport stage
   for (genvar t = 1; t < RESULT_STAGES; t++) begin : g_transport
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -420,19 +471,23 @@ module exi_ingress
 
     always_ff @(posedge clk) begin
       answer[t] <= answer[t-1];
+      for (int l = 0; l < LANES; l++) begin
+        answer_order[t][l] <= (t == 1) ? slot_order[answer[t-1][l].slot] : answer_order[t-1][l];
+      end
     end
   end
 
   assign arrived_valid = answer_valid[RESULT_STAGES-1];
   assign arrived = answer[RESULT_STAGES-1];
+  assign arrived_order = answer_order[RESULT_STAGES-1];
 
-  // reorder buffer entries, written by slot, one port a lane
-  for (genvar s = 0; s < SLOTS; s++) begin : g_entry
+  // reorder buffer entries, written by place, one port a lane
+  for (genvar s = 0; s < REORDER_DEPTH; s++) begin : g_entry
     always_comb begin
       entry_write[s] = 1'b0;
       entry_data[s] = '0;
       for (int l = 0; l < LANES; l++) begin
-        if (arrived_valid[l] && (arrived[l].slot == 5'(s))) begin
+        if (arrived_valid[l] && (arrived_order[l] == ORDER_W'(s))) begin
           entry_write[s] = 1'b1;
           entry_data[s] = {arrived[l].hit, arrived[l].consumed, arrived[l].action, arrived[l].handle, arrived[l].depth};
         end
@@ -459,7 +514,7 @@ module exi_ingress
       if (!rst_n) begin
         done[s] <= 1'b0;
       end else begin
-        done[s] <= (done[s] | entry_write[s]) & ~(release_head & (head == 5'(s)));
+        done[s] <= (done[s] | entry_write[s]) & ~(release_head & (head == ORDER_W'(s)));
       end
     end
   end
@@ -468,7 +523,7 @@ module exi_ingress
   always_comb begin
     head_answer = entry[head];
     for (int l = 0; l < LANES; l++) begin
-      arrived_at_head[l] = arrived_valid[l] & (arrived[l].slot == head);
+      arrived_at_head[l] = arrived_valid[l] & (arrived_order[l] == head);
       if (arrived_at_head[l]) begin
         head_answer = {arrived[l].hit, arrived[l].consumed, arrived[l].action, arrived[l].handle, arrived[l].depth};
       end
@@ -504,11 +559,12 @@ module exi_ingress
   end
 
   // outstanding count and registered ready; a lookup counts until its
-  // response has left
+  // response has left, and needs a free queue slot
   assign lookups_allowed = lookup_enable & init_done & ~bist_mode;
-  assign used_kept = used - {5'd0, lkrsp_valid & lkrsp_ready};
-  assign ready_if_accept = lookups_allowed & (used_kept < 6'd31);
-  assign ready_if_not = lookups_allowed & (used_kept < 6'd32);
+  assign used_kept = used - {{ORDER_W{1'b0}}, lkrsp_valid & lkrsp_ready};
+  assign free_after = {1'b0, free_count} + {4'd0, freed_count};
+  assign ready_if_accept = lookups_allowed & (used_kept < COUNT_W'(REORDER_DEPTH - 1)) & (free_after > 7'd1);
+  assign ready_if_not = lookups_allowed & (used_kept < COUNT_W'(REORDER_DEPTH)) & (free_after != 7'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -519,11 +575,11 @@ module exi_ingress
       if (accept) begin
         tail <= tail + 1'b1;
       end
-      used <= used_kept + {5'd0, accept};
+      used <= used_kept + {{ORDER_W{1'b0}}, accept};
       lkreq_ready <= accept ? ready_if_accept : ready_if_not;
     end
   end
 
-  assign idle = (used == 6'd0);
+  assign idle = (used == '0);
 
 endmodule

@@ -6,6 +6,7 @@ package exi_pkg;
   parameter int ROWS = 256;
   parameter int WAYS = 4;
   parameter int SLOTS = 32;
+  parameter int REORDER_DEPTH = 64;
   parameter int WHEEL_SLOTS = 256;
   parameter int MACROS = 17;
 
