@@ -54,7 +54,9 @@ export PRE_FINAL_REPORT_TCL = $(EXI_FLOW_DIR)/final_layer_rc.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EXI_FLOW_DIR)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers.tcl
+# the grade's soft keep-out at the central column's north end: with the 64-place reorder buffer in the
+# north strip, global routing overflowed 104 gcell edges there without it and 38 with it
+export PRE_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/global_place_before.tcl
 export POST_GLOBAL_PLACE_TCL = $(EXI_FLOW_DIR)/port_buffers_at_pins.tcl
 export DONT_BUFFER_PORTS = 1
 export EXI_INPUT_PORT_BUFFER ?= BUFx2_ASAP7_75t_R

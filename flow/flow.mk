@@ -27,7 +27,7 @@ EXI_STAGE_SCRIPTS = \
   2_2_floorplan_macro:geometry.tcl,macro_place.tcl \
   2_4_floorplan_pdn:pdn.tcl \
   3_1_place_gp_skip_io:scan_stitch.tcl \
-  3_3_place_gp:port_buffers.tcl,port_buffers_at_pins.tcl \
+  3_3_place_gp:global_place_before.tcl,port_buffers.tcl,exi_1g/crossing_keepout.tcl,port_buffers_at_pins.tcl \
   3_5_place_dp:place_checks.tcl \
   4_1_cts:config_route.mk,clock_trunk.tcl,clock_taps.tcl,post_cts.tcl
 
