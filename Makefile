@@ -1,7 +1,7 @@
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
-include eco/eco.mk
+include scripts/saturation.mk
 include grade/grade.mk
 include scripts/seeds.mk
 include scripts/traces.mk
@@ -25,7 +25,7 @@ FLOORPLAN_CHECK ?= scripts/check_floorplan
 # checks of the function in CI: the bench, its coverage since RTL freeze, and mutants
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: synth model bench equivalence signoff eco-signoff pin-order ci ci-function ci-eco ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
+.PHONY: synth model bench equivalence signoff pin-order ci ci-function ci-saturation ci-place ci-equivalence ci-early ci-floorplan ci-floorplan-cases
 
 # synthesis
 synth: $(SYNTHESIS_NETLIST)
@@ -41,7 +41,7 @@ model:
 	$(MAKE) -C model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/exi-bench
 
 # the placed netlist against the RTL
 equivalence: $(SYNTHESIS_NETLIST)
@@ -57,9 +57,9 @@ side_by_side = mkdir -p build/logs && \
     echo "$(firstword $(1)): exit $$first_status, $(firstword $(2)): exit $$second_status"; \
     test $$first_status -eq 0 && test $$second_status -eq 0; }
 
-# the whole build and sign-off run: layout, extraction for the hold ECO, the ECO,
-# then every check, IR at full MBIST activity, and the project's own checks; the 1.0 GHz grade's
-# layout runs beside release 2.0's, and its sign-off follows release 2.1's
+# the whole build and sign-off run: layout, extraction for the hold ECO, then every check, IR at full
+# MBIST activity, the project's own checks and the hand-off views; the 1.0 GHz grade's layout runs
+# beside the 800 MHz one, and its sign-off follows
 ECO_PARASITICS := build/signoff/eco-parasitics
 
 signoff: synth grade-synth
@@ -71,24 +71,11 @@ signoff: synth grade-synth
 	$(MAKE) checks CHECK_NETLIST=$(EXI_RESULTS)/6_final.v CHECK_DEF=$(EXI_RESULTS)/6_final.def \
 	  CLOCK_DATABASE=$(EXI_RESULTS)/6_final.odb CLOCK_SPEF=$(EXI_RESULTS)/6_final.spef
 	$(MAKE) worst-paths SIGNOFF_RUN=build/signoff/exi OUT=build/signoff/exi_worst_paths.rst
-	$(MAKE) eco-signoff
+	$(MAKE) -j 3 handoff EXI_THREADS=4
 	$(MAKE) grade-signoff
 
-# the long-walk count as an ECO on that database, its sign-off and own checks, and the hand-off
-# views of release 2.1 from it
-eco-signoff:
-	$(MAKE) eco-layout
-	signoff run $(ECO_CONFIG) -j $(THREADS)
-	signoff run signoff/exi_eco1_mbist.toml -j $(THREADS)
-	$(MAKE) checks CHECK_NETLIST=$(ECO_RESULTS)/6_final.v CHECK_DEF=$(ECO_RESULTS)/6_final.def \
-	  CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  CHAIN_LIST=$(ECO_REPORTS)/scan_chains.txt HOLD_FINAL_DATABASE=$(ECO_RESULTS)/6_final.odb \
-	  CHECKS_WORK=$(CURDIR)/$(ECO_DIR)/checks EXI_DESIGN=$(ECO_DESIGN)
-	$(MAKE) worst-paths SIGNOFF_RUN=build/signoff/exi_eco1 OUT=build/signoff/exi_eco1_worst_paths.rst
-	$(MAKE) -j 3 handoff EXI_THREADS=4 EXI_SIGNOFF_CONFIG=$(CURDIR)/$(ECO_CONFIG) EXI_SIGNOFF_RUN=$(CURDIR)/build/signoff/exi_eco1
-
 # CI, step by step; every step runs, and any failure fails the whole
-CI_STEPS := function eco grade-function random place equivalence early floorplan floorplan-cases grade-early grade-floorplan
+CI_STEPS := function saturation grade-function random place equivalence early floorplan floorplan-cases grade-early grade-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -104,14 +91,12 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/exi-function
 
-# the ECO's patched copy: its lock, design and bench checks, and the count's saturation on RTL
-ci-eco: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS)
-	$(MAKE) eco-saturation
+ci-saturation:
+	$(MAKE) saturation
 
-# release 2.0's placement and the grade's side by side
+# the 800 MHz placement and the grade's side by side
 ci-place: synth grade-synth
 	@$(call side_by_side,place EXI_THREADS=$(CI_PLACE_THREADS),grade-place GRADE_THREADS=$(CI_PLACE_THREADS))
 

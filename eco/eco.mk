@@ -1,4 +1,5 @@
 # long-walk count, an ECO on release 2.0's routed database
+# kept for releases 2.1 to 3.2; it runs at tag v3.2 (commit 4962ba4), outside today's build
 ECO_NAME := long_walks
 ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/*.patch)
 ECO_DIR := build/eco/$(ECO_NAME)
@@ -89,18 +90,6 @@ eco-layout-cases: $(ECO_DIR)/cones.tcl
 eco-picture:
 	python3 scripts/eco_picture.py $(EXI_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
 	  "$(filter-out %tech_1x_201209.lef,$(EXI_LEFS))" $(EXI_WORK)/$(ECO_VARIANT)_cells.png
-
-# the count's saturation, on RTL only: the sign-off bench can't set a register inside the design, so a top
-# of its own sets the count before the test drives it past all ones
-SATURATION_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-SATURATION_MODELS := models/exi_fault_pkg.sv models/fakeregfile_32x46.sv models/fakeram_256x128.sv \
-  models/fakeram7_256x256.sv models/fakeram7_256x32.sv
-# $(call saturation_run,SOURCE,DESIGN_FILES,PERIOD_NS,FOLDER)
-saturation_run = mkdir -p $(4) && \
-  { echo "+incdir+$(1)/tb"; for file in $(SATURATION_CELL_MODELS) $(2) $(1)/tb/exi_tb_pkg.sv $(1)/tb/exi_ref_pkg.sv \
-      $(SATURATION_MODELS) $(1)/tb/exi_tb.sv $(1)/tb/exi_saturation_tb.sv; do echo $$file; done; } > $(4)/files.f && \
-  { $(SIMULATE) -f $(4)/files.f --top exi_saturation_tb +test=long_walks_saturation +period_ns=$(3) > $(4)/run.log 2>&1; \
-    grep "^BENCH PASS" $(4)/run.log || { tail -20 $(4)/run.log; echo "saturation run failed, log in $(4)/run.log"; exit 1; }; }
 
 .PHONY: eco-saturation
 eco-saturation: $(ECO_DESIGN)

@@ -1,5 +1,5 @@
-# release 3.0: the 1.0 GHz grade, a new full layout of release 2.1's function in the same slot;
-# release 2.0's and 2.1's files are only read here, never changed
+# the 1.0 GHz grade: a full layout of a copy of rtl/ and tb/ with a 1.0 ns core period, in the slot of
+# the 800 MHz layout, whose files are only read here, never changed
 GRADE := exi_1g
 GRADE_DIR := build/$(GRADE)
 GRADE_SRC := $(GRADE_DIR)/src
@@ -16,15 +16,15 @@ GRADE_DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(o
 
 .PHONY: grade-source grade-synth grade-bench
 
-# release 2.1's patched copy, then the grade's own patches in name order
+# a copy of the checkout's rtl/, tb/ and design.json, then the grade's own patches in name order
 grade-source: $(GRADE_DESIGN)
 
-$(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_PATCHES) scripts/grade_design.py
+$(GRADE_DESIGN): design.json $(wildcard rtl/* tb/*) $(GRADE_PATCHES) scripts/grade_design.py
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(GRADE_SRC)/
+	cp -r rtl tb design.json $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
-	python3 scripts/grade_design.py $(GRADE_DESIGN) --source $(ECO_SRC) --target $(GRADE_SRC) \
+	python3 scripts/grade_design.py $(GRADE_DESIGN) --target $(GRADE_SRC) \
 	  --period-ns $(GRADE_PERIOD_NS) --flow-config flow/$(GRADE)/config.mk --flow-sdc $(GRADE_CONSTRAINTS)/func.sdc
 
 grade-synth: $(GRADE_SYNTH_NETLIST)
@@ -37,7 +37,7 @@ $(GRADE_SYNTH_NETLIST): $(GRADE_DESIGN) $(wildcard constraints/*.sdc $(GRADE_CON
 	@grep -E "FLOW-04[012]|slvt cells" $(GRADE_SYNTH_DIR)/synth.log
 
 grade-bench: $(GRADE_DESIGN)
-	signoff run $(GRADE_CONFIG) --only lock,design,bench
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/$(GRADE)-bench
 
 # layout: the stock flow with the grade's settings, in its own work folder
 GRADE_FLOW_DIR := $(CURDIR)/flow/$(GRADE)
@@ -143,7 +143,7 @@ grade-timing:
 	  END {for (unit in count) printf "%6d %9.1f  %s\n", count[unit], worst[unit], unit}' \
 	  $(GRADE_REPORTS)/$(GRADE_STAGE)_violators.txt | sort -k2,2n | head -40
 
-# hold ECO on sign-off's parasitics, as release 2.0's, on the grade's final database
+# hold ECO on sign-off's parasitics, as the 800 MHz layout's, on the grade's final database
 GRADE_PARASITICS := build/signoff/$(GRADE)-parasitics
 GRADE_ECO_SPEF_DIR ?= $(CURDIR)/$(GRADE_PARASITICS)/parasitics
 .PHONY: grade-eco
@@ -154,7 +154,7 @@ grade-eco:
 	$(GRADE_ORFS) do-6_report do-gds
 	$(call grade_picture,6_final)
 
-# every own check of releases 2.x on the grade's routed design, against the grade's targets; the floorplan
+# every own check of the 800 MHz layout on the grade's routed design, against the grade's targets; the floorplan
 # and scan check reads the placed design, in grade-place
 GRADE_CHECK_TARGETS := EXI_SKEW_MAX_PS=50 EXI_INSERTION_PS=390 EXI_INSERTION_TOLERANCE_PS=60 \
   EXI_FLOW_HOLD_BUDGET=2500 EXI_ECO_HOLD_BUDGET=500
@@ -188,7 +188,7 @@ grade-handoff:
 # CI: the grade's lock, design and bench checks, early sign-off and the floorplan and scan check on its placed design
 .PHONY: ci-grade-function ci-grade-early ci-grade-floorplan
 ci-grade-function: grade-source
-	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/$(GRADE)-function
 	$(MAKE) grade-saturation
 
 ci-grade-early:
@@ -209,7 +209,7 @@ grade-congestion-map:
 grade-saturation: $(GRADE_DESIGN)
 	@$(call saturation_run,$(GRADE_SRC),$(GRADE_DESIGN_FILES),$(GRADE_PERIOD_NS),$(GRADE_DIR)/saturation)
 
-# the hand-off views of the grade come from release 2.x's hand-off rules, with the grade's mode constraints:
+# the hand-off views of the grade come from the 800 MHz layout's hand-off rules, with the grade's mode constraints:
 # these explicit rules stand before the pattern rules that read constraints/MODE.sdc
 GRADE_HANDOFF_WORK = $(GRADE_WORK)/handoff
 GRADE_MODE_SDC_func := $(CURDIR)/$(GRADE_CONSTRAINTS)/func.sdc

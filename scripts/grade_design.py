@@ -1,27 +1,25 @@
-"""Writes the design.json of the 1.0 GHz grade's copy (release 3.0) from release 2.1's patched copy.
+"""Writes the design.json of the 1.0 GHz grade's copy of rtl/ and tb/ (release 3.0 and later).
 
-The copy's files move from release 2.1's folder to the grade's, the core clock takes the grade's period,
-and the flow entries name the grade's settings and constraints.
+The copy's files move into the grade's folder, the core clock takes the grade's period, and the flow
+entries name the grade's settings and constraints.
 """
 import argparse
 import json
 
 parser = argparse.ArgumentParser()
 parser.add_argument("design", help="the grade copy's design.json, rewritten in place")
-parser.add_argument("--source", required=True, help="the folder of the copy that it was taken from")
 parser.add_argument("--target", required=True, help="the grade copy's folder")
 parser.add_argument("--period-ns", type=float, required=True)
 parser.add_argument("--flow-config", required=True)
 parser.add_argument("--flow-sdc", required=True)
 args = parser.parse_args()
 
-source = args.source.rstrip("/") + "/"
 target = args.target.rstrip("/") + "/"
 design = json.load(open(args.design))
 
 
 def moved(name):
-    return target + name[len(source):] if name.startswith(source) else name
+    return target + name if name.split("/")[0] in ("rtl", "tb") else name
 
 
 for key in ("files", "inc"):
@@ -38,8 +36,9 @@ clocks[0]["target_ns"] = args.period_ns
 design["flow"]["config"] = args.flow_config
 design["flow"]["sdc"] = [args.flow_sdc]
 
-leftover = [name for name in design["files"] + design["bench"]["files"] if name.startswith(source)]
-if leftover:
-    raise SystemExit(f"{args.design}: files still in {source}: {leftover}")
+# the grade simulates and synthesizes only its own copy
+outside = [name for name in design["files"] + design["bench"]["files"] + [design["model"]] if not name.startswith(target)]
+if outside:
+    raise SystemExit(f"{args.design}: files outside {target}: {outside}")
 json.dump(design, open(args.design, "w"), indent=2)
 open(args.design, "a").write("\n")

@@ -1,22 +1,22 @@
-# the random test at many seeds, at both clock rates, in the simulator and in Verilator, on release 2.0's
-# RTL, release 2.1's patched copy and the grade's copy; outside CI, which runs a few seeds of it
+# the random test at many seeds, at both clock rates, in the simulator and in Verilator, on the checkout's RTL
+# and the grade's copy; outside CI, which runs a few seeds of it
 SEEDS ?= 1-40
-RTLS ?= release-2.0 release-2.1 grade
+RTLS ?= rtl grade
 SEED_PERIODS ?= 1.25 $(GRADE_PERIOD_NS)
 SEED_TIMEOUT ?= 300
 JOBS ?= 6
 SEEDS_OUT ?= build/random-seeds
 
 .PHONY: random-seeds
-random-seeds: $(ECO_DESIGN) $(GRADE_DESIGN)
+random-seeds: $(GRADE_DESIGN)
 	python3 scripts/random_seeds.py --out $(SEEDS_OUT) --jobs $(JOBS) --seeds "$(SEEDS)" --rtls "$(RTLS)" \
 	  --periods "$(SEED_PERIODS)" --timeout $(SEED_TIMEOUT) \
-	  --rtl release-2.0=design.json --rtl release-2.1=$(ECO_DESIGN) --rtl grade=$(GRADE_DESIGN) \
+	  --rtl rtl=design.json --rtl grade=$(GRADE_DESIGN) \
 	  --cell-models "$(SATURATION_CELL_MODELS)" --macro-models "$(SATURATION_MODELS)" \
 	  --simulate "$(SIMULATE_SERIAL)" --simulator-own-lines '$(SIMULATE_OWN_LINES)' \
 	  --simulator-error-lines '$(SIMULATE_ERROR_LINES)'
 
-# CI: four seeds beyond sign-off's, on the three copies that CI simulates
+# CI: four seeds beyond sign-off's, on the two copies that CI simulates
 CI_SEEDS := 101-104
 
 .PHONY: ci-random

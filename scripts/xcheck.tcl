@@ -12,7 +12,7 @@ if {$design eq "rtl"} {
   # a patched copy sets EXI_SOURCE_ROOT
   set sources [expr {[info exists env(EXI_SOURCE_ROOT)] && $env(EXI_SOURCE_ROOT) ne "" ? $env(EXI_SOURCE_ROOT) : $root}]
   set description_file [file join $sources design.json]
-  # an ECO's design.json names its patched files from the project's root
+  # a copy's design.json names its files from the project's root
   if {[info exists env(EXI_DESIGN)] && $env(EXI_DESIGN) ne ""} {
     set sources $root
     set description_file [file join $root $env(EXI_DESIGN)]
