@@ -12,7 +12,7 @@ SYNTHESIS_SCRIPT := tools/synth.tcl
 SYNTHESIS_DIR := build/exi/synth
 SYNTHESIS_NETLIST := $(SYNTHESIS_DIR)/exi_top.v
 SYNTHESIS_STAGES := $(SYNTHESIS_DIR)/stages
-# the folder of a run's log and record; a patched copy synthesizes into its own
+# the folder of a run's log and record; the grade's copy synthesizes into its own
 SYNTHESIS_LOG_DIR ?= $(SYNTHESIS_DIR)
 SYNTHESIS_VTS := LVT RVT SLVT
 SYNTHESIS_CELL_LIBS := $(foreach vt,$(SYNTHESIS_VTS), \
