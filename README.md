@@ -225,17 +225,16 @@ or a failing test.
 
 ## ECOs
 
-A change to the released block is made as an ECO on release 2.0's routed
-database, so that `rtl/`, `tb/` and the layout scripts stay as they are and
-`make` still rebuilds release 2.0. The long-walk count (release 2.1) is the
-patches `eco/long_walks/rtl.patch` and `eco/long_walks/tb.patch`, which
-`make eco-source` applies to a copy in `build/eco/long_walks/src`;
-`eco/long_walks/registers` names the registers whose next state the patch
-changes. `make eco-layout` synthesizes the copy, copies the cones of the new
-and changed registers into release 2.0's final database with
-`flow/eco_patch.tcl`, and places, clocks, stitches, repairs and routes them
-there. `signoff/exi_eco1.toml` (with a `[frozen]` table and its own goals) and
-`signoff/exi_eco1_mbist.toml` sign it off.
+Releases 2.1 to 3.2 carried the long-walk count (register LONG_WALKS at 0x0c)
+as an ECO on release 2.0's routed database: the patches in `eco/long_walks/`
+applied to a copy, whose cones `flow/eco_patch.tcl` copied into release 2.0's
+final database, signed off by `signoff/exi_eco1.toml` (with a `[frozen]` table
+and its own goals) and `signoff/exi_eco1_mbist.toml`. Since commit 79ef918
+`rtl/` and `tb/` hold the count, and both layouts are built in full from them.
+The ECO's files (`eco/eco.mk`, `eco/long_walks/`, `flow/eco_patch.tcl`,
+`scripts/eco_*.py` and the two configurations) stay in the tree outside the
+build, and run at tag `v3.2`. The hold ECO on sign-off's parasitics
+(`make eco`, `make grade-eco`) remains a stage of each layout.
 
 ## Documents
 
@@ -262,20 +261,19 @@ machine; `make model` also needs Debian's `rumur`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, the lock, design and bench checks of the ECO's patched copy and of the grade's copy with the saturation test on each, random at seeds 101 to 104 at both clock rates on the three copies in the simulator and in Verilator, synthesis and placement of release 2.0 and of the grade side by side, equivalence of release 2.0's placed netlist, early sign-off and the floorplan and scan check of both placed designs, and the floorplan check's bad inputs |
+| `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, the long-walk count's saturation test on `rtl/`, the lock, design and bench checks of the grade's copy with its saturation test, random at seeds 101 to 104 at both clock rates on `rtl/` and the grade's copy in the simulator and in Verilator, synthesis and placement of the 800 MHz layout and of the grade side by side, equivalence of the 800 MHz placed netlist, early sign-off and the floorplan and scan check of both placed designs, and the floorplan check's bad inputs |
 | `make synth` | synthesis to `build/exi/synth/exi_top.v` |
 | `make place` | the layout through global placement |
-| `make signoff` | release 2.0's layout beside the grade's, release 2.0's hold ECO, every sign-off check of the block and of its MBIST variant and the own checks; then the long-walk ECO, every sign-off check of `exi_eco1` and its MBIST variant, the own checks on the ECO netlist and the hand-off views from the ECO database; then the grade's hold ECO, sign-off of `exi_1g` and `exi_1g_mbist`, its own checks and hand-off views (release 2.x alone took 153 minutes on 8 threads, run release-2.1; with the grade, 266 minutes, the last 85 of them beside the grade's release run, run release-3.1; 227 minutes in run release-3.2, with the release run in a second checkout) |
-| `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-final` | the grade's copy (release 2.1's with a 1.0 ns core period), its synthesis, placement with its floorplan and scan check, and the layout to GDS (`grade/grade.mk`, settings in `flow/exi_1g/`, constraints in `constraints/exi_1g/`) |
+| `make signoff` | both syntheses, the 800 MHz layout beside the grade's, the 800 MHz hold ECO, every sign-off check of `exi` and of `exi_mbist`, the own checks on its routed netlist, its worst paths and its hand-off views; then the grade's hold ECO, sign-off of `exi_1g` and `exi_1g_mbist`, its own checks and hand-off views |
+| `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-final` | the grade's copy (`rtl/`, `tb/` and `design.json` with a 1.0 ns core period, and the patches of `grade/patches/`), its synthesis, placement with its floorplan and scan check, and the layout to GDS (`grade/grade.mk`, settings in `flow/exi_1g/`, constraints in `constraints/exi_1g/`) |
 | `make grade-eco`, `make grade-checks`, `make grade-handoff` | the grade's hold ECO on sign-off's parasitics, its own checks against its targets, and its hand-off views into `build/exi_1g/handoff/` |
 | `make grade-timing`, `make grade-congestion-map` | setup at the slow corner of any stage with the violations by unit, and the routing demand map with the overflowed gcells |
-| `make eco-saturation`, `make grade-saturation` | the long-walk count's saturation test on the ECO's and the grade's RTL |
-| `make eco-source`, `make eco-synth`, `make eco-layout` | the ECO's patched copy, its synthesis, and the ECO stage on release 2.0's final database (`make eco-layout-cases` shows the stage stopping on a cone end joined to a port net) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a signed-off routed design into `build/exi/handoff/` (`make signoff` passes it the ECO's configuration and run) |
+| `make saturation`, `make grade-saturation` | the long-walk count's saturation test on `rtl/` at 1.25 ns and on the grade's copy at 1.0 ns |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of a signed-off routed design into `build/exi/handoff/` |
 | `make checks` | the own checks: scan shift through every chain, four-state run after reset, SLVT share and utilization, clock insertion and skew, hold buffers by class against their budget |
 | `make model` | the protocol models, outside CI |
-| `make random-seeds` | random at seeds 1 to 40 (SEEDS), at 1.25 and 1.0 ns, in the simulator and in Verilator, on release 2.0's RTL, release 2.1's copy and the grade's copy (RTLS), 480 runs in about two minutes at 8 jobs; fails on any failed run or on draws that differ between the two simulators, outside CI (CI runs seeds 101 to 104) |
-| `make bench-traces` | the stimulus of every bench run of release 2.0 and 2.1 in both simulators, compared line by line, outside CI |
+| `make random-seeds` | random at seeds 1 to 40 (SEEDS), at 1.25 and 1.0 ns, in the simulator and in Verilator, on `rtl/` and the grade's copy (RTLS), 320 runs; fails on any failed run or on draws that differ between the two simulators, outside CI (CI runs seeds 101 to 104) |
+| `make bench-traces` | the stimulus of every bench run of `rtl/` at 1.25 ns and of the grade's copy at 1.0 ns in both simulators, compared line by line, outside CI |
 | `make consume-probe` | the bench with a probe of each consumption's claim, unlink and free, the twelve runs, random at seeds 1 to 40 and seven directed hold-back cases, against the interface specification's bounds, outside CI (about 10 minutes) |
 
 `build/` may be a link to a folder outside the checkout; a clean checkout
