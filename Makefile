@@ -61,13 +61,15 @@ side_by_side = mkdir -p build/logs && \
 # MBIST activity, the project's own checks and the hand-off views; the 1.0 GHz grade's layout runs
 # beside the 800 MHz one, and its sign-off follows
 ECO_PARASITICS := build/signoff/eco-parasitics
+# SIGNOFF_FLAGS=--record writes each configuration's figures into runs/signoff.csv, one run at a time
+SIGNOFF_FLAGS ?=
 
 signoff: synth grade-synth
 	@$(call side_by_side,final,grade-layout)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(ECO_PARASITICS)
 	$(MAKE) eco EXI_ECO_SPEF_DIR=$(CURDIR)/$(ECO_PARASITICS)/parasitics
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	signoff run signoff/exi_mbist.toml -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/exi_mbist.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_NETLIST=$(EXI_RESULTS)/6_final.v CHECK_DEF=$(EXI_RESULTS)/6_final.def \
 	  CLOCK_DATABASE=$(EXI_RESULTS)/6_final.odb CLOCK_SPEF=$(EXI_RESULTS)/6_final.spef
 	$(MAKE) worst-paths SIGNOFF_RUN=build/signoff/exi OUT=build/signoff/exi_worst_paths.rst

@@ -175,8 +175,8 @@ grade-layout: grade-synth
 grade-signoff: grade-layout
 	signoff run $(GRADE_CONFIG) --only parasitics -j $(THREADS) --out $(GRADE_PARASITICS)
 	$(MAKE) grade-eco GRADE_ECO_SPEF_DIR=$(CURDIR)/$(GRADE_PARASITICS)/parasitics
-	signoff run $(GRADE_CONFIG) -j $(THREADS)
-	signoff run signoff/$(GRADE)_mbist.toml -j $(THREADS)
+	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(GRADE)_mbist.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) grade-checks
 	$(MAKE) worst-paths SIGNOFF_RUN=build/signoff/$(GRADE) OUT=build/signoff/$(GRADE)_worst_paths.rst
 	$(MAKE) grade-handoff
