@@ -634,6 +634,12 @@ package exi_ref_pkg;
       return !ctrl[bit_index];
     endfunction
 
+    function bit ctrl_surely_set(int bit_index);
+      if (ctrl_changing)
+        return ctrl[bit_index] && ctrl_before[bit_index];
+      return ctrl[bit_index];
+    endfunction
+
     function void check_register_read(bit [7:0] address, bit [31:0] data, longint from, longint upto,
                                        bit bist_mode, bit bist_done, bit bist_fail);
       bit [31:0] expect_value;

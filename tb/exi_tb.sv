@@ -81,6 +81,8 @@ module exi_tb;
   bit [63:0] name_mix;
   exi_ref_model model;
   int bench_errors;
+  // mixes of the workload under the promised rate, which fail the run with $error
+  string rate_shortfall;
   bit verbose_resets;
   // +trace_draws prints the stimulus as the edges of its own clock sample it,
   // to compare two simulators: resets and BIST mode, accepted lookups and
@@ -243,6 +245,8 @@ module exi_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d errors", total);
+    if (rate_shortfall != "")
+      $error("lookups per 1,000 cycles under 990:%s", rate_shortfall);
     $finish;
   endtask
 
@@ -355,6 +359,9 @@ module exi_tb;
         fail("cmd_ready high while commands are disabled");
       if (outstanding() >= MAX_OUTSTANDING && lkreq_ready !== 1'b0)
         fail($sformatf("lkreq_ready high with %0d lookups outstanding", outstanding()));
+      if (outstanding() < READY_OUTSTANDING && lkreq_ready !== 1'b1 && model.ctrl_surely_set(0) && !bist_mode &&
+          !(cyc >= quiet_from && cyc <= quiet_until))
+        fail($sformatf("lkreq_ready low with %0d lookups outstanding while lookups are enabled", outstanding()));
       if (previous_response_valid && !previous_response_ready &&
           (lkrsp_valid !== 1'b1 || lkrsp_data !== previous_response_data))
         fail("lookup response dropped or changed while not taken");

@@ -8,7 +8,11 @@ package exi_tb_pkg;
   localparam int LANES = 4;
   localparam int LANE_NODES = 512;
   localparam int ROW_WAYS = 4;
-  localparam int MAX_OUTSTANDING = 32;
+  // lkreq_ready is high below READY_OUTSTANDING lookups outstanding, may be
+  // low from there while that many wait for their walk's decision, and is
+  // low at MAX_OUTSTANDING
+  localparam int READY_OUTSTANDING = 32;
+  localparam int MAX_OUTSTANDING = 64;
   localparam int WALK_CONTEXTS = 4;
   localparam int INIT_CYCLES = 256;
   localparam int CORE_RESET_MIN = 8;

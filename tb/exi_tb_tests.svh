@@ -1,5 +1,5 @@
   // ------------------------------------------------------------------
-  // workload: 256 keys of three nodes, a lookup offered every cycle
+  // workload: a lookup offered every cycle over keys of every lane
   // ------------------------------------------------------------------
 
   task automatic install_chains(int count, int timeout, ref chain_t chains[$]);
@@ -28,22 +28,69 @@
     end
   endtask
 
-  task automatic test_workload();
-    chain_t chains[$];
-    int window;
+  // nine nodes for each key, all at one remote address, exact on address
+  // and port; remote ports 1 to 9 are inserted in turn, so port p matches at
+  // depth 10 - p
+  typedef struct {
+    bit [31:0] key;
+    bit [127:0] address;
+  } deep_key_t;
+
+  localparam int DEEP_NODES = 9;
+
+  task automatic install_deep_keys(int per_lane, ref deep_key_t keys[$]);
+    int in_bucket[int];
+    bit [31:0] used[bit [31:0]];
+    int handles[$];
+    int generations[$];
+    keys.delete();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < per_lane; i++) begin
+        deep_key_t k;
+        int bucket;
+        do begin
+          k.key = key_in_lane(lane);
+          bucket = hash_bucket(k.key, model.seed);
+        end while (used.exists(k.key) || (in_bucket.exists(bucket) && in_bucket[bucket] >= ROW_WAYS));
+        used[k.key] = 1;
+        in_bucket[bucket] = in_bucket.exists(bucket) ? in_bucket[bucket] + 1 : 1;
+        k.address = rng.next128();
+        keys.push_back(k);
+      end
+    for (int port = 1; port <= DEEP_NODES; port++)
+      foreach (keys[i])
+        send_command(make_insert(keys[i].key, keys[i].address, 128, 16'(port), 16'hffff, 8191, 0));
+    wait_commands();
+    foreach (keys[i]) begin
+      model.live_handles(keys[i].key, handles, generations);
+      if (handles.size() != DEEP_NODES)
+        fail($sformatf("key %08h holds %0d nodes after %0d inserts", keys[i].key, handles.size(), DEEP_NODES));
+    end
+  endtask
+
+  function automatic lookup_t deep_lookup(deep_key_t k, int depth);
+    return make_lookup(k.key, k.address, 16'(DEEP_NODES + 1 - depth));
+  endfunction
+
+  // depth 1, then one node deeper with probability 1/2 at each step
+  function automatic int geometric_depth();
+    int depth;
+    depth = 1;
+    while (depth < DEEP_NODES && rng.below(2) == 1)
+      depth++;
+    return depth;
+  endfunction
+
+  // 7 in 8 at depth 1, 1 in 8 at depth 9
+  function automatic int bimodal_depth();
+    return rng.below(8) == 0 ? DEEP_NODES : 1;
+  endfunction
+
+  // lookups accepted per 1,000 cycles over a steady window after a warm-up
+  // of 500; the offered lookups must outlast the window
+  task automatic measure_rate(string mix, int window, output int rate, output int peak);
     longint first;
     longint counted;
-    int rate;
-    watchdog_cycles = 80000;
-    window = 10000;
-    power_on();
-    configure(random_seed(), TICK_PERIOD_RESET, 3'b111);
-    install_chains(256, 8191, chains);
-    wait_cycles(50);
-
-    // steady window after a warm-up of 500 lookups
-    for (int i = 0; i < window + 2000; i++)
-      lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
     first = lookups_accepted;
     while (lookups_accepted < first + 500)
       @(posedge core_clk);
@@ -52,13 +99,79 @@
     wait_cycles(window);
     counted = lookups_accepted - counted;
     rate = int'(counted * 1000 / window);
-    $display("FIGURE lookups_per_kcycle %0d", rate);
-    $display("FIGURE peak_reorder %0d", peak_outstanding);
-    if (rate < 990)
-      fail($sformatf("%0d lookups per 1,000 cycles over the steady window, at least 990 promised", rate));
+    peak = peak_outstanding;
+    if (lookup_queue.size() == 0)
+      fail($sformatf("the %s mix ran out of lookups inside its window", mix));
     lookup_queue.delete();
-    quiet_count_check("after the workload");
+    $display("FIGURE lookups_per_kcycle_%s %0d", mix, rate);
+  endtask
+
+  // the sustained rate in three mixes with a mean walk of two nodes, keys
+  // spread over the four lanes and a lookup offered in every cycle: chains
+  // of three with the match at depth 1 to 3, and nine nodes a key with the
+  // match at a geometric depth and at depth 1 or 9
+  task automatic test_workload();
+    chain_t chains[$];
+    deep_key_t keys[$];
+    string mixes[3];
+    int rates[3];
+    int peaks[3];
+    int offered_depth;
+    int lowest;
+    int peak;
+    watchdog_cycles = 150000;
+    mixes = '{"uniform", "geometric", "bimodal"};
+
+    // chains of three
+    power_on();
+    configure(random_seed(), TICK_PERIOD_RESET, 3'b111);
+    install_chains(256, 8191, chains);
+    wait_cycles(50);
+    for (int i = 0; i < 12000; i++)
+      lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
+    measure_rate(mixes[0], 10000, rates[0], peaks[0]);
+    quiet_count_check("after the uniform mix");
     reg_read_check(R_STATUS);
+
+    // nine nodes a key, 12 keys a lane, timer off
+    power_on();
+    configure(random_seed(), TICK_PERIOD_RESET, 3'b011);
+    install_deep_keys(12, keys);
+    wait_cycles(50);
+    for (int mix = 1; mix < 3; mix++) begin
+      offered_depth = 0;
+      for (int i = 0; i < 8000; i++) begin
+        int pick;
+        int depth;
+        pick = rng.below(keys.size());
+        depth = mix == 1 ? geometric_depth() : bimodal_depth();
+        offered_depth += depth;
+        lookup_queue.push_back(deep_lookup(keys[pick], depth));
+      end
+      $display("%s mix: 8000 lookups offered over %0d keys, mean depth %0.3f", mixes[mix], keys.size(),
+               real'(offered_depth) / 8000.0);
+      measure_rate(mixes[mix], 6000, rates[mix], peaks[mix]);
+      quiet_count_check($sformatf("after the %s mix", mixes[mix]));
+    end
+    reg_read_check(R_STATUS);
+
+    lowest = rates[0];
+    peak = peaks[0];
+    foreach (rates[mix]) begin
+      if (rates[mix] < lowest)
+        lowest = rates[mix];
+      if (peaks[mix] > peak)
+        peak = peaks[mix];
+      $display("%s mix: %0d lookups per 1,000 cycles, peak %0d outstanding", mixes[mix], rates[mix], peaks[mix]);
+    end
+    $display("FIGURE lookups_per_kcycle %0d", lowest);
+    $display("FIGURE peak_reorder %0d", peak);
+    foreach (rates[mix])
+      if (rates[mix] < 990) begin
+        fail($sformatf("%s mix: %0d lookups per 1,000 cycles over the steady window, at least 990 promised", mixes[mix],
+                       rates[mix]));
+        rate_shortfall = {rate_shortfall, $sformatf(" %s %0d", mixes[mix], rates[mix])};
+      end
   endtask
 
   // nothing in flight, no node due, and every ended node past the bound of
@@ -1006,6 +1119,120 @@
     settle();
   endtask
 
+  // no node of the bucket is linked now or can be later
+  function automatic bit bucket_unused(int bucket);
+    int lane;
+    lane = bucket / 256;
+    foreach (model.lane_nodes[lane][i])
+      if (model.lane_nodes[lane][i].bucket == bucket && model.possibly_linked(model.lane_nodes[lane][i], cyc, NEVER))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit [31:0] key_in_unused_bucket(int lane);
+    bit [31:0] k;
+    do
+      k = key_in_lane(lane);
+    while (!bucket_unused(hash_bucket(k, model.seed)));
+    return k;
+  endfunction
+
+  // the notice of a delete or refresh that names an action which an earlier
+  // notice already carries
+  task automatic change_now(command_t c, output notice_t n);
+    notice_by_action.delete(int'(c.action));
+    send_command(c);
+    notice_of(c.action, n);
+  endtask
+
+  // a row-full refusal in a lane whose free list holds a consumed one-shot
+  // node that no insert has taken: a delete and a refresh of it sent after
+  // the refusal are answered consumed, and the lane's next insert takes its
+  // handle with the generation one above
+  task automatic row_full_after_consumption();
+    bit [31:0] row_keys[5];
+    notice_t row_nodes[4];
+    bit [31:0] key;
+    bit [127:0] address;
+    notice_t shot;
+    notice_t refused;
+    notice_t answer;
+    notice_t taken;
+    int lane;
+    int bucket;
+    lane = rng.below(LANES);
+    reg_write_value(R_TICK_PERIOD, 800);
+    settle_timer();
+
+    // four keys fill one master row of the lane
+    do
+      bucket = lane * 256 + rng.below(256);
+    while (!bucket_unused(bucket));
+    for (int i = 0; i < 5; i++) begin
+      bit fresh;
+      do begin
+        row_keys[i] = key_in_bucket(bucket);
+        fresh = 1;
+        for (int j = 0; j < i; j++)
+          if (row_keys[j] == row_keys[i])
+            fresh = 0;
+      end while (!fresh);
+    end
+    for (int i = 0; i < 4; i++) begin
+      insert_now(make_insert(row_keys[i], rng.next128(), 128, 16'h0, 16'hffff, 8191, 0), row_nodes[i]);
+      if (row_nodes[i].status != ST_OK)
+        fail($sformatf("insert of key %0d of row %0d in lane %0d answered status %0d", i + 1, bucket % 256, lane,
+                       row_nodes[i].status));
+    end
+
+    // a one-shot node of another key of the lane, consumed
+    do
+      key = key_in_unused_bucket(lane);
+    while (hash_bucket(key, model.seed) == bucket);
+    address = rng.next128();
+    insert_now(make_insert(key, address, 128, 16'h0, 16'h0, 8191, 1), shot);
+    if (shot.status != ST_OK)
+      fail($sformatf("insert of the one-shot node in lane %0d answered status %0d", lane, shot.status));
+    kept_responses.delete();
+    kept_accepted.delete();
+    kept_answered.delete();
+    keep_responses = 1;
+    send_lookup(make_lookup(key, address, 16'(rng.next32())));
+    wait_lookups();
+    keep_responses = 0;
+    if (kept_responses.size() != 1 || !kept_responses[0].hit || !kept_responses[0].consumed ||
+        kept_responses[0].handle != shot.handle)
+      fail($sformatf("lookup of the one-shot node %0d answered %s, hit and consumed expected", shot.handle,
+                     kept_responses.size() > 0 ? response_text(kept_responses[0]) : "nothing"));
+
+    // unlinked and freed by now; a fifth key is refused from the full row
+    wait_cycles(600);
+    insert_now(make_insert(row_keys[4], rng.next128(), 128, 16'h0, 16'hffff, 8191, 0), refused);
+    if (refused.status != ST_ROW_FULL || refused.handle != 0)
+      fail($sformatf("insert of a fifth key into a full row answered %s, row full with handle 0 expected",
+                     notice_text(refused)));
+
+    // no insert has taken the consumed node's handle
+    change_now(make_change(OP_DELETE, shot.handle, shot.info[7:0], shot.action, 1), answer);
+    if (answer.status != ST_CONSUMED)
+      fail($sformatf("delete of consumed node %0d generation %0d after a row-full refusal answered status %0d, consumed (%0d) expected",
+                     shot.handle, shot.info[7:0], answer.status, ST_CONSUMED));
+    change_now(make_change(OP_REFRESH, shot.handle, shot.info[7:0], shot.action, 8191), answer);
+    if (answer.status != ST_CONSUMED)
+      fail($sformatf("refresh of consumed node %0d generation %0d after a row-full refusal answered status %0d, consumed (%0d) expected",
+                     shot.handle, shot.info[7:0], answer.status, ST_CONSUMED));
+    key = key_in_unused_bucket(lane);
+    insert_now(make_insert(key, rng.next128(), 128, 16'h0, 16'hffff, 8191, 0), taken);
+    if (taken.status != ST_OK || taken.handle != shot.handle || taken.info[7:0] != shot.info[7:0] + 8'd1)
+      fail($sformatf("next insert of lane %0d answered %s, handle %0d with generation %0d expected", lane,
+                     notice_text(taken), shot.handle, 8'(shot.info[7:0] + 8'd1)));
+
+    for (int i = 0; i < 4; i++)
+      send_command(make_change(OP_DELETE, row_nodes[i].handle, row_nodes[i].info[7:0], row_nodes[i].action, 1));
+    send_command(make_change(OP_DELETE, taken.handle, taken.info[7:0], taken.action, 1));
+    settle();
+  endtask
+
   task automatic test_races();
     bit [31:0] key;
     bit [127:0] address;
@@ -1092,6 +1319,7 @@
     // ticks of 512 cycles
     long_ticks();
     depth_after_consumption();
+    row_full_after_consumption();
     reg_write_value(R_TICK_PERIOD, 16);
 
     // seed write against traffic is refused
@@ -1432,14 +1660,17 @@
     wait_cycles(16 * 4);
     settle_timer();
 
-    // each output held not ready, with traffic
+    // each output held not ready, with traffic. With responses held, every
+    // walk has decided long before the wait ends, so lkreq_ready may not stay
+    // low below the full window
     install_chains(16, 8191, chains);
     response_hold = 1;
     for (int i = 0; i < 120; i++)
       lookup_queue.push_back(chain_lookup_any_depth(chains[rng.below(chains.size())]));
-    wait_cycles(300);
+    wait_cycles(600);
     if (outstanding() != MAX_OUTSTANDING)
-      fail($sformatf("%0d lookups outstanding with responses held, %0d expected", outstanding(), MAX_OUTSTANDING));
+      fail($sformatf("%0d lookups outstanding with responses held and every walk decided, %0d expected",
+                     outstanding(), MAX_OUTSTANDING));
     reg_read_check(R_STATUS);
     response_hold = 0;
     settle();
