@@ -154,13 +154,19 @@ is kept in reserve.
 Throughput
 ~~~~~~~~~~
 
-A lookup takes one slot of the 32-entry reorder window from its acceptance
-until its response leaves. A context is committed from lane control until
-ingress sees it free: 7 cycles for a decision at the first node and 3 more for
-each further node, so 10 cycles at a mean walk of two. With the load spread
-over four lanes each lane receives 0.25 lookups a cycle and keeps 2.5 of its 4
-contexts busy on average. The longest far-lane walk of three nodes holds a
-reorder slot for about 21 cycles, well inside the window. One key alone is
+A lookup takes one of 32 queue slots from its acceptance until its walk's
+decision returns, and one of the 64 places of the in-order reorder window
+from its acceptance until its response leaves. A context is committed from
+lane control until ingress sees it free: 7 cycles for a decision at the first
+node and 3 more for each further node, so 10 cycles at a mean walk of two.
+With the load spread over four lanes each lane receives 0.25 lookups a cycle
+and keeps 2.5 of its 4 contexts busy on average. A walk of ``k`` nodes holds
+its place in the window for about 12 + 3 (``k`` - 1) cycles, and the lookups
+accepted behind it wait in the window, not in the queue slots, so a walk of
+nine nodes (about 36 cycles) leaves room for those behind it at one lookup a
+cycle. The rate is promised for walks of at most nine nodes (Interface
+specification, Lookup rate and latency); no finite in-order window covers
+every mix with a mean of two. One key alone is
 limited by its lane's contexts to ``WALK_CONTEXTS`` / 10 = 0.4 lookups a cycle
 at depth 2.
 
@@ -472,8 +478,12 @@ interface document by an author other than the RTL's. The testbench runs are:
    * - Run
      - Purpose
    * - workload
-     - 256 keys with chains of three, a lookup every cycle, matches spread over
-       positions 1 to 3; prints the sustained rate and the peak reorder
+     - a lookup every cycle with keys spread over the four lanes, in three
+       mixes with a mean walk of two nodes: 256 keys with chains of three
+       matched at positions 1 to 3 (uniform); 48 keys of nine nodes, 12 a
+       lane, timer off, matched at a geometric depth of at most nine
+       (geometric) and 7 in 8 at depth 1, 1 in 8 at depth 9 (bimodal); prints
+       each mix's rate, the lowest as the sustained rate, and the peak reorder
        occupancy
    * - latency
      - first-node and per-node latency without contention, and the command
