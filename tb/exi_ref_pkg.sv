@@ -1007,6 +1007,11 @@ package exi_ref_pkg;
           if (!same) begin
             fail($sformatf("%s: ok for a handle, generation and action that name no expectation", what));
           end
+          else if (m.term == TERM_CONSUMED && c.opcode == OP_REFRESH && record.accepted < m.claim_hi) begin
+            // accepted before the consuming lookup's latest match, so it may
+            // have run first; the node stays consumed and its due no longer
+            // matters
+          end
           else if (m.term != TERM_NONE) begin
             fail($sformatf("%s: ok for an expectation that already ended: %s", what, m.text()));
           end
