@@ -178,8 +178,8 @@ script that covers the case.
    * - DR-17
      - Context occupancy and the reorder window were understated.
      - minor
-     - 10 cycles of occupancy at a mean walk of 2, and about 21 cycles of
-       reorder slot for a 3-node walk in a far lane.
+     - 10 cycles of occupancy at a mean walk of 2; the reorder window's
+       size for longer walks is finding RW-2.
      - workload (peak reorder occupancy)
    * - DR-18
      - An own clock trunk with many clock gates gave 84 ps of skew on this
