@@ -433,3 +433,75 @@ marked.
      - 0
      - 75,848 um2 core, 53.2%, 74,379 cells; DEFs byte for byte those of v3.1
      - release_3_2
+   * - window-800-1 (800 MHz layout of the RTL with the queue slot pool and 64-place reorder buffer, working build, 4 threads, no keep-out; the build's logs were lost with the machine)
+     - GDS, before the hold ECO
+     - +164.8 est.
+     - 0 est.
+     - -5 est. (FF)
+     - 104
+     - 0
+     - 54.1% at the floorplan check; the north strip's cells spread into the gap above the upper tier
+     - release_3_3
+   * - window-800-2 (the same with the grade's soft keep-out at the central column's north end, working build, 4 threads; logs lost with the machine)
+     - GDS, sign-off's slack check only, before the hold ECO
+     - +197.6
+     - 0
+     - +3.7
+     - 38
+     - 0
+     - keep-out kept (commit fac128d)
+     - release_3_3
+   * - window-1g-1 (the 1.0 GHz grade of the same RTL, working build, 4 threads; logs lost with the machine)
+     - GDS, sign-off's slack and electrical checks only, before the hold ECO
+     - +85.6
+     - 0
+     - +14.0
+     - 29
+     - 0
+     - 
+     - release_3_3
+   * - bench-mixes-1 (the bench of f6827f7 on the RTL of 79ef918, workload and races, the simulator, seed 1)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - workload 999, 974 and 859 lookups per 1,000 cycles (uniform, geometric, bimodal) and the row-full case's delete and refresh answered stale: both runs fail, as they must
+     - bench
+   * - bench-mixes-2 (the same bench on the RTL of 8a439f0, the twelve runs)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 pass; workload 1,000, 1,000 and 999, peak 64 outstanding
+     - bench
+   * - bench-ready-mutant-1 (the workload on a scratch ingress whose ready falls at 17 free queue slots)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - fails the new ready check, as it must
+     - bench
+   * - release-3.3-1 (make signoff in the working checkout at 681dfa0 with build/ empty, --record; stopped in exi_mbist)
+     - GDS of both layouts, hold ECO and full sign-off of exi: PASS
+     - +197.6
+     - 0
+     - +17.5 (FF)
+     - 39
+     - 0
+     - stopped because CI's grade bench failed random at seed 17 (+seeds=16) on the reference model's refresh race, fixed in 562afce
+     - release_3_3
+   * - random-seeds-5 (make random-seeds at seeds 1 to 40 with the model of 562afce, rtl/ and the grade's copy, JOBS=6)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - 320 of 320 pass; the same stimulus in both simulators at 160 of 160 seeds
+     - release_3_3
