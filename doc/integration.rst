@@ -5,19 +5,20 @@ Pimpernel-EXI is delivered to the session border controller's top level as a
 flat hard block of 325.890 x 232.740 um in ASAP7. Its wide interfaces abut the
 packet parser and session manager on the north edge, the clocks, resets,
 register port, scan and BIST pins sit on the west edge, and the chip's bumps
-feed its VDD and VSS straps on M9. Release 3.0, the 1.0 GHz grade, is the
-same block laid out again for a core clock of 1.0 GHz in the same outline
-(section 1.0 GHz grade).
+feed its VDD and VSS straps on M9. The 1.0 GHz grade is the same block laid
+out again for a core clock of 1.0 GHz in the same outline (section 1.0 GHz
+grade).
 
 Hand-off views
 --------------
 
-``make signoff`` builds the routed design from a clean checkout, signs it off,
-applies the long-walk ECO of release 2.1 and signs that off, and ends with
-``make handoff`` on the ECO's layout and sign-off run, which writes every view
-into ``build/exi/handoff/``. The views of release 2.1 therefore come from the
-ECO database; the ECO keeps release 2.0's outline, pins, pin order and
-placement, so the LEF abstract and the pin order are release 2.0's. Every view comes from what sign-off read or wrote: the
+``make signoff`` builds the routed design from ``rtl/`` in a clean checkout,
+applies the hold ECO on sign-off's parasitics, signs it off, and runs
+``make handoff`` on that layout and its full sign-off run, which writes every
+view into ``build/exi/handoff/``; it does the same for the grade into
+``build/exi_1g/handoff/`` (section 1.0 GHz grade). The outline, pin places,
+pin order and M8/M9 grid are those of every release since 2.0, so the LEF
+abstract's pins and straps lie where they did. Every view comes from what sign-off read or wrote: the
 GDS and the DEF that its configuration names, and the database, netlist and
 parasitics of its full run. The netlist and the SPEF therefore carry the names
 that sign-off timed. ``make handoff`` fails on a missing or empty view, and
@@ -448,7 +449,7 @@ count and fault coverage rest on these models and are estimates.
 1.0 GHz grade
 -------------
 
-The grade (releases 3.0 and 3.1) has release 2.1's function, outline, pin places, pin order, bump
+The grade has the 800 MHz block's function, outline, pin places, pin order, bump
 map and M8/M9 grid, with ``core_clk`` at 1.0 GHz in functional and MBIST
 modes. ``reg_clk`` and the shift clocks stay at 100 MHz. The budgets left to
 the chip stay as in section Timing at the boundary: 475 ps for the north
@@ -464,8 +465,8 @@ Tick length
 
 TICK_PERIOD counts core cycles, and its reset value is 800, a tick of 1 us at
 800 MHz. At 1.0 GHz the same value gives a tick of 0.8 us, 20% shorter, so
-every timeout in ticks expires 20% sooner. A host that wants release 2.1's
-tick in time scales its value by 1.25: it writes 1,000 (0x3e8) in place of the
+every timeout in ticks expires 20% sooner. A host that wants the 800 MHz
+block's tick in time scales its value by 1.25: it writes 1,000 (0x3e8) in place of the
 reset value, and 1.25 times any value that it wrote at 800 MHz. The field has
 20 bits, so the longest tick is 1,048,575 cycles, 1.05 ms at 1.0 GHz against
 1.31 ms at 800 MHz.

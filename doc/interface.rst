@@ -754,24 +754,24 @@ reset with ``bist_mode`` low, which initializes the table again.
 1.0 GHz grade
 -------------
 
-Release 3.0 runs ``core_clk`` at 1.0 GHz with release 2.1's function,
-LONG_WALKS included. ``reg_clk`` and the shift clocks stay at 100 MHz. Every
+The 1.0 GHz grade runs ``core_clk`` at 1.0 GHz with the function of the
+800 MHz block, LONG_WALKS included. ``reg_clk`` and the shift clocks stay at 100 MHz. Every
 cycle count in this document is counted in ``core_clk`` cycles unless it names
 ``reg_clk``, and holds unchanged in the grade, so every north port behaves as
-in release 2.1, cycle for cycle: the ready rules, the lookup latency and
+at 800 MHz, cycle for cycle: the ready rules, the lookup latency and
 rates, the command rates, the LONG_WALKS delay, the core reset minimum of 8
 cycles and the March's limit of 12,000 cycles. Only their length in time is
 20% shorter. The delay from the ``reg_clk`` edge that takes a CTRL write to
 the ready outputs is counted in ``core_clk`` edges too, and stays as stated in
 section North ports.
 
-The register port gives the same outcomes as in release 2.1: every access
+The register port gives the same outcomes as at 800 MHz: every access
 reads or writes the same register with the same effect, under the same rules
 for resets and for a request carried out again. Its timing in ``reg_clk``
 cycles is not promised cycle for cycle, since the two clocks are asynchronous.
 The part of an access that is carried out in the core domain takes the same
 number of ``core_clk`` cycles, which are shorter, so the acknowledge can come
-one ``reg_clk`` cycle sooner than in release 2.1 at the same phase of the two
+one ``reg_clk`` cycle sooner than at 800 MHz at the same phase of the two
 clocks. An access still takes about 10 ``reg_clk`` cycles.
 
 TICK_PERIOD counts core cycles, so at its reset value of 800 a tick lasts

@@ -9,8 +9,8 @@ which may be wildcarded by a prefix length or a port mask. The packet parser
 then asks, once per packet, whether a remote endpoint may use the pinhole. The
 block holds 2,048 expectations, answers one lookup per core clock, and is
 built flat in ASAP7 at 800 MHz with 17 SRAM macros, memory BIST and scan.
-Release 3.0, the 1.0 GHz grade, is release 2.1's function laid out again at
-1.0 GHz in the same outline (section Speed grade: 1.0 GHz).
+The 1.0 GHz grade is the same RTL laid out again at 1.0 GHz in the same
+outline (section Speed grade: 1.0 GHz).
 
 What is seen at the ports and registers is specified in the Pimpernel-EXI
 interface document. The units and the interfaces between them are in the
@@ -516,10 +516,13 @@ Speed grade: 1.0 GHz
 --------------------
 
 The chip's faster product runs the packet parser, the session manager and this
-block at 1.0 GHz. Release 3.0 (configuration ``exi_1g``) is a new full layout
-of release 2.1's function, the long-walk count included, with ``core_clk`` at
-1.0 GHz in the same slot: the same outline, pin places and pin order, bump map
-and M8/M9 grid. Releases 2.0 and 2.1 stay as they are and can still be built.
+block at 1.0 GHz. The grade (configuration ``exi_1g``) is a full layout of
+the same RTL as the 800 MHz block (configuration ``exi``), with ``core_clk``
+at 1.0 GHz in the same slot: the same outline, pin places and pin order, bump
+map and M8/M9 grid. Both are built from ``rtl/``. This section's estimates
+were derived, and its measured columns taken, from release 2.1 and the grade's
+layouts of releases 3.0 and 3.1, before the queue slot pool and the 64-place
+reorder window of release 3.3; the README gives release 3.3's figures.
 
 Budgets
 ~~~~~~~
