@@ -505,3 +505,12 @@ marked.
      -
      - 320 of 320 pass; the same stimulus in both simulators at 160 of 160 seeds
      - release_3_3
+   * - workload-seeds-1 (the workload at seeds 2, 3 and 4 on the RTL and bench of 499ef80, the simulator)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     - 3 of 3 pass; bimodal 1,000, 998 and 999, geometric 1,000, uniform 1,000; peak 54 to 64 outstanding
+     - release_3_3
