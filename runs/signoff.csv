@@ -79,13 +79,13 @@ exi_1g_mbist,bench_bist_cycles,2582
 exi_1g_mbist,bench_commands_dead_lane_per_kcycle,143
 exi_1g_mbist,bench_commands_dead_per_kcycle,166
 exi_1g_mbist,bench_commands_invalid_per_kcycle,250
-exi_1g_mbist,bench_cycles,67877
+exi_1g_mbist,bench_cycles,67847
 exi_1g_mbist,bench_deletes_per_kcycle,43
-exi_1g_mbist,bench_hold_command_cycles,4389
+exi_1g_mbist,bench_hold_command_cycles,4431
 exi_1g_mbist,bench_hold_expiry_ticks_late,6
 exi_1g_mbist,bench_hold_live_count_after,183
 exi_1g_mbist,bench_hold_live_count_during,266
-exi_1g_mbist,bench_hold_stream_cycles,4430
+exi_1g_mbist,bench_hold_stream_cycles,4472
 exi_1g_mbist,bench_hotkey_lookups_per_kcycle,454
 exi_1g_mbist,bench_inserts_lane_per_kcycle,59
 exi_1g_mbist,bench_inserts_per_kcycle,118
@@ -94,22 +94,25 @@ exi_1g_mbist,bench_late_expiries,0
 exi_1g_mbist,bench_latency_first_node,11
 exi_1g_mbist,bench_latency_per_node,3
 exi_1g_mbist,bench_lookups_per_kcycle,999
-exi_1g_mbist,bench_peak_reorder,32
+exi_1g_mbist,bench_lookups_per_kcycle_bimodal,999
+exi_1g_mbist,bench_lookups_per_kcycle_geometric,1000
+exi_1g_mbist,bench_lookups_per_kcycle_uniform,1000
+exi_1g_mbist,bench_peak_reorder,64
 exi_1g_mbist,bench_refreshes_per_kcycle,34
 exi_1g_mbist,bench_window_misses,0
-exi_1g_mbist,cell_area_um2,11400.4
+exi_1g_mbist,cell_area_um2,12677.9
 exi_1g_mbist,core_area_um2,75847.6
 exi_1g_mbist,die_area_um2,75847.6
 exi_1g_mbist,excepted_endpoints,1092
 exi_1g_mbist,exceptions,23
-exi_1g_mbist,hold_slack_ns,0.018016
+exi_1g_mbist,hold_slack_ns,0.017598
 exi_1g_mbist,max_delays_ns,12.25
 exi_1g_mbist,period_ns,1
-exi_1g_mbist,power_mw,140.65
-exi_1g_mbist,setup_slack_ns,0.106962
-exi_1g_mbist,synth_cells,62027
-exi_1g_mbist,timed_endpoints,110751
-exi_1g_mbist,wire_length_um,1.06805e+06
+exi_1g_mbist,power_mw,141.878
+exi_1g_mbist,setup_slack_ns,0.019887
+exi_1g_mbist,synth_cells,68784
+exi_1g_mbist,timed_endpoints,121372
+exi_1g_mbist,wire_length_um,1.15506e+06
 exi_eco1,bench_bist_cycles,2582
 exi_eco1,bench_commands_dead_lane_per_kcycle,143
 exi_eco1,bench_commands_dead_per_kcycle,166
