@@ -123,12 +123,10 @@ corner's libraries and SPEF loaded, so that the fast view carries the fast
 clock-to-output. The views model the functional mode, from its hand-off
 constraints without the ports' driving cells, which the timing-model writer
 would otherwise count into every arc. Clock latency is inside the arcs. In
-release 2.0 (run ``release-2``) the arc from ``core_clk`` to ``lkrsp_valid``
-reads 559.8 ps in the slow view and 323.9 ps in the fast one, at the least
-load of 1.44 fF, and every one of the 137 clock-to-output arcs of the fast
-view is at most 0.60 of its slow figure. In release 2.1 (run
-``release-2.1``, views from the ECO database) the same arc reads 568.3 ps slow
-and 328.1 ps fast, with the same 0.60 share.
+release 3.3 (run ``release-3.3``) the arc from ``core_clk`` to
+``lkrsp_valid`` reads 572.1 ps in the slow view and 329.1 ps in the fast one,
+at the least load, and every one of the 137 clock-to-output arcs of the fast
+view is at most 0.60 of its slow figure.
 
 Every hand-off session reads the libraries that sign-off timed the corner
 with, as its timing script for the functional mode names them: the platform's
@@ -307,19 +305,19 @@ power grid by its own rule of pitch and margins; the map is never typed in.
 
 .. include:: bump_map.rst
 
-In release 2.0 (run ``release-2``) the static drop is 0.98% on VDD and 1.11%
-on VSS in functional mode, and 0.98% and 1.10% at full MBIST activity, against
-the block's limit of 2% a rail. Release 2.1's ECO leaves these figures as
-they are (run ``release-2.1``). These figures are estimates, since the
-macros' currents rest on abstract, typical-only SRAM models.
+In release 3.3 (run ``release-3.3``) the static drop at 800 MHz is 1.00% on
+VDD and 1.07% on VSS in functional mode, and 1.00% and 1.07% at full MBIST
+activity, against the block's limit of 2% a rail; the grade's figures are in
+section 1.0 GHz grade. These figures are estimates, since the macros'
+currents rest on abstract, typical-only SRAM models.
 
 The drop is computed at the power of sign-off's workload run on the final
 netlist at the typical corner (0.7 V). Each macro draws its Liberty view's
 power plus the specification's figure for one access a clock: 8 node banks at
 4 mW, 4 master banks at 2.5 mW, and the timer and 4 queue macros at 1 mW,
-47 mW together. In run ``release-2`` that power was 113.5 mW in functional
-mode, so the drop assumes about 162 mA on each rail, of which the macros draw
-about 135 mA (94.7 mW) and the standard cells the rest. The 2% limit a rail is
+47 mW together. In run ``release-3.3`` that power was 114.8 mW in
+functional mode, so the drop assumes about 164 mA on each rail, of which the
+macros draw about 135 mA (94.6 mW) and the standard cells the rest. The 2% limit a rail is
 this block's whole budget; a chip level that adds its own drop must share the
 limit out between the levels.
 
@@ -475,12 +473,12 @@ Hand-off views of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade's hand-off views are written by ``make grade-handoff`` into
-``build/exi_1g/handoff/``, so that they never replace release 2.1's in
-``build/exi/handoff/``. They are the same set as release 2.1's, and the
+``build/exi_1g/handoff/``, so that they never replace the 800 MHz block's in
+``build/exi/handoff/``. They are the same set, and the
 constraint files of ``func`` and ``mbist`` are the grade's, at 1,000 ps.
-``build/exi_1g/handoff/`` is release 3.1's hand-off: ``make signoff`` writes
-it from the grade's routed design and its sign-off run, which gives SIGNOFF
-PASS (run ``release-3.1``). In that run the slow view puts ``core_clk`` to
-``lkrsp_valid`` at 553.9 ps and the fast view at 322.5 ps, at the least load.
-Release 2.1's views in ``build/exi/handoff/`` stay the hand-off of the
-800 MHz block.
+``make signoff`` writes them from the grade's routed design and its sign-off
+run, which gives SIGNOFF PASS (run ``release-3.3``). In that run the slow
+view puts ``core_clk`` to ``lkrsp_valid`` at 552.7 ps and the fast view at
+321.2 ps, at the least load, and the grade's static IR drop is 1.25% on VDD
+and 1.34% on VSS in functional mode and 1.24% and 1.33% at full MBIST
+activity (estimates, as at 800 MHz).

@@ -514,3 +514,12 @@ marked.
      -
      - 3 of 3 pass; bimodal 1,000, 998 and 999, geometric 1,000, uniform 1,000; peak 54 to 64 outstanding
      - release_3_3
+   * - release-3.3 (make signoff SIGNOFF_FLAGS=--record, clean checkout of 499ef80: the 800 MHz layout and the 1.0 GHz grade from rtl/; --release of exi_1g in a second clean checkout on the same layout)
+     - GDS of both, full sign-off PASS of exi, exi_mbist, exi_1g and exi_1g_mbist, release run PASS of exi_1g, own checks and hand-off of both
+     - +197.6 (exi), +19.9 (exi_1g)
+     - 0
+     - +17.5 and +17.6 (FF); 2,137 and 1,973 hold buffers
+     - 39 and 29
+     - 0
+     - 75,848 um2 core, 54.9% in both, 83,089 and 83,048 cells
+     - release_3_3

@@ -5,12 +5,120 @@ controller. The host installs up to 2,048 expectations (keyed by the local
 address index, port and protocol, with a remote address and port that may be
 wildcarded), and the packet parser asks one lookup per core clock whether a
 remote endpoint may use a pinhole. It is built flat in ASAP7 with 17 SRAM
-macros, memory BIST and scan, at 800 MHz (releases 2.x) and, as the 1.0 GHz
-grade, at 1.0 GHz in the same slot (release 3.1).
+macros, memory BIST and scan, at 800 MHz (configuration `exi`) and, as the
+1.0 GHz grade, at 1.0 GHz in the same slot (configuration `exi_1g`). Both are
+full layouts of the RTL in `rtl/`. The current release is 3.3.
 
-![Routed layout of Pimpernel-EXI, release 2.1](runs/release_small.png)
+![Routed layout of Pimpernel-EXI at 800 MHz, release 3.3 (run release-3.3)](runs/release_3_3.png)
 
 ## Targets and results
+
+### Release 3.3, the lookup-rate and refused-insert mends (signed off)
+
+Release 3.3 changes the RTL for two defects that the bench now shows, and
+lays both configurations out again from `rtl/`:
+
+- The sustained lookup rate held only for walks of one to three nodes. A
+  lookup kept one of the 32 queue slots from its acceptance until its
+  response left, so behind a walk of nine nodes acceptance stopped: geometric
+  walks gave 974 and seven walks of one node to one of nine 859 lookups per
+  1,000 cycles (run bench-mixes-1). The ingress now takes the 32 queue slots
+  from a free pool and gives each back when its walk's decision returns, and
+  the in-order reorder window has 64 places (commit 8a439f0). The interface
+  specification promises the rate for walks of at most nine nodes, the
+  longest that a 64-place in-order window covers at one lookup a cycle.
+- An insert refused row full gave its borrowed free node back with the
+  refused insert's action ID and without the consumed mark, so a delete or
+  refresh of a consumed one-shot node was answered stale. The engine now
+  keeps the action ID and consumed mark of the free-list head and puts them
+  back on a refusal.
+- The bench's workload measures three mixes with a mean walk of two nodes,
+  a lookup every cycle on keys of all four lanes: `uniform` (chains of three,
+  depth 1 to 3), `geometric` (depth 1, then one deeper with probability 1/2,
+  at most 9) and `bimodal` (7 in 8 at depth 1, 1 in 8 at depth 9), on 48 keys
+  of nine nodes for the last two. `bench_lookups_per_kcycle` is the lowest of
+  the three. The races run checks the row-full case after a consumption, and
+  the bench holds `lkreq_ready` high below 32 outstanding lookups. Both new
+  tests fail on release 3.2's RTL and pass on release 3.3's (record Testbench
+  runs, section Rate mixes and the refused insert).
+- The 800 MHz layout takes the grade's soft keep-out at the central column's
+  north end, since the new cells of the north strip spread into the gap above
+  the upper tier (commit fac128d).
+
+The figures come from run `release-3.3` (record Release 3.3): `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 499ef80 with `build/`
+empty, on 8 threads, in 216 minutes. It gives SIGNOFF PASS for `exi`,
+`exi_mbist`, `exi_1g` and `exi_1g_mbist`, each with its lock check, and
+`signoff run signoff/exi_1g.toml --release` gives SIGNOFF PASS with the
+release flag on the same layout, rebuilt byte for byte in a second clean
+checkout (at commit 58a7b47, which adds the recorded figures), with the
+record check comparing all 40 figures. The commits after 499ef80 change documents and records only, and
+`runs/signoff.csv`, which that run wrote.
+
+| Target | Limit | 800 MHz (`exi`) | 1.0 GHz grade (`exi_1g`) | Source |
+| --- | --- | --- | --- | --- |
+| Setup, SS with OCV, func / mbist / shift | met | +197.6 / +197.6 / +754.9 ps | +19.9 / +19.9 / +772.3 ps | sign-off slack |
+| Hold, FF / SS | met | +17.5 / +52.3 ps | +17.6 / +43.6 ps | sign-off slack |
+| Sustained lookups, mean walk of two, lowest of the mixes uniform, geometric and bimodal | at least 990 per 1,000 cycles | 999 (1,000, 1,000, 999; peak 64 outstanding) | 999 (1,000, 1,000, 999; peak 64 outstanding) | bench `workload` |
+| Lookup latency, first node / per further node | at most 13 / 3 cycles | 11 / 3 | 11 / 3 | bench `latency` |
+| Single-key rate at depth 2 | 400 per 1,000 cycles (specification) | 454 | 454 | bench `hotkey` |
+| Command port, back to back | 250 invalid, at least 110 inserts per 1,000 cycles (specification) | 250, 118 | 250, 118 | bench `latency,commands` |
+| Testbench runs | all 12 pass | 12, on RTL and on the synthesized and routed netlists, random at seeds 1 to 32 | 12, on RTL and on the synthesized and routed netlists, random at seeds 1 to 32 | sign-off bench and gatesim |
+| North port registers from the mean clock arrival, SS | within 62.5 ps | 6.5 ps | 17.3 ps (within 50 ps) | sign-off clocks |
+| Static IR drop per rail, func (estimate) | at most 2% | 1.00% VDD, 1.07% VSS | 1.25% VDD, 1.34% VSS | sign-off ir |
+| Static IR drop per rail, full MBIST (estimate) | at most 2% | 1.00% VDD, 1.07% VSS | 1.24% VDD, 1.33% VSS | sign-off ir of the MBIST configurations |
+| Power, functional workload, TT | | 114.8 mW, 2.32 mW of it leakage | 142.8 mW, 2.30 mW of it leakage | sign-off power |
+| MBIST March of all 17 macros | at most 12,000 cycles | 2,582, passes on the routed netlist | 2,582, passes on the routed netlist | bench `mbist`, sign-off gatesim |
+| SLVT share of cells | at most 28% | 4.3% | 4.0% | own check |
+| Utilization, routed | 52% at the start (specification) | 54.9% | 54.9% | own check |
+| Scan chains | 16, lengths within 5% | 16 of 997 to 998 flops, flushed through every chain on the routed netlist | the same | own check |
+| Clock skew / mean insertion, SS (own check) | under 60 ps (50 ps on the grade) / 390 ps within 60 ps (specification) | 42 ps / 391 ps | 40 ps / 384 ps | own check; sign-off's clock skew of the timed paths 53.1 ps and 43.0 ps |
+| Hold buffers, flow / hold ECO | at most 2,000 (2,500 on the grade) / 500 | 1,778 / 359 | 1,560 / 413 | own check |
+| Global-route overflow after repair | none | 39 gcell edges, by one or two tracks, detailed route clean (listed open) | 29, by one track, detailed route clean (listed open) | flow's global route |
+| Cells at synthesis / placed | about 50,000 estimated | 68,459 / 83,089 | 68,784 / 83,048 | sign-off size and placement |
+| Mutants caught | 85% of all, 70% in control | 26 of 30 (86.7%, one more proved equivalent), 20 of 20 | 26 of 30 (one more proved equivalent), 20 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 98.9% and 98.4% | 98.9% and 98.4% | sign-off coverage |
+| DRC, LVS, routing, equivalence | clean | clean | clean | sign-off |
+
+The grade's setup margin is +19.9 ps, against +107.0 ps in release 3.2: its
+worst path now runs from the north input `lkrsp_ready`, which its budget puts
+475 ps after the clock, through the outstanding count that the new ready rule
+reads (`u_ingress.used`); at 800 MHz the same path has more than 197 ps.
+
+**What stays open.**
+
+- The global-route overflow after repair, which the specification sets and
+  no check measures, stands in `signoff/pending` for both layouts: 39 gcell
+  edges at 800 MHz (8 in release 2.0's layout) and 29 on the grade (18 in
+  release 3.1's), all with a clean detailed route. The new ingress cells
+  spread into the band above the upper tier where the east lanes' nets cross
+  to the north strip; without the keep-out the 800 MHz layout had 104 (run
+  window-800-1).
+- The rate is promised, and measured, for walks of at most nine nodes. The
+  bimodal mix fills the 64-place window at its peak (999 at seed 1, 998 to
+  1,000 at seeds 2 to 4, run workload-seeds-1); a mix with longer walks, such
+  as fifteen walks of one node to one of seventeen, falls below 990 in a
+  cycle model (design review, finding RW-2).
+- Four mutants survive in each configuration (record Testbench runs, section
+  Mutants): the register port fields taken outside the idle state, queue 2's
+  read enable held high, bit 9 of lane 3's due compare, and, new with the
+  64-place window, the clock inverted at the clock gate of reorder place 56,
+  which captures the same value half a cycle earlier and so changes nothing
+  that a simulation sampling at the rising edge can see.
+- Finding consume_stream, listed in `signoff/pending`: a stream of lookups
+  that consume one-shot nodes in lower walk contexts of one lane holds a
+  waiting unlink back, and with it the lane's commands and expiries; the RTL
+  is left as it is, since this release changes only the two mends above.
+- The IR and MBIST figures rest on abstract, typical-only SRAM models and are
+  estimates. The model's upper bounds are loose under streams of
+  consumptions, as in release 3.2.
+
+Layouts of earlier releases are no longer built by `make`: release 2.0's
+frozen build and the long-walk ECO (`exi_eco1`) left the build (section
+ECOs), and the grade of releases 3.0 to 3.2 had release 2.1's RTL. Their
+figures below stand as the records of those releases. Their tags were made in
+earlier clones and are not in this repository; each section and run record
+names the commit that its sign-off run checked out.
 
 ### Release 3.2, the bench and the specification (signed off)
 
@@ -213,15 +321,17 @@ stays alive because the interface leaves its effect unobservable
 Pimpernel-EXI is one flat level (`exi`), so flat timing across a hierarchy
 does not apply.
 
-## RTL freeze
+## RTL changes
 
-The RTL is frozen at commit ca29b80 (the last RTL change, made so that every
-tool reads the engine's way writes alike). The outline is fixed from the
-starting utilization of 52%: a scan-netlist cell area of 10,728 um2 and
-28,722 um2 of macros give a die and core of 325.890 x 232.740 um
-(75,846 um2, 1.40:1, long edge north). The north pin order is recorded in
-`doc/pin_order.rst`. Later RTL changes need a reason from a report, a review
-or a failing test.
+The RTL was frozen at commit ca29b80 for releases 2.0 to 3.2. The outline is
+fixed from the starting utilization of 52%: a scan-netlist cell area of
+10,728 um2 and 28,722 um2 of macros give a die and core of 325.890 x
+232.740 um (75,846 um2, 1.40:1, long edge north). The north pin order is
+recorded in `doc/pin_order.rst`. An RTL change needs a reason from a report,
+a review or a failing test: commit 79ef918 took the long-walk count into
+`rtl/`, and commit 8a439f0 made release 3.3's two mends for the failing
+workload and races runs. The outline, pins and grid stay; with the new cells
+both routed layouts are at 54.9% utilization (run release-3.3).
 
 ## ECOs
 
@@ -233,7 +343,7 @@ and its own goals) and `signoff/exi_eco1_mbist.toml`. Since commit 79ef918
 `rtl/` and `tb/` hold the count, and both layouts are built in full from them.
 The ECO's files (`eco/eco.mk`, `eco/long_walks/`, `flow/eco_patch.tcl`,
 `scripts/eco_*.py` and the two configurations) stay in the tree outside the
-build, and run at tag `v3.2`. The hold ECO on sign-off's parasitics
+build, and run at commit 4962ba4 (release 3.2). The hold ECO on sign-off's parasitics
 (`make eco`, `make grade-eco`) remains a stage of each layout.
 
 ## Documents
