@@ -374,7 +374,7 @@ machine; `make model` also needs Debian's `rumur`.
 | `make ci` | the test command, which CI runs: testbench, coverage and mutants through the sign-off command, the long-walk count's saturation test on `rtl/`, the lock, design and bench checks of the grade's copy with its saturation test, random at seeds 101 to 104 at both clock rates on `rtl/` and the grade's copy in the simulator and in Verilator, synthesis and placement of the 800 MHz layout and of the grade side by side, equivalence of the 800 MHz placed netlist, early sign-off and the floorplan and scan check of both placed designs, and the floorplan check's bad inputs |
 | `make synth` | synthesis to `build/exi/synth/exi_top.v` |
 | `make place` | the layout through global placement |
-| `make signoff` | both syntheses, the 800 MHz layout beside the grade's, the 800 MHz hold ECO, every sign-off check of `exi` and of `exi_mbist`, the own checks on its routed netlist, its worst paths and its hand-off views; then the grade's hold ECO, sign-off of `exi_1g` and `exi_1g_mbist`, its own checks and hand-off views |
+| `make signoff` | both syntheses, the 800 MHz layout beside the grade's, the 800 MHz hold ECO, every sign-off check of `exi` and of `exi_mbist`, the own checks on its routed netlist, its worst paths and its hand-off views; then the grade's hold ECO, sign-off of `exi_1g` and `exi_1g_mbist`, its own checks and hand-off views; `SIGNOFF_FLAGS=--record` has each full run write its figures into `runs/signoff.csv` |
 | `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-final` | the grade's copy (`rtl/`, `tb/` and `design.json` with a 1.0 ns core period, and the patches of `grade/patches/`), its synthesis, placement with its floorplan and scan check, and the layout to GDS (`grade/grade.mk`, settings in `flow/exi_1g/`, constraints in `constraints/exi_1g/`) |
 | `make grade-eco`, `make grade-checks`, `make grade-handoff` | the grade's hold ECO on sign-off's parasitics, its own checks against its targets, and its hand-off views into `build/exi_1g/handoff/` |
 | `make grade-timing`, `make grade-congestion-map` | setup at the slow corner of any stage with the violations by unit, and the routing demand map with the overflowed gcells |
