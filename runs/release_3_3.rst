@@ -265,3 +265,11 @@ What stays open
 - Finding consume_stream (``signoff/pending``), left as it is.
 - IR drop and MBIST figures are estimates on abstract, typical-only SRAM
   models.
+
+CI
+--
+
+``.ci/run`` on clean clones with an empty ``HOME``: 11 of 11 steps passed on
+commit 58a7b47 in 23.0 minutes at ``THREADS=4`` (beside the end of the
+sign-off run), and on commit 0b3356d, the README's last change of this
+release, in 17.4 minutes at ``THREADS=8``.
